@@ -1,0 +1,247 @@
+Sculptor-BSE design review
+==========================
+
+The plan of Sculptor-BSE was checked against the requirements before any design
+work, by working concrete cases through it step by step: ordinary occasions,
+limits and errors, mode changes, and the area, timing and power budgets. Each
+row below is a case that failed, with its severity, the change made to the plan
+(or the reason for none) and the test or run that covers it. The
+*Sculptor-BSE specification* already contains every fix.
+
+A high severity means wrong results, a lost occasion or a missed target. A
+medium severity means a fault in particular cases or a target at risk. A low
+severity means no effect on function.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Two occasions back to back at L = 8, the second opening 8 cycles after
+       the first one's last RE. The open reloaded the lane settings, switched
+       the bank set and restarted the window count while that RE was still in
+       the lanes and its block still draining, about 58 cycles after it. The
+       block was written into the wrong set as window 0, and most steps of the
+       last RE used the new phases.
+     - Every RE carries a one-bit occasion tag and its window from the input
+       register to the engines. The lanes, derotation and selector read the
+       settings copy of the tag their data carries (see S5). An open is refused
+       and counted as OVERLAP while an occasion is open or its set is
+       unfinished.
+     - ``+test=occasions``: back-to-back occasions with gaps from 0 to 400
+       cycles and different codebooks, enables and sequences, and a refused
+       open.
+   * - R2
+     - high
+     - An occasion of 48 REs in one window. The selector started as soon as the
+       engines were empty, while the last block was still being written, and
+       lost a quarter of the energy. Its scan of the SRAMs also competed with
+       the engines for the single port.
+     - An end-of-occasion report follows the last block through the lanes, and
+       the selector merges only once it has arrived and no lane or engine holds
+       work of that tag. The selector keeps its own lists and never reads the
+       SRAMs.
+     - ``+test=occasions``: an occasion whose only non-zero REs are in its last
+       block. An assertion that no SRAM sees two requests in one cycle, in every
+       run.
+   * - R3
+     - high
+     - A codebook and sequence rewrite takes 24 or more accesses of about six
+       ``pclk`` cycles each. An open in the middle of it took N = 139 with the
+       old SEQ_SCALE of 10,311, so every angle of the occasion fell between 0
+       and 30 degrees.
+     - Settings go to staging registers and are committed by COMMIT. An open
+       copies them in one cycle only when the strobe found COMMIT pending, and
+       then clears it.
+     - ``+test=settings``: rewrites with strobes before, during and after the
+       burst, each occasion using wholly old or wholly new settings.
+   * - R4
+     - high
+     - The derotation gate closed on ``re_last`` while the last RE was still
+       in its stages, so that block never closed and the RE entered the next
+       occasion. After power-up or a scan shift, flops behind closed gates kept
+       their random state through any length of synchronous reset.
+     - Every gate is also enabled while its stages hold valid data and while
+       its domain's reset is asserted. Valid bits and control outputs sit on
+       ungated flops.
+     - ``+test=resets``: state after each reset at its minimum length. The
+       four-state simulation, in which no control output may be unknown
+       after reset.
+   * - R5
+     - high
+     - prach16 at L = 8 gives every lane two enabled steps, so gates at the lane
+       level never closed. About 96% of the load's flops still clocked, for an
+       estimate of 55 to 60% of load power against the limit of 40%.
+     - A valid bit, set only for enabled beams, travels with each step and
+       gates every lane stage. The derotation is gated per RE, and the
+       broadcast copy and output buffers on their loads.
+     - ``+test=prach16`` and ``+test=prach16_strided``, with power by hierarchy
+       at TT on the routed netlist with extracted parasitics.
+   * - R6
+     - medium
+     - A selector that scanned the SRAMs was busy 278 cycles per occasion. On
+       back-to-back occasions of 12 to 36 REs it fell behind, latency grew by
+       62 cycles per occasion at L = 12, and the engines overwrote a set still
+       being scanned.
+     - The selector keeps a sorted list of four per set and bank from the
+       engines' writes. Energies only grow, so the lists end with each bank's
+       highest final values, and a 16-cycle merge gives the result.
+     - ``+test=occasions``: back-to-back occasions of 12, 24 and 36 REs, with
+       every ``steering_latency_cycles`` within 400.
+   * - R7
+     - medium
+     - An occasion of 30 REs without ``re_last`` timed out with 6 REs in the
+       accumulators. The next occasion's first block closed on top of them, in
+       the new set.
+     - A timeout sends a flush token that closes the open block under the old
+       tag. A new tag always starts a new block.
+     - ``+test=ends``: a 30-RE occasion without ``re_last``, then a normal one
+       with another root.
+   * - R8
+     - medium
+     - With ``re_sos`` on every second RE, a lane dropped a window's first
+       block on overrun, but its next block was still taken as not first. The
+       engine added onto a word left by an occasion two earlier.
+     - A written bit per set, window and lane, cleared at the open and set
+       when a block is accepted, decides whether the engine reads before it
+       writes. The results carry an OVERRUN flag.
+     - ``+test=ends``: ``re_sos`` every two REs after an occasion that left
+       large energies in the same set. No reported energy may exceed the
+       model's.
+   * - R9
+     - medium
+     - A one-cycle result event, sampled by a two-flop synchroniser on the
+       10 ns ``pclk``, was caught about one time in ten. A cause held as a
+       level set the ``pclk`` flop again right after software cleared it.
+     - Causes are sticky write-1-to-clear bits in the ``clk`` register file.
+       Their masked OR is synchronised into a ``pclk`` flop that drives
+       ``irq``.
+     - ``+test=apb``: twenty occasions at random clock phase, ``irq`` rising
+       and falling within its bounds.
+   * - R10
+     - medium
+     - L = 9 has the 8-cycle RE interval of L = 8, and L = 12 the 6-cycle
+       interval of L = 11. Choosing the count nearest 52,000 cells could add a
+       lane that gains nothing.
+     - L is chosen among 6, 7, 8, 10 and 11.
+     - Trial synthesis records in the runs table, with the cell count and RE
+       interval of each L tried.
+   * - R11
+     - medium
+     - About 1,540 register-file flops on the 1 GHz clock, ungated, draw about
+       2 mW in idle, 15 to 17% of load once R5 is fixed.
+     - Every register is clock-gated by its write or update enable.
+     - ``+test=idle`` and ``+test=workload``, with the register file's power
+       reported on its own and the ratio checked.
+   * - R12
+     - medium
+     - An outline sized from the first synthesis before the scan swap, which
+       adds 0.073 µm² to each of about 12,900 flops, placed the design at about
+       59% instead of 54%.
+     - The outline is sized from the area after the scan swap, about
+       19,900 µm² or 178 µm by 111 µm.
+     - Floorplan and global placement of the swapped netlist, held to 54% by
+       the floorplan check in CI.
+   * - R13
+     - low
+     - Forwarding a pending write to a read of the same word in an engine can
+       never fire, because a beam's next energy comes at least one frame later.
+       It would only leave surviving mutants.
+     - No forwarding path. An RTL assertion covers the case.
+     - The assertion, in every run.
+
+The review also found these sound: the bit widths (13-bit derotated values, a
+12-RE four-stream sum below 2^19, 24-bit energies far from 32-bit saturation in
+practice), the angle index within 0 to 255 for every prime N up to 1,627, the
+beam-to-bank mapping at every L from 6 to 12 (16 energies per bank per block),
+the APB crossing under a compute reset of the minimum length, the port budgets
+at SS, the SRAM read, add and write within one cycle, 656 M6 tracks over the
+SRAM band for the 256-bit forward bus, and the pin counts per edge (355 west,
+256 east, 138 north).
+
+Second review
+-------------
+
+The plan with the first fixes was reviewed again, and the changes below
+followed. The lanes now run in fixed frames of S cycles, with a closing frame
+after each occasion's last RE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - The end mark rode on the energies of the last block. With only beam 0
+       enabled, engines 1 to 3 never saw it. On a timeout with no open block
+       (no RE at all, or exactly 12 REs since ``re_sos``) there was no energy
+       to carry it. A timeout that closed a one-RE block while the previous
+       block was still draining dropped the block and the mark with it. In each
+       case the selector waited forever, the set stayed busy, and every later
+       open of that set was refused.
+     - The end of an occasion is a flag of its closing frame, separate from
+       any energy. The lanes report it once the closing frame has passed the
+       buffer stage, whatever the enables, the open block or an overrun. Every
+       occasion produces results, with COUNT = 0 when no pair qualifies.
+     - ``+test=ends``: only beam 0 enabled, a timeout with no RE, a timeout
+       after exactly 12 REs since ``re_sos``, a timeout closing a one-RE block
+       during the previous block's drain.
+   * - S2
+     - high
+     - An RE sampled two cycles before the timeout was still in the derotation
+       when the flush token was issued. The token closed the block ahead of
+       it, so the RE was lost or, after a reopen at the next edge, landed in
+       the new occasion's first block.
+     - Fixed frames of S cycles. A flush token never takes a frame ahead of an
+       RE of its own occasion, and the closing frame follows the last RE's
+       frame. When the new occasion's first RE falls in the closing frame, the
+       frame emits the old block and starts a new block under the new tag.
+     - ``+test=ends``: an RE two cycles before the timeout, then a quick
+       reopen with REs.
+   * - S3
+     - medium
+     - A block of 12 REs that started in window 3 and ended in window 4. The
+       plan did not say which window it belonged to, so the model and the RTL
+       could put its energy in different windows.
+     - A block belongs to the window of its first RE, however it closes.
+     - ``+test=windows``: a block spanning a window boundary.
+   * - S4
+     - medium
+     - New settings were committed with OCC_DELAY raised from 20 to 500 before
+       a strobe. The commit was decided at the open, so the strobe fixed the
+       open 21 cycles later with the old delay while that open took the new
+       settings. The front end's REs, sent for the new delay, came after the
+       occasion had timed out and were dropped. A COMMIT written between strobe
+       and open had the same effect.
+     - Both are decided at the strobe. The open takes the commit only if
+       COMMIT was pending at the strobe, and then its delay is the staged
+       OCC_DELAY. A COMMIT written after the strobe waits for the next one.
+     - ``+test=settings``: OCC_DELAY changed with COMMIT, and COMMIT written
+       between strobe and open.
+   * - S5
+     - high
+     - The lanes kept an active and a pending settings copy. An occasion of
+       one RE, followed at once by an open with COMMIT, loaded the pending copy
+       while that RE was still in the derotation. When the RE reached the
+       lanes it switched to the pending copy and used the next occasion's
+       codebook and enables.
+     - Two settings copies, one per tag. The derotation, the lanes and the
+       selector read the copy of the tag their data carries. A set cannot
+       reopen before its results are written, so a copy is never rewritten
+       while its data is in flight.
+     - ``+test=occasions``: a one-RE occasion followed by an open with COMMIT
+       at the next edge.

@@ -1,0 +1,813 @@
+Sculptor-BSE specification
+==========================
+
+Sculptor-BSE is the uplink beam-selection engine of a network-controlled
+repeater. It takes the resource elements (REs) of PRACH and SRS occasions for
+four antenna streams from the digital front end, removes the Zadoff-Chu
+sequence, forms the energy of 64 codebook beams in each of 16 timing windows and
+reports the four strongest beam-window pairs. The strongest pair also goes
+straight to the access panel's controller on the steering output. A 256-bit
+forward bus of the front end passes through the block in two register stages.
+The block is hardened flat in ASAP7 at 1.0 GHz as one level, ``sculptor_bse``.
+
+You configure the block over APB3. You write the settings of the next occasion
+into staging registers and set COMMIT. A one-cycle slot strobe then schedules an
+occasion, which opens a programmable delay later, accepts REs for up to 16
+windows and closes at the RE marked last or at the end of its last window. When
+every energy of the occasion has been accumulated, the result registers are
+replaced, an interrupt cause is set and the strongest pair is driven on the
+steering output.
+
+Every port and register, and the outcome of requests that meet, is given in
+*Sculptor-BSE interface*.
+
+Parameters
+----------
+
+The lane count L is the parameter ``LANES`` of ``sculptor_bse``. It is planned
+at 8 and legal from 6 to 12. A lane spends S = ceil(64/L) cycles on each RE, so
+S is 8 at L = 8. Lane l works on beam b = k·L + l in step k of those S cycles.
+Beams of 64 and above do not exist, and their steps are idle. The front end must
+send REs at least S cycles apart.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Uncertainty (setup, hold)
+     - Domain
+   * - ``clk``
+     - 1.000 ns
+     - 10 ns
+     - 30 ps, 8 ps
+     - compute, registers, forward bus
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 30 ps, 8 ps
+     - APB bridge, interrupt output
+
+The two clocks are asynchronous. Three signals cross between them through
+two-flop synchronisers: the APB request into ``clk``, the acknowledge back into
+``pclk`` and the masked interrupt into ``pclk``. The compute reset reaches
+``pclk`` through a reset synchroniser of its own (see `Resets`_). The address,
+write data, read data and error of an access cross as buses without
+synchronisers. They are held stable from before the request is
+raised until after the acknowledge is seen, so they are never sampled while
+they change.
+
+Resets
+------
+
+Each reset pin is active low and feeds a ``reset_synchroniser`` of two flops
+with asynchronous reset. Its output asserts as soon as the pin falls and
+releases on the second edge of its clock after the pin rises. ``rst_n`` feeds
+one synchroniser clocked by ``clk`` and a second one clocked by ``pclk``, whose
+output tells the APB bridge that the ``clk`` domain is in reset. ``presetn``
+feeds one synchroniser clocked by ``pclk``. Every other flop has a synchronous
+reset or none, because no ASAP7 scan flop has a reset pin. Both clocks must
+therefore run while a reset is asserted. Every clock gate is enabled during its
+domain's reset, so the reset reaches every flop behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it resets
+   * - ``rst_n``
+     - 64 ``clk`` cycles and 4 ``pclk`` cycles
+     - the whole ``clk`` domain, including every register and setting
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - the APB bridge and the ``irq`` flop
+
+``rst_n`` must be long enough for the ``pclk`` side to see it, for the bridge to
+drop its request, and for the ``clk`` side to see that request fall before its
+own reset ends. Four ``pclk`` cycles cover the first two steps, and 64 ``clk``
+cycles keep the ``clk`` domain in reset well beyond the third. Whichever of the
+two lengths takes longer applies.
+
+A reset of the ``clk`` domain alone (``rst_n`` low, ``presetn`` high) clears
+every staging register, settings copy, counter, interrupt cause, result
+register and steering output, and empties every pipeline. An occasion in
+progress is lost without a result. SRAM contents are not cleared, and they need
+not be, because a word is always written before it is read (see
+`Accumulator banks`_). While the ``clk`` domain is in reset, every APB access
+completes at once with PSLVERR = 1 and PRDATA = 0, and no access made before or
+during the reset is performed after it. ``irq`` falls once the cleared causes
+have passed its synchroniser.
+
+A reset of the ``pclk`` domain alone (``presetn`` low, ``rst_n`` high) resets
+only the APB bridge and the ``irq`` flop. Registers, occasions in progress and
+results are not affected. A transfer in progress is abandoned. Its access is
+performed if its request had already reached the ``clk`` domain, and is not
+performed otherwise, so you repeat any access that was in progress. The
+handshake recovers by itself, because the ``clk`` side drops its acknowledge
+once the request is low and the bridge starts no transfer until it sees the
+acknowledge low.
+
+The ``clk`` domain leaves reset at the second or third ``clk`` edge after
+``rst_n`` rises. Edges of ``clk`` in this document are counted from the first
+edge after that release, and pins sampled before it are ignored. The forward
+pipe has no reset and keeps passing ``fwd_in`` to ``fwd_out`` through both
+resets.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` at 1 GHz, ``pclk`` at 100 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both at 10 ns
+
+In ``scan_mode`` every clock gate is opened through its test pin (SE), and the
+output of each reset synchroniser follows its reset pin directly, so the tester
+controls both resets. A scan chain never mixes the two clocks, so no lockup
+latches are needed.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Clock
+   * - Derotation
+     - ``derotation``, ``zc_phase``, ``trig_table``, ``complex_multiplier``
+     - ``clk``
+   * - Beam lanes
+     - ``beam_lane`` (L instances)
+     - ``clk``
+   * - Accumulator banks
+     - ``accumulator_bank`` (4 instances), ``sram_256x32`` (8 instances)
+     - ``clk``
+   * - Selector
+     - ``selector``
+     - ``clk``
+   * - Control
+     - ``control``
+     - ``clk``
+   * - Registers and APB
+     - ``register_file``, ``apb_bridge``, ``synchroniser``
+     - ``clk``, ``pclk``
+   * - Forward pipe
+     - ``forward_pipe``
+     - ``clk``
+   * - Shared cells
+     - ``clock_gate``, ``reset_synchroniser``
+     - both
+
+An RE passes the units in this order. The west-edge input register samples it,
+and control stamps it with its occasion tag, window and block flags. The
+derotation removes the sequence and broadcasts the result to every lane. Each
+lane rotates the four streams by its beams' phases, sums them and accumulates
+each beam over a block. At the end of a block each lane squares its beams'
+sums into energies, and the bank engines add them into the SRAMs. The selector
+follows the engines' writes and, once the occasion is complete, reports its
+results.
+
+Derotation
+~~~~~~~~~~
+
+The derotation registers ``re_data``, ``re_sos`` and ``re_last`` at the west
+edge, at the same edge at which control registers the RE's acceptance, tag,
+window and first-RE flag. ``zc_phase`` keeps the sequence phase and step and
+gives each accepted RE its phase. The phase is multiplied by SEQ_SCALE to give
+an 8-bit angle, ``trig_table`` gives its cosine and sine from a quarter-wave
+table, and four ``complex_multiplier`` instances derotate the four streams in
+two pipeline stages. Five register stages, the input register included, take
+the RE from the pins to a holding register. The derotation reads the sequence settings
+from the settings copy of the RE's tag.
+
+The derotation also holds the free-running step counter of the lanes (see
+`Beam lanes and frames`_). A derotated RE waits in the holding register until
+the next frame start, and then moves into the broadcast register with the
+frame's flags. The broadcast register drives 104 bits of data (four streams of
+13-bit I and Q) and the flags to every lane.
+
+Beam lanes and frames
+~~~~~~~~~~~~~~~~~~~~~
+
+The lanes work in fixed frames of S cycles. The step counter, reset to 0, counts
+from 0 to S − 1 and is broadcast every cycle. A frame begins at step 0 and
+carries at most one RE, because REs arrive at least S cycles apart. The path
+from the pins to the lanes therefore takes between 0 and S − 1 cycles more than
+its register stages. The frame's flags change only at step 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame flag
+     - Meaning
+   * - RE present
+     - the frame carries an RE, with its tag
+   * - load
+     - the RE starts a new block, so each accumulator takes its contribution
+       instead of adding it
+   * - emit
+     - the open block closes in this frame, and each accumulator's value from
+       before this frame's add is emitted
+   * - emit tag, emit window
+     - tag and window of the closing block
+   * - end
+     - this frame ends the occasion of the emit tag, with or without an emitted
+       block
+
+Each lane registers the broadcast RE once per frame. In step k it selects the
+four phases of beam k·L + l, rotates each stream, sums the four streams and
+adds the sum into that beam's 20-bit I and Q accumulator. A step contributes
+only if the frame carries an RE and the beam is enabled in the settings copy of
+the RE's tag. A step emits only if the frame's emit flag is set and the beam is
+enabled in the copy of the emit tag. Each lane holds its own rows of the
+codebook and its beam enables, so no phase word crosses between lanes.
+
+A block closes in the frame of the RE that starts the next block, or in the
+closing frame of its occasion. The closing frame is the frame after the one that
+carries the occasion's last RE. At a timeout a flush token takes the place of a
+last RE and gives the closing frame. A flush token never takes a frame ahead of
+an RE of its own occasion that is still in the derotation, so an RE sampled just
+before a timeout still joins its block. When the first RE of the next occasion
+falls in the closing frame, the frame carries both. The old block is emitted
+under the old tag, and the new RE starts a block under the new tag.
+
+At an emission each enabled beam's I and Q enter a pipelined squarer, and the
+energy goes into the lane's output buffer, one slot per step. The buffer also
+records the block's tag and window, and whether the block is the first accepted
+one of its lane and window in this occasion. A lane accepts a closing block only
+if no slot of its buffer is still valid when the block's first emission
+arrives. Otherwise the lane drops its part of the block whole, which is an
+overrun. Each lane decides for its own beams. All lanes run in lockstep. When
+the closing frame has passed the buffer stage, the lanes report the end of that
+occasion to the selector. This end report does not depend on beam enables, on
+whether a block was open, or on overruns.
+
+Accumulator banks
+~~~~~~~~~~~~~~~~~
+
+There are two sets, A for tag 0 and B for tag 1. Each set has four SRAMs
+(``fakeram7_256x32`` behind the ``sram_256x32`` wrapper). Bank j holds the beams
+with b mod 4 = j, at word address 16·w + b/4 for window w, with integer
+division. Four engines, one per bank index, serve both sets, and the tag of each
+energy selects the set. Engine j sees 16 candidates, the buffer slots of beams
+4i + j for i = 0 to 15, which come from lane b mod L, slot b/L. It takes the
+lowest-index valid candidate and issues one update every two cycles. In the
+first cycle it reads the word, and in the second it adds with saturation at
+2^32 − 1 and writes. An SRAM's read data is valid only in the cycle after the
+read.
+
+A written bit is kept for each set, window and lane. It is cleared when that
+set opens, and set when a block of that lane and window is accepted into the
+lane's buffer. A block accepted while its bit was clear writes its energies
+without reading, so the word starts at that energy. A set is therefore never
+cleared, and a word left by an earlier occasion is never read.
+
+A beam's next energy comes at least one frame after the previous one, and the
+previous block has drained by then or the new block is dropped. An engine can
+therefore never read a word that has a write to it pending, so it has no
+forwarding path. An assertion in the RTL checks this case, and a second one
+checks that no SRAM sees two requests in one cycle.
+
+Selector
+~~~~~~~~
+
+The selector never reads the SRAMs. For each set and bank it keeps a sorted list
+of four entries (energy, beam, window), built from the engines' writes. A write
+of value v to a pair updates the pair's entry if the list holds it, and
+otherwise enters the list when v ranks above the fourth entry. Accumulated
+energies only grow, so at the end each list holds the four highest final values
+of its bank. An open of a set empties that set's lists.
+
+The selector keeps a copy of THRESHOLD and of the donor-beam map for each tag,
+and flags for each tag that record an overrun or a timeout. An occasion is done
+when its end report has arrived, no lane buffer holds an energy of its tag and
+no engine has an update of its tag in flight. The selector then merges the four
+lists of that set into a sorted top four in 16 cycles, one entry a cycle,
+dropping energies not strictly above the occasion's threshold. It then replaces
+the result registers, drives the steering outputs and reports the set as
+finished to control. Results come out in the order in which the occasions
+opened. If both sets are done in the same cycle, the older occasion goes first.
+
+Control
+~~~~~~~
+
+Control samples ``slot_strobe``, ``re_valid`` and ``re_last`` at every edge. It
+schedules and opens occasions, keeps the occasion tag and the window count,
+stamps every accepted RE, issues the flush token at a timeout, and raises the
+events behind the interrupt causes and counters. The rules it follows are given
+in `Occasions`_.
+
+Registers and APB
+~~~~~~~~~~~~~~~~~
+
+The register file lives in the ``clk`` domain, and every register is
+clock-gated by its write or update enable. ``apb_bridge`` is an APB3 slave in
+the ``pclk`` domain. At the access phase of a transfer it captures the address,
+direction and write data into hold registers and raises a request. The request
+passes a two-flop synchroniser into ``clk``, where the access is performed in
+one cycle and the read data and error are held. An acknowledge passes a two-flop
+synchroniser back into ``pclk``, the bridge raises PREADY for one cycle and
+drops the request. The bridge starts the next transfer only after it sees the
+acknowledge fall. An access takes about six ``pclk`` cycles.
+
+The interrupt causes are sticky bits in the register file. Their masked OR
+passes a two-flop synchroniser into ``pclk`` and one more ``pclk`` flop, which
+drives ``irq``.
+
+Forward pipe
+~~~~~~~~~~~~
+
+``forward_pipe`` delays ``fwd_in`` by exactly two ``clk`` cycles into
+``fwd_out``. It holds two 256-bit register stages with no reset. Stage 1 is
+placed by the west edge and stage 2 by the east edge, so the wires between them
+have a whole cycle. The stages are clocked through their own clock gate, whose
+enable is tied to 1, so that their clock tree can be found and their power
+reported apart.
+
+Occasions
+---------
+
+Edge c of ``clk`` samples the pins. An occasion goes through these steps.
+
+#. **Strobe.** ``slot_strobe`` sampled as 1 at edge c\ :sub:`s`, with
+   CTRL.ENABLE = 1 and no open scheduled, schedules an open at edge
+   c\ :sub:`o` = c\ :sub:`s` + D + 1. If COMMIT is pending at the strobe
+   (its value before edge c\ :sub:`s`), the open will take the staged settings
+   and D is the staged OCC_DELAY. Otherwise D is the OCC_DELAY in force. A
+   strobe sampled with ENABLE = 0 is ignored and not counted.
+#. **Open.** At edge c\ :sub:`o` the occasion opens with tag T′, the inverse of
+   the previous occasion's tag. The first occasion after reset has tag 0, and
+   the tags then alternate. If the strobe took the commit, every staged setting
+   is copied into the settings copy of T′ and into the OCC_DELAY and WIN_LEN in
+   force, and COMMIT clears. Otherwise copy T′ takes the values of the other
+   copy. The open also clears the written bits, lists and flags of set T′.
+#. **Accept.** Every RE sampled with ``re_valid`` = 1 at edges c\ :sub:`o` to
+   c\ :sub:`end` is accepted and stamped with the tag and its window. Window w
+   covers edges c\ :sub:`o` + w·W to c\ :sub:`o` + (w + 1)·W − 1, where W is the
+   WIN_LEN in force, and W = 0 behaves as 1.
+#. **Close.** The occasion closes after the edge that samples an accepted RE
+   with ``re_last``. If no such RE comes, it closes after edge
+   c\ :sub:`o` + 16·W − 1 with a timeout, which sets the TIMEOUT cause and the
+   occasion's TIMEOUT flag. An RE with ``re_last`` sampled at that last edge
+   closes the occasion normally, without a timeout. That closing edge is
+   c\ :sub:`end`, and the next open may come at the edge right after it.
+#. **Results.** Once every energy of the occasion is written, the results are
+   produced as described in `Results`_.
+
+An open is refused if an occasion is still open at c\ :sub:`o`, or if set T′
+still holds an unfinished occasion, one whose results have not yet been
+produced. A refused open sets the OVERLAP cause and increments OVERLAP_COUNT,
+and changes neither the tag, the settings copies, the settings in force nor
+COMMIT. A strobe sampled while an open is scheduled (edges c\ :sub:`s` + 1 to
+c\ :sub:`o` inclusive) is refused in the same way. A strobe that comes while an
+occasion is open but no open is scheduled is accepted, and its open is refused
+later if the occasion is still open then.
+
+An RE sampled with ``re_valid`` = 1 while no occasion is open is dropped and
+increments DROPPED_RE. Control holds the state of the occasion in STATUS, with
+OPEN, SCHEDULED, the tag of the last opened occasion and whether each set holds
+an unfinished occasion.
+
+Blocks
+~~~~~~
+
+An accepted RE starts a new block if it is the first RE of its occasion, if
+``re_sos`` = 1, or if the open block already holds 12 REs. A block closes when
+the next RE that starts a block arrives, or when its occasion ends, either at
+the RE with ``re_last`` (which is the block's last RE) or at the timeout. A
+block belongs to the window of its first RE, however it closes.
+
+An overrun drops a block of one lane whole, sets the OVERRUN cause and the
+occasion's OVERRUN flag, and increments OVERRUN_COUNT. OVERRUN_COUNT counts
+closing blocks of which at least one lane dropped its part. At L = 8, with an RE
+every 8 cycles, blocks of 5 or more REs never overrun. Shorter blocks may,
+depending on how far the previous block has drained.
+
+Results
+~~~~~~~
+
+Every occasion produces results, including one with no beam enabled, one that
+timed out with no open block and one whose blocks were all dropped. The results
+are up to four (beam, window, energy) pairs whose energy is strictly above the
+occasion's THRESHOLD. They are ordered by energy, highest first, then by lower
+beam, then by lower window. The energy of a pair is defined in
+`Bank accumulation`_. The result registers are replaced at once in one cycle,
+with COUNT = 0 if no pair qualifies, and the RESULT cause is set.
+
+When COUNT is 1 or more, ``steer_valid`` is high for one cycle, and
+``steer_access_beam`` and ``steer_window`` give the strongest pair.
+``steer_donor_beam`` is the entry of that beam in the occasion's donor-beam map.
+The steering outputs hold their values until the next update. An occasion with
+COUNT = 0 gives no ``steer_valid`` and leaves the steering outputs unchanged.
+
+Settings
+--------
+
+You write the codebook, beam enables, donor-beam map, threshold, sequence and
+window settings into staging registers, and then set COMMIT. The next strobe
+that finds COMMIT pending takes them, and its open copies them in one cycle and
+clears COMMIT. Reading COMMIT tells you whether your settings have been taken.
+OCC_DELAY and WIN_LEN are used only by control, which keeps one value of each in
+force. Every other setting is kept in two copies, one per tag. The derotation,
+the lanes and the selector read the copy of the tag that their data carries.
+
+A set cannot reopen until its previous occasion has produced its results, so a
+copy is never rewritten while data of its tag is still in the pipeline. The
+copies replace an earlier scheme of an active and a pending copy. In that
+scheme an occasion of one RE, followed at once by an open with COMMIT, could
+load the pending copy before that RE reached the lanes, so the RE used the next
+occasion's settings. The two copies take the same number of flops as the active
+and pending pair.
+
+Arithmetic
+----------
+
+The rules below are exact. The reference model and the testbench follow them to
+the bit.
+
+Sequence phase
+~~~~~~~~~~~~~~
+
+``zc_phase`` keeps an 11-bit phase p and an 11-bit step d. At an RE with
+``re_sos`` = 1, and at the first RE of an occasion, the sequence restarts with
+p = SEQ_PHASE0 and d = SEQ_STEP0. Every accepted RE uses the current p, after
+which p ← (p + d) mod N and d ← (d + u) mod N, with N = SEQ_N and u = SEQ_ROOT.
+Each modular add forms s = x + y in 12 bits and takes s − N if s ≥ N, keeping
+the lower 11 bits. This is the true remainder when both operands are below N.
+With N = 0 the compare always holds and nothing is subtracted.
+
+The phase then follows p(n) = u·n(n + 1)/2 mod N. For a symbol that starts at
+sequence index n\ :sub:`0`, you write SEQ_PHASE0 = p(n\ :sub:`0`) and
+SEQ_STEP0 = u·(n\ :sub:`0` + 1) mod N.
+
+Angle and table
+~~~~~~~~~~~~~~~
+
+The angle index a is bits 23 to 16 of the 35-bit product p · SEQ_SCALE. You
+write SEQ_SCALE = floor(2^24 / N), so a is close to 256·p/N without a divider
+(120,699 for N = 139). The table holds T[i] = round(127·sin(2πi/256)) for
+i = 0 to 64 as 8-bit signed values. With quadrant q = a[7:6] and r = a[5:0]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sin(a)
+   * - 0
+     - T[r]
+   * - 1
+     - T[64 − r]
+   * - 2
+     - −T[r]
+   * - 3
+     - −T[64 − r]
+
+The cosine is cos(a) = sin((a + 64) mod 256). Below, C = cos(a) and S = sin(a).
+
+Derotation of a stream
+~~~~~~~~~~~~~~~~~~~~~~
+
+Stream s of an RE carries I in ``re_data[24s+11:24s]`` and Q in
+``re_data[24s+23:24s+12]``, both 12-bit two's complement. Its derotated value is
+
+   I′ = (I·C − Q·S) >>> 7
+
+   Q′ = (I·S + Q·C) >>> 7
+
+where >>> 7 is an arithmetic shift (floor), and the result is 13 bits signed.
+This multiplies the stream by e\ :sup:`+j2πa/256`, the conjugate of the
+sequence value. Every result fits in 13 bits.
+
+Beam rotation and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CODEBOOK b holds the phase of stream s of beam b in bits 3s + 2 to 3s. A phase
+ph from 0 to 7 rotates the stream (x, y) = (I′, Q′) by ph · 45 degrees. It is
+first rotated by 90 degrees times ph >> 1, giving (c, d) as 14-bit signed
+values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ph >> 1
+     - (c, d)
+   * - 0
+     - (x, y)
+   * - 1
+     - (−y, x)
+   * - 2
+     - (−x, −y)
+   * - 3
+     - (y, −x)
+
+If ph is odd, the result is (((c − d)·181) >>> 8, ((c + d)·181) >>> 8), again
+rounded down. If ph is even, it is (c, d). The four rotated streams are summed,
+and the sums of a block's REs are accumulated into 20-bit signed I and Q,
+starting from the block's first RE. The largest possible magnitude is
+12 · 4 · 5,792 = 278,016, below 2^19, so no overflow occurs.
+
+The energy of a beam in a block is (I·I + Q·Q) >> 16, the upper 24 bits of the
+40-bit unsigned sum. A beam that is disabled in the occasion's copy of
+BEAM_ENABLE produces no energy.
+
+Bank accumulation
+~~~~~~~~~~~~~~~~~
+
+The energy of a pair (b, w) in an occasion is the 32-bit saturating sum, with
+saturation at 2^32 − 1, of the energies of beam b over the occasion's accepted
+blocks that belong to window w. A block dropped on overrun contributes nothing.
+A pair that received no energy has energy 0 and can never qualify, because a
+result must be strictly above THRESHOLD.
+
+Throughput and latency
+----------------------
+
+At L = 8 an RE enters every 8 cycles, which is 125 M REs/s per stream. A full
+block of 12 REs closes every 96 cycles. With every beam enabled, each bank
+receives 16 energies per block at every L, and its engine writes them in 32
+cycles at one update per two cycles. A block of 5 REs gives the engines 40
+cycles, so blocks of 5 or more REs never overrun. The shortest block met in
+practice, the 7-RE tail of a 139-RE PRACH symbol, gives them 56 cycles.
+
+The steering latency runs from the edge that samples the occasion's last RE to
+the edge at which ``steer_valid`` is first seen high. It must be at most 400
+cycles. The budget at L = 8 follows from the frames. The last RE waits up to
+S − 1 cycles for its frame, and its block is emitted in the closing frame one
+frame later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after the last RE is sampled
+     - Cycles at L = 8
+   * - Input register and derotation into the holding register
+     - 5
+   * - Wait for the next frame start
+     - 0 to 7
+   * - Broadcast and lane input registers
+     - 2
+   * - Frame of the last RE, up to the closing frame
+     - 8
+   * - Lane pipeline, first emission of the closing frame
+     - 4
+   * - Squarer and output buffer
+     - 4
+   * - Drain of 16 energies per engine, last update written
+     - 35
+   * - Merge of the four lists
+     - 16
+   * - Result and steering registers
+     - 2
+   * - Total, against the limit of 400
+     - 76 to 83
+
+Each bank receives two energies per step of the closing frame and takes one
+every two cycles, so the engines and not the lanes set the drain time. At any L
+the total is 68 + S cycles plus a wait of up to S − 1. A timeout gives the same
+figure, counted from the occasion's last edge. The selector is busy for about 18
+cycles per occasion, so back-to-back occasions of any length keep the same
+latency. The testbench prints the worst figure it measures as
+``steering_latency_cycles``, and the workload run prints the RE interval as
+``re_interval_cycles``.
+
+Power
+-----
+
+Every clock gate's enable is the OR of its unit's work, of valid data still in
+its stages, and of its domain's reset. A gate can therefore never stop with work
+inside, and the synchronous reset reaches every flop behind it. The test pin
+(SE) of every gate is ``scan_mode``. Valid bits and control outputs sit on
+ungated flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated flops
+     - Enable, besides the reset
+   * - Derotation input register and stages
+     - an accepted RE or a flush token at the input, or valid data in a stage
+   * - Holding and broadcast registers
+     - a load of a new RE or of new frame flags
+   * - Each lane pipeline stage
+     - the valid bit of its step, set only for an enabled beam with an RE or an
+       emission
+   * - Each beam's accumulator
+     - its step, when the frame carries an RE and the beam is enabled
+   * - Squarer stages and output buffer slots
+     - an emission of an enabled beam, and a slot load
+   * - Settings copies
+     - an open of that tag
+   * - Bank engines
+     - a valid candidate or an update in flight
+   * - Selector lists and merge
+     - an engine write, an open or a merge in progress
+   * - Each register of the register file
+     - its write or update enable
+   * - APB bridge hold registers
+     - a capture or a returning acknowledge
+   * - Forward pipe
+     - always (enable tied to 1)
+
+Lane activity therefore scales with the enabled beam-steps. Operand isolation
+comes from the same gated registers. The rotation, the 181 scaling and the
+four-stream adder take their operands from a stage register that loads only on
+a valid step, so a disabled step presents the previous operands and nothing
+toggles. The squarer's inputs load only at an emission, and an engine's adder
+inputs only at an update. No gating logic is placed on the accumulation
+path, which the architecture fixes at one cycle.
+
+Synthesis uses LVT cells first and SLVT cells only where timing needs them, up to
+25% of cells. Standard-cell power is measured at TT on the final netlist with
+extracted parasitics and the testbench's activity. The forward pipe and its
+clock branch are reported apart and excluded. SRAM power is excluded because the
+SRAM model has no power data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload (testbench run)
+     - Activity
+     - Limit
+   * - load (``+test=workload``)
+     - back-to-back SRS occasions, 64 beams enabled, an RE every S cycles
+     - reference
+   * - idle (``+test=idle``)
+     - clocks running, ENABLE = 1 after a configuration, no strobe, no RE
+     - at most 15% of load
+   * - prach16 (``+test=prach16``)
+     - one PRACH occasion (N = 139), beams 0 to 15 enabled
+     - at most 40% of load
+   * - prach16_strided (``+test=prach16_strided``)
+     - one PRACH occasion, beams 0, 4, 8 to 60 enabled
+     - at most 40% of load
+
+At L = 8, beams 0 to 15 give every lane two enabled steps out of eight, and the
+strided set gives lanes 0 and 4 eight steps each and the others none. The two
+runs check that the power follows the enabled beam-steps wherever they fall.
+
+Floorplan
+---------
+
+The outline is a rectangle, 1.6 times as wide (west to east) as it is high, at
+54% starting utilization. It is sized from the cell area after the scan swap,
+because every flop grows by 0.073 µm² when it becomes a scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+   * - Standard cells, about 52,000 (estimate)
+     - about 7,000 µm²
+   * - Scan swap, about 12,900 flops at 0.073 µm²
+     - about 940 µm²
+   * - SRAMs, 8 at 8.36 µm by 42 µm
+     - 2,809 µm²
+   * - Total
+     - about 10,750 µm²
+   * - Core at 54% utilization
+     - about 19,900 µm²
+   * - Core at 1.6:1
+     - about 178 µm by 111 µm
+
+These figures rest on the cell estimate. The first synthesis sets the real
+figure, and the outline is sized again from it before the first placement.
+
+Placement
+~~~~~~~~~
+
+.. code-block:: text
+
+    north: APB, strobe, steering, irq, clocks, resets, scan
+   +------------+----------------------------------------+--------------+
+   | RE pins    | lanes 0 to L/2-1                       | control,     |
+   | west       | broadcast wires on M4                  | registers,   |
+   | derotation | lanes L/2 to L-1                       | APB bridge   |
+   |            | bank engines and selector              |              |
+   | fwd stage 1| [B0 A0] [B1 A1] [B2 A2] [B3 A3]  SRAMs | fwd stage 2  |
+   +------------+----------------------------------------+--------------+
+    west: fwd_in (south band), RE pins (middle)   east: fwd_out (south band)
+
+The SRAMs stand in pairs along the south edge, with each set B macro mirrored
+beside its set A macro so that both pin edges face one shared channel. The
+engines and selector sit just north of the pairs, and lane logic may use the
+rows beside them. The derotation sits beside the RE pins, and its broadcast
+wires run east on M4 between the two rows of lanes. Control, the register file
+and the APB bridge sit in the north-east corner by their pins. The forward bus
+enters and leaves in the south band and crosses on M6 over the SRAMs, which
+block only M1 to M4. The 42 µm height of the SRAM band holds 656 M6 tracks for
+its 256 wires, away from the broadcast wires on M4. ``fwd_out`` keeps the order
+and height of ``fwd_in``. ``clk`` enters near the middle of the north edge.
+
+Pins
+~~~~
+
+West and east pins use the horizontal layers M4 and M6, and north pins the
+vertical layers M5 and M7. The south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Ports
+   * - West
+     - 355
+     - ``re_valid``, ``re_sos``, ``re_last``, ``re_data`` (99, middle),
+       ``fwd_in`` (256, south band)
+   * - East
+     - 256
+     - ``fwd_out`` (south band)
+   * - North
+     - 138
+     - APB and ``irq`` (82), ``slot_strobe`` (1), steering (17), clocks and
+       resets (4), ``scan_en`` and ``scan_mode`` (2), ``scan_in`` and
+       ``scan_out`` (32)
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M1 to M7, and M8 and M9 carry power only. The grid has M1
+and M2 rails in the standard-cell rows, M5 straps that also tap the SRAMs' M4
+supply pins, and an M8 and M9 mesh joined to the straps by via stacks through
+M6 and M7. The block's supply pins are on M9.
+
+Static IR drop must stay within 2% per rail, which is 14 mV at 0.7 V. Each SRAM
+is taken as 2 mW because the SRAM model has no power data. The block is one
+level, so it uses the whole 2%.
+
+Scan
+----
+
+There are 16 scan chains. Chains 0 to 14 hold ``clk`` flops and chain 15 holds
+the ``pclk`` flops, with ``scan_in[n]`` and ``scan_out[n]`` for chain n. Flops
+are swapped for scan flops after the floorplan, and the chains are stitched by
+location after global placement, so the RTL leaves ``scan_in`` and ``scan_en``
+unread and ties ``scan_out`` to 0. The three reset synchronisers' flops are not
+scanned. In ``scan_mode`` the clock gates open through their test pin and each
+reset synchroniser's output follows its pin, as described in `Modes`_. The ``clk``
+chains hold about 850 flops each.
+
+Lane count
+----------
+
+L is set by trial synthesis to the count whose cell total lands nearest 52,000,
+among 6, 7, 8, 10 and 11. L = 9 and L = 12 give the same S as 8 and 11 with one
+more lane, so they are not used. This document plans L = 8, and the trial
+figures are kept in the records of runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - S (RE interval in cycles)
+     - Beam slots (L·S)
+   * - 6
+     - 11
+     - 66
+   * - 7
+     - 10
+     - 70
+   * - 8
+     - 8
+     - 64
+   * - 10
+     - 7
+     - 70
+   * - 11
+     - 6
+     - 66
+
+Note that the RE interval limit of 8 cycles holds only from L = 8 upward, so a
+count of 6 or 7 would miss it. The ID register reports L in its low byte.
+
+Integration notes
+-----------------
+
+Both clocks must run while either reset is asserted, and each reset must last
+its minimum length. The front end must send REs at least S cycles apart and
+hold ``slot_strobe`` high for one cycle only, since each sampled 1 counts as a
+strobe. The forward bus adds exactly two ``clk`` cycles between ``fwd_in`` and
+``fwd_out`` and is not affected by either reset. Every ``clk`` port goes
+straight to or comes straight from a flop at the block edge, so the port
+budgets in *Sculptor-BSE interface* hold with the external delays given there.
+A chip that places the block inside a hierarchy adds the drop of its own grid to
+the block's 14 mV.
