@@ -1,0 +1,1183 @@
+# Sculptor-BSE case generator
+
+import argparse
+import cmath
+import filecmp
+import math
+import os
+import random
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.dont_write_bytecode = True
+
+from bse_model import (
+    ADDRESS_BEAM_ENABLE_HI, ADDRESS_BEAM_ENABLE_LO, ADDRESS_CODEBOOK, ADDRESS_COMMIT, ADDRESS_CTRL,
+    ADDRESS_DONOR_MAP, ADDRESS_DROPPED_RE, ADDRESS_ID, ADDRESS_INT_ENABLE, ADDRESS_INT_STATUS,
+    ADDRESS_OCC_DELAY, ADDRESS_OVERLAP_COUNT, ADDRESS_OVERRUN_COUNT, ADDRESS_RESULT_ENERGY,
+    ADDRESS_RESULT_INFO, ADDRESS_RESULT_PAIR, ADDRESS_SEQ_SCALE, ADDRESS_STATUS, ADDRESS_THRESHOLD, ALL_BITS,
+    BEAMS, GENERATED_LINE, OPCODE_APB_READ, OPCODE_APB_WRITE, OPCODE_CYCLE, OPCODE_DRAIN, OPCODE_END,
+    OPCODE_IDLE, STAGED_FIELDS, STEPS, TIMINGS, AmbiguousCase, Model, Sequence, Settings, Timing,
+    check_case, encode_command, join_streams,
+)
+
+SEED = 20240611
+CASE_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+ALL_BEAMS = (1 << BEAMS) - 1
+DELAY = 4
+NOISE = 120
+
+# Typical pause of one APB access, for the cycle estimate only
+NOMINAL_TIMING = Timing("nominal", (70, 70), (80, 80), (100, 100))
+
+
+def scale_for(modulus):
+    return (1 << 24) // modulus
+
+
+def grid_entry(horizontal, vertical):
+    return (horizontal & 7) << 3 | (vertical & 7) << 6 | ((horizontal + vertical) & 7) << 9
+
+
+def grid_codebook():
+    return [grid_entry(beam & 7, beam >> 3) for beam in range(BEAMS)]
+
+
+def coarse_codebook(beams):
+    codebook = grid_codebook()
+    for index, beam in enumerate(beams):
+        codebook[beam] = grid_entry(2 * (index & 3), 2 * (index >> 2))
+    return codebook
+
+
+def shuffled_codebook(seed):
+    entries = grid_codebook()
+    random.Random(seed).shuffle(entries)
+    return entries
+
+
+def donor_table(multiplier, offset):
+    return [(beam * multiplier + offset) % BEAMS for beam in range(BEAMS)]
+
+
+def direction(settings, beam):
+    entry = settings.codebook[beam]
+    return (entry >> 3) & 7, (entry >> 6) & 7
+
+
+def clip(value):
+    return max(-2048, min(2047, int(round(value))))
+
+
+class OccasionPlan:
+
+    def __init__(self, builder, open_time, settings, scene=None, noise=NOISE):
+        self.builder = builder
+        self.open_time = open_time
+        self.settings = settings
+        self.window_length = max(settings.win_len, 1)
+        self.sequence = Sequence(settings)
+        self.count = 0
+        self.scene = scene or (lambda window: [])
+        self.noise = noise
+
+    def source(self, beam, amplitude, phase=0.0):
+        horizontal, vertical = direction(self.settings, beam)
+        return (horizontal, vertical, amplitude, phase)
+
+    def data(self, angle, sources, noise):
+        generator = self.builder.random
+        derotation = cmath.exp(-2j * math.pi * angle / 256)
+        streams = []
+        for stream in range(4):
+            value = 0
+            for horizontal, vertical, amplitude, phase in sources:
+                turn = math.pi / 4 * (horizontal * (stream & 1) + vertical * (stream >> 1))
+                value += amplitude * cmath.exp(1j * (phase - turn))
+            value *= derotation
+            value += complex(generator.gauss(0, noise), generator.gauss(0, noise)) if noise else 0
+            streams.append((clip(value.real), clip(value.imag)))
+        return join_streams(streams)
+
+    def re(self, offset, sos=0, last=0, sources=None, noise=None, data=None):
+        time = self.open_time + offset
+        window = offset // self.window_length
+
+        # Follow the sequence the block will remove
+        if self.count == 0 or sos:
+            self.sequence.restart()
+        angle = self.sequence.angle()
+        self.sequence.advance()
+        self.count += 1
+
+        # Make the four streams
+        if data is None:
+            if sources is None:
+                sources = self.scene(window)
+            data = self.data(angle, sources, self.noise if noise is None else noise)
+        self.builder.cycle(time, valid=1, last=last, sos=sos, data=data)
+        return time
+
+    def burst(self, first_offset, count, spacing=STEPS, sos_every=0, last=True, **options):
+        offset = first_offset
+        for index in range(count):
+            sos = int(bool(sos_every) and index % sos_every == 0)
+            final = int(last and index == count - 1)
+            self.re(offset, sos=sos, last=final, **options)
+            offset += spacing
+        return self.open_time + offset - spacing
+
+
+class CaseBuilder:
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.commands = []
+        self.events = {}
+        self.now = 0
+        self.staged = Settings()
+        self.checks = []
+
+    # Stimulus words
+
+    def cycle(self, time, strobe=0, valid=0, last=0, sos=0, data=0):
+        event = self.events.setdefault(time, [0, 0, 0, 0, 0])
+        if valid and event[1]:
+            raise ValueError("two REs at time %d" % time)
+        event[0] |= strobe
+        event[1] |= valid
+        event[2] |= last
+        event[3] |= sos
+        event[4] |= data
+
+    def strobe(self, time):
+        self.cycle(time, strobe=1)
+
+    def later(self, cycles):
+        return max([self.now] + [time + 1 for time in self.events]) + cycles
+
+    def flush(self):
+        for time in sorted(self.events):
+            if time < self.now:
+                raise ValueError("event at %d placed before time %d" % (time, self.now))
+            if time > self.now:
+                self.commands.append((OPCODE_IDLE, time - self.now))
+            self.commands.append((OPCODE_CYCLE,) + tuple(self.events[time]))
+            self.now = time + 1
+        self.events = {}
+
+    def wait_until(self, time):
+        self.flush()
+        if time > self.now:
+            self.commands.append((OPCODE_IDLE, time - self.now))
+            self.now = time
+
+    def write(self, address, data):
+        self.flush()
+        self.commands.append([OPCODE_APB_WRITE, address, data & ALL_BITS, None])
+        address &= 0xFFC
+        if address in STAGED_FIELDS:
+            name, mask = STAGED_FIELDS[address]
+            setattr(self.staged, name, data & mask)
+
+    def read(self, address, mask=ALL_BITS):
+        self.flush()
+        self.commands.append([OPCODE_APB_READ, address, None, mask, None])
+
+    def drain(self, readback=False):
+        self.flush()
+        self.commands.append([OPCODE_DRAIN, int(readback), None])
+
+    def finish(self):
+        self.flush()
+        self.commands.append((OPCODE_END,))
+
+    # Staged settings
+
+    def stage(self, **fields):
+        for address, (name, mask) in STAGED_FIELDS.items():
+            if name in fields and getattr(self.staged, name) != fields[name] & mask:
+                self.write(address, fields[name])
+
+    def stage_enables(self, mask):
+        if (self.staged.beam_enable ^ mask) & ALL_BITS:
+            self.write(ADDRESS_BEAM_ENABLE_LO, mask & ALL_BITS)
+        if (self.staged.beam_enable ^ mask) >> 32:
+            self.write(ADDRESS_BEAM_ENABLE_HI, mask >> 32)
+        self.staged.beam_enable = mask
+
+    def stage_codebook(self, codebook, beams=range(BEAMS)):
+        for beam in beams:
+            if self.staged.codebook[beam] != codebook[beam]:
+                self.write(ADDRESS_CODEBOOK + 4 * beam, codebook[beam])
+                self.staged.codebook[beam] = codebook[beam]
+
+    def stage_donors(self, donors, beams=range(BEAMS)):
+        groups = sorted({beam // 4 for beam in beams})
+        for group in groups:
+            members = range(4 * group, 4 * group + 4)
+            if any(self.staged.donor[beam] != donors[beam] for beam in members):
+                value = 0
+                for position, beam in enumerate(members):
+                    value |= donors[beam] << (8 * position)
+                    self.staged.donor[beam] = donors[beam]
+                self.write(ADDRESS_DONOR_MAP + 4 * group, value)
+
+    def stage_sequence(self, modulus, root, phase=0):
+        self.stage(seq_n=modulus, seq_root=root, seq_phase0=phase, seq_step0=root, seq_scale=scale_for(modulus))
+
+    def commit(self):
+        self.write(ADDRESS_COMMIT, 1)
+        return self.staged.copy()
+
+    def start(self, interrupts=0xF):
+        self.write(ADDRESS_CTRL, 1)
+        self.write(ADDRESS_INT_ENABLE, interrupts)
+
+    # Occasions
+
+    def occasion(self, strobe_time, delay, settings, **options):
+        self.strobe(strobe_time)
+        return OccasionPlan(self, strobe_time + delay + 1, settings, **options)
+
+    def expect(self, check):
+        self.checks.append(check)
+
+
+# Solving a case under every timing
+
+def prepare(commands):
+    prepared = []
+    for command in commands:
+        command = list(command)
+        if command[0] == OPCODE_APB_WRITE:
+            command[3] = 0
+        elif command[0] == OPCODE_APB_READ:
+            command[2] = 0
+            command[4] = 0
+        elif command[0] == OPCODE_DRAIN:
+            command[2] = 0
+        prepared.append(tuple(command))
+    return prepared
+
+
+def describe(first, second, index):
+    parts = []
+    for model in (first, second):
+        if index >= len(model.occasions):
+            parts.append("missing")
+            continue
+        occasion = model.occasions[index]
+        parts.append("tag %d, bound %s, timeout %s, blocks %s, pairs %s" % (
+            occasion.tag, occasion.bound_only, occasion.timeout,
+            [(block[0], block[1]) for block in occasion.blocks], occasion.pairs))
+    return " against ".join(parts)
+
+
+def solve(builder):
+    prepared = prepare(builder.commands)
+    runs = []
+    for timing in TIMINGS + [NOMINAL_TIMING]:
+        try:
+            runs.append(Model(timing).run(prepared))
+        except AmbiguousCase as error:
+            raise AmbiguousCase("%s (%s timing): %s" % (builder.name, timing.name, error))
+
+    # Compare the occasion lists
+    reference = runs[0]
+    words = [occasion.expected_word() for occasion in reference.occasions]
+    for model in runs[1:]:
+        other = [occasion.expected_word() for occasion in model.occasions]
+        if other != words:
+            index = next((index for index, pair in enumerate(zip(words, other)) if pair[0] != pair[1]), min(len(words), len(other)))
+            raise AmbiguousCase("%s: occasion %d depends on timing (%s): %s" % (
+                builder.name, index, model.timing.name, describe(reference, model, index)))
+        if model.drain_counts != reference.drain_counts:
+            raise AmbiguousCase("%s: drain counts depend on timing" % builder.name)
+
+    # Fill in reads, errors and drain counts
+    final = []
+    access = 0
+    drain = 0
+    for command in builder.commands:
+        command = list(command)
+        if command[0] in (OPCODE_APB_READ, OPCODE_APB_WRITE):
+            results = [model.reads[access] for model in runs]
+            access += 1
+            errors = {result[2] for result in results}
+            if len(errors) != 1:
+                raise AmbiguousCase("%s: error of access %d depends on timing" % (builder.name, access))
+            if command[0] == OPCODE_APB_READ:
+                mask = command[3]
+                for result in results:
+                    mask &= result[1]
+                values = {result[0] & mask for result in results}
+                if len(values) != 1:
+                    raise AmbiguousCase("%s: read of 0x%03x at access %d depends on timing" % (builder.name, command[1], access))
+                command[2] = values.pop()
+                command[3] = mask
+                command[4] = errors.pop()
+            else:
+                command[3] = errors.pop()
+        elif command[0] == OPCODE_DRAIN:
+            count = reference.drain_counts[drain]
+            command[1] = int(count > 0 and reference.occasions[count - 1].readback)
+            command[2] = count
+            drain += 1
+        final.append(tuple(command))
+    builder.commands = final
+
+    for check in builder.checks:
+        check(reference)
+    return reference, runs[-1].time
+
+
+def write_case(builder, folder):
+    command_path = os.path.join(folder, builder.name + ".cmd.hex")
+    expected_path = os.path.join(folder, builder.name + ".exp.hex")
+    with open(command_path, "w") as handle:
+        handle.write(GENERATED_LINE + "\n")
+        for command in builder.commands:
+            handle.write(encode_command(command) + "\n")
+    reference = builder.reference
+    with open(expected_path, "w") as handle:
+        handle.write(GENERATED_LINE + "\n")
+        for occasion in reference.occasions:
+            handle.write("%064x\n" % occasion.expected_word())
+        handle.write("%064x\n" % 0)
+    failures = check_case(command_path, expected_path)
+    if failures:
+        raise AssertionError("%s: written files disagree with the model: %s" % (builder.name, failures[0]))
+
+
+# Checks on the model's answer
+
+def require(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def expect_shape(builder, count, bound=(), timeouts=(), counts=None, strongest=None):
+    def check(model):
+        occasions = model.occasions
+        require(len(occasions) == count, "%s: %d occasions, %d planned" % (builder.name, len(occasions), count))
+        for occasion in occasions:
+            require(occasion.bound_only == (occasion.index in bound),
+                    "%s: occasion %d bound only is %s" % (builder.name, occasion.index, occasion.bound_only))
+            require(occasion.timeout == (occasion.index in timeouts),
+                    "%s: occasion %d timeout is %s" % (builder.name, occasion.index, occasion.timeout))
+        for index, expected in (counts or {}).items():
+            actual = len(occasions[index].pairs)
+            require(actual == expected, "%s: occasion %d has %d pairs, %d planned" % (builder.name, index, actual, expected))
+        for index, (beam, window) in (strongest or {}).items():
+            pair = occasions[index].pairs[0]
+            require((pair[1], pair[2]) == (beam, window),
+                    "%s: occasion %d strongest is beam %d window %d, planned %d %d" % (builder.name, index, pair[1], pair[2], beam, window))
+    builder.expect(check)
+
+
+def full_setup(builder, modulus, root, window_length, threshold, enables=ALL_BEAMS, codebook=None, donors=None):
+    builder.start()
+    builder.stage_codebook(codebook or grid_codebook(), [beam for beam in range(BEAMS) if enables >> beam & 1])
+    builder.stage_donors(donors or donor_table(5, 7), [beam for beam in range(BEAMS) if enables >> beam & 1])
+    builder.stage_enables(enables)
+    builder.stage_sequence(modulus, root)
+    builder.stage(occ_delay=DELAY, win_len=window_length, threshold=threshold)
+    return builder.commit()
+
+
+# Case: sustained load
+
+def case_workload():
+    builder = CaseBuilder("workload", SEED + 1)
+    settings = full_setup(builder, 571, 25, 64, 9000)
+
+    # Run four SRS occasions with no gap between REs
+    targets = [(9, 3, 44, 9), (27, 6, 50, 12), (54, 0, 13, 9), (36, 7, 62, 12)]
+    time = 200
+    for index, (strong, strong_window, weak, weak_window) in enumerate(targets):
+        open_time = time if index == 0 else time - STEPS + 1
+        if index == 0:
+            builder.strobe(open_time - DELAY - 1)
+        plan = OccasionPlan(builder, open_time, settings)
+
+        def scene(window, plan=plan, strong=strong, strong_window=strong_window, weak=weak, weak_window=weak_window):
+            sources = [plan.source((strong + 1) % BEAMS, 120, 0.7)]
+            if window in (strong_window, strong_window + 1):
+                sources.append(plan.source(strong, 700, 0.3))
+            if window in (weak_window, weak_window + 1):
+                sources.append(plan.source(weak, 450, 1.1))
+            return sources
+
+        plan.scene = scene
+        first_offset = time - open_time
+        last_time = plan.burst(first_offset, 120, sos_every=60)
+
+        # Schedule the next occasion to open right after this one's last RE
+        if index + 1 < len(targets):
+            builder.strobe(last_time + 1 - DELAY - 1)
+        time = last_time + STEPS
+
+    builder.drain(readback=True)
+    builder.read(ADDRESS_OVERRUN_COUNT)
+    builder.read(ADDRESS_OVERLAP_COUNT)
+    builder.read(ADDRESS_DROPPED_RE)
+    builder.finish()
+
+    expect_shape(builder, 4, counts={index: 4 for index in range(4)},
+                 strongest={index: (target[0], target[1]) for index, target in enumerate(targets)})
+
+    def check_beams(model):
+        for occasion in model.occasions:
+            beams = {beam for (beam, window), energy in occasion.energies.items() if energy > 0}
+            require(len(beams) == BEAMS, "workload: only %d beams have energy" % len(beams))
+    builder.expect(check_beams)
+    return builder
+
+
+# Case: idle power
+
+def case_idle():
+    builder = CaseBuilder("idle", SEED + 2)
+    full_setup(builder, 571, 25, 64, 40000)
+    builder.read(ADDRESS_COMMIT)
+    builder.wait_until(builder.later(3000))
+    builder.read(ADDRESS_STATUS)
+    builder.read(ADDRESS_DROPPED_RE)
+    builder.finish()
+    expect_shape(builder, 0)
+    return builder
+
+
+# Cases: PRACH power
+
+def prach_case(name, seed, enables, strong, weak):
+    builder = CaseBuilder(name, seed)
+    beams = [beam for beam in range(BEAMS) if enables >> beam & 1]
+    settings = full_setup(builder, 139, 22, 300, 25000, enables=enables, codebook=coarse_codebook(beams))
+    plan = builder.occasion(100, DELAY, settings)
+
+    def scene(window):
+        sources = [plan.source(weak, 150, 0.5)]
+        if 4 <= window <= 6:
+            sources.append(plan.source(strong, 650, 2.0))
+        if window == 10:
+            sources.append(plan.source(weak, 500, 0.9))
+        return sources
+
+    plan.scene = scene
+
+    # Send four PRACH symbols of 139 REs
+    plan.burst(0, 4 * 139, sos_every=139)
+    builder.drain(readback=True)
+    builder.finish()
+    expect_shape(builder, 1, counts={0: 4}, strongest={0: (strong, 4)})
+    return builder
+
+
+def case_prach16():
+    return prach_case("prach16", SEED + 3, 0xFFFF, 5, 12)
+
+
+def case_prach16_strided():
+    enables = 0
+    for beam in range(0, BEAMS, 4):
+        enables |= 1 << beam
+    return prach_case("prach16_strided", SEED + 4, enables, 20, 44)
+
+
+# Case: back-to-back occasions and refused opens
+
+def case_occasions():
+    builder = CaseBuilder("occasions", SEED + 5)
+    settings = full_setup(builder, 283, 7, 224, 8000)
+
+    # Chain occasions with gaps from 0 to 400 and new settings each time
+    gaps = [0, 1, 7, 8, 20, 50, 100, 200, 400]
+    sequences = [(283, 7), (283, 19), (1151, 300), (1151, 301), (71, 3), (71, 5), (839, 100), (839, 101), (127, 45), (127, 46)]
+    lengths = [30, 29, 33, 31, 35, 32, 31, 29, 34, 30]
+    plan = builder.occasion(100, DELAY, settings)
+    first_offset = 0
+    for index in range(len(lengths)):
+        enabled = [beam for beam in range(BEAMS) if plan.settings.beam_enable >> beam & 1]
+        strong = builder.random.choice(enabled)
+
+        def scene(window_index, plan=plan, strong=strong):
+            sources = [plan.source((strong + 17) % BEAMS, 200, 0.4)]
+            if window_index == 0:
+                sources.append(plan.source(strong, 650, 1.3))
+            return sources
+
+        plan.scene = scene
+
+        # Send all but the last RE, keeping the open block short of twelve
+        count = lengths[index]
+        last_time = plan.burst(first_offset, count - 1, last=False)
+        if index + 1 == len(lengths):
+            plan.re(last_time + STEPS - plan.open_time, last=1)
+            break
+
+        # Stage the next settings while this occasion is open
+        modulus, root = sequences[index + 1]
+        builder.stage_sequence(modulus, root)
+        change = index % 3
+        if change == 0:
+            codebook = list(builder.staged.codebook)
+            for beam in builder.random.sample(range(BEAMS), 6):
+                codebook[beam] = grid_entry(builder.random.randrange(8), builder.random.randrange(8))
+            builder.stage_codebook(codebook)
+        elif change == 1:
+            enables = ALL_BEAMS & ~(0xFF << (8 * builder.random.randrange(8)))
+            builder.stage_enables(enables)
+        else:
+            builder.stage_enables(ALL_BEAMS)
+            builder.stage(win_len=192 + 32 * (index % 2))
+        next_settings = builder.commit()
+
+        # Strobe so that the next open follows the last RE by the gap
+        last_time += STEPS
+        next_open = last_time + 1 + gaps[index]
+        builder.strobe(next_open - DELAY - 1)
+        plan.re(last_time - plan.open_time, last=1)
+        plan = OccasionPlan(builder, next_open, next_settings)
+        first_offset = max(0, last_time + STEPS - next_open)
+
+    builder.drain(readback=True)
+    chain = len(lengths)
+
+    # Send an occasion whose only non-zero REs form its last block
+    builder.stage_enables(ALL_BEAMS)
+    builder.stage(win_len=1000)
+    settings = builder.commit()
+    plan = builder.occasion(builder.later(50), DELAY, settings)
+    for index in range(48):
+        if index < 36:
+            plan.re(STEPS * index, data=0)
+        else:
+            plan.re(STEPS * index, last=int(index == 47), sources=[plan.source(33, 600, 0.2)])
+    builder.drain(readback=True)
+
+    # Run occasions of 12, 24 and 36 REs back to back with the same settings
+    lengths = [12, 12, 36, 36, 24, 12, 24]
+    builder.stage(win_len=48)
+    settings = builder.commit()
+    plan = builder.occasion(builder.later(50), DELAY, settings)
+    first_offset = 0
+    ends = []
+    for index, count in enumerate(lengths):
+        strong = (7 * index + 3) % BEAMS
+
+        def scene(window_index, plan=plan, strong=strong):
+            return [plan.source(strong, 500 + 40 * window_index, 0.1)]
+
+        plan.scene = scene
+        last_time = plan.burst(first_offset, count)
+        ends.append(last_time)
+        if index + 1 < len(lengths):
+
+            # Delay the open only where the set may still be busy
+            next_open = last_time + 1
+            if len(ends) >= 2:
+                next_open = max(next_open, ends[-2] + 205)
+            builder.strobe(next_open - DELAY - 1)
+            plan = OccasionPlan(builder, next_open, settings)
+            first_offset = max(0, last_time + STEPS - next_open)
+    builder.drain(readback=True)
+    short_chain = len(lengths)
+
+    # Refuse a strobe while an open is scheduled, and one at the open edge
+    builder.stage(win_len=2000)
+    settings = builder.commit()
+    strobe_time = builder.later(50)
+    plan = builder.occasion(strobe_time, DELAY, settings)
+    plan.scene = lambda window: [plan.source(40, 600, 0.0)]
+    builder.strobe(strobe_time + 2)
+    builder.strobe(strobe_time + DELAY + 1)
+    last_time = plan.burst(0, 12, last=False)
+
+    # Refuse an open that meets the occasion still open, with COMMIT pending
+    builder.stage(threshold=25000)
+    quick_settings = builder.commit()
+    time = last_time + STEPS
+    builder.strobe(time)
+    plan.re(time - plan.open_time)
+    time += STEPS
+    plan.re(time - plan.open_time)
+    builder.read(ADDRESS_COMMIT)
+    last_time = plan.burst(time + STEPS - plan.open_time, 22)
+
+    # Refuse an open of a set still busy
+    quick_open = last_time + 1
+    builder.strobe(quick_open - DELAY - 1)
+    quick = OccasionPlan(builder, quick_open, quick_settings)
+    quick.re(last_time + STEPS - quick_open, last=1, sources=[quick.source(41, 600, 0.0)])
+    builder.strobe(last_time + STEPS + 1)
+    builder.drain()
+    builder.read(ADDRESS_OVERLAP_COUNT)
+    builder.read(ADDRESS_INT_STATUS)
+    builder.read(ADDRESS_COMMIT)
+
+    # Open normally once the set is free
+    plan = builder.occasion(builder.later(10), DELAY, quick_settings)
+    plan.scene = lambda window: [plan.source(42, 600, 0.0)]
+    plan.burst(0, 24)
+    builder.drain(readback=True)
+    builder.read(ADDRESS_OVERLAP_COUNT)
+    builder.read(ADDRESS_STATUS)
+    builder.write(ADDRESS_OVERLAP_COUNT, 0)
+    builder.read(ADDRESS_OVERLAP_COUNT)
+    builder.write(ADDRESS_INT_STATUS, 0xF)
+    builder.read(ADDRESS_INT_STATUS)
+    builder.finish()
+
+    total = chain + 1 + short_chain + 3
+    quick_index = chain + 1 + short_chain + 1
+    expect_shape(builder, total, bound=(quick_index,), counts={chain: 4})
+
+    def check_refusals(model):
+        reasons = [entry[2] for entry in model.log if entry[1] == "refused"]
+        require(reasons == ["strobe while an open is scheduled"] * 2 + ["open while an occasion is open", "set still busy"],
+                "occasions: refusals %s" % reasons)
+        require(model.occasions[quick_index].sure_overrun, "occasions: quick occasion overrun not certain")
+        require(model.occasions[quick_index].settings.threshold == 25000, "occasions: quick occasion missed the COMMIT")
+        quiet = model.occasions[chain]
+        require(all(window == 0 for (beam, window) in quiet.energies), "occasions: quiet occasion spans windows")
+    builder.expect(check_refusals)
+    return builder
+
+
+# Case: settings rewrites and COMMIT at the strobe
+
+def case_settings():
+    builder = CaseBuilder("settings", SEED + 6)
+    settings = full_setup(builder, 1627, 77, 64, 12000)
+
+    # Open one occasion so that OCC_DELAY 4 is in force
+    plan = builder.occasion(100, DELAY, settings)
+    plan.scene = lambda window: [plan.source(3, 500, 0.0)]
+    plan.burst(0, 24)
+    builder.drain()
+
+    # Take a staged OCC_DELAY of 300 because COMMIT is pending at the strobe
+    builder.stage(occ_delay=300, win_len=512)
+    builder.stage_sequence(1627, 78)
+    settings = builder.commit()
+    strobe_time = builder.later(20)
+    builder.strobe(strobe_time)
+    builder.cycle(strobe_time + DELAY + 1 + STEPS, valid=1, data=join_streams([(900, -900)] * 4))
+    plan = OccasionPlan(builder, strobe_time + 301, settings)
+    plan.scene = lambda window: [plan.source(10 + window, 600, 0.5)]
+    plan.burst(STEPS, 42)
+    builder.drain(readback=True)
+
+    # Keep OCC_DELAY 300 in force because the staged 50 is not committed
+    builder.stage(occ_delay=50)
+    builder.stage_sequence(1627, 79)
+    strobe_time = builder.later(20)
+    builder.strobe(strobe_time)
+    builder.cycle(strobe_time + 51 + STEPS, valid=1, data=join_streams([(900, -900)] * 4))
+    plan = OccasionPlan(builder, strobe_time + 301, settings)
+    plan.scene = lambda window: [plan.source(20 + window, 600, 0.5)]
+    plan.burst(STEPS, 42)
+    builder.drain(readback=True)
+
+    # Write COMMIT after the strobe, so this occasion keeps its old settings
+    strobe_time = builder.later(20)
+    builder.strobe(strobe_time)
+    builder.wait_until(strobe_time + 1)
+    builder.write(ADDRESS_COMMIT, 1)
+    plan = OccasionPlan(builder, strobe_time + 301, settings)
+    plan.scene = lambda window: [plan.source(30, 600, 0.5)]
+    plan.burst(STEPS, 24)
+    builder.drain(readback=True)
+    builder.read(ADDRESS_COMMIT)
+    builder.read(ADDRESS_OCC_DELAY)
+
+    # Take the pending COMMIT at the next strobe, with OCC_DELAY 50
+    staged = builder.staged.copy()
+    strobe_time = builder.later(20)
+    builder.strobe(strobe_time)
+    builder.cycle(strobe_time + 20, valid=1, data=join_streams([(900, -900)] * 4))
+    plan = OccasionPlan(builder, strobe_time + 51, staged)
+    plan.scene = lambda window: [plan.source(40 + window, 600, 0.5)]
+    plan.burst(STEPS, 42)
+    builder.drain(readback=True)
+    builder.read(ADDRESS_COMMIT)
+    builder.read(ADDRESS_DROPPED_RE)
+    builder.write(ADDRESS_DROPPED_RE, 0)
+
+    # Set up old settings with a window longer than any pause of the rewrite
+    builder.stage(occ_delay=DELAY, win_len=16000)
+    builder.stage_sequence(1627, 200)
+    old = builder.commit()
+    new_codebook = shuffled_codebook(SEED)
+    new = old.copy()
+    new.codebook = new_codebook
+    new.seq_n = 139
+    new.seq_root = 29
+    new.seq_step0 = 29
+    new.seq_phase0 = 5
+    new.seq_scale = scale_for(139)
+
+    # Open an occasion before the rewrite and keep it open during its start
+    start = builder.later(20)
+    before = builder.occasion(start, DELAY, old)
+    before.scene = lambda window: [before.source(50, 600, 0.5)]
+    before.burst(0, 12, last=False)
+    builder.stage_sequence(139, 29, phase=5)
+    time = start + DELAY + 1 + 12 * STEPS
+    for index in range(8):
+        builder.stage_codebook(new_codebook, range(4 * index, 4 * index + 4))
+        before.re(time - before.open_time, last=int(index == 7))
+        time += STEPS
+
+    # Open an occasion in the middle of the rewrite
+    during = builder.occasion(time + 10, DELAY, old)
+    during.scene = lambda window: [during.source(60, 600, 0.5)]
+    time += 10 + DELAY + 1 + STEPS
+    for index in range(18):
+        builder.stage_codebook(new_codebook, range(32 + 2 * index, min(34 + 2 * index, BEAMS)))
+        during.re(time - during.open_time, last=int(index == 17))
+        time += STEPS
+    builder.commit()
+
+    # Open an occasion after the rewrite with the new settings
+    builder.wait_until(time + 200)
+    after = builder.occasion(builder.later(20), DELAY, new)
+    after.scene = lambda window: [after.source(60, 600, 0.5)]
+    after.burst(0, 24)
+    builder.drain(readback=True)
+    builder.read(ADDRESS_COMMIT)
+    builder.read(ADDRESS_SEQ_SCALE)
+    builder.finish()
+
+    expect_shape(builder, 8)
+
+    def check_settings(model):
+        occasions = model.occasions
+        roots = [occasion.settings.seq_root for occasion in occasions[:5]]
+        require(roots == [77, 78, 78, 78, 79], "settings: roots %s" % roots)
+        require(occasions[4].settings.occ_delay == 50, "settings: occasion 4 delay")
+        for index in (5, 6):
+            require(occasions[index].settings.seq_n == 1627 and occasions[index].settings.codebook == grid_codebook(),
+                    "settings: occasion %d mixes settings" % index)
+        require(occasions[7].settings.seq_n == 139 and occasions[7].settings.codebook == new_codebook,
+                "settings: occasion after the rewrite")
+    builder.expect(check_settings)
+    return builder
+
+
+# Case: occasion ends
+
+def case_ends():
+    builder = CaseBuilder("ends", SEED + 7)
+    settings = full_setup(builder, 1021, 13, 32, 6000)
+
+    # Time out a 30-RE occasion that never sends re_last
+    plan = builder.occasion(100, DELAY, settings)
+    plan.scene = lambda window: [plan.source(12, 500 + 30 * window, 0.2)]
+    plan.burst(0, 30, last=False)
+    timeout_edge = plan.open_time + 16 * 32 - 1
+
+    # Follow it with a normal occasion of another root
+    builder.stage_sequence(1021, 14)
+    settings = builder.commit()
+    plan = builder.occasion(timeout_edge + 4, DELAY, settings)
+    plan.scene = lambda window: [plan.source(44, 500 + 30 * window, 0.9)]
+    plan.burst(0, 36)
+    builder.drain(readback=True)
+
+    # Enable only beam 0
+    builder.stage_enables(1)
+    settings = builder.commit()
+    plan = builder.occasion(builder.later(20), DELAY, settings)
+
+    def only_beam(window):
+        return [plan.source(0, (760, 660, 560, 460)[min(window // 3, 3)], 0.0)]
+
+    plan.scene = only_beam
+    plan.burst(0, 48)
+    builder.drain(readback=True)
+
+    # Time out with no RE at all
+    builder.stage_enables(ALL_BEAMS)
+    builder.stage(win_len=8)
+    settings = builder.commit()
+    builder.occasion(builder.later(20), DELAY, settings)
+    builder.drain(readback=True)
+
+    # Send REs while no beam is enabled
+    builder.stage_enables(0)
+    builder.stage(win_len=32)
+    settings = builder.commit()
+    plan = builder.occasion(builder.later(20), DELAY, settings)
+    plan.scene = lambda window: [plan.source(5, 700, 0.0)]
+    plan.burst(0, 24)
+    builder.drain(readback=True)
+
+    # Time out with exactly twelve REs since re_sos
+    builder.stage_enables(ALL_BEAMS)
+    builder.stage(win_len=16)
+    settings = builder.commit()
+    plan = builder.occasion(builder.later(20), DELAY, settings)
+    plan.scene = lambda window: [plan.source(21, 600, 0.4)]
+    plan.burst(0, 5, last=False)
+    plan.burst(6 * STEPS, 12, sos_every=12, last=False)
+    builder.drain(readback=True)
+
+    # Close a one-RE block by timeout while the full block before it drains
+    plan = builder.occasion(builder.later(20), DELAY, settings)
+    plan.scene = lambda window: [plan.source(22, 600, 0.4)]
+    plan.burst(0, 12, last=False)
+    timeout_offset = 16 * 16 - 1
+    plan.re(timeout_offset - 2)
+    first_timeout = plan.open_time + timeout_offset
+
+    # Send an RE two cycles before the timeout, then reopen at once
+    start = first_timeout + 20
+    plan = builder.occasion(start, DELAY, settings)
+    plan.scene = lambda window: [plan.source(23, 900, 0.4)]
+    last_time = plan.burst(timeout_offset - 2 - 6 * STEPS, 7, last=False)
+    quick_open = plan.open_time + timeout_offset + 1
+    builder.strobe(quick_open - DELAY - 1)
+    plan = OccasionPlan(builder, quick_open, settings)
+    plan.scene = lambda window: [plan.source(24, 600, 0.4)]
+    plan.burst(last_time + STEPS - quick_open, 24)
+    builder.drain(readback=True)
+
+    # Leave large energies in one set
+    builder.stage(win_len=64, threshold=3000)
+    settings = builder.commit()
+    plan = builder.occasion(builder.later(20), DELAY, settings)
+    for index in range(48):
+        streams = [(builder.random.randint(-2000, 2000), builder.random.randint(-2000, 2000)) for _ in range(4)]
+        plan.re(STEPS * index, last=int(index == 47), data=join_streams(streams))
+
+    # Use the other set once
+    plan = builder.occasion(builder.later(20), DELAY, settings)
+    plan.scene = lambda window: [plan.source(30, 600, 0.0)]
+    plan.burst(0, 24)
+
+    # Send re_sos every two REs into the first set
+    plan = builder.occasion(builder.later(200), DELAY, settings)
+    plan.noise = 40
+    plan.scene = lambda window: [plan.source(31, 150, 0.0)]
+    plan.burst(0, 32, sos_every=2)
+    builder.drain()
+    builder.read(ADDRESS_INT_STATUS)
+    builder.read(ADDRESS_RESULT_INFO)
+    builder.write(ADDRESS_OVERRUN_COUNT, 0)
+    builder.read(ADDRESS_OVERRUN_COUNT)
+    builder.finish()
+
+    expect_shape(builder, 12, bound=(6, 11), timeouts=(0, 3, 5, 6, 7), counts={0: 4, 1: 4, 2: 4, 3: 0, 4: 0})
+
+    def check_ends(model):
+        occasions = model.occasions
+        require([block[1] for block in occasions[0].blocks] == [12, 12, 6], "ends: R7 blocks")
+        require(all(beam == 0 for energy, beam, window in occasions[2].pairs), "ends: only beam 0")
+        require([block[1] for block in occasions[5].blocks] == [5, 12], "ends: twelve since re_sos")
+        require([block[1] for block in occasions[6].blocks] == [12, 1], "ends: one-RE block")
+        require(occasions[8].open_edge == occasions[7].end_edge + 1, "ends: quick reopen")
+        require(occasions[11].tag == occasions[9].tag and occasions[11].sure_overrun, "ends: R8 set")
+        smallest = min(energy for energy, beam, window in occasions[9].pairs)
+        largest = max(occasions[11].energies.values())
+        require(smallest > 20 * largest, "ends: R8 energies too close")
+    builder.expect(check_ends)
+    return builder
+
+
+# Case: timing windows and dropped REs
+
+def case_windows():
+    builder = CaseBuilder("windows", SEED + 8)
+    settings = full_setup(builder, 113, 9, 50, 5000)
+
+    # Start a block in window 0 that runs into window 2
+    plan = builder.occasion(100, DELAY, settings)
+
+    def boundary(window):
+        if window == 1:
+            return [plan.source(35, 900, 0.3)]
+        return [plan.source(36, 300, 0.3)]
+
+    plan.scene = boundary
+    plan.burst(40, 48)
+    builder.drain(readback=True)
+
+    # Start a block in window 14 that the timeout closes in window 15
+    plan = builder.occasion(builder.later(20), DELAY, settings)
+    plan.scene = lambda window: [plan.source(37, 700, 0.3)]
+    plan.burst(700, 11, last=False)
+    builder.drain(readback=True)
+
+    # Stamp windows one cycle long
+    builder.stage(win_len=0)
+    builder.stage_enables(0xF)
+    settings = builder.commit()
+    plan = builder.occasion(builder.later(20), DELAY, settings)
+    plan.scene = lambda window: [plan.source(2, 900, 0.0)]
+    plan.re(0)
+    plan.re(STEPS, sos=1)
+    builder.drain(readback=True)
+
+    # Tie two beams and two windows
+    codebook = list(builder.staged.codebook)
+    codebook[9] = codebook[1]
+    builder.stage_codebook(codebook)
+    builder.stage_enables(ALL_BEAMS)
+    builder.stage(win_len=96)
+    settings = builder.commit()
+    plan = builder.occasion(builder.later(20), DELAY, settings)
+    block = []
+    for index in range(12):
+        block.append(plan.data(angle_of(settings, index), [plan.source(1, 700, 0.6)], NOISE))
+    for index in range(12):
+        plan.re(96 + STEPS * index, sos=int(index == 0), data=block[index])
+    for index in range(12):
+        plan.re(288 + STEPS * index, sos=int(index == 0), last=int(index == 11), data=block[index])
+    builder.drain(readback=True)
+
+    # Drop an RE before the open and one after re_last
+    strobe_time = builder.later(20)
+    plan = builder.occasion(strobe_time, DELAY, settings)
+    plan.scene = lambda window: [plan.source(50, 600, 0.0)]
+    builder.cycle(strobe_time + 2, valid=1, data=join_streams([(100, 100)] * 4))
+    last_time = plan.burst(STEPS, 12)
+    builder.cycle(last_time + STEPS, valid=1, data=join_streams([(100, 100)] * 4))
+    builder.drain()
+
+    # Drop REs and ignore a strobe while ENABLE is clear
+    builder.write(ADDRESS_CTRL, 0)
+    time = builder.later(10)
+    builder.strobe(time)
+    for index in range(3):
+        builder.cycle(time + DELAY + 1 + STEPS * index, valid=1, data=join_streams([(200, -200)] * 4))
+    builder.flush()
+    builder.read(ADDRESS_STATUS)
+    builder.write(ADDRESS_CTRL, 1)
+    builder.read(ADDRESS_DROPPED_RE)
+    builder.read(ADDRESS_OVERLAP_COUNT)
+    builder.write(ADDRESS_DROPPED_RE, 0)
+    builder.read(ADDRESS_DROPPED_RE)
+    builder.finish()
+
+    expect_shape(builder, 5, bound=(2,), timeouts=(1, 2), counts={3: 4})
+
+    def check_windows(model):
+        occasions = model.occasions
+        require(not any(window == 1 for beam, window in occasions[0].energies), "windows: window 1 has a block")
+        require(occasions[0].pairs[0][1:] == (35, 0), "windows: spanning block not in window 0")
+        require([block[0] for block in occasions[1].blocks] == [14], "windows: timeout block window")
+        require([block[0] for block in occasions[2].blocks] == [0, 8], "windows: one-cycle windows")
+        pairs = [(beam, window) for energy, beam, window in occasions[3].pairs]
+        require(pairs == [(1, 1), (1, 3), (9, 1), (9, 3)], "windows: tie order %s" % pairs)
+        require(len({energy for energy, beam, window in occasions[3].pairs}) == 1, "windows: ties differ")
+        require(model.dropped == 0, "windows: dropped count not cleared")
+    builder.expect(check_windows)
+    return builder
+
+
+def angle_of(settings, index):
+    sequence = Sequence(settings)
+    sequence.restart()
+    for _ in range(index):
+        sequence.advance()
+    return sequence.angle()
+
+
+# Case: registers, interrupt causes and twenty occasions at random phase
+
+def case_apb():
+    builder = CaseBuilder("apb", SEED + 9)
+
+    # Read registers at their reset values
+    for address in (ADDRESS_ID, ADDRESS_CTRL, ADDRESS_COMMIT, ADDRESS_STATUS, ADDRESS_INT_STATUS, ADDRESS_INT_ENABLE,
+                    ADDRESS_THRESHOLD, ADDRESS_BEAM_ENABLE_HI, ADDRESS_DROPPED_RE, ADDRESS_RESULT_INFO,
+                    ADDRESS_RESULT_ENERGY + 24, ADDRESS_CODEBOOK + 4 * 63, ADDRESS_DONOR_MAP + 4 * 15):
+        builder.read(address)
+
+    # Configure all beams and read the tables back
+    settings = full_setup(builder, 839, 31, 40, 4000)
+    for beam in range(BEAMS):
+        builder.read(ADDRESS_CODEBOOK + 4 * beam)
+    for group in range(16):
+        builder.read(ADDRESS_DONOR_MAP + 4 * group)
+
+    # Run twenty occasions at random distances
+    for index in range(20):
+        builder.wait_until(builder.later(builder.random.randint(37, 150)))
+        strobe_time = builder.now
+        plan = builder.occasion(strobe_time, DELAY, settings)
+        strong = builder.random.randrange(BEAMS)
+
+        def scene(window, plan=plan, strong=strong):
+            return [plan.source(strong, 500, 0.4), plan.source((strong + 21) % BEAMS, 250, 1.4)]
+
+        plan.scene = scene
+        count = builder.random.choice([12, 17, 18, 19, 20, 21])
+        if index == 6:
+            builder.strobe(strobe_time + 3)
+        if index == 9:
+            plan.burst(0, 4, sos_every=1)
+        elif index in (3, 14):
+            plan.burst(0, count, last=False)
+        else:
+            plan.burst(0, count)
+        builder.drain(readback=index % 5 == 4)
+        builder.read(ADDRESS_INT_STATUS)
+        if index == 9:
+            builder.write(ADDRESS_OVERRUN_COUNT, 0)
+            builder.read(ADDRESS_OVERRUN_COUNT)
+        builder.write(ADDRESS_INT_STATUS, 0xF)
+        if index % 5 == 0:
+            builder.read(ADDRESS_INT_STATUS)
+    builder.read(ADDRESS_OVERLAP_COUNT)
+    builder.read(ADDRESS_STATUS)
+
+    # Clear each interrupt cause on its own
+    builder.write(ADDRESS_INT_ENABLE, 0)
+    strobe_time = builder.later(20)
+    plan = builder.occasion(strobe_time, DELAY, settings)
+    builder.strobe(strobe_time + 2)
+    plan.scene = lambda window: [plan.source(11, 1200, 0.0)]
+    plan.burst(0, 5, last=False)
+    builder.drain()
+    builder.read(ADDRESS_INT_STATUS)
+    for cause in (1, 4, 8):
+        builder.write(ADDRESS_INT_STATUS, cause)
+        builder.read(ADDRESS_INT_STATUS)
+
+    # Write ones to every read-write register and read it back
+    for address in [ADDRESS_CTRL, ADDRESS_INT_ENABLE] + sorted(STAGED_FIELDS) + [ADDRESS_BEAM_ENABLE_LO, ADDRESS_BEAM_ENABLE_HI]:
+        builder.write(address, ALL_BITS)
+        builder.read(address)
+    builder.write(ADDRESS_CODEBOOK + 4 * 37, ALL_BITS)
+    builder.read(ADDRESS_CODEBOOK + 4 * 37)
+    builder.write(ADDRESS_DONOR_MAP + 4 * 9, ALL_BITS)
+    builder.read(ADDRESS_DONOR_MAP + 4 * 9)
+
+    # Ignore the low address bits
+    builder.read(ADDRESS_CTRL + 2)
+    builder.write(ADDRESS_THRESHOLD + 3, 0x12345678)
+    builder.read(ADDRESS_THRESHOLD + 1)
+
+    # Set COMMIT and ignore a write of zero
+    builder.write(ADDRESS_COMMIT, 0)
+    builder.read(ADDRESS_COMMIT)
+    builder.write(ADDRESS_COMMIT, 1)
+    builder.read(ADDRESS_COMMIT)
+
+    # Ignore writes to read-only registers
+    for address in (ADDRESS_ID, ADDRESS_STATUS, ADDRESS_RESULT_INFO, ADDRESS_RESULT_PAIR, ADDRESS_RESULT_ENERGY + 24):
+        builder.write(address, ALL_BITS)
+        builder.read(address)
+
+    # Answer unmapped addresses with an error
+    for address in (0x04C, 0x058, 0x080, 0x0FC, 0x240, 0xFFC):
+        builder.write(address, ALL_BITS)
+        builder.read(address)
+    builder.read(ADDRESS_CTRL)
+    builder.finish()
+
+    expect_shape(builder, 21, bound=(9,), timeouts=(3, 14, 20))
+
+    def check_apb(model):
+        reasons = [entry[2] for entry in model.log if entry[1] == "refused"]
+        require(reasons == ["strobe while an open is scheduled"] * 2, "apb: refusals %s" % reasons)
+        require(model.occasions[9].sure_overrun, "apb: occasion 9 overrun not certain")
+    builder.expect(check_apb)
+    return builder
+
+
+# Case: traffic for the reset runs
+
+def case_resets_traffic():
+    builder = CaseBuilder("resets_traffic", SEED + 10)
+    beams = list(range(16))
+    settings = full_setup(builder, 131, 17, 64, 8000, enables=0xFFFF, codebook=coarse_codebook(beams))
+
+    # Run three occasions with no gap between REs
+    time = 100
+    plan = builder.occasion(time - DELAY - 1, DELAY, settings)
+    for index in range(3):
+        strong = (5 * index + 2) % 16
+
+        def scene(window, plan=plan, strong=strong):
+            return [plan.source(strong, 600, 0.2)]
+
+        plan.scene = scene
+        last_time = plan.burst(time - plan.open_time, 48)
+        if index < 2:
+            builder.strobe(last_time - DELAY)
+            plan = OccasionPlan(builder, last_time + 1, settings)
+            time = last_time + STEPS
+    builder.drain(readback=True)
+    builder.finish()
+    expect_shape(builder, 3)
+    return builder
+
+
+CASES = [
+    case_workload,
+    case_idle,
+    case_prach16,
+    case_prach16_strided,
+    case_occasions,
+    case_settings,
+    case_ends,
+    case_windows,
+    case_apb,
+    case_resets_traffic,
+]
+
+
+def generate(folder):
+    os.makedirs(folder, exist_ok=True)
+    summary = []
+    for make in CASES:
+        builder = make()
+        print("case %s: solving %d words under %d timings" % (builder.name, len(builder.commands), len(TIMINGS) + 1), flush=True)
+        builder.reference, cycles = solve(builder)
+        write_case(builder, folder)
+        occasions = builder.reference.occasions
+        bound = sum(occasion.bound_only for occasion in occasions)
+        print("case %s: %d occasions (%d exact, %d bound only), about %d clk cycles" % (
+            builder.name, len(occasions), len(occasions) - bound, bound, cycles), flush=True)
+        summary.append((builder.name, len(occasions), cycles))
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model")
+    parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
+    parser.add_argument("--output", default=CASE_FOLDER)
+    arguments = parser.parse_args()
+
+    if not arguments.check:
+        generate(arguments.output)
+        print("cases written to %s" % arguments.output)
+        return 0
+
+    # Compare fresh cases with the committed ones
+    with tempfile.TemporaryDirectory() as folder:
+        generate(folder)
+        fresh = sorted(name for name in os.listdir(folder) if name.endswith(".hex"))
+        committed = sorted(name for name in os.listdir(arguments.output) if name.endswith(".hex")) if os.path.isdir(arguments.output) else []
+        failures = []
+        if fresh != committed:
+            failures.append("file lists differ: %s" % sorted(set(fresh) ^ set(committed)))
+        for name in fresh:
+            if name in committed and not filecmp.cmp(os.path.join(folder, name), os.path.join(arguments.output, name), shallow=False):
+                failures.append("%s differs" % name)
+    for failure in failures:
+        print("check: %s" % failure)
+    print("check %s: %d files compared" % ("FAIL" if failures else "PASS", len(fresh)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
