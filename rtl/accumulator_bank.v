@@ -1,0 +1,293 @@
+// Accumulator bank
+
+module accumulator_bank #(
+    parameter BANK = 0
+) (
+    input  wire               clk,
+    input  wire               rst,
+    input  wire               scan_mode,
+    input  wire [15:0]        cand_valid,
+    input  wire [16*24-1:0]   cand_energy,
+    input  wire [16*4-1:0]    cand_window,
+    input  wire [15:0]        cand_tag,
+    input  wire [15:0]        cand_first,
+    output wire [15:0]        cand_ack,
+    input  wire               list_clear,
+    input  wire               list_clear_tag,
+    output wire [2*4*32-1:0]  list_energy,
+    output wire [2*4*6-1:0]   list_beam,
+    output wire [2*4*4-1:0]   list_window,
+    output wire [2*4-1:0]     list_valid,
+    output wire [1:0]         busy
+);
+
+    localparam [1:0] BANK_INDEX = BANK;
+
+    genvar t;
+    genvar k;
+
+    // Entry a comes before entry b
+    function automatic precedes;
+        input [31:0] a_energy;
+        input [7:0]  a_place;
+        input [31:0] b_energy;
+        input [7:0]  b_place;
+        begin
+            precedes = (a_energy > b_energy) | ((a_energy == b_energy) & (a_place < b_place));
+        end
+    endfunction
+
+    // Pick the lowest valid candidate
+    reg         request_valid;
+    wire [15:0] lowest;
+    wire        take = ~request_valid & |cand_valid;
+    reg [23:0]  take_energy;
+    reg [3:0]   take_window;
+    reg [3:0]   take_index;
+    reg         take_tag;
+    reg         take_first;
+
+    generate
+        for (k = 0; k < 16; k = k + 1) begin : priority_mask
+            if (k == 0) begin : head
+                assign lowest[k] = cand_valid[k];
+            end else begin : rest
+                assign lowest[k] = cand_valid[k] & ~|cand_valid[k-1:0];
+            end
+        end
+    endgenerate
+
+    assign cand_ack = {16{~request_valid}} & lowest;
+
+    always @(*) begin : take_mux
+        integer i;
+
+        take_energy = 24'd0;
+        take_window = 4'd0;
+        take_index = 4'd0;
+        take_tag = 1'b0;
+        take_first = 1'b0;
+        for (i = 0; i < 16; i = i + 1) begin
+            take_energy = take_energy | ({24{lowest[i]}} & cand_energy[24*i +: 24]);
+            take_window = take_window | ({4{lowest[i]}} & cand_window[4*i +: 4]);
+            take_index = take_index | ({4{lowest[i]}} & i[3:0]);
+            take_tag = take_tag | (lowest[i] & cand_tag[i]);
+            take_first = take_first | (lowest[i] & cand_first[i]);
+        end
+    end
+
+    // Engine stage flags
+    reg write_valid;
+    reg update_valid;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            request_valid <= 1'b0;
+            write_valid <= 1'b0;
+            update_valid <= 1'b0;
+        end else begin
+            request_valid <= take;
+            write_valid <= request_valid;
+            update_valid <= write_valid;
+        end
+    end
+
+    // Request stage
+    wire        request_clk;
+    reg [23:0]  request_energy;
+    reg [7:0]   request_address;
+    reg         request_tag;
+    reg         request_first;
+
+    clock_gate u_request_gate (
+        .clk       (clk),
+        .enable    (take | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (request_clk)
+    );
+
+    always @(posedge request_clk) begin
+        request_energy <= take_energy;
+        request_address <= {take_window, take_index};
+        request_tag <= take_tag;
+        request_first <= take_first;
+    end
+
+    // Write stage
+    wire        write_clk;
+    reg [23:0]  write_energy;
+    reg [7:0]   write_address;
+    reg         write_tag;
+    reg         write_first;
+
+    clock_gate u_write_gate (
+        .clk       (clk),
+        .enable    (request_valid | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (write_clk)
+    );
+
+    always @(posedge write_clk) begin
+        write_energy <= request_energy;
+        write_address <= request_address;
+        write_tag <= request_tag;
+        write_first <= request_first;
+    end
+
+    // SRAM requests
+    // Reads go out in the cycle after a take and writes in the cycle after
+    // that, and takes are two cycles apart, so a read never meets a write.
+    wire        read_request = request_valid & ~request_first;
+    wire [1:0]  sram_enable;
+    wire [1:0]  sram_write;
+    wire [7:0]  sram_address = write_valid ? write_address : request_address;
+    wire [31:0] read_data_a;
+    wire [31:0] read_data_b;
+
+    assign sram_enable[0] = (read_request & ~request_tag) | (write_valid & ~write_tag);
+    assign sram_enable[1] = (read_request & request_tag) | (write_valid & write_tag);
+    assign sram_write[0] = write_valid & ~write_tag;
+    assign sram_write[1] = write_valid & write_tag;
+
+    // Add with saturation
+    wire [31:0] read_data = write_tag ? read_data_b : read_data_a;
+    wire [32:0] raw_sum = {1'b0, read_data} + {9'd0, write_energy};
+    wire [31:0] saturated = raw_sum[32] ? 32'hFFFF_FFFF : raw_sum[31:0];
+    wire [31:0] write_value = write_first ? {8'd0, write_energy} : saturated;
+
+    sram_256x32 u_set_a (
+        .clk        (clk),
+        .enable     (sram_enable[0]),
+        .write      (sram_write[0]),
+        .address    (sram_address),
+        .write_data (write_value),
+        .read_data  (read_data_a)
+    );
+
+    sram_256x32 u_set_b (
+        .clk        (clk),
+        .enable     (sram_enable[1]),
+        .write      (sram_write[1]),
+        .address    (sram_address),
+        .write_data (write_value),
+        .read_data  (read_data_b)
+    );
+
+    // List update stage
+    wire        update_clk;
+    reg [31:0]  update_energy;
+    reg [7:0]   update_place;
+    reg         update_tag;
+
+    clock_gate u_update_gate (
+        .clk       (clk),
+        .enable    (write_valid | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (update_clk)
+    );
+
+    // Store the index above the window to sort by beam, then window
+    always @(posedge update_clk) begin
+        update_energy <= write_value;
+        update_place <= {write_address[3:0], write_address[7:4]};
+        update_tag <= write_tag;
+    end
+
+    assign busy[0] = (request_valid & ~request_tag) | (write_valid & ~write_tag) | (update_valid & ~update_tag);
+    assign busy[1] = (request_valid & request_tag) | (write_valid & write_tag) | (update_valid & update_tag);
+
+    // Sorted list of four per set
+    // A written value never falls, so an entry that moves can only move up,
+    // and a pair that is not in the list enters only above the fourth entry.
+    generate
+        for (t = 0; t < 2; t = t + 1) begin : set
+            wire         list_clk;
+            wire         update_here = update_valid & (update_tag == t);
+            wire         clear_here = list_clear & (list_clear_tag == t);
+            reg [127:0]  energies;
+            reg [31:0]   places;
+            reg [3:0]    valid;
+            reg [3:0]    ahead;
+            reg [127:0]  next_energies;
+            reg [31:0]   next_places;
+            reg [3:0]    next_valid;
+            reg          ahead_above;
+            reg          hit_above;
+            reg [31:0]   energy_above;
+            reg [7:0]    place_above;
+            reg          valid_above;
+
+            clock_gate u_gate (
+                .clk       (clk),
+                .enable    (update_here | clear_here | rst),
+                .scan_mode (scan_mode),
+                .gated_clk (list_clk)
+            );
+
+            // Keep, insert, shift down, or keep below the old place of the pair
+            always @(*) begin : insert_sort
+                integer j;
+
+                ahead_above = 1'b1;
+                hit_above = 1'b0;
+                energy_above = 32'd0;
+                place_above = 8'd0;
+                valid_above = 1'b0;
+                for (j = 0; j < 4; j = j + 1) begin
+                    ahead[j] = valid[j] & precedes(energies[32*j +: 32], places[8*j +: 8], update_energy, update_place);
+                    if (ahead[j]) begin
+                        next_energies[32*j +: 32] = energies[32*j +: 32];
+                        next_places[8*j +: 8] = places[8*j +: 8];
+                        next_valid[j] = valid[j];
+                    end else if (ahead_above) begin
+                        next_energies[32*j +: 32] = update_energy;
+                        next_places[8*j +: 8] = update_place;
+                        next_valid[j] = 1'b1;
+                    end else if (!hit_above) begin
+                        next_energies[32*j +: 32] = energy_above;
+                        next_places[8*j +: 8] = place_above;
+                        next_valid[j] = valid_above;
+                    end else begin
+                        next_energies[32*j +: 32] = energies[32*j +: 32];
+                        next_places[8*j +: 8] = places[8*j +: 8];
+                        next_valid[j] = valid[j];
+                    end
+                    ahead_above = ahead[j];
+                    hit_above = hit_above | (valid[j] & (places[8*j +: 8] == update_place));
+                    energy_above = energies[32*j +: 32];
+                    place_above = places[8*j +: 8];
+                    valid_above = valid[j];
+                end
+            end
+
+            always @(posedge list_clk) begin
+                energies <= next_energies;
+                places <= next_places;
+            end
+
+            always @(posedge list_clk) begin
+                if (rst | clear_here) begin
+                    valid <= 4'd0;
+                end else begin
+                    valid <= next_valid;
+                end
+            end
+
+            for (k = 0; k < 4; k = k + 1) begin : entry
+                assign list_energy[32*(4*t+k) +: 32] = energies[32*k +: 32];
+                assign list_beam[6*(4*t+k) +: 6] = {places[8*k+4 +: 4], BANK_INDEX};
+                assign list_window[4*(4*t+k) +: 4] = places[8*k +: 4];
+                assign list_valid[4*t+k] = valid[k];
+            end
+        end
+    endgenerate
+
+    // Check the engine's SRAM use
+    no_read_of_pending_write: assert property (@(posedge clk) disable iff (rst)
+        !(read_request && write_valid && (request_tag == write_tag) && (request_address == write_address)));
+    one_request_set_a: assert property (@(posedge clk) disable iff (rst)
+        !(read_request && !request_tag && write_valid && !write_tag));
+    one_request_set_b: assert property (@(posedge clk) disable iff (rst)
+        !(read_request && request_tag && write_valid && write_tag));
+
+endmodule

@@ -1,0 +1,756 @@
+// Beam lane
+
+module beam_lane #(
+    parameter LANES = 8,
+    parameter LANE = 0,
+    parameter STEPS = (64 + LANES - 1) / LANES
+) (
+    input  wire                  clk,
+    input  wire                  rst,
+    input  wire                  scan_mode,
+    input  wire [3:0]            bc_step,
+    input  wire                  bc_re,
+    input  wire [103:0]          bc_data,
+    input  wire                  bc_tag,
+    input  wire                  bc_load,
+    input  wire                  bc_emit,
+    input  wire                  bc_emit_tag,
+    input  wire [3:0]            bc_emit_window,
+    input  wire                  bc_end,
+    input  wire                  open_pulse,
+    input  wire                  open_tag,
+    input  wire                  open_commit,
+    input  wire [64*12-1:0]      codebook,
+    input  wire [63:0]           beam_enable,
+    output reg  [STEPS-1:0]      slot_valid,
+    output wire [24*STEPS-1:0]   slot_energy,
+    output reg                   buf_tag,
+    output reg  [3:0]            buf_window,
+    output reg                   buf_first,
+    input  wire [STEPS-1:0]      slot_ack,
+    output reg                   overrun_pulse,
+    output reg                   overrun_tag,
+    output reg                   end_pulse,
+    output reg                   end_tag
+);
+
+    localparam integer LAST = STEPS - 1;
+    localparam [3:0] LAST_STEP = LAST[3:0];
+
+    genvar k;
+    genvar s;
+
+    // Rows of this lane
+    wire [STEPS-1:0]    present;
+    wire [12*STEPS-1:0] staged_phases;
+    wire [STEPS-1:0]    staged_enables;
+
+    generate
+        for (k = 0; k < STEPS; k = k + 1) begin : row
+            if (k * LANES + LANE < 64) begin : beam
+                assign present[k] = 1'b1;
+                assign staged_phases[12*k +: 12] = codebook[12*(k*LANES+LANE) +: 12];
+                assign staged_enables[k] = beam_enable[k*LANES+LANE];
+            end else begin : none
+                assign present[k] = 1'b0;
+                assign staged_phases[12*k +: 12] = 12'd0;
+                assign staged_enables[k] = 1'b0;
+            end
+        end
+    endgenerate
+
+    // Settings copies
+    wire [1:0]          copy_load;
+    wire [1:0]          copy_clk;
+    reg [12*STEPS-1:0]  phases_copy0;
+    reg [12*STEPS-1:0]  phases_copy1;
+    reg [STEPS-1:0]     enables_copy0;
+    reg [STEPS-1:0]     enables_copy1;
+
+    assign copy_load[0] = open_pulse & ~open_tag;
+    assign copy_load[1] = open_pulse & open_tag;
+
+    clock_gate u_copy0_gate (
+        .clk       (clk),
+        .enable    (copy_load[0] | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (copy_clk[0])
+    );
+
+    clock_gate u_copy1_gate (
+        .clk       (clk),
+        .enable    (copy_load[1] | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (copy_clk[1])
+    );
+
+    // Load copy 0 from staging or copy 1
+    always @(posedge copy_clk[0]) begin
+        if (open_commit) begin
+            phases_copy0 <= staged_phases;
+        end else begin
+            phases_copy0 <= phases_copy1;
+        end
+    end
+
+    always @(posedge copy_clk[0]) begin
+        if (rst) begin
+            enables_copy0 <= {STEPS{1'b0}};
+        end else if (open_commit) begin
+            enables_copy0 <= staged_enables;
+        end else begin
+            enables_copy0 <= enables_copy1;
+        end
+    end
+
+    // Load copy 1 from staging or copy 0
+    always @(posedge copy_clk[1]) begin
+        if (open_commit) begin
+            phases_copy1 <= staged_phases;
+        end else begin
+            phases_copy1 <= phases_copy0;
+        end
+    end
+
+    always @(posedge copy_clk[1]) begin
+        if (rst) begin
+            enables_copy1 <= {STEPS{1'b0}};
+        end else if (open_commit) begin
+            enables_copy1 <= staged_enables;
+        end else begin
+            enables_copy1 <= enables_copy0;
+        end
+    end
+
+    // Lane step
+    reg [3:0] step;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            step <= 4'd0;
+        end else begin
+            step <= bc_step;
+        end
+    end
+
+    // Frame flags
+    wire frame_start = (bc_step == 4'd0);
+    reg  frame_re;
+    reg  frame_emit;
+    reg  frame_end;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            frame_re <= 1'b0;
+            frame_emit <= 1'b0;
+            frame_end <= 1'b0;
+        end else if (frame_start) begin
+            frame_re <= bc_re;
+            frame_emit <= bc_emit;
+            frame_end <= bc_end;
+        end
+    end
+
+    // Frame tags and window
+    wire       frame_clk;
+    reg        frame_tag;
+    reg        frame_load;
+    reg        frame_emit_tag;
+    reg [3:0]  frame_emit_window;
+
+    clock_gate u_frame_gate (
+        .clk       (clk),
+        .enable    ((frame_start & (bc_re | bc_emit | bc_end)) | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (frame_clk)
+    );
+
+    always @(posedge frame_clk) begin
+        if (rst) begin
+            frame_tag <= 1'b0;
+            frame_load <= 1'b0;
+            frame_emit_tag <= 1'b0;
+            frame_emit_window <= 4'd0;
+        end else begin
+            frame_tag <= bc_tag;
+            frame_load <= bc_load;
+            frame_emit_tag <= bc_emit_tag;
+            frame_emit_window <= bc_emit_window;
+        end
+    end
+
+    // Lane copy of the RE
+    // It loads one cycle after the frame flags, so that the rotation of the
+    // last step still sees this frame's RE while the next frame's flags load.
+    wire         data_clk;
+    reg [103:0]  data;
+
+    clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (((step == 4'd0) & frame_re) | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        data <= bc_data;
+    end
+
+    // Select the step's phases and enables
+    wire [STEPS-1:0]    step_hot;
+    wire [STEPS-1:0]    tag_enables;
+    wire [STEPS-1:0]    emit_enables;
+    wire [12*STEPS-1:0] tag_phases;
+    reg  [11:0]         pick_phases;
+    reg                 emitted;
+
+    generate
+        for (k = 0; k < STEPS; k = k + 1) begin : decode
+            assign step_hot[k] = (step == k);
+        end
+    endgenerate
+
+    assign tag_enables = (frame_tag ? enables_copy1 : enables_copy0) & present;
+    assign emit_enables = (frame_emit_tag ? enables_copy1 : enables_copy0) & present;
+    assign tag_phases = frame_tag ? phases_copy1 : phases_copy0;
+
+    always @(*) begin : phase_mux
+        integer i;
+
+        pick_phases = 12'd0;
+        for (i = 0; i < STEPS; i = i + 1) begin
+            pick_phases = pick_phases | ({12{step_hot[i]}} & tag_phases[12*i +: 12]);
+        end
+    end
+
+    wire pick_valid = frame_re & |(tag_enables & step_hot);
+    wire pick_emit = frame_emit & |(emit_enables & step_hot);
+    wire pick_first = pick_emit & ~emitted;
+    wire pick_close = frame_end & (step == LAST_STEP);
+
+    // Mark the frame's first emission
+    always @(posedge clk) begin
+        if (rst) begin
+            emitted <= 1'b0;
+        end else if (step == LAST_STEP) begin
+            emitted <= 1'b0;
+        end else if (pick_emit) begin
+            emitted <= 1'b1;
+        end
+    end
+
+    // Stage flags
+    reg selected_valid;
+    reg selected_emit;
+    reg selected_first;
+    reg selected_close;
+    reg selected_close_tag;
+    reg rotated_valid;
+    reg rotated_emit;
+    reg rotated_first;
+    reg rotated_close;
+    reg rotated_close_tag;
+    reg scaled_valid;
+    reg scaled_emit;
+    reg scaled_first;
+    reg scaled_close;
+    reg scaled_close_tag;
+    reg summed_valid;
+    reg summed_emit;
+    reg summed_first;
+    reg summed_close;
+    reg summed_close_tag;
+    reg square_emit;
+    reg square_first;
+    reg square_close;
+    reg square_close_tag;
+    reg product_emit;
+    reg product_first;
+    reg product_close;
+    reg product_close_tag;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            selected_valid <= 1'b0;
+            selected_emit <= 1'b0;
+            selected_first <= 1'b0;
+            selected_close <= 1'b0;
+            selected_close_tag <= 1'b0;
+            rotated_valid <= 1'b0;
+            rotated_emit <= 1'b0;
+            rotated_first <= 1'b0;
+            rotated_close <= 1'b0;
+            rotated_close_tag <= 1'b0;
+            scaled_valid <= 1'b0;
+            scaled_emit <= 1'b0;
+            scaled_first <= 1'b0;
+            scaled_close <= 1'b0;
+            scaled_close_tag <= 1'b0;
+            summed_valid <= 1'b0;
+            summed_emit <= 1'b0;
+            summed_first <= 1'b0;
+            summed_close <= 1'b0;
+            summed_close_tag <= 1'b0;
+            square_emit <= 1'b0;
+            square_first <= 1'b0;
+            square_close <= 1'b0;
+            square_close_tag <= 1'b0;
+            product_emit <= 1'b0;
+            product_first <= 1'b0;
+            product_close <= 1'b0;
+            product_close_tag <= 1'b0;
+        end else begin
+            selected_valid <= pick_valid;
+            selected_emit <= pick_emit;
+            selected_first <= pick_first;
+            selected_close <= pick_close;
+            selected_close_tag <= frame_emit_tag;
+            rotated_valid <= selected_valid;
+            rotated_emit <= selected_emit;
+            rotated_first <= selected_first;
+            rotated_close <= selected_close;
+            rotated_close_tag <= selected_close_tag;
+            scaled_valid <= rotated_valid;
+            scaled_emit <= rotated_emit;
+            scaled_first <= rotated_first;
+            scaled_close <= rotated_close;
+            scaled_close_tag <= rotated_close_tag;
+            summed_valid <= scaled_valid;
+            summed_emit <= scaled_emit;
+            summed_first <= scaled_first;
+            summed_close <= scaled_close;
+            summed_close_tag <= scaled_close_tag;
+            square_emit <= summed_emit;
+            square_first <= summed_first;
+            square_close <= summed_close;
+            square_close_tag <= summed_close_tag;
+            product_emit <= square_emit;
+            product_first <= square_first;
+            product_close <= square_close;
+            product_close_tag <= square_close_tag;
+        end
+    end
+
+    // Phase select stage
+    wire        selected_clk;
+    reg [11:0]  selected_phases;
+    reg [3:0]   selected_step;
+    reg         selected_load;
+    reg         selected_tag;
+    reg [3:0]   selected_window;
+
+    clock_gate u_selected_gate (
+        .clk       (clk),
+        .enable    (pick_valid | pick_emit | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (selected_clk)
+    );
+
+    always @(posedge selected_clk) begin
+        selected_phases <= pick_phases;
+        selected_step <= step;
+        selected_load <= frame_load;
+        selected_tag <= frame_emit_tag;
+        selected_window <= frame_emit_window;
+    end
+
+    // Rotate each stream
+    wire [15*4-1:0] turn_x;
+    wire [15*4-1:0] turn_y;
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : rotate
+            wire [13:0] a = {data[26*s+12], data[26*s +: 13]};
+            wire [13:0] b = {data[26*s+25], data[26*s+13 +: 13]};
+            wire [2:0]  phase = selected_phases[3*s +: 3];
+            reg  [13:0] c;
+            reg  [13:0] d;
+
+            // Turn by quarter circles
+            always @(*) begin
+                case (phase[2:1])
+                    2'd0: begin
+                        c = a;
+                        d = b;
+                    end
+                    2'd1: begin
+                        c = -b;
+                        d = a;
+                    end
+                    2'd2: begin
+                        c = -a;
+                        d = -b;
+                    end
+                    default: begin
+                        c = b;
+                        d = -a;
+                    end
+                endcase
+            end
+
+            // Form c - d and c + d for odd phases
+            wire [14:0] c_wide = {c[13], c};
+            wire [14:0] d_wide = {d[13], d};
+
+            assign turn_x[15*s +: 15] = phase[0] ? (c_wide - d_wide) : c_wide;
+            assign turn_y[15*s +: 15] = phase[0] ? (c_wide + d_wide) : d_wide;
+        end
+    endgenerate
+
+    // Rotation stage
+    wire        rotated_clk;
+    reg [59:0]  rotated_x;
+    reg [59:0]  rotated_y;
+    reg [3:0]   rotated_odd;
+    reg [3:0]   rotated_step;
+    reg         rotated_load;
+    reg         rotated_tag;
+    reg [3:0]   rotated_window;
+
+    clock_gate u_rotated_gate (
+        .clk       (clk),
+        .enable    (selected_valid | selected_emit | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (rotated_clk)
+    );
+
+    always @(posedge rotated_clk) begin
+        rotated_x <= turn_x;
+        rotated_y <= turn_y;
+        rotated_odd <= {selected_phases[9], selected_phases[6], selected_phases[3], selected_phases[0]};
+        rotated_step <= selected_step;
+        rotated_load <= selected_load;
+        rotated_tag <= selected_tag;
+        rotated_window <= selected_window;
+    end
+
+    // Scale odd phases by 181/256
+    wire [14*4-1:0] shrink_x;
+    wire [14*4-1:0] shrink_y;
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : scale
+            wire [14:0] x = rotated_x[15*s +: 15];
+            wire [14:0] y = rotated_y[15*s +: 15];
+            wire [21:0] x_wide = {{7{x[14]}}, x};
+            wire [21:0] y_wide = {{7{y[14]}}, y};
+
+            // Multiply by 181 with shifts and adds
+            wire [21:0] x_product = (x_wide << 7) + (x_wide << 5) + (x_wide << 4) + (x_wide << 2) + x_wide;
+            wire [21:0] y_product = (y_wide << 7) + (y_wide << 5) + (y_wide << 4) + (y_wide << 2) + y_wide;
+
+            assign shrink_x[14*s +: 14] = rotated_odd[s] ? x_product[21:8] : x[13:0];
+            assign shrink_y[14*s +: 14] = rotated_odd[s] ? y_product[21:8] : y[13:0];
+        end
+    endgenerate
+
+    // Scaling stage
+    wire        scaled_clk;
+    reg [55:0]  scaled_x;
+    reg [55:0]  scaled_y;
+    reg [3:0]   scaled_step;
+    reg         scaled_load;
+    reg         scaled_tag;
+    reg [3:0]   scaled_window;
+
+    clock_gate u_scaled_gate (
+        .clk       (clk),
+        .enable    (rotated_valid | rotated_emit | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (scaled_clk)
+    );
+
+    always @(posedge scaled_clk) begin
+        scaled_x <= shrink_x;
+        scaled_y <= shrink_y;
+        scaled_step <= rotated_step;
+        scaled_load <= rotated_load;
+        scaled_tag <= rotated_tag;
+        scaled_window <= rotated_window;
+    end
+
+    // Sum the four streams
+    wire [15:0] total_i = {{2{scaled_x[13]}}, scaled_x[13:0]}
+                        + {{2{scaled_x[27]}}, scaled_x[27:14]}
+                        + {{2{scaled_x[41]}}, scaled_x[41:28]}
+                        + {{2{scaled_x[55]}}, scaled_x[55:42]};
+    wire [15:0] total_q = {{2{scaled_y[13]}}, scaled_y[13:0]}
+                        + {{2{scaled_y[27]}}, scaled_y[27:14]}
+                        + {{2{scaled_y[41]}}, scaled_y[41:28]}
+                        + {{2{scaled_y[55]}}, scaled_y[55:42]};
+
+    // Sum stage
+    wire        summed_clk;
+    reg [15:0]  summed_i;
+    reg [15:0]  summed_q;
+    reg [3:0]   summed_step;
+    reg         summed_load;
+    reg         summed_tag;
+    reg [3:0]   summed_window;
+
+    clock_gate u_summed_gate (
+        .clk       (clk),
+        .enable    (scaled_valid | scaled_emit | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (summed_clk)
+    );
+
+    always @(posedge summed_clk) begin
+        summed_i <= total_i;
+        summed_q <= total_q;
+        summed_step <= scaled_step;
+        summed_load <= scaled_load;
+        summed_tag <= scaled_tag;
+        summed_window <= scaled_window;
+    end
+
+    // Read the beam's accumulator
+    wire [STEPS-1:0]    summed_hot;
+    wire [20*STEPS-1:0] stored_i_rows;
+    wire [20*STEPS-1:0] stored_q_rows;
+    reg  [19:0]         stored_i;
+    reg  [19:0]         stored_q;
+
+    generate
+        for (k = 0; k < STEPS; k = k + 1) begin : summed_decode
+            assign summed_hot[k] = (summed_step == k);
+        end
+    endgenerate
+
+    always @(*) begin : accumulator_mux
+        integer i;
+
+        stored_i = 20'd0;
+        stored_q = 20'd0;
+        for (i = 0; i < STEPS; i = i + 1) begin
+            stored_i = stored_i | ({20{summed_hot[i]}} & stored_i_rows[20*i +: 20]);
+            stored_q = stored_q | ({20{summed_hot[i]}} & stored_q_rows[20*i +: 20]);
+        end
+    end
+
+    // Add or restart the block sum
+    wire [19:0] base_i = summed_load ? 20'd0 : stored_i;
+    wire [19:0] base_q = summed_load ? 20'd0 : stored_q;
+    wire [19:0] next_i = base_i + {{4{summed_i[15]}}, summed_i};
+    wire [19:0] next_q = base_q + {{4{summed_q[15]}}, summed_q};
+
+    // Beam accumulators
+    generate
+        for (k = 0; k < STEPS; k = k + 1) begin : accumulator
+            if (k * LANES + LANE < 64) begin : beam
+                wire        beam_clk;
+                reg [19:0]  sum_i;
+                reg [19:0]  sum_q;
+
+                clock_gate u_gate (
+                    .clk       (clk),
+                    .enable    ((summed_valid & summed_hot[k]) | rst),
+                    .scan_mode (scan_mode),
+                    .gated_clk (beam_clk)
+                );
+
+                always @(posedge beam_clk) begin
+                    sum_i <= next_i;
+                    sum_q <= next_q;
+                end
+
+                assign stored_i_rows[20*k +: 20] = sum_i;
+                assign stored_q_rows[20*k +: 20] = sum_q;
+            end else begin : none
+                assign stored_i_rows[20*k +: 20] = 20'd0;
+                assign stored_q_rows[20*k +: 20] = 20'd0;
+            end
+        end
+    endgenerate
+
+    // Squarer input stage
+    wire        square_clk;
+    reg [19:0]  square_i;
+    reg [19:0]  square_q;
+    reg [3:0]   square_step;
+    reg         square_tag;
+    reg [3:0]   square_window;
+
+    clock_gate u_square_gate (
+        .clk       (clk),
+        .enable    (summed_emit | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (square_clk)
+    );
+
+    always @(posedge square_clk) begin
+        square_i <= stored_i;
+        square_q <= stored_q;
+        square_step <= summed_step;
+        square_tag <= summed_tag;
+        square_window <= summed_window;
+    end
+
+    // Split each square into 10-bit halves
+    // I = high * 1024 + low, so I * I = high^2 << 20 + high * low << 11 + low^2.
+    wire signed [9:0]  high_i = square_i[19:10];
+    wire signed [9:0]  high_q = square_q[19:10];
+    wire signed [10:0] low_i = {1'b0, square_i[9:0]};
+    wire signed [10:0] low_q = {1'b0, square_q[9:0]};
+    wire signed [18:0] high_square_i = high_i * high_i;
+    wire signed [18:0] high_square_q = high_q * high_q;
+    wire signed [19:0] cross_i = high_i * low_i;
+    wire signed [19:0] cross_q = high_q * low_q;
+    wire [19:0]        low_square_i = square_i[9:0] * square_i[9:0];
+    wire [19:0]        low_square_q = square_q[9:0] * square_q[9:0];
+
+    // Partial product stage
+    wire        product_clk;
+    reg [18:0]  product_high_i;
+    reg [18:0]  product_high_q;
+    reg [19:0]  product_cross_i;
+    reg [19:0]  product_cross_q;
+    reg [19:0]  product_low_i;
+    reg [19:0]  product_low_q;
+    reg [3:0]   product_step;
+    reg         product_tag;
+    reg [3:0]   product_window;
+
+    clock_gate u_product_gate (
+        .clk       (clk),
+        .enable    (square_emit | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (product_clk)
+    );
+
+    always @(posedge product_clk) begin
+        product_high_i <= high_square_i;
+        product_high_q <= high_square_q;
+        product_cross_i <= cross_i;
+        product_cross_q <= cross_q;
+        product_low_i <= low_square_i;
+        product_low_q <= low_square_q;
+        product_step <= square_step;
+        product_tag <= square_tag;
+        product_window <= square_window;
+    end
+
+    // Keep bits 39:16 of I * I + Q * Q
+    wire [39:0] power = {1'd0, product_high_i, 20'd0}
+                      + {1'd0, product_high_q, 20'd0}
+                      + {{9{product_cross_i[19]}}, product_cross_i, 11'd0}
+                      + {{9{product_cross_q[19]}}, product_cross_q, 11'd0}
+                      + {20'd0, product_low_i}
+                      + {20'd0, product_low_q};
+    wire [23:0] energy = power[39:16];
+
+    // Accept or drop the closing block
+    // The first emission decides for the whole block: it is taken only into
+    // an empty buffer, so the buffer never mixes two blocks.
+    wire              buffer_empty = ~|slot_valid;
+    wire              block_open = product_emit & product_first & buffer_empty;
+    wire              block_drop = product_emit & product_first & ~buffer_empty;
+    reg               block_accept;
+    wire              slot_take = product_emit & (product_first ? buffer_empty : block_accept);
+    wire [STEPS-1:0]  product_hot;
+    wire [STEPS-1:0]  slot_write;
+
+    generate
+        for (k = 0; k < STEPS; k = k + 1) begin : product_decode
+            assign product_hot[k] = (product_step == k);
+        end
+    endgenerate
+
+    assign slot_write = {STEPS{slot_take}} & product_hot & present;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            block_accept <= 1'b0;
+        end else if (product_emit & product_first) begin
+            block_accept <= buffer_empty;
+        end
+    end
+
+    // Slot flags
+    always @(posedge clk) begin
+        if (rst) begin
+            slot_valid <= {STEPS{1'b0}};
+        end else begin
+            slot_valid <= (slot_valid & ~slot_ack) | slot_write;
+        end
+    end
+
+    // Slot energies
+    generate
+        for (k = 0; k < STEPS; k = k + 1) begin : slot
+            if (k * LANES + LANE < 64) begin : beam
+                wire        slot_clk;
+                reg [23:0]  value;
+
+                clock_gate u_gate (
+                    .clk       (clk),
+                    .enable    (slot_write[k] | rst),
+                    .scan_mode (scan_mode),
+                    .gated_clk (slot_clk)
+                );
+
+                always @(posedge slot_clk) begin
+                    value <= energy;
+                end
+
+                assign slot_energy[24*k +: 24] = value;
+            end else begin : none
+                assign slot_energy[24*k +: 24] = 24'd0;
+            end
+        end
+    endgenerate
+
+    // Written bits and buffer stamp
+    wire        written_clk;
+    reg [31:0]  written;
+    wire [4:0]  written_index = {product_tag, product_window};
+
+    clock_gate u_written_gate (
+        .clk       (clk),
+        .enable    (open_pulse | block_open | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (written_clk)
+    );
+
+    always @(posedge written_clk) begin
+        if (rst) begin
+            written <= 32'd0;
+            buf_tag <= 1'b0;
+            buf_window <= 4'd0;
+            buf_first <= 1'b0;
+        end else begin
+            if (open_pulse & ~open_tag) begin
+                written[15:0] <= 16'd0;
+            end
+            if (open_pulse & open_tag) begin
+                written[31:16] <= 16'd0;
+            end
+            if (block_open) begin
+                written[written_index] <= 1'b1;
+                buf_tag <= product_tag;
+                buf_window <= product_window;
+                buf_first <= ~written[written_index];
+            end
+        end
+    end
+
+    // Overrun and end events
+    always @(posedge clk) begin
+        if (rst) begin
+            overrun_pulse <= 1'b0;
+            overrun_tag <= 1'b0;
+            end_pulse <= 1'b0;
+            end_tag <= 1'b0;
+        end else begin
+            overrun_pulse <= block_drop;
+            end_pulse <= product_close;
+            if (block_drop) begin
+                overrun_tag <= product_tag;
+            end
+            if (product_close) begin
+                end_tag <= product_close_tag;
+            end
+        end
+    end
+
+endmodule
