@@ -79,16 +79,19 @@ module accumulator_bank #(
     // Engine stage flags
     reg write_valid;
     reg update_valid;
+    reg insert_valid;
 
     always @(posedge clk) begin
         if (rst) begin
             request_valid <= 1'b0;
             write_valid <= 1'b0;
             update_valid <= 1'b0;
+            insert_valid <= 1'b0;
         end else begin
             request_valid <= take;
             write_valid <= request_valid;
             update_valid <= write_valid;
+            insert_valid <= update_valid;
         end
     end
 
@@ -193,8 +196,31 @@ module accumulator_bank #(
         update_tag <= write_tag;
     end
 
-    assign busy[0] = (request_valid & ~request_tag) | (write_valid & ~write_tag) | (update_valid & ~update_tag);
-    assign busy[1] = (request_valid & request_tag) | (write_valid & write_tag) | (update_valid & update_tag);
+    // Insert stage
+    // The list compares in the update stage and inserts in this one. An engine writes at most every
+    // second cycle, so the next compare always sees the list that this stage leaves.
+    wire        insert_clk;
+    reg [31:0]  insert_energy;
+    reg [7:0]   insert_place;
+    reg         insert_tag;
+
+    clock_gate u_insert_gate (
+        .clk       (clk),
+        .enable    (update_valid | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (insert_clk)
+    );
+
+    always @(posedge insert_clk) begin
+        insert_energy <= update_energy;
+        insert_place <= update_place;
+        insert_tag <= update_tag;
+    end
+
+    assign busy[0] = (request_valid & ~request_tag) | (write_valid & ~write_tag) | (update_valid & ~update_tag)
+                   | (insert_valid & ~insert_tag);
+    assign busy[1] = (request_valid & request_tag) | (write_valid & write_tag) | (update_valid & update_tag)
+                   | (insert_valid & insert_tag);
 
     // Sorted list of four per set
     // A written value never falls, so an entry that moves can only move up,
@@ -202,12 +228,17 @@ module accumulator_bank #(
     generate
         for (t = 0; t < 2; t = t + 1) begin : set
             wire         list_clk;
+            wire         compare_clk;
             wire         update_here = update_valid & (update_tag == t);
+            wire         insert_here = insert_valid & (insert_tag == t);
             wire         clear_here = list_clear & (list_clear_tag == t);
             reg [127:0]  energies;
             reg [31:0]   places;
             reg [3:0]    valid;
             reg [3:0]    ahead;
+            reg [3:0]    match;
+            reg [3:0]    ahead_compared;
+            reg [3:0]    match_compared;
             reg [127:0]  next_energies;
             reg [31:0]   next_places;
             reg [3:0]    next_valid;
@@ -219,10 +250,32 @@ module accumulator_bank #(
 
             clock_gate u_gate (
                 .clk       (clk),
-                .enable    (update_here | clear_here | rst),
+                .enable    (insert_here | clear_here | rst),
                 .scan_mode (scan_mode),
                 .gated_clk (list_clk)
             );
+
+            clock_gate u_compare_gate (
+                .clk       (clk),
+                .enable    (update_here | rst),
+                .scan_mode (scan_mode),
+                .gated_clk (compare_clk)
+            );
+
+            // Compare the new value with every entry
+            always @(*) begin : compare
+                integer j;
+
+                for (j = 0; j < 4; j = j + 1) begin
+                    ahead[j] = valid[j] & precedes(energies[32*j +: 32], places[8*j +: 8], update_energy, update_place);
+                    match[j] = valid[j] & (places[8*j +: 8] == update_place);
+                end
+            end
+
+            always @(posedge compare_clk) begin
+                ahead_compared <= ahead;
+                match_compared <= match;
+            end
 
             // Keep, insert, shift down, or keep below the old place of the pair
             always @(*) begin : insert_sort
@@ -234,14 +287,13 @@ module accumulator_bank #(
                 place_above = 8'd0;
                 valid_above = 1'b0;
                 for (j = 0; j < 4; j = j + 1) begin
-                    ahead[j] = valid[j] & precedes(energies[32*j +: 32], places[8*j +: 8], update_energy, update_place);
-                    if (ahead[j]) begin
+                    if (ahead_compared[j]) begin
                         next_energies[32*j +: 32] = energies[32*j +: 32];
                         next_places[8*j +: 8] = places[8*j +: 8];
                         next_valid[j] = valid[j];
                     end else if (ahead_above) begin
-                        next_energies[32*j +: 32] = update_energy;
-                        next_places[8*j +: 8] = update_place;
+                        next_energies[32*j +: 32] = insert_energy;
+                        next_places[8*j +: 8] = insert_place;
                         next_valid[j] = 1'b1;
                     end else if (!hit_above) begin
                         next_energies[32*j +: 32] = energy_above;
@@ -252,8 +304,8 @@ module accumulator_bank #(
                         next_places[8*j +: 8] = places[8*j +: 8];
                         next_valid[j] = valid[j];
                     end
-                    ahead_above = ahead[j];
-                    hit_above = hit_above | (valid[j] & (places[8*j +: 8] == update_place));
+                    ahead_above = ahead_compared[j];
+                    hit_above = hit_above | match_compared[j];
                     energy_above = energies[32*j +: 32];
                     place_above = places[8*j +: 8];
                     valid_above = valid[j];

@@ -22,6 +22,21 @@ module reset_synchroniser (
     end
 
     // Take the pin directly in scan mode
-    assign reset_n_out = scan_mode ? reset_n_in : second_stage;
+    // The bypass is built from kit cells, because synthesis otherwise folds the pin into the
+    // synchronised output and the raw reset then reaches flops past the synchroniser.
+    wire functional_mode;
+
+    INVx1_ASAP7_75t_L u_mode_inverter (
+        .A (scan_mode),
+        .Y (functional_mode)
+    );
+
+    AO22x1_ASAP7_75t_L u_bypass (
+        .A1 (scan_mode),
+        .A2 (reset_n_in),
+        .B1 (functional_mode),
+        .B2 (second_stage),
+        .Y  (reset_n_out)
+    );
 
 endmodule
