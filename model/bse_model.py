@@ -6,7 +6,7 @@ import random
 import sys
 
 # Sizes
-LANES = 8
+LANES = 6
 STEPS = -(-64 // LANES)
 BEAMS = 64
 WINDOWS = 16
@@ -14,8 +14,11 @@ BLOCK_LENGTH = 12
 STREAMS = 4
 
 # Block close gaps for the overrun judgement
+# The four engines need 32 cycles for the 64 energies of a block at any LANES, so 40 cycles
+# always suffice and two RE intervals (22 cycles at most) never do.
 OVERRUN_SAFE_GAP = 40
-OVERRUN_SURE_GAP = 16
+OVERRUN_SURE_GAP = 2 * STEPS
+SHORTEST_SAFE_BLOCK = -(-OVERRUN_SAFE_GAP // STEPS)
 
 # Set finish rule in clk cycles after an occasion's end
 SET_SURELY_BUSY = 20
@@ -514,7 +517,7 @@ class Model:
         # Judge the overrun risk
         previous = self.previous_block
         surely_accepted = previous is None or close_low - previous[1] >= OVERRUN_SAFE_GAP
-        if not surely_accepted or block.length * STEPS < OVERRUN_SAFE_GAP:
+        if not surely_accepted or block.length < SHORTEST_SAFE_BLOCK:
             occasion.bound_only = True
             if not self.int_status & INT_OVERRUN:
                 self.int_status_unknown |= INT_OVERRUN

@@ -17,9 +17,9 @@ from bse_model import (
     ADDRESS_DONOR_MAP, ADDRESS_DROPPED_RE, ADDRESS_ID, ADDRESS_INT_ENABLE, ADDRESS_INT_STATUS,
     ADDRESS_OCC_DELAY, ADDRESS_OVERLAP_COUNT, ADDRESS_OVERRUN_COUNT, ADDRESS_RESULT_ENERGY,
     ADDRESS_RESULT_INFO, ADDRESS_RESULT_PAIR, ADDRESS_SEQ_SCALE, ADDRESS_STATUS, ADDRESS_THRESHOLD, ALL_BITS,
-    BEAMS, GENERATED_LINE, OPCODE_APB_READ, OPCODE_APB_WRITE, OPCODE_CYCLE, OPCODE_DRAIN, OPCODE_END,
-    OPCODE_IDLE, STAGED_FIELDS, STEPS, TIMINGS, AmbiguousCase, Model, Sequence, Settings, Timing,
-    check_case, encode_command, join_streams,
+    BEAMS, BLOCK_LENGTH, GENERATED_LINE, OPCODE_APB_READ, OPCODE_APB_WRITE, OPCODE_CYCLE, OPCODE_DRAIN,
+    OPCODE_END, OPCODE_IDLE, SHORTEST_SAFE_BLOCK, STAGED_FIELDS, STEPS, TIMINGS, WINDOWS, AmbiguousCase,
+    Model, Sequence, Settings, Timing, check_case, encode_command, join_streams,
 )
 
 SEED = 20240611
@@ -393,7 +393,7 @@ def full_setup(builder, modulus, root, window_length, threshold, enables=ALL_BEA
 
 def case_workload():
     builder = CaseBuilder("workload", SEED + 1)
-    settings = full_setup(builder, 571, 25, 64, 9000)
+    settings = full_setup(builder, 571, 25, 8 * STEPS, 9000)
 
     # Run four SRS occasions with no gap between REs
     targets = [(9, 3, 44, 9), (27, 6, 50, 12), (54, 0, 13, 9), (36, 7, 62, 12)]
@@ -442,7 +442,7 @@ def case_workload():
 
 def case_idle():
     builder = CaseBuilder("idle", SEED + 2)
-    full_setup(builder, 571, 25, 64, 40000)
+    full_setup(builder, 571, 25, 8 * STEPS, 40000)
     builder.read(ADDRESS_COMMIT)
     builder.wait_until(builder.later(3000))
     builder.read(ADDRESS_STATUS)
@@ -457,7 +457,10 @@ def case_idle():
 def prach_case(name, seed, enables, strong, weak):
     builder = CaseBuilder(name, seed)
     beams = [beam for beam in range(BEAMS) if enables >> beam & 1]
-    settings = full_setup(builder, 139, 22, 300, 25000, enables=enables, codebook=coarse_codebook(beams))
+
+    # Fit four symbols into fifteen windows
+    window_length = 75 * STEPS // 2
+    settings = full_setup(builder, 139, 22, window_length, 25000, enables=enables, codebook=coarse_codebook(beams))
     plan = builder.occasion(100, DELAY, settings)
 
     def scene(window):
@@ -493,10 +496,10 @@ def case_prach16_strided():
 
 def case_occasions():
     builder = CaseBuilder("occasions", SEED + 5)
-    settings = full_setup(builder, 283, 7, 224, 8000)
+    settings = full_setup(builder, 283, 7, 28 * STEPS, 8000)
 
     # Chain occasions with gaps from 0 to 400 and new settings each time
-    gaps = [0, 1, 7, 8, 20, 50, 100, 200, 400]
+    gaps = [0, 1, STEPS - 1, STEPS, 20, 50, 100, 200, 400]
     sequences = [(283, 7), (283, 19), (1151, 300), (1151, 301), (71, 3), (71, 5), (839, 100), (839, 101), (127, 45), (127, 46)]
     lengths = [30, 29, 33, 31, 35, 32, 31, 29, 34, 30]
     plan = builder.occasion(100, DELAY, settings)
@@ -534,7 +537,7 @@ def case_occasions():
             builder.stage_enables(enables)
         else:
             builder.stage_enables(ALL_BEAMS)
-            builder.stage(win_len=192 + 32 * (index % 2))
+            builder.stage(win_len=(24 + 4 * (index % 2)) * STEPS)
         next_settings = builder.commit()
 
         # Strobe so that the next open follows the last RE by the gap
@@ -562,7 +565,7 @@ def case_occasions():
 
     # Run occasions of 12, 24 and 36 REs back to back with the same settings
     lengths = [12, 12, 36, 36, 24, 12, 24]
-    builder.stage(win_len=48)
+    builder.stage(win_len=6 * STEPS)
     settings = builder.commit()
     plan = builder.occasion(builder.later(50), DELAY, settings)
     first_offset = 0
@@ -653,7 +656,7 @@ def case_occasions():
 
 def case_settings():
     builder = CaseBuilder("settings", SEED + 6)
-    settings = full_setup(builder, 1627, 77, 64, 12000)
+    settings = full_setup(builder, 1627, 77, 8 * STEPS, 12000)
 
     # Open one occasion so that OCC_DELAY 4 is in force
     plan = builder.occasion(100, DELAY, settings)
@@ -662,7 +665,7 @@ def case_settings():
     builder.drain()
 
     # Take a staged OCC_DELAY of 300 because COMMIT is pending at the strobe
-    builder.stage(occ_delay=300, win_len=512)
+    builder.stage(occ_delay=300, win_len=64 * STEPS)
     builder.stage_sequence(1627, 78)
     settings = builder.commit()
     strobe_time = builder.later(20)
@@ -774,13 +777,13 @@ def case_settings():
 
 def case_ends():
     builder = CaseBuilder("ends", SEED + 7)
-    settings = full_setup(builder, 1021, 13, 32, 6000)
+    settings = full_setup(builder, 1021, 13, 4 * STEPS, 6000)
 
     # Time out a 30-RE occasion that never sends re_last
     plan = builder.occasion(100, DELAY, settings)
     plan.scene = lambda window: [plan.source(12, 500 + 30 * window, 0.2)]
     plan.burst(0, 30, last=False)
-    timeout_edge = plan.open_time + 16 * 32 - 1
+    timeout_edge = plan.open_time + WINDOWS * 4 * STEPS - 1
 
     # Follow it with a normal occasion of another root
     builder.stage_sequence(1021, 14)
@@ -811,7 +814,7 @@ def case_ends():
 
     # Send REs while no beam is enabled
     builder.stage_enables(0)
-    builder.stage(win_len=32)
+    builder.stage(win_len=4 * STEPS)
     settings = builder.commit()
     plan = builder.occasion(builder.later(20), DELAY, settings)
     plan.scene = lambda window: [plan.source(5, 700, 0.0)]
@@ -820,7 +823,7 @@ def case_ends():
 
     # Time out with exactly twelve REs since re_sos
     builder.stage_enables(ALL_BEAMS)
-    builder.stage(win_len=16)
+    builder.stage(win_len=2 * STEPS)
     settings = builder.commit()
     plan = builder.occasion(builder.later(20), DELAY, settings)
     plan.scene = lambda window: [plan.source(21, 600, 0.4)]
@@ -832,7 +835,7 @@ def case_ends():
     plan = builder.occasion(builder.later(20), DELAY, settings)
     plan.scene = lambda window: [plan.source(22, 600, 0.4)]
     plan.burst(0, 12, last=False)
-    timeout_offset = 16 * 16 - 1
+    timeout_offset = WINDOWS * 2 * STEPS - 1
     plan.re(timeout_offset - 2)
     first_timeout = plan.open_time + timeout_offset
 
@@ -849,7 +852,7 @@ def case_ends():
     builder.drain(readback=True)
 
     # Leave large energies in one set
-    builder.stage(win_len=64, threshold=3000)
+    builder.stage(win_len=8 * STEPS, threshold=3000)
     settings = builder.commit()
     plan = builder.occasion(builder.later(20), DELAY, settings)
     for index in range(48):
@@ -894,7 +897,10 @@ def case_ends():
 
 def case_windows():
     builder = CaseBuilder("windows", SEED + 8)
-    settings = full_setup(builder, 113, 9, 50, 5000)
+
+    # Make a block of twelve REs longer than two windows
+    window_length = 6 * STEPS + 2
+    settings = full_setup(builder, 113, 9, window_length, 5000)
 
     # Start a block in window 0 that runs into window 2
     plan = builder.occasion(100, DELAY, settings)
@@ -905,13 +911,13 @@ def case_windows():
         return [plan.source(36, 300, 0.3)]
 
     plan.scene = boundary
-    plan.burst(40, 48)
+    plan.burst(5 * STEPS, 48)
     builder.drain(readback=True)
 
     # Start a block in window 14 that the timeout closes in window 15
     plan = builder.occasion(builder.later(20), DELAY, settings)
     plan.scene = lambda window: [plan.source(37, 700, 0.3)]
-    plan.burst(700, 11, last=False)
+    plan.burst(14 * window_length, 11, last=False)
     builder.drain(readback=True)
 
     # Stamp windows one cycle long
@@ -929,16 +935,17 @@ def case_windows():
     codebook[9] = codebook[1]
     builder.stage_codebook(codebook)
     builder.stage_enables(ALL_BEAMS)
-    builder.stage(win_len=96)
+    window_length = 12 * STEPS
+    builder.stage(win_len=window_length)
     settings = builder.commit()
     plan = builder.occasion(builder.later(20), DELAY, settings)
     block = []
     for index in range(12):
         block.append(plan.data(angle_of(settings, index), [plan.source(1, 700, 0.6)], NOISE))
     for index in range(12):
-        plan.re(96 + STEPS * index, sos=int(index == 0), data=block[index])
+        plan.re(window_length + STEPS * index, sos=int(index == 0), data=block[index])
     for index in range(12):
-        plan.re(288 + STEPS * index, sos=int(index == 0), last=int(index == 11), data=block[index])
+        plan.re(3 * window_length + STEPS * index, sos=int(index == 0), last=int(index == 11), data=block[index])
     builder.drain(readback=True)
 
     # Drop an RE before the open and one after re_last
@@ -972,7 +979,7 @@ def case_windows():
         require(not any(window == 1 for beam, window in occasions[0].energies), "windows: window 1 has a block")
         require(occasions[0].pairs[0][1:] == (35, 0), "windows: spanning block not in window 0")
         require([block[0] for block in occasions[1].blocks] == [14], "windows: timeout block window")
-        require([block[0] for block in occasions[2].blocks] == [0, 8], "windows: one-cycle windows")
+        require([block[0] for block in occasions[2].blocks] == [0, STEPS], "windows: one-cycle windows")
         pairs = [(beam, window) for energy, beam, window in occasions[3].pairs]
         require(pairs == [(1, 1), (1, 3), (9, 1), (9, 3)], "windows: tie order %s" % pairs)
         require(len({energy for energy, beam, window in occasions[3].pairs}) == 1, "windows: ties differ")
@@ -1001,7 +1008,7 @@ def case_apb():
         builder.read(address)
 
     # Configure all beams and read the tables back
-    settings = full_setup(builder, 839, 31, 40, 4000)
+    settings = full_setup(builder, 839, 31, 2 * STEPS, 4000)
     for beam in range(BEAMS):
         builder.read(ADDRESS_CODEBOOK + 4 * beam)
     for group in range(16):
@@ -1009,7 +1016,7 @@ def case_apb():
 
     # Run twenty occasions at random distances
     for index in range(20):
-        builder.wait_until(builder.later(builder.random.randint(37, 150)))
+        builder.wait_until(builder.later(builder.random.randint(10, 60)))
         strobe_time = builder.now
         plan = builder.occasion(strobe_time, DELAY, settings)
         strong = builder.random.randrange(BEAMS)
@@ -1018,7 +1025,9 @@ def case_apb():
             return [plan.source(strong, 500, 0.4), plan.source((strong + 21) % BEAMS, 250, 1.4)]
 
         plan.scene = scene
-        count = builder.random.choice([12, 17, 18, 19, 20, 21])
+
+        # Add a tail that no overrun can drop
+        count = BLOCK_LENGTH + builder.random.choice([0] + [SHORTEST_SAFE_BLOCK + extra for extra in range(5)])
         if index == 6:
             builder.strobe(strobe_time + 3)
         if index == 9:
@@ -1098,7 +1107,7 @@ def case_apb():
 def case_resets_traffic():
     builder = CaseBuilder("resets_traffic", SEED + 10)
     beams = list(range(16))
-    settings = full_setup(builder, 131, 17, 64, 8000, enables=0xFFFF, codebook=coarse_codebook(beams))
+    settings = full_setup(builder, 131, 17, 8 * STEPS, 8000, enables=0xFFFF, codebook=coarse_codebook(beams))
 
     # Run three occasions with no gap between REs
     time = 100

@@ -8,11 +8,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bse_model import (
     ADDRESS_BEAM_ENABLE_HI, ADDRESS_BEAM_ENABLE_LO, ADDRESS_CODEBOOK, ADDRESS_COMMIT, ADDRESS_CTRL,
-    ADDRESS_OCC_DELAY, ADDRESS_OVERLAP_COUNT, ADDRESS_DROPPED_RE, ADDRESS_THRESHOLD, ADDRESS_WIN_LEN,
-    ENERGY_MAX, OPCODE_APB_READ, OPCODE_APB_WRITE, OPCODE_CYCLE, OPCODE_DRAIN, OPCODE_IDLE, TIMINGS,
-    TRIG_TABLE, AmbiguousCase, Model, Sequence, Settings, angle_index, beam_contributions, block_energy,
-    cosine, decode_command, derotate, encode_command, join_streams, modular_add, rotate, saturating_add,
-    select_pairs, sine, split_streams,
+    ADDRESS_ID, ADDRESS_OCC_DELAY, ADDRESS_OVERLAP_COUNT, ADDRESS_DROPPED_RE, ADDRESS_THRESHOLD,
+    ADDRESS_WIN_LEN, ALL_BITS, BEAMS, ENERGY_MAX, LANES, OPCODE_APB_READ, OPCODE_APB_WRITE, OPCODE_CYCLE,
+    OPCODE_DRAIN, OPCODE_IDLE, SHORTEST_SAFE_BLOCK, STEPS, TIMINGS, TRIG_TABLE, AmbiguousCase, Model,
+    Sequence, Settings, angle_index, beam_contributions, block_energy, cosine, decode_command, derotate,
+    encode_command, join_streams, modular_add, rotate, saturating_add, select_pairs, sine, split_streams,
 )
 
 
@@ -172,8 +172,8 @@ class ControlTest(unittest.TestCase):
         step_to(model, 0, strobe=1)
         step_to(model, 1, valid=1, last=1, data=ONE_RE)
         step_to(model, 2, strobe=1)
-        step_to(model, 9, valid=1, last=1, data=ONE_RE)
-        step_to(model, 10, strobe=1)
+        step_to(model, 1 + STEPS, valid=1, last=1, data=ONE_RE)
+        step_to(model, 2 + STEPS, strobe=1)
         model.edge()
         self.assertEqual(len(model.occasions), 2)
         self.assertEqual(model.overlaps, 1)
@@ -200,7 +200,7 @@ class ControlTest(unittest.TestCase):
         model = configured_model(delay=0, window_length=20)
         step_to(model, 0, strobe=1)
         for index in range(12):
-            step_to(model, 1 + 8 * index, valid=1, last=int(index == 11), data=ONE_RE)
+            step_to(model, 1 + STEPS * index, valid=1, last=int(index == 11), data=ONE_RE)
         self.assertEqual([(block[0], block[1]) for block in model.occasions[0].blocks], [(0, 12)])
         self.assertEqual(list(model.occasions[0].energies), [(0, 0)])
 
@@ -208,24 +208,58 @@ class ControlTest(unittest.TestCase):
         model = configured_model(delay=0, window_length=0)
         step_to(model, 0, strobe=1)
         step_to(model, 1, valid=1, data=ONE_RE)
-        step_to(model, 9, valid=1, sos=1, data=ONE_RE)
+        step_to(model, 1 + STEPS, valid=1, sos=1, data=ONE_RE)
         step_to(model, 40)
         occasion = model.occasions[0]
         self.assertTrue(occasion.timeout)
         self.assertEqual(occasion.end_edge, 16)
-        self.assertEqual([block[0] for block in occasion.blocks], [0, 8])
+        self.assertEqual([block[0] for block in occasion.blocks], [0, STEPS])
         self.assertTrue(occasion.bound_only)
 
     def test_short_blocks_are_bound_only(self):
-        model = configured_model(delay=0, window_length=100)
+        model = configured_model(delay=0, window_length=1000)
+
+        # Check the shortest safe block against the drain time
+        self.assertGreaterEqual(SHORTEST_SAFE_BLOCK * STEPS, 40)
+        self.assertLess((SHORTEST_SAFE_BLOCK - 1) * STEPS, 40)
+
+        # Send blocks of the shortest safe length
         step_to(model, 0, strobe=1)
-        for index in range(10):
-            step_to(model, 1 + 8 * index, valid=1, last=int(index == 9), data=ONE_RE)
+        length = SHORTEST_SAFE_BLOCK
+        for index in range(3 * length):
+            sos = int(index % length == 0)
+            step_to(model, 1 + STEPS * index, valid=1, sos=sos, last=int(index == 3 * length - 1), data=ONE_RE)
+        self.assertEqual([block[1] for block in model.occasions[0].blocks], [length] * 3)
         self.assertFalse(model.occasions[0].bound_only)
+
+        # Send blocks one RE shorter
         step_to(model, 400, strobe=1)
-        for index in range(10):
-            step_to(model, 401 + 8 * index, valid=1, sos=int(index % 4 == 0), last=int(index == 9), data=ONE_RE)
+        length = SHORTEST_SAFE_BLOCK - 1
+        for index in range(3 * length):
+            sos = int(index % length == 0)
+            step_to(model, 401 + STEPS * index, valid=1, sos=sos, last=int(index == 3 * length - 1), data=ONE_RE)
         self.assertTrue(model.occasions[1].bound_only)
+
+    def test_overrun_sure_within_two_intervals(self):
+        model = configured_model(delay=0, window_length=1000, enables=(1 << BEAMS) - 1)
+
+        # Close two-RE blocks after a full block
+        step_to(model, 0, strobe=1)
+        for index in range(16):
+            sos = int(index >= 12 and index % 2 == 0)
+            step_to(model, 1 + STEPS * index, valid=1, sos=sos, last=int(index == 15), data=ONE_RE)
+        self.assertEqual([block[1] for block in model.occasions[0].blocks], [12, 2, 2])
+        self.assertTrue(model.occasions[0].bound_only)
+        self.assertTrue(model.occasions[0].sure_overrun)
+
+        # Close three-RE blocks after a full block
+        step_to(model, 400, strobe=1)
+        for index in range(18):
+            sos = int(index >= 12 and index % 3 == 0)
+            step_to(model, 401 + STEPS * index, valid=1, sos=sos, last=int(index == 17), data=ONE_RE)
+        self.assertEqual([block[1] for block in model.occasions[1].blocks], [12, 3, 3])
+        self.assertTrue(model.occasions[1].bound_only)
+        self.assertFalse(model.occasions[1].sure_overrun)
 
 
 class RegisterTest(unittest.TestCase):
@@ -239,6 +273,9 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(model.write(0x04C, 1), 1)
         self.assertEqual(model.read(0x04C), (0, 0xFFFFFFFF, 1))
         self.assertEqual(model.read(ADDRESS_THRESHOLD), (0, 0xFFFFFFFF, 0))
+
+    def test_id_carries_lanes(self):
+        self.assertEqual(Model().read(ADDRESS_ID), (0x53420100 + LANES, ALL_BITS, 0))
 
     def test_counters_clear_on_any_write(self):
         model = configured_model()
@@ -258,8 +295,8 @@ class CaseCodingTest(unittest.TestCase):
         model.write(0x200, 0x2A)
         model.write(ADDRESS_COMMIT, 1)
         step_to(model, 0, strobe=1)
-        for index in range(6):
-            step_to(model, 1 + 8 * index, valid=1, last=int(index == 5), data=ONE_RE)
+        for index in range(12):
+            step_to(model, 1 + STEPS * index, valid=1, last=int(index == 11), data=ONE_RE)
         occasion = model.occasions[0]
         energy, beam, window = occasion.pairs[0]
         word = occasion.expected_word()

@@ -1,7 +1,7 @@
 // Sculptor-BSE beam selection engine
 
 module sculptor_bse #(
-    parameter LANES = 8
+    parameter LANES = 6
 ) (
     input  wire         clk,
     input  wire         rst_n,
