@@ -5,7 +5,8 @@ The plan of Sculptor-BSE was checked against the requirements before any design
 work, by working concrete cases through it step by step: ordinary occasions,
 limits and errors, mode changes, and the area, timing and power budgets. Each
 row below is a case that failed, with its severity, the change made to the plan
-(or the reason for none) and the test or run that covers it. The
+(or the reason for none) and the test or run that covers it. Two later cases,
+from trial synthesis and from the sign-off checks, are listed at the end. The
 *Sculptor-BSE specification* already contains every fix.
 
 A high severity means wrong results, a lost occasion or a missed target. A
@@ -147,8 +148,9 @@ First review
      - An outline sized from the first synthesis before the scan swap, which
        adds 0.073 µm² to each of about 12,900 flops, placed the design at about
        59% instead of 54%.
-     - The outline is sized from the area after the scan swap, about
-       19,900 µm² or 178 µm by 111 µm.
+     - The outline is sized from the area after the scan swap, which the
+       floorplan step sums from the synthesized netlist. At L = 6 this gives
+       a core of about 26,270 µm², 204.8 µm by 128.3 µm.
      - Floorplan and global placement of the swapped netlist, held to 54% by
        the floorplan check in CI.
    * - R13
@@ -245,3 +247,41 @@ after each occasion's last RE.
        while its data is in flight.
      - ``+test=occasions``: a one-RE occasion followed by an open with COMMIT
        at the next edge.
+
+Implementation
+--------------
+
+These cases came up once the design was built, after the two reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - I1
+     - medium
+     - Trial synthesis picks L = 6, the count nearest 52,000 cells, at 63,021
+       cells. Its RE interval of 11 cycles misses the sign-off goal of at most
+       8 cycles, which was set for the eight lanes first planned.
+     - None in the design. The choice follows the requirements, which accept
+       6 to 12 lanes chosen by trial synthesis. The goal is listed as open
+       among the pending sign-off items, and the specification says so in its
+       section on the lane count.
+     - ``+test=workload``, which prints ``re_interval_cycles`` (11 at L = 6).
+       The trial synthesis records in the runs table.
+   * - I2
+     - medium
+     - The scan bypass of each reset synchroniser was written as a
+       multiplexer. Synthesis rebuilt it with a redundant term that folded the
+       reset pin into the synchronised output, so in ``func`` ``rst_n`` and
+       ``presetn`` reached 2,644 flop pins past their synchronisers. The
+       sign-off crossing check on the synthesized netlist found it.
+     - The bypass in the ``reset_synchroniser`` wrapper is built from two
+       instantiated kit cells, an inverter and an AO22, which synthesis
+       keeps as they are.
+     - The sign-off crossing check on the synthesized netlist, and
+       ``+test=resets``.

@@ -176,7 +176,7 @@ RE input
 --------
 
 An RE is presented for one cycle with ``re_valid`` = 1. The input has no ready,
-and REs must come at least S cycles apart (8 at L = 8). ``re_sos``, ``re_last``
+and REs must come at least S cycles apart (11 at L = 6). ``re_sos``, ``re_last``
 and ``re_data`` are read only when ``re_valid`` is 1.
 
 .. list-table::
@@ -231,7 +231,7 @@ The three value outputs change together with ``steer_valid`` and hold until the
 next occasion with at least one pair. An occasion with COUNT = 0 gives no
 ``steer_valid`` and leaves them unchanged. ``steer_valid`` is first seen high at
 most 400 cycles after the edge that samples the occasion's last RE. The budget
-at L = 8 is 76 to 83 cycles.
+at L = 6 is 80 to 90 cycles.
 
 Forward bus
 -----------
@@ -274,7 +274,7 @@ ignored.
      - ID
      - RO
      - [31:0] 0x5342_0100 + LANES
-     - 0x5342_0108 at L = 8
+     - 0x5342_0106 at L = 6
    * - 0x004
      - CTRL
      - RW

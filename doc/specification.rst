@@ -24,11 +24,13 @@ Every port and register, and the outcome of requests that meet, is given in
 Parameters
 ----------
 
-The lane count L is the parameter ``LANES`` of ``sculptor_bse``. It is planned
-at 8 and legal from 6 to 12. A lane spends S = ceil(64/L) cycles on each RE, so
-S is 8 at L = 8. Lane l works on beam b = k·L + l in step k of those S cycles.
-Beams of 64 and above do not exist, and their steps are idle. The front end must
-send REs at least S cycles apart.
+The lane count L is the parameter ``LANES`` of ``sculptor_bse``. It is legal
+from 6 to 12 and set to 6 by trial synthesis, as described in `Lane count`_. A
+lane spends S = ceil(64/L) cycles on each RE, so S is 11 at L = 6. Lane l works
+on beam b = k·L + l in step k of those S cycles. Beams of 64 and above do not
+exist, and their steps are idle. At L = 6 the lanes have 66 steps for 64 beams,
+so lanes 0 to 3 have 11 beams, lanes 4 and 5 have 10, and step 10 of lanes 4
+and 5 is idle. The front end must send REs at least S cycles apart.
 
 Clocks
 ------
@@ -117,6 +119,13 @@ The ``clk`` domain leaves reset at the second or third ``clk`` edge after
 edge after that release, and pins sampled before it are ignored. The forward
 pipe has no reset and keeps passing ``fwd_in`` to ``fwd_out`` through both
 resets.
+
+In ``scan_mode`` each reset synchroniser's output follows its pin instead (see
+`Modes`_). This bypass is built from two instantiated kit cells, an inverter
+(``INVx1_ASAP7_75t_L``) and an AO22 (``AO22x1_ASAP7_75t_L``). Synthesis
+restructured a plain multiplexer in its place and folded the reset pin into the
+synchronised output. The raw reset then reached flops past the synchroniser in
+``func``, as the sign-off crossing check on the synthesized netlist showed.
 
 Modes
 -----
@@ -268,11 +277,17 @@ There are two sets, A for tag 0 and B for tag 1. Each set has four SRAMs
 with b mod 4 = j, at word address 16·w + b/4 for window w, with integer
 division. Four engines, one per bank index, serve both sets, and the tag of each
 energy selects the set. Engine j sees 16 candidates, the buffer slots of beams
-4i + j for i = 0 to 15, which come from lane b mod L, slot b/L. It takes the
-lowest-index valid candidate and issues one update every two cycles. In the
-first cycle it reads the word, and in the second it adds with saturation at
-2^32 − 1 and writes. An SRAM's read data is valid only in the cycle after the
-read.
+4i + j for i = 0 to 15, which come from lane b mod L, slot b/L. At L = 6, beam
+6k + l of lane l goes to bank (2k + l) mod 4, so each lane feeds two engines in
+alternate steps. Lanes 0, 2 and 4 feed engines 0 and 2, and lanes 1, 3 and 5
+feed engines 1 and 3.
+
+An engine takes the lowest-index valid candidate and issues one update every
+two cycles. In the first cycle it reads the word, and in the second it adds with
+saturation at 2^32 − 1 and writes. An SRAM's read data is valid only in the
+cycle after the read. The written value then passes two more stages, in which
+the set's sorted list compares and inserts it (see `Selector`_). An engine
+counts as busy with a tag from the take of an update until its insert.
 
 A written bit is kept for each set, window and lane. It is cleared when that
 set opens, and set when a block of that lane and window is accepted into the
@@ -289,12 +304,17 @@ checks that no SRAM sees two requests in one cycle.
 Selector
 ~~~~~~~~
 
-The selector never reads the SRAMs. For each set and bank it keeps a sorted list
-of four entries (energy, beam, window), built from the engines' writes. A write
-of value v to a pair updates the pair's entry if the list holds it, and
-otherwise enters the list when v ranks above the fourth entry. Accumulated
-energies only grow, so at the end each list holds the four highest final values
-of its bank. An open of a set empties that set's lists.
+The selector never reads the SRAMs. Each bank engine keeps a sorted list of four
+entries (energy, beam, window) for each set, built from its own writes, and the
+selector reads these lists. A write of value v to a pair updates the pair's
+entry if the list holds it, and otherwise enters the list when v ranks above the
+fourth entry. Accumulated energies only grow, so at the end each list holds the
+four highest final values of its bank. An open of a set empties that set's
+lists.
+
+A list compares v with its four entries in one stage and inserts it in the
+next. An engine writes at most every second cycle, so each compare sees the
+list that the previous insert left.
 
 The selector keeps a copy of THRESHOLD and of the donor-beam map for each tag,
 and flags for each tag that record an overrun or a timeout. An occasion is done
@@ -397,9 +417,10 @@ block belongs to the window of its first RE, however it closes.
 
 An overrun drops a block of one lane whole, sets the OVERRUN cause and the
 occasion's OVERRUN flag, and increments OVERRUN_COUNT. OVERRUN_COUNT counts
-closing blocks of which at least one lane dropped its part. At L = 8, with an RE
-every 8 cycles, blocks of 5 or more REs never overrun. Shorter blocks may,
-depending on how far the previous block has drained.
+closing blocks of which at least one lane dropped its part. At L = 6, with an RE
+every 11 cycles, blocks of 4 or more REs never overrun. Shorter blocks may,
+depending on how far the previous block has drained (see
+`Throughput and latency`_).
 
 Results
 ~~~~~~~
@@ -540,53 +561,59 @@ result must be strictly above THRESHOLD.
 Throughput and latency
 ----------------------
 
-At L = 8 an RE enters every 8 cycles, which is 125 M REs/s per stream. A full
-block of 12 REs closes every 96 cycles. With every beam enabled, each bank
+At L = 6 an RE enters every 11 cycles, which is 90.9 M REs/s per stream. A full
+block of 12 REs closes every 132 cycles. With every beam enabled, each bank
 receives 16 energies per block at every L, and its engine writes them in 32
-cycles at one update per two cycles. A block of 5 REs gives the engines 40
-cycles, so blocks of 5 or more REs never overrun. The shortest block met in
-practice, the 7-RE tail of a 139-RE PRACH symbol, gives them 56 cycles.
+cycles at one update per two cycles. A block can overrun only if it closes
+before the previous block has drained, which takes those 32 cycles and a few
+pipeline cycles. The reference model takes 40 cycles between block closes as
+always safe, so at L = 6 blocks of 4 or more REs, which give 44 cycles, never
+overrun. A block of 3 REs gives 33 cycles and may overrun. The shortest block
+met in practice, the 7-RE tail of a 139-RE PRACH symbol, gives the engines 77
+cycles.
 
 The steering latency runs from the edge that samples the occasion's last RE to
 the edge at which ``steer_valid`` is first seen high. It must be at most 400
-cycles. The budget at L = 8 follows from the frames. The last RE waits up to
-S − 1 cycles for its frame, and its block is emitted in the closing frame one
-frame later.
+cycles. The budget follows from the frames. The last RE waits up to S − 1
+cycles for its frame, and its block is emitted in the closing frame one frame
+later.
 
 .. list-table::
    :header-rows: 1
 
    * - Step after the last RE is sampled
-     - Cycles at L = 8
+     - Cycles at L = 6
    * - Input register and derotation into the holding register
      - 5
    * - Wait for the next frame start
-     - 0 to 7
+     - 0 to 10
    * - Broadcast and lane input registers
      - 2
    * - Frame of the last RE, up to the closing frame
-     - 8
+     - 11
    * - Lane pipeline, first emission of the closing frame
      - 4
    * - Squarer and output buffer
      - 4
-   * - Drain of 16 energies per engine, last update written
-     - 35
+   * - Drain of 16 energies per engine, last update inserted in its list
+     - 36
    * - Merge of the four lists
      - 16
    * - Result and steering registers
      - 2
    * - Total, against the limit of 400
-     - 76 to 83
+     - 80 to 90
 
-Each bank receives two energies per step of the closing frame and takes one
-every two cycles, so the engines and not the lanes set the drain time. At any L
-the total is 68 + S cycles plus a wait of up to S − 1. A timeout gives the same
-figure, counted from the occasion's last edge. The selector is busy for about 18
-cycles per occasion, so back-to-back occasions of any length keep the same
-latency. The testbench prints the worst figure it measures as
-``steering_latency_cycles``, and the workload run prints the RE interval as
-``re_interval_cycles``.
+In each step of the closing frame the six lanes emit six energies, so every
+bank receives one or two while its engine takes one every two cycles. The
+engines and not the lanes therefore set the drain time. At any L the total is
+69 + S cycles plus a wait of up to S − 1. A timeout gives the same figure,
+counted from the occasion's last edge. With fewer beams enabled the drain is
+shorter, and the testbench measures 58 to 90 cycles at L = 6, well under 400.
+The selector is busy for about 18 cycles per occasion, so back-to-back
+occasions of any length keep the same latency. The testbench prints the worst
+figure it measures as ``steering_latency_cycles``, and the workload run prints
+the RE interval as ``re_interval_cycles``.
 
 Power
 -----
@@ -659,9 +686,10 @@ SRAM model has no power data.
      - one PRACH occasion, beams 0, 4, 8 to 60 enabled
      - at most 40% of load
 
-At L = 8, beams 0 to 15 give every lane two enabled steps out of eight, and the
-strided set gives lanes 0 and 4 eight steps each and the others none. The two
-runs check that the power follows the enabled beam-steps wherever they fall.
+At L = 6, beams 0 to 15 give lanes 0 to 3 three enabled steps out of 11 and
+lanes 4 and 5 two. The strided set gives lanes 0, 2 and 4 six, five and five
+steps and the odd lanes none. The two runs check that the power follows the
+enabled beam-steps wherever they fall.
 
 Floorplan
 ---------
@@ -675,21 +703,30 @@ because every flop grows by 0.073 µm² when it becomes a scan flop.
 
    * - Item
      - Area
-   * - Standard cells, about 52,000 (estimate)
-     - about 7,000 µm²
-   * - Scan swap, about 12,900 flops at 0.073 µm²
-     - about 940 µm²
+   * - Synthesis at L = 6, 64,777 cells with 16,708 registers
+     - 12,908.0 µm²
+   * - Less the eight SRAMs at their library area
+     - −2,751.9 µm²
+   * - Standard cells before the scan swap
+     - 10,156.2 µm²
+   * - Scan swap, 16,702 flops at 0.073 µm²
+     - 1,219.2 µm²
+   * - Standard cells after the scan swap
+     - 11,375.4 µm²
    * - SRAMs, 8 at 8.36 µm by 42 µm
-     - 2,809 µm²
+     - 2,809.0 µm²
    * - Total
-     - about 10,750 µm²
+     - 14,184.4 µm²
    * - Core at 54% utilization
-     - about 19,900 µm²
+     - about 26,270 µm²
    * - Core at 1.6:1
-     - about 178 µm by 111 µm
+     - about 204.8 µm by 128.3 µm
 
-These figures rest on the cell estimate. The first synthesis sets the real
-figure, and the outline is sized again from it before the first placement.
+The six reset synchroniser flops have no scan twin and keep their size. The
+core height is rounded to whole rows of 0.27 µm (475 rows) and the width to
+sites of 0.054 µm. The die adds a margin of 2.16 µm on each side, which gives
+about 209.1 µm by 132.6 µm. The floorplan step sums the same areas from the
+synthesized netlist whenever it runs, so the outline follows each synthesis.
 
 Placement
 ~~~~~~~~~
@@ -763,16 +800,18 @@ are swapped for scan flops after the floorplan, and the chains are stitched by
 location after global placement, so the RTL leaves ``scan_in`` and ``scan_en``
 unread and ties ``scan_out`` to 0. The three reset synchronisers' flops are not
 scanned. In ``scan_mode`` the clock gates open through their test pin and each
-reset synchroniser's output follows its pin, as described in `Modes`_. The ``clk``
-chains hold about 850 flops each.
+reset synchroniser's output follows its pin, as described in `Modes`_. At L = 6
+the swap makes 16,702 scan flops. The ``pclk`` chain takes 83 of them, so each
+``clk`` chain holds about 1,108.
 
 Lane count
 ----------
 
 L is set by trial synthesis to the count whose cell total lands nearest 52,000,
 among 6, 7, 8, 10 and 11. L = 9 and L = 12 give the same S as 8 and 11 with one
-more lane, so they are not used. This document plans L = 8, and the trial
-figures are kept in the records of runs.
+more lane, so they are not used. Every count tried lands above 52,000, and
+L = 6 lands nearest, so ``LANES`` is 6. The trial figures are kept in the
+records of runs.
 
 .. list-table::
    :header-rows: 1
@@ -780,34 +819,43 @@ figures are kept in the records of runs.
    * - L
      - S (RE interval in cycles)
      - Beam slots (L·S)
+     - Cells in trial synthesis
    * - 6
      - 11
      - 66
+     - 63,021
    * - 7
      - 10
      - 70
+     - 67,215
    * - 8
      - 8
      - 64
+     - 71,365
    * - 10
      - 7
      - 70
+     - 78,550
    * - 11
      - 6
      - 66
+     - 82,902
 
-Note that the RE interval limit of 8 cycles holds only from L = 8 upward, so a
-count of 6 or 7 would miss it. The ID register reports L in its low byte.
+The sign-off limits hold a goal of an RE interval of at most 8 cycles, set for
+the eight lanes first planned. Six lanes give 11 cycles and do not meet it. The
+requirements accept 6 to 12 lanes chosen by trial synthesis, and this
+specification follows them, so the goal stays listed as open among the pending
+sign-off items. The ID register reports L in its low byte.
 
 Integration notes
 -----------------
 
 Both clocks must run while either reset is asserted, and each reset must last
-its minimum length. The front end must send REs at least S cycles apart and
-hold ``slot_strobe`` high for one cycle only, since each sampled 1 counts as a
-strobe. The forward bus adds exactly two ``clk`` cycles between ``fwd_in`` and
-``fwd_out`` and is not affected by either reset. Every ``clk`` port goes
-straight to or comes straight from a flop at the block edge, so the port
-budgets in *Sculptor-BSE interface* hold with the external delays given there.
-A chip that places the block inside a hierarchy adds the drop of its own grid to
-the block's 14 mV.
+its minimum length. The front end must send REs at least S cycles apart (11 at
+L = 6) and hold ``slot_strobe`` high for one cycle only, since each sampled 1
+counts as a strobe. The forward bus adds exactly two ``clk`` cycles between
+``fwd_in`` and ``fwd_out`` and is not affected by either reset. Every ``clk``
+port goes straight to or comes straight from a flop at the block edge, so the
+port budgets in *Sculptor-BSE interface* hold with the external delays given
+there. A chip that places the block inside a hierarchy adds the drop of its own
+grid to the block's 14 mV.
