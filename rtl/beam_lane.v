@@ -40,6 +40,28 @@ module beam_lane #(
     genvar k;
     genvar s;
 
+    // Carries into each bit of a 29-bit sum
+    // The carries are formed by a parallel prefix, in five levels of logic rather than a ripple chain.
+    function automatic [28:0] prefix_carries;
+        input [28:0] a;
+        input [28:0] b;
+        reg [28:0] generated;
+        reg [28:0] propagated;
+        integer span;
+        integer i;
+        begin
+            generated = a & b;
+            propagated = a | b;
+            for (span = 1; span < 29; span = span * 2) begin
+                for (i = 28; i >= span; i = i - 1) begin
+                    generated[i] = generated[i] | (propagated[i] & generated[i-span]);
+                    propagated[i] = propagated[i] & propagated[i-span];
+                end
+            end
+            prefix_carries = {generated[27:0], 1'b0};
+        end
+    endfunction
+
     // Rows of this lane
     wire [STEPS-1:0]    present;
     wire [12*STEPS-1:0] staged_phases;
@@ -250,6 +272,11 @@ module beam_lane #(
     reg rotated_first;
     reg rotated_close;
     reg rotated_close_tag;
+    reg multiple_valid;
+    reg multiple_emit;
+    reg multiple_first;
+    reg multiple_close;
+    reg multiple_close_tag;
     reg scaled_valid;
     reg scaled_emit;
     reg scaled_first;
@@ -268,6 +295,10 @@ module beam_lane #(
     reg product_first;
     reg product_close;
     reg product_close_tag;
+    reg partial_emit;
+    reg partial_first;
+    reg partial_close;
+    reg partial_close_tag;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -281,6 +312,11 @@ module beam_lane #(
             rotated_first <= 1'b0;
             rotated_close <= 1'b0;
             rotated_close_tag <= 1'b0;
+            multiple_valid <= 1'b0;
+            multiple_emit <= 1'b0;
+            multiple_first <= 1'b0;
+            multiple_close <= 1'b0;
+            multiple_close_tag <= 1'b0;
             scaled_valid <= 1'b0;
             scaled_emit <= 1'b0;
             scaled_first <= 1'b0;
@@ -299,6 +335,10 @@ module beam_lane #(
             product_first <= 1'b0;
             product_close <= 1'b0;
             product_close_tag <= 1'b0;
+            partial_emit <= 1'b0;
+            partial_first <= 1'b0;
+            partial_close <= 1'b0;
+            partial_close_tag <= 1'b0;
         end else begin
             selected_valid <= pick_valid;
             selected_emit <= pick_emit;
@@ -310,11 +350,16 @@ module beam_lane #(
             rotated_first <= selected_first;
             rotated_close <= selected_close;
             rotated_close_tag <= selected_close_tag;
-            scaled_valid <= rotated_valid;
-            scaled_emit <= rotated_emit;
-            scaled_first <= rotated_first;
-            scaled_close <= rotated_close;
-            scaled_close_tag <= rotated_close_tag;
+            multiple_valid <= rotated_valid;
+            multiple_emit <= rotated_emit;
+            multiple_first <= rotated_first;
+            multiple_close <= rotated_close;
+            multiple_close_tag <= rotated_close_tag;
+            scaled_valid <= multiple_valid;
+            scaled_emit <= multiple_emit;
+            scaled_first <= multiple_first;
+            scaled_close <= multiple_close;
+            scaled_close_tag <= multiple_close_tag;
             summed_valid <= scaled_valid;
             summed_emit <= scaled_emit;
             summed_first <= scaled_first;
@@ -328,6 +373,10 @@ module beam_lane #(
             product_first <= square_first;
             product_close <= square_close;
             product_close_tag <= square_close_tag;
+            partial_emit <= product_emit;
+            partial_first <= product_first;
+            partial_close <= product_close;
+            partial_close_tag <= product_close_tag;
         end
     end
 
@@ -424,23 +473,71 @@ module beam_lane #(
         rotated_window <= selected_window;
     end
 
+    // Form five times each rotated value
+    // 181 = 5 * 36 + 1, so the multiple stage forms 5x and the scaling stage adds 32 * 5x + 4 * 5x + x.
+    wire [18*4-1:0] five_x;
+    wire [18*4-1:0] five_y;
+
+    generate
+        for (s = 0; s < 4; s = s + 1) begin : multiply
+            wire [17:0] x_wide = {{3{rotated_x[15*s+14]}}, rotated_x[15*s +: 15]};
+            wire [17:0] y_wide = {{3{rotated_y[15*s+14]}}, rotated_y[15*s +: 15]};
+
+            assign five_x[18*s +: 18] = (x_wide << 2) + x_wide;
+            assign five_y[18*s +: 18] = (y_wide << 2) + y_wide;
+        end
+    endgenerate
+
+    // Multiple stage
+    wire        multiple_clk;
+    reg [59:0]  multiple_x;
+    reg [59:0]  multiple_y;
+    reg [71:0]  multiple_five_x;
+    reg [71:0]  multiple_five_y;
+    reg [3:0]   multiple_odd;
+    reg [3:0]   multiple_step;
+    reg         multiple_load;
+    reg         multiple_tag;
+    reg [3:0]   multiple_window;
+
+    clock_gate u_multiple_gate (
+        .clk       (clk),
+        .enable    (rotated_valid | rotated_emit | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (multiple_clk)
+    );
+
+    always @(posedge multiple_clk) begin
+        multiple_x <= rotated_x;
+        multiple_y <= rotated_y;
+        multiple_five_x <= five_x;
+        multiple_five_y <= five_y;
+        multiple_odd <= rotated_odd;
+        multiple_step <= rotated_step;
+        multiple_load <= rotated_load;
+        multiple_tag <= rotated_tag;
+        multiple_window <= rotated_window;
+    end
+
     // Scale odd phases by 181/256
     wire [14*4-1:0] shrink_x;
     wire [14*4-1:0] shrink_y;
 
     generate
         for (s = 0; s < 4; s = s + 1) begin : scale
-            wire [14:0] x = rotated_x[15*s +: 15];
-            wire [14:0] y = rotated_y[15*s +: 15];
+            wire [14:0] x = multiple_x[15*s +: 15];
+            wire [14:0] y = multiple_y[15*s +: 15];
             wire [21:0] x_wide = {{7{x[14]}}, x};
             wire [21:0] y_wide = {{7{y[14]}}, y};
+            wire [21:0] x_five = {{4{multiple_five_x[18*s+17]}}, multiple_five_x[18*s +: 18]};
+            wire [21:0] y_five = {{4{multiple_five_y[18*s+17]}}, multiple_five_y[18*s +: 18]};
 
-            // Multiply by 181 with shifts and adds
-            wire [21:0] x_product = (x_wide << 7) + (x_wide << 5) + (x_wide << 4) + (x_wide << 2) + x_wide;
-            wire [21:0] y_product = (y_wide << 7) + (y_wide << 5) + (y_wide << 4) + (y_wide << 2) + y_wide;
+            // Multiply by 181 from the stored multiple
+            wire [21:0] x_product = (x_five << 5) + (x_five << 2) + x_wide;
+            wire [21:0] y_product = (y_five << 5) + (y_five << 2) + y_wide;
 
-            assign shrink_x[14*s +: 14] = rotated_odd[s] ? x_product[21:8] : x[13:0];
-            assign shrink_y[14*s +: 14] = rotated_odd[s] ? y_product[21:8] : y[13:0];
+            assign shrink_x[14*s +: 14] = multiple_odd[s] ? x_product[21:8] : x[13:0];
+            assign shrink_y[14*s +: 14] = multiple_odd[s] ? y_product[21:8] : y[13:0];
         end
     endgenerate
 
@@ -455,7 +552,7 @@ module beam_lane #(
 
     clock_gate u_scaled_gate (
         .clk       (clk),
-        .enable    (rotated_valid | rotated_emit | rst),
+        .enable    (multiple_valid | multiple_emit | rst),
         .scan_mode (scan_mode),
         .gated_clk (scaled_clk)
     );
@@ -463,10 +560,10 @@ module beam_lane #(
     always @(posedge scaled_clk) begin
         scaled_x <= shrink_x;
         scaled_y <= shrink_y;
-        scaled_step <= rotated_step;
-        scaled_load <= rotated_load;
-        scaled_tag <= rotated_tag;
-        scaled_window <= rotated_window;
+        scaled_step <= multiple_step;
+        scaled_load <= multiple_load;
+        scaled_tag <= multiple_tag;
+        scaled_window <= multiple_window;
     end
 
     // Sum the four streams
@@ -587,15 +684,20 @@ module beam_lane #(
     end
 
     // Split each square into 10-bit halves
-    // I = high * 1024 + low, so I * I = high^2 << 20 + high * low << 11 + low^2.
+    // I = high * 1024 + low, so I * I = high^2 << 20 + high * low << 11 + low^2. The cross product is
+    // formed in two parts, from the upper and lower five bits of the low half.
     wire signed [9:0]  high_i = square_i[19:10];
     wire signed [9:0]  high_q = square_q[19:10];
-    wire signed [10:0] low_i = {1'b0, square_i[9:0]};
-    wire signed [10:0] low_q = {1'b0, square_q[9:0]};
+    wire signed [5:0]  low_upper_i = {1'b0, square_i[9:5]};
+    wire signed [5:0]  low_upper_q = {1'b0, square_q[9:5]};
+    wire signed [5:0]  low_lower_i = {1'b0, square_i[4:0]};
+    wire signed [5:0]  low_lower_q = {1'b0, square_q[4:0]};
     wire signed [18:0] high_square_i = high_i * high_i;
     wire signed [18:0] high_square_q = high_q * high_q;
-    wire signed [19:0] cross_i = high_i * low_i;
-    wire signed [19:0] cross_q = high_q * low_q;
+    wire signed [14:0] cross_upper_i = high_i * low_upper_i;
+    wire signed [14:0] cross_upper_q = high_q * low_upper_q;
+    wire signed [14:0] cross_lower_i = high_i * low_lower_i;
+    wire signed [14:0] cross_lower_q = high_q * low_lower_q;
     wire [19:0]        low_square_i = square_i[9:0] * square_i[9:0];
     wire [19:0]        low_square_q = square_q[9:0] * square_q[9:0];
 
@@ -603,8 +705,10 @@ module beam_lane #(
     wire        product_clk;
     reg [18:0]  product_high_i;
     reg [18:0]  product_high_q;
-    reg [19:0]  product_cross_i;
-    reg [19:0]  product_cross_q;
+    reg [14:0]  product_cross_upper_i;
+    reg [14:0]  product_cross_upper_q;
+    reg [14:0]  product_cross_lower_i;
+    reg [14:0]  product_cross_lower_q;
     reg [19:0]  product_low_i;
     reg [19:0]  product_low_q;
     reg [3:0]   product_step;
@@ -621,8 +725,10 @@ module beam_lane #(
     always @(posedge product_clk) begin
         product_high_i <= high_square_i;
         product_high_q <= high_square_q;
-        product_cross_i <= cross_i;
-        product_cross_q <= cross_q;
+        product_cross_upper_i <= cross_upper_i;
+        product_cross_upper_q <= cross_upper_q;
+        product_cross_lower_i <= cross_lower_i;
+        product_cross_lower_q <= cross_lower_q;
         product_low_i <= low_square_i;
         product_low_q <= low_square_q;
         product_step <= square_step;
@@ -630,38 +736,78 @@ module beam_lane #(
         product_window <= square_window;
     end
 
+    // Add the I and Q products of each kind
+    // The squares of the high halves are never negative, so they are added as unsigned.
+    wire [19:0] high_sum = {1'b0, product_high_i} + {1'b0, product_high_q};
+    wire [20:0] cross_sum = {product_cross_upper_i[14], product_cross_upper_i, 5'd0}
+                          + {{6{product_cross_lower_i[14]}}, product_cross_lower_i}
+                          + {product_cross_upper_q[14], product_cross_upper_q, 5'd0}
+                          + {{6{product_cross_lower_q[14]}}, product_cross_lower_q};
+    wire [20:0] low_sum = {1'b0, product_low_i} + {1'b0, product_low_q};
+
+    // Partial sum stage
+    // Only bits 20:11 of the low sum reach the energy, and they already hold its carries.
+    wire        partial_clk;
+    reg [19:0]  partial_high;
+    reg [20:0]  partial_cross;
+    reg [9:0]   partial_low;
+    reg [3:0]   partial_step;
+    reg         partial_tag;
+    reg [3:0]   partial_window;
+
+    clock_gate u_partial_gate (
+        .clk       (clk),
+        .enable    (product_emit | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (partial_clk)
+    );
+
+    always @(posedge partial_clk) begin
+        partial_high <= high_sum;
+        partial_cross <= cross_sum;
+        partial_low <= low_sum[20:11];
+        partial_step <= product_step;
+        partial_tag <= product_tag;
+        partial_window <= product_window;
+    end
+
     // Keep bits 39:16 of I * I + Q * Q
-    wire [39:0] power = {1'd0, product_high_i, 20'd0}
-                      + {1'd0, product_high_q, 20'd0}
-                      + {{9{product_cross_i[19]}}, product_cross_i, 11'd0}
-                      + {{9{product_cross_q[19]}}, product_cross_q, 11'd0}
-                      + {20'd0, product_low_i}
-                      + {20'd0, product_low_q};
-    wire [23:0] energy = power[39:16];
+    // Bits 10:0 come from the low sum alone, so no carry leaves them. Bits 39:11 of the three terms
+    // are reduced to two words and added with a parallel prefix.
+    wire [28:0] upper_high = {partial_high, 9'd0};
+    wire [28:0] upper_cross = {{8{partial_cross[20]}}, partial_cross};
+    wire [28:0] upper_low = {19'd0, partial_low};
+    wire [27:0] majority = (upper_high[27:0] & upper_cross[27:0]) | (upper_high[27:0] & upper_low[27:0])
+                         | (upper_cross[27:0] & upper_low[27:0]);
+    wire [28:0] saved_sum = upper_high ^ upper_cross ^ upper_low;
+    wire [28:0] saved_carry = {majority, 1'b0};
+    wire [28:0] carries = prefix_carries(saved_sum, saved_carry);
+    wire [28:0] power = saved_sum ^ saved_carry ^ carries;
+    wire [23:0] energy = power[28:5];
 
     // Accept or drop the closing block
     // The first emission decides for the whole block: it is taken only into
     // an empty buffer, so the buffer never mixes two blocks.
     wire              buffer_empty = ~|slot_valid;
-    wire              block_open = product_emit & product_first & buffer_empty;
-    wire              block_drop = product_emit & product_first & ~buffer_empty;
+    wire              block_open = partial_emit & partial_first & buffer_empty;
+    wire              block_drop = partial_emit & partial_first & ~buffer_empty;
     reg               block_accept;
-    wire              slot_take = product_emit & (product_first ? buffer_empty : block_accept);
-    wire [STEPS-1:0]  product_hot;
+    wire              slot_take = partial_emit & (partial_first ? buffer_empty : block_accept);
+    wire [STEPS-1:0]  partial_hot;
     wire [STEPS-1:0]  slot_write;
 
     generate
-        for (k = 0; k < STEPS; k = k + 1) begin : product_decode
-            assign product_hot[k] = (product_step == k);
+        for (k = 0; k < STEPS; k = k + 1) begin : partial_decode
+            assign partial_hot[k] = (partial_step == k);
         end
     endgenerate
 
-    assign slot_write = {STEPS{slot_take}} & product_hot & present;
+    assign slot_write = {STEPS{slot_take}} & partial_hot & present;
 
     always @(posedge clk) begin
         if (rst) begin
             block_accept <= 1'b0;
-        end else if (product_emit & product_first) begin
+        end else if (partial_emit & partial_first) begin
             block_accept <= buffer_empty;
         end
     end
@@ -703,7 +849,7 @@ module beam_lane #(
     // Written bits and buffer stamp
     wire        written_clk;
     reg [31:0]  written;
-    wire [4:0]  written_index = {product_tag, product_window};
+    wire [4:0]  written_index = {partial_tag, partial_window};
 
     clock_gate u_written_gate (
         .clk       (clk),
@@ -727,8 +873,8 @@ module beam_lane #(
             end
             if (block_open) begin
                 written[written_index] <= 1'b1;
-                buf_tag <= product_tag;
-                buf_window <= product_window;
+                buf_tag <= partial_tag;
+                buf_window <= partial_window;
                 buf_first <= ~written[written_index];
             end
         end
@@ -743,12 +889,12 @@ module beam_lane #(
             end_tag <= 1'b0;
         end else begin
             overrun_pulse <= block_drop;
-            end_pulse <= product_close;
+            end_pulse <= partial_close;
             if (block_drop) begin
-                overrun_tag <= product_tag;
+                overrun_tag <= partial_tag;
             end
-            if (product_close) begin
-                end_tag <= product_close_tag;
+            if (partial_close) begin
+                end_tag <= partial_close_tag;
             end
         end
     end

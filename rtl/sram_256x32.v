@@ -6,7 +6,8 @@ module sram_256x32 (
     input  wire        write,
     input  wire [7:0]  address,
     input  wire [31:0] write_data,
-    output wire [31:0] read_data
+    output wire [31:0] read_data,
+    output wire [31:0] last_write_data
 );
 
     // Held operands
@@ -28,6 +29,9 @@ module sram_256x32 (
     // Keep the macro pins still while idle
     wire [7:0]  macro_address = enable ? address : held_address;
     wire [31:0] macro_write_data = (enable & write) ? write_data : held_write_data;
+
+    // Pass the last written word on
+    assign last_write_data = held_write_data;
 
     fakeram7_256x32 u_macro (
         .clk     (clk),
