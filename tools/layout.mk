@@ -1,0 +1,81 @@
+# Layout rules
+
+# Place and route tool, pinned to eight threads so that runs repeat
+LAYOUT_TOOL := laypnr
+LAYOUT_THREADS := 8
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_LOGS := $(LAYOUT_DIR)/logs
+
+# Run one stage of the flow
+# $(1) is the stage, $(2) the script and $(3) the database it starts from. Each run keeps its log and its
+# wall time and peak memory, and a failed stage leaves no database behind.
+define layout_stage
+	@mkdir -p $(LAYOUT_LOGS)
+	@echo "layout stage $(1) from $(if $(3),$(3),$(LAYOUT_NETLIST))"
+	@rm -f $(LAYOUT_DIR)/$(1).odb
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_INPUT=$(3) \
+		FLOW_HOME=$(FLOW_HOME) /usr/bin/time -f "$(1) %e s %M kB" -o $(LAYOUT_LOGS)/$(1).time \
+		$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(2) \
+		> $(LAYOUT_LOGS)/$(1).log 2>&1 || { grep -v "ORD-2011\|PPL-0070" $(LAYOUT_LOGS)/$(1).log | tail -20; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
+	@cat $(LAYOUT_LOGS)/$(1).time
+endef
+
+# Stamp each stage's scripts by content
+$(LAYOUT_DIR)/floorplan.sha: FORCE
+	$(call content_stamp,$@,flow/setup.tcl flow/floorplan.tcl)
+
+$(LAYOUT_DIR)/scan_swap.sha: FORCE
+	$(call content_stamp,$@,flow/setup.tcl flow/scan_swap.tcl)
+
+$(LAYOUT_DIR)/pdn.sha: FORCE
+	$(call content_stamp,$@,flow/setup.tcl flow/pdn.tcl)
+
+$(LAYOUT_DIR)/place.sha: FORCE
+	$(call content_stamp,$@,flow/setup.tcl flow/place.tcl $(LAYOUT_SDC))
+
+# Stages, each from the database of the one before
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_DIR)/floorplan.sha
+	$(call layout_stage,1_floorplan,flow/floorplan.tcl,)
+
+$(LAYOUT_DIR)/2_scan_swap.odb: $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/scan_swap.sha
+	$(call layout_stage,2_scan_swap,flow/scan_swap.tcl,$<)
+
+$(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_scan_swap.odb $(LAYOUT_DIR)/pdn.sha
+	$(call layout_stage,3_pdn,flow/pdn.tcl,$<)
+
+$(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_DIR)/place.sha
+	$(call layout_stage,4_place,flow/place.tcl,$<)
+
+# Results under the names the build expects
+$(FLOORPLAN_DEF): $(LAYOUT_DIR)/3_pdn.odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/3_pdn.def $@
+
+$(PLACED_DEF): $(LAYOUT_DIR)/4_place.odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/4_place.def $@
+
+$(PLACED_NETLIST): $(PLACED_DEF)
+	cp $(LAYOUT_DIR)/4_place.v $@
+
+# Floorplan and scan targets of the placed design
+.PHONY: floorplan-check placement-picture
+FLOORPLAN_CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+floorplan-check: $(LAYOUT_DIR)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --lef $(FLOORPLAN_CHECK_LEFS) \
+		--swapped $(LAYOUT_DIR)/2_scan_swap.def --placed $(LAYOUT_DIR)/4_place.def \
+		--chains $(LAYOUT_DIR)/scan_chains.txt --flow flow
+
+# Picture of the placement
+placement-picture: $(LAYOUT_DIR)/placement.png
+
+$(LAYOUT_DIR)/placement.png: $(LAYOUT_DIR)/4_place.odb scripts/placement_picture.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit scripts/placement_picture.tcl > $(LAYOUT_LOGS)/placement_picture.log 2>&1 \
+		|| { tail -20 $(LAYOUT_LOGS)/placement_picture.log; exit 1; }
+	@echo "wrote $@"
