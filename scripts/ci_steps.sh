@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -u
+cd "$(dirname "$0")/.."
+log_dir=build/ci
+mkdir -p "$log_dir"
+rm -f "$log_dir"/*.log "$log_dir"/summary.txt
+passed=0
+failed=0
+failures=()
+
+# Run one step with a time limit, keeping its log
+step() {
+    local name=$1
+    local minutes=$2
+    shift 2
+    local started=$SECONDS
+    echo "== $name: $*"
+    if timeout --kill-after=30 "$((minutes * 60))" "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   PASS $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL $name ($((SECONDS - started)) s), last lines of $log_dir/$name.log:"
+        tail -15 "$log_dir/$name.log" | sed 's/^/     /'
+    fi
+}
+
+# Testbench, design and mutants
+step function 35 make --no-print-directory function
+
+# Reference model
+step four_state 3 make --no-print-directory four-state
+step model_tests 3 make --no-print-directory model-tests
+step model_cases 3 make --no-print-directory model-cases
+
+# Flow through global placement
+step place 20 make --no-print-directory place
+step floorplan_check 3 make --no-print-directory floorplan-check
+step slvt_share 3 make --no-print-directory slvt-check
+step utilisation 3 make --no-print-directory utilisation-check
+step eqcheck 20 make --no-print-directory eqcheck
+step early 15 make --no-print-directory early
+
+# Summary
+if ((failed)); then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed" | tee "$log_dir/summary.txt"
+((failed == 0))
