@@ -1,0 +1,2581 @@
+// Sculptor-BSE testbench
+
+module sculptor_bse_tb;
+
+  // Register addresses
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_COMMIT = 12'h008;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
+  localparam logic [11:0] ADDRESS_INT_STATUS = 12'h010;
+  localparam logic [11:0] ADDRESS_INT_ENABLE = 12'h014;
+  localparam logic [11:0] ADDRESS_OCC_DELAY = 12'h018;
+  localparam logic [11:0] ADDRESS_WIN_LEN = 12'h01C;
+  localparam logic [11:0] ADDRESS_SEQ_N = 12'h020;
+  localparam logic [11:0] ADDRESS_SEQ_ROOT = 12'h024;
+  localparam logic [11:0] ADDRESS_SEQ_PHASE0 = 12'h028;
+  localparam logic [11:0] ADDRESS_SEQ_STEP0 = 12'h02C;
+  localparam logic [11:0] ADDRESS_SEQ_SCALE = 12'h030;
+  localparam logic [11:0] ADDRESS_THRESHOLD = 12'h034;
+  localparam logic [11:0] ADDRESS_BEAM_ENABLE_LO = 12'h038;
+  localparam logic [11:0] ADDRESS_BEAM_ENABLE_HI = 12'h03C;
+  localparam logic [11:0] ADDRESS_DROPPED_RE = 12'h040;
+  localparam logic [11:0] ADDRESS_OVERLAP_COUNT = 12'h044;
+  localparam logic [11:0] ADDRESS_OVERRUN_COUNT = 12'h048;
+  localparam logic [11:0] ADDRESS_RESULT_INFO = 12'h050;
+  localparam logic [11:0] ADDRESS_RESULT_PAIR = 12'h060;
+  localparam logic [11:0] ADDRESS_RESULT_ENERGY = 12'h064;
+  localparam logic [11:0] ADDRESS_CODEBOOK = 12'h100;
+  localparam logic [11:0] ADDRESS_DONOR_MAP = 12'h200;
+
+  // Interrupt causes
+  localparam logic [3:0] CAUSE_RESULT = 4'b0001;
+  localparam logic [3:0] CAUSE_OVERRUN = 4'b0010;
+  localparam logic [3:0] CAUSE_TIMEOUT = 4'b0100;
+  localparam logic [3:0] CAUSE_OVERLAP = 4'b1000;
+
+  // Case words
+  localparam int COMMAND_DEPTH = 1 << 18;
+  localparam int EXPECTED_DEPTH = 1 << 12;
+  localparam int OPCODE_END = 0;
+  localparam int OPCODE_IDLE = 1;
+  localparam int OPCODE_APB_WRITE = 2;
+  localparam int OPCODE_APB_READ = 3;
+  localparam int OPCODE_CYCLE = 4;
+  localparam int OPCODE_DRAIN = 5;
+  localparam int KIND_END = 0;
+  localparam int KIND_EXACT = 1;
+  localparam int KIND_BOUND = 2;
+
+  // Rules and limits
+  localparam int LATENCY_LIMIT = 400;
+  localparam int SET_BUSY_GAP = 20;
+  localparam int OCCASION_LIMIT = 4096;
+  localparam int WINDOWS = 16;
+  localparam int PLAN_LIMIT = 200;
+  localparam int COMPUTE_RESET_CYCLES = 64;
+  localparam int BUS_RESET_CYCLES = 4;
+  localparam int IGNORED_EDGES = 3;
+  localparam real PCLK_PERIOD_NS = 10.0;
+  localparam real PCLK_HALF_NS = 5.0;
+  localparam int ERROR_PRINT_LIMIT = 40;
+  localparam int ERROR_STOP_LIMIT = 20;
+  localparam int STOP_DELAY_CYCLES = 3000;
+
+  // Register operations
+  localparam int OPERATION_WRITE = 0;
+  localparam int OPERATION_READ = 1;
+  localparam int OPERATION_CHECK = 2;
+
+  // Resets in a case's traffic
+  localparam int TRIGGER_NONE = 0;
+  localparam int TRIGGER_COMPUTE = 1;
+  localparam int TRIGGER_BUS = 2;
+  localparam int TRIGGER_BUS_TRANSFER = 3;
+  localparam int TRIGGER_BOTH = 4;
+  localparam int TRIGGER_COMPUTE_RANDOM = 5;
+
+  // Clocks and resets
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  real clock_period_ns;
+  real clock_half_ns;
+  real pclk_phase_ns;
+  real pclk_stretch_ns;
+
+  // Design inputs
+  logic re_valid;
+  logic re_sos;
+  logic re_last;
+  logic [95:0] re_data;
+  logic slot_strobe;
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  wire [255:0] fwd_in;
+
+  // Design outputs
+  wire [255:0] fwd_out;
+  wire steer_valid;
+  wire [5:0] steer_access_beam;
+  wire [5:0] steer_donor_beam;
+  wire [3:0] steer_window;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  wire irq;
+  wire [15:0] scan_out;
+
+  // APB
+  wire [11:0] paddr;
+  wire psel;
+  wire penable;
+  wire pwrite;
+  wire [31:0] pwdata;
+
+  // Run state
+  string test_name;
+  int random_seed;
+  int errors;
+  bit stopping;
+  longint edge_count;
+  realtime edge_time;
+  int lanes;
+  bit lanes_known;
+  int steps;
+  longint apb_retries;
+  bit case_abort;
+  bit case_finished;
+  int checked_count;
+  int sync_count;
+
+  // Requests to the processes
+  bit access_request;
+  bit access_write;
+  bit access_immediate;
+  logic [11:0] access_address;
+  logic [31:0] access_data;
+  logic [31:0] access_read_data;
+  bit access_error;
+  bit access_aborted;
+  int access_cycles;
+  bit register_request;
+  bit register_busy;
+  int register_operation;
+  logic [11:0] register_address;
+  logic [31:0] register_value;
+  logic [31:0] register_mask;
+  string register_label;
+  logic [31:0] register_result;
+  bit case_request;
+  string case_request_name;
+  int case_request_trigger;
+  bit reset_request;
+  bit reset_compute;
+  bit reset_bus;
+  bit reset_abort;
+  string reset_label;
+  bit expect_bypass;
+  int first_access_cycles;
+  bit disable_while_scheduled;
+
+  // Figures
+  longint latency_max;
+  longint steered;
+  int spacing_max;
+  longint spacing_samples;
+  realtime activity_start_ns;
+  realtime activity_end_ns;
+
+  // Interrupt edges
+  int irq_rises;
+  realtime irq_rise_time;
+  realtime irq_fall_time;
+
+  sculptor_bse dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .re_valid(re_valid),
+    .re_sos(re_sos),
+    .re_last(re_last),
+    .re_data(re_data),
+    .fwd_in(fwd_in),
+    .fwd_out(fwd_out),
+    .slot_strobe(slot_strobe),
+    .steer_valid(steer_valid),
+    .steer_access_beam(steer_access_beam),
+    .steer_donor_beam(steer_donor_beam),
+    .steer_window(steer_window),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .irq(irq),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  apb_master u_apb (
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr)
+  );
+
+  forward_checker u_forward (
+    .clk(clk),
+    .fwd_in(fwd_in),
+    .fwd_out(fwd_out)
+  );
+
+  steering_monitor u_steering (
+    .clk(clk),
+    .rst_n(rst_n),
+    .edge_count(edge_count),
+    .steer_valid(steer_valid),
+    .steer_access_beam(steer_access_beam),
+    .steer_donor_beam(steer_donor_beam),
+    .steer_window(steer_window)
+  );
+
+  // ------------------------------------------------------------------
+  // Reporting
+  // ------------------------------------------------------------------
+
+  // Report an error
+  function automatic void report(input string message);
+    errors++;
+    if (errors <= ERROR_PRINT_LIMIT)
+      $display("[%t] ERROR %s", $realtime, message);
+  endfunction
+
+  // Count every checker's errors
+  function automatic int total_errors();
+    return errors + u_apb.errors + u_forward.errors + u_steering.errors;
+  endfunction
+
+  // Print figures and verdict
+  task automatic finish_run();
+    int failures;
+    failures = total_errors();
+    $display("[%t] %0d forward bus checks, %0d steering pulses, %0d APB transfers, %0d repeated after presetn",
+             $realtime, u_forward.checks, u_steering.pulses, u_apb.transfers, apb_retries);
+    if (u_forward.checks < 100)
+      report("forward bus checked fewer than 100 times");
+    if (steered > 0)
+      $display("FIGURE steering_latency_cycles %0d", latency_max);
+    if (test_name == "workload" && failures == 0 && spacing_samples > 0)
+      $display("FIGURE re_interval_cycles %0d", spacing_max);
+    if ((test_name == "workload" || test_name == "idle" || test_name == "prach16"
+         || test_name == "prach16_strided") && activity_end_ns > activity_start_ns) begin
+      $display("FIGURE activity_start_ns %0d", longint'(activity_start_ns));
+      $display("FIGURE activity_end_ns %0d", longint'(activity_end_ns));
+    end
+    failures = total_errors();
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", failures);
+    $finish;
+  endtask
+
+  // Stop a failing run
+  initial begin
+    stopping = 0;
+    forever begin
+      @(negedge clk);
+      if (total_errors() > 0 && !stopping) begin
+        stopping = 1;
+        fork
+          begin
+            for (int i = 0; i < STOP_DELAY_CYCLES && total_errors() < ERROR_STOP_LIMIT; i++)
+              @(negedge clk);
+            $display("[%t] stopping after errors", $realtime);
+            finish_run();
+          end
+        join_none
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Clocks, edges and interrupt edges
+  // ------------------------------------------------------------------
+
+  // Generate clk from +period_ns
+  task automatic generate_clk();
+    forever begin
+      #(clock_half_ns);
+      clk = ~clk;
+    end
+  endtask
+
+  // Generate pclk
+  // A stretch lengthens one low phase, which moves pclk against clk by that amount.
+  task automatic generate_pclk();
+    #(pclk_phase_ns);
+    forever begin
+      #(PCLK_HALF_NS + pclk_stretch_ns);
+      pclk_stretch_ns = 0.0;
+      pclk = 1;
+      #(PCLK_HALF_NS);
+      pclk = 0;
+    end
+  endtask
+
+  // Record interrupt edges
+  always @(posedge irq) begin
+    irq_rises++;
+    irq_rise_time = $realtime;
+  end
+
+  always @(negedge irq)
+    irq_fall_time = $realtime;
+
+  // Check irq after presetn
+  always @(negedge pclk) begin
+    if (u_apb.reset_seen && $isunknown(irq))
+      report("unknown irq");
+  end
+
+  // ------------------------------------------------------------------
+  // Register map
+  // ------------------------------------------------------------------
+
+  // Tell mapped addresses
+  function automatic bit mapped(input logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    if (word <= ADDRESS_OVERRUN_COUNT)
+      return 1;
+    if (word == ADDRESS_RESULT_INFO)
+      return 1;
+    if (word >= ADDRESS_RESULT_PAIR && word <= 12'h07C)
+      return 1;
+    if (word >= ADDRESS_CODEBOOK && word <= 12'h1FC)
+      return 1;
+    if (word >= ADDRESS_DONOR_MAP && word <= 12'h23C)
+      return 1;
+    return 0;
+  endfunction
+
+  // Give read-write bits
+  function automatic logic [31:0] writable_bits(input logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    if (word >= ADDRESS_CODEBOOK && word <= 12'h1FC)
+      return 32'h0000_0FFF;
+    if (word >= ADDRESS_DONOR_MAP && word <= 12'h23C)
+      return 32'h3F3F_3F3F;
+    case (word)
+      ADDRESS_CTRL: return 32'h0000_0001;
+      ADDRESS_INT_ENABLE: return 32'h0000_000F;
+      ADDRESS_OCC_DELAY: return 32'h0000_FFFF;
+      ADDRESS_WIN_LEN: return 32'h0000_FFFF;
+      ADDRESS_SEQ_N: return 32'h0000_07FF;
+      ADDRESS_SEQ_ROOT: return 32'h0000_07FF;
+      ADDRESS_SEQ_PHASE0: return 32'h0000_07FF;
+      ADDRESS_SEQ_STEP0: return 32'h0000_07FF;
+      ADDRESS_SEQ_SCALE: return 32'h00FF_FFFF;
+      ADDRESS_THRESHOLD: return 32'hFFFF_FFFF;
+      ADDRESS_BEAM_ENABLE_LO: return 32'hFFFF_FFFF;
+      ADDRESS_BEAM_ENABLE_HI: return 32'hFFFF_FFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // Tell a valid ID
+  // Before the first read of ID any legal lane count is taken.
+  function automatic bit identity_valid(input logic [31:0] data);
+    return data[31:8] == 24'h53_4201 && data[7:0] >= 6 && data[7:0] <= 12 && (!lanes_known || data[7:0] == lanes);
+  endfunction
+
+  // Give a reset value
+  function automatic logic [31:0] reset_value(input logic [11:0] address);
+    if ({address[11:2], 2'b00} == ADDRESS_ID)
+      return 32'h5342_0100 + lanes;
+    return 32'h0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Register access
+  // ------------------------------------------------------------------
+
+  // Run transfers for every caller
+  // Each transfer runs in this one process, which keeps the bench's generated code small.
+  task automatic serve_accesses();
+    forever begin
+      wait (access_request);
+      u_apb.transfer(access_write, access_address, access_data, access_immediate, access_read_data, access_error,
+                     access_aborted, access_cycles);
+      access_request = 0;
+    end
+  endtask
+
+  // Request one transfer
+  task automatic bus_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input bit immediate, output logic [31:0] read_data, output bit error,
+                              output bit aborted, output int cycles);
+    access_write = write;
+    access_address = address;
+    access_data = data;
+    access_immediate = immediate;
+    access_request = 1;
+    wait (!access_request);
+    read_data = access_read_data;
+    error = access_error;
+    aborted = access_aborted;
+    cycles = access_cycles;
+  endtask
+
+  // Access, repeating after presetn
+  // The bus is taken only while presetn is high, so that a reset in progress can take it
+  // for the first access after the release.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error);
+    bit aborted;
+    int cycles;
+    forever begin
+      forever begin
+        u_apb.lock();
+        if (presetn)
+          break;
+        u_apb.unlock();
+        @(negedge pclk);
+      end
+      bus_transfer(write, address, data, 0, read_data, error, aborted, cycles);
+      u_apb.unlock();
+      if (!aborted)
+        break;
+      apb_retries++;
+    end
+    if (write && !error)
+      track_register_write(address, data);
+  endtask
+
+  // Run register operations
+  // Writes, reads and checks run in this one process, which keeps the generated code of
+  // the many call sites small. Code that holds the bus must not call it.
+  task automatic serve_registers();
+    logic [31:0] data;
+    bit error;
+    forever begin
+      wait (register_request);
+      apb_access(register_operation == OPERATION_WRITE, register_address, register_value, data, error);
+      if (register_operation == OPERATION_WRITE)
+        data = 32'h0;
+      register_result = data;
+      if (!case_abort && error != !mapped(register_address))
+        report($sformatf("access to 0x%03h gave PSLVERR %0d", register_address, error));
+      if (error && data !== 32'h0)
+        report($sformatf("read of 0x%03h with PSLVERR gave PRDATA %h", register_address, data));
+      if (register_operation == OPERATION_CHECK && !case_abort && ((data ^ register_value) & register_mask) != 0)
+        report($sformatf("%s: 0x%03h reads %h, expected %h (mask %h)", register_label, register_address, data,
+                         register_value, register_mask));
+      register_request = 0;
+    end
+  endtask
+
+  // Request one operation
+  task automatic register_operate(input int operation, input logic [11:0] address, input logic [31:0] value,
+                                  input logic [31:0] mask, input string label, output logic [31:0] result);
+    while (register_busy)
+      @(negedge clk);
+    register_busy = 1;
+    register_operation = operation;
+    register_address = address;
+    register_value = operation == OPERATION_READ ? 32'h0 : value;
+    register_mask = mask;
+    register_label = label;
+    register_request = 1;
+    wait (!register_request);
+    result = register_result;
+    register_busy = 0;
+  endtask
+
+  // Write a register
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] result;
+    register_operate(OPERATION_WRITE, address, data, 32'h0, "", result);
+  endtask
+
+  // Read a register
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+    register_operate(OPERATION_READ, address, 32'h0, 32'h0, "", data);
+  endtask
+
+  // Read and compare
+  task automatic register_check(input logic [11:0] address, input logic [31:0] expected,
+                                input logic [31:0] mask, input string label);
+    logic [31:0] result;
+    register_operate(OPERATION_CHECK, address, expected, mask, label, result);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Occasion tracker
+  // ------------------------------------------------------------------
+
+  // The tracker follows the occasion rules of the specification at every edge, from
+  // the pins and from the register writes that pass through apb_access. It gives the
+  // checker each occasion's open and close edges, which fix the steering latency, and
+  // it takes the model's rule for a set still busy (closed at most 20 edges before).
+
+  bit track_enable;
+  bit track_commit;
+  int track_staged_delay;
+  int track_staged_window;
+  int track_delay;
+  int track_window;
+  bit track_scheduled;
+  bit track_take;
+  longint track_due;
+  bit track_open;
+  int track_current;
+  int track_count;
+  bit track_tag;
+  int track_owner [0:1];
+  int track_ignored;
+  longint occasion_open_edge [0:OCCASION_LIMIT-1];
+  longint occasion_close_edge [0:OCCASION_LIMIT-1];
+  longint occasion_last_edge [0:OCCASION_LIMIT-1];
+  int occasion_window_length [0:OCCASION_LIMIT-1];
+  int occasion_accepted [0:OCCASION_LIMIT-1];
+  bit occasion_closed [0:OCCASION_LIMIT-1];
+  bit occasion_timeout [0:OCCASION_LIMIT-1];
+  bit occasion_tag [0:OCCASION_LIMIT-1];
+  realtime occasion_close_time [0:OCCASION_LIMIT-1];
+
+  // Clear the tracker
+  function automatic void track_clear();
+    track_enable = 0;
+    track_commit = 0;
+    track_staged_delay = 0;
+    track_staged_window = 0;
+    track_delay = 0;
+    track_window = 0;
+    track_scheduled = 0;
+    track_take = 0;
+    track_due = 0;
+    track_open = 0;
+    track_current = 0;
+    track_count = 0;
+    track_tag = 1;
+    track_owner[0] = -1;
+    track_owner[1] = -1;
+  endfunction
+
+  // Follow a register write
+  function automatic void track_register_write(input logic [11:0] address, input logic [31:0] data);
+    case ({address[11:2], 2'b00})
+      ADDRESS_CTRL: track_enable = data[0];
+      ADDRESS_COMMIT: track_commit = track_commit | data[0];
+      ADDRESS_OCC_DELAY: track_staged_delay = data[15:0];
+      ADDRESS_WIN_LEN: track_staged_window = data[15:0];
+      default: ;
+    endcase
+  endfunction
+
+  // Close the open occasion
+  function automatic void track_close(input longint at_edge, input bit timeout);
+    int index;
+    index = track_current;
+    occasion_close_edge[index] = at_edge;
+    occasion_close_time[index] = $realtime;
+    occasion_timeout[index] = timeout;
+    occasion_closed[index] = 1;
+    track_owner[track_tag] = index;
+    track_open = 0;
+  endfunction
+
+  // Apply the occasion rules
+  function automatic void track_edge(input longint at_edge);
+    bit opened_now;
+    bit tag;
+    int owner;
+    int index;
+    int gap;
+    opened_now = 0;
+
+    // Open a scheduled occasion
+    if (track_scheduled && at_edge == track_due) begin
+      track_scheduled = 0;
+      opened_now = 1;
+      tag = !track_tag;
+      owner = track_owner[tag];
+      if (!track_open && !(owner >= 0 && at_edge - occasion_close_edge[owner] <= SET_BUSY_GAP)
+          && track_count < OCCASION_LIMIT) begin
+        if (track_take) begin
+          track_delay = track_staged_delay;
+          track_window = track_staged_window;
+          track_commit = 0;
+        end
+        index = track_count;
+        occasion_open_edge[index] = at_edge;
+        occasion_window_length[index] = track_window == 0 ? 1 : track_window;
+        occasion_accepted[index] = 0;
+        occasion_closed[index] = 0;
+        occasion_timeout[index] = 0;
+        occasion_tag[index] = tag;
+        track_current = index;
+        track_count++;
+        track_tag = tag;
+        track_open = 1;
+      end
+    end
+
+    // Take a strobe
+    if (slot_strobe && track_enable && !track_scheduled && !opened_now) begin
+      track_take = track_commit;
+      track_due = at_edge + (track_take ? track_staged_delay : track_delay) + 1;
+      track_scheduled = 1;
+    end
+
+    // Take an RE or time out
+    if (track_open) begin
+      index = track_current;
+      if (re_valid) begin
+        if (occasion_accepted[index] > 0) begin
+          gap = int'(at_edge - occasion_last_edge[index]);
+          if (gap > spacing_max)
+            spacing_max = gap;
+          spacing_samples++;
+        end
+        occasion_last_edge[index] = at_edge;
+        occasion_accepted[index]++;
+        if (activity_start_ns == 0)
+          activity_start_ns = $realtime;
+      end
+      if (re_valid && re_last)
+        track_close(at_edge, 0);
+      else if (at_edge == occasion_open_edge[index] + WINDOWS * occasion_window_length[index] - 1)
+        track_close(at_edge, 1);
+    end
+  endfunction
+
+  // Count edges, follow pins
+  // Pins sampled in the edges right after the compute reset are ignored by the design.
+  always @(posedge clk) begin
+    edge_count = edge_count + 1;
+    edge_time = $realtime;
+    if (!rst_n) begin
+      track_clear();
+      track_ignored = IGNORED_EDGES;
+    end else if (track_ignored > 0) begin
+      track_ignored--;
+    end else begin
+      track_edge(edge_count);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Case files
+  // ------------------------------------------------------------------
+
+  logic [127:0] commands [0:COMMAND_DEPTH-1];
+  logic [255:0] expected [0:EXPECTED_DEPTH-1];
+  int command_count;
+  int expected_count;
+  longint case_cycles;
+  string case_name;
+
+  // Read one case list
+  task automatic read_list(input string path, input bit command_list);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      report($sformatf("case file %s not found", path));
+      finish_run();
+    end
+    $fclose(handle);
+    if (command_list)
+      $readmemh(path, commands);
+    else
+      $readmemh(path, expected);
+  endtask
+
+  // Read and size a case
+  task automatic load_case(input string name);
+    logic [127:0] word;
+    case_name = name;
+    for (int i = 0; i < COMMAND_DEPTH; i++)
+      commands[i] = 0;
+    for (int i = 0; i < EXPECTED_DEPTH; i++)
+      expected[i] = 0;
+    read_list({"tests/cases/", name, ".cmd.hex"}, 1);
+    read_list({"tests/cases/", name, ".exp.hex"}, 0);
+
+    // Count words and cycles
+    command_count = 0;
+    case_cycles = 0;
+    while (command_count < COMMAND_DEPTH && commands[command_count][127:124] != OPCODE_END) begin
+      word = commands[command_count];
+      case (int'(word[127:124]))
+        OPCODE_IDLE: case_cycles += word[31:0];
+        OPCODE_CYCLE: case_cycles += 1;
+        OPCODE_DRAIN: case_cycles += 2000;
+        default: case_cycles += 300;
+      endcase
+      command_count++;
+    end
+    expected_count = 0;
+    while (expected_count < EXPECTED_DEPTH && expected[expected_count][255:252] != KIND_END)
+      expected_count++;
+    if (command_count == 0 || command_count == COMMAND_DEPTH)
+      report($sformatf("case %s: %0d command words before END", name, command_count));
+    $display("[%t] case %s: %0d command words, %0d occasions expected, about %0d cycles", $realtime, name,
+             command_count, expected_count, case_cycles);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Case player
+  // ------------------------------------------------------------------
+
+  // Drive RE and strobe
+  task automatic drive_inputs(input logic strobe, input logic valid, input logic last, input logic sos,
+                              input logic [95:0] data);
+    slot_strobe = strobe;
+    re_valid = valid;
+    re_last = last;
+    re_sos = sos;
+    re_data = data;
+  endtask
+
+  // Drive idle pins
+  task automatic pause_inputs();
+    drive_inputs(0, 0, 0, 0, 96'h0);
+  endtask
+
+  // Play the command list
+  task automatic play_case();
+    logic [127:0] word;
+    logic [31:0] read_data;
+    bit error;
+    int index;
+    index = 0;
+    @(negedge clk);
+    while (!case_abort) begin
+      word = commands[index];
+      case (int'(word[127:124]))
+        OPCODE_END: begin
+          pause_inputs();
+          finish_case();
+          return;
+        end
+        OPCODE_IDLE: begin
+          pause_inputs();
+          for (longint i = 0; i < longint'(word[31:0]) && !case_abort; i++)
+            @(negedge clk);
+        end
+        OPCODE_APB_WRITE: begin
+          pause_inputs();
+          apb_access(1, word[43:32], word[31:0], read_data, error);
+          if (!case_abort && error != word[96])
+            report($sformatf("case %s word %0d: write of %h to 0x%03h gave PSLVERR %0d", case_name, index,
+                             word[31:0], word[43:32], error));
+          @(negedge clk);
+        end
+        OPCODE_APB_READ: begin
+          pause_inputs();
+          apb_access(0, word[43:32], 32'h0, read_data, error);
+          if (!case_abort && error != word[96])
+            report($sformatf("case %s word %0d: read of 0x%03h gave PSLVERR %0d", case_name, index,
+                             word[43:32], error));
+          else if (!case_abort && ((read_data ^ word[31:0]) & word[95:64]) != 0)
+            report($sformatf("case %s word %0d: 0x%03h reads %h, expected %h under mask %h", case_name, index,
+                             word[43:32], read_data, word[31:0], word[95:64]));
+          @(negedge clk);
+        end
+        OPCODE_CYCLE: begin
+          drive_inputs(word[99], word[98], word[97], word[96], word[95:0]);
+          @(negedge clk);
+        end
+        OPCODE_DRAIN: begin
+          pause_inputs();
+          drain(word[31:0], word[32]);
+          @(negedge clk);
+        end
+        default: begin
+          report($sformatf("case %s word %0d: unknown opcode %0d", case_name, index, word[127:124]));
+          pause_inputs();
+          case_abort = 1;
+          return;
+        end
+      endcase
+      index++;
+    end
+    pause_inputs();
+  endtask
+
+  // Wait for every result
+  task automatic wait_results();
+    logic [31:0] status;
+    longint deadline;
+    deadline = edge_count + LATENCY_LIMIT + 200;
+    if (track_count > 0 && occasion_closed[track_count - 1]
+        && occasion_close_edge[track_count - 1] + LATENCY_LIMIT + 200 > deadline)
+      deadline = occasion_close_edge[track_count - 1] + LATENCY_LIMIT + 200;
+    forever begin
+      register_read(ADDRESS_STATUS, status);
+      if (case_abort || (status & 32'h1B) == 0)
+        break;
+      if (edge_count > deadline) begin
+        report($sformatf("case %s: STATUS %h, results not written %0d cycles after the last close", case_name,
+                         status, LATENCY_LIMIT));
+        break;
+      end
+    end
+  endtask
+
+  // Drain up to a count
+  task automatic drain(input int count, input bit readback);
+    while (!case_abort && (track_open || track_scheduled))
+      @(negedge clk);
+    if (case_abort)
+      return;
+    if (track_count != count)
+      report($sformatf("case %s: DRAIN after %0d occasions, the testbench tracked %0d opens", case_name, count,
+                       track_count));
+    wait_results();
+    if (count > sync_count)
+      sync_count = count;
+    while (!case_abort && checked_count < count)
+      @(negedge clk);
+    if (readback && !case_abort)
+      read_back(count - 1);
+    else if (!case_abort && count > 0 && count <= expected_count && expected[count - 1][255:252] == KIND_BOUND)
+      read_back_bound(count - 1);
+
+    // Free both sets
+    track_owner[0] = -1;
+    track_owner[1] = -1;
+  endtask
+
+  // Read back exact results
+  task automatic read_back(input int index);
+    logic [255:0] word;
+    logic [31:0] info;
+    logic [31:0] pair;
+    logic [31:0] energy;
+    int count;
+    string label;
+    if (index < 0 || index >= expected_count) begin
+      report($sformatf("case %s: read back of occasion %0d, which is not in the list", case_name, index));
+      return;
+    end
+    word = expected[index];
+    label = $sformatf("case %s occasion %0d", case_name, index);
+    if (!word[251])
+      report($sformatf("%s: DRAIN reads it back but it has no read-back mark", label));
+    if (word[255:252] != KIND_EXACT) begin
+      report($sformatf("%s: read back of an occasion that is not exact", label));
+      return;
+    end
+    count = word[242:240];
+    info = {23'h0, word[248], 2'b00, word[250], word[249], 1'b0, word[242:240]};
+    register_check(ADDRESS_RESULT_INFO, info, 32'hFFFF_FFFF, label);
+    for (int k = 0; k < 4; k++) begin
+      pair = 0;
+      energy = 0;
+      if (k < count) begin
+        pair = {20'h0, word[48 * k + 32 +: 4], 2'b00, word[48 * k + 36 +: 6]};
+        energy = word[48 * k +: 32];
+      end
+      register_check(ADDRESS_RESULT_PAIR + 8 * k, pair, 32'hFFFF_FFFF, label);
+      register_check(ADDRESS_RESULT_ENERGY + 8 * k, energy, 32'hFFFF_FFFF, label);
+    end
+    $display("[%t] %s: result registers read back, COUNT %0d", $realtime, label, count);
+  endtask
+
+  // Read back bound-only results
+  // Without the OVERRUN flag no block was dropped, so the results must be exact. With it,
+  // no reported energy may exceed the model's energy for its pair, which for a pair
+  // outside the model's four is at most the model's fourth energy.
+  task automatic read_back_bound(input int index);
+    logic [255:0] word;
+    logic [31:0] info;
+    logic [31:0] pair [0:3];
+    logic [31:0] energy [0:3];
+    logic [31:0] model_pair;
+    logic [31:0] limit;
+    int model_count;
+    int count;
+    bit found;
+    string label;
+    word = expected[index];
+    label = $sformatf("case %s occasion %0d (bound only)", case_name, index);
+    model_count = word[242:240];
+    register_read(ADDRESS_RESULT_INFO, info);
+    for (int k = 0; k < 4; k++) begin
+      register_read(ADDRESS_RESULT_PAIR + 8 * k, pair[k]);
+      register_read(ADDRESS_RESULT_ENERGY + 8 * k, energy[k]);
+    end
+    count = info[2:0];
+
+    // Check flags and count
+    if (info[8] != word[248] || info[5] != word[250] || (word[249] && !info[4]) || info[31:9] != 0
+        || info[7:6] != 0 || info[3] != 0 || count > model_count)
+      report($sformatf("%s: RESULT_INFO %h against tag %0d, timeout %0d, overrun %0d, COUNT %0d", label, info,
+                       word[248], word[250], word[249], model_count));
+
+    // Check each pair
+    for (int k = 0; k < 4; k++) begin
+      model_pair = {20'h0, word[48 * k + 32 +: 4], 2'b00, word[48 * k + 36 +: 6]};
+      if (k >= count) begin
+        if (pair[k] != 0 || energy[k] != 0)
+          report($sformatf("%s: pair %0d is %h with energy %0d beyond COUNT", label, k, pair[k], energy[k]));
+      end else if (!info[4]) begin
+        if (pair[k] != model_pair || energy[k] != word[48 * k +: 32])
+          report($sformatf("%s: pair %0d is %h energy %0d without an overrun, expected %h energy %0d", label, k,
+                           pair[k], energy[k], model_pair, word[48 * k +: 32]));
+      end else begin
+        found = 0;
+        limit = model_count == 4 ? word[48 * 3 +: 32] : 32'h0;
+        for (int j = 0; j < model_count; j++) begin
+          if (pair[k] == {20'h0, word[48 * j + 32 +: 4], 2'b00, word[48 * j + 36 +: 6]}) begin
+            found = 1;
+            limit = word[48 * j +: 32];
+          end
+        end
+        if ((!found && model_count < 4) || energy[k] > limit)
+          report($sformatf("%s: pair %0d is %h with energy %0d, above the model's %0d", label, k, pair[k],
+                           energy[k], limit));
+        if (k > 0 && (energy[k] > energy[k - 1] || (energy[k] == energy[k - 1] && pair[k][5:0] < pair[k - 1][5:0])))
+          report($sformatf("%s: pair %0d is out of order", label, k));
+      end
+    end
+    if (count > 0 && (steer_access_beam != pair[0][5:0] || steer_window != pair[0][11:8]))
+      report($sformatf("%s: steering beam %0d window %0d, result pair 0 is %h", label, steer_access_beam,
+                       steer_window, pair[0]));
+    $display("[%t] %s: result registers read back, COUNT %0d of the model's %0d, OVERRUN %0d", $realtime, label,
+             count, model_count, info[4]);
+  endtask
+
+  // Close a case
+  task automatic finish_case();
+    logic [63:0] pulse;
+    while (!case_abort && (track_open || track_scheduled))
+      @(negedge clk);
+    if (!case_abort)
+      wait_results();
+    if (expected_count > sync_count)
+      sync_count = expected_count;
+    while (!case_abort && checked_count < expected_count)
+      @(negedge clk);
+    if (!case_abort) begin
+      if (track_count != expected_count)
+        report($sformatf("case %s: %0d occasions expected, the testbench tracked %0d opens", case_name,
+                         expected_count, track_count));
+      while (u_steering.count() > 0) begin
+        pulse = u_steering.pop();
+        report($sformatf("case %s: steering pulse at edge %0d (beam %0d window %0d) belongs to no occasion",
+                         case_name, pulse[63:24], pulse[21:16], pulse[3:0]));
+      end
+      $display("[%t] case %s: finished, %0d occasions checked", $realtime, case_name, expected_count);
+    end
+    case_finished = 1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Result checker
+  // ------------------------------------------------------------------
+
+  // Match a bound-only pulse
+  function automatic bit plausible(input logic [255:0] word, input logic [63:0] pulse);
+    int count;
+    count = word[242:240];
+    for (int k = 0; k < count; k++)
+      if (pulse[21:16] == word[48 * k + 36 +: 6] && pulse[3:0] == word[48 * k + 32 +: 4])
+        return 1;
+    return count == 4;
+  endfunction
+
+  // Check one steering pulse
+  function automatic void check_pulse(input int index, input logic [255:0] word, input logic [63:0] pulse);
+    longint at_edge;
+    longint latency;
+    string label;
+    string note;
+    at_edge = pulse[63:24];
+    latency = at_edge - occasion_close_edge[index];
+    label = $sformatf("case %s occasion %0d", case_name, index);
+    steered++;
+    activity_end_ns = $realtime;
+    if (latency < 1 || latency > LATENCY_LIMIT)
+      report($sformatf("%s: steering at edge %0d, %0d cycles after the close at edge %0d", label, at_edge,
+                       latency, occasion_close_edge[index]));
+    if (latency > latency_max)
+      latency_max = latency;
+
+    // Compare with the strongest pair
+    if (word[255:252] == KIND_EXACT) begin
+      if (pulse[21:16] != word[41:36] || pulse[3:0] != word[35:32] || pulse[13:8] != word[197:192])
+        report($sformatf("%s: steering beam %0d window %0d donor %0d, expected beam %0d window %0d donor %0d",
+                         label, pulse[21:16], pulse[3:0], pulse[13:8], word[41:36], word[35:32], word[197:192]));
+    end else begin
+      if (!plausible(word, pulse))
+        report($sformatf("%s: bound-only steering beam %0d window %0d is not among the model's pairs", label,
+                         pulse[21:16], pulse[3:0]));
+      if (pulse[21:16] == word[41:36] && pulse[13:8] != word[197:192])
+        report($sformatf("%s: donor %0d for beam %0d, expected %0d", label, pulse[13:8], pulse[21:16],
+                         word[197:192]));
+    end
+    note = word[255:252] == KIND_EXACT ? "" : " (bound only)";
+    $display("[%t] %s: steering beam %0d window %0d donor %0d, latency %0d%s", $realtime, label, pulse[21:16],
+             pulse[3:0], pulse[13:8], latency, note);
+  endfunction
+
+  // Resolve a bound-only stretch
+  // Every result of the stretch is written, so its pulses are all queued. A bound-only
+  // occasion takes a pulse when more pulses remain than the exact occasions after it
+  // need, and the pulse names one of its pairs or the surplus leaves no choice.
+  task automatic resolve_stretch(input int first, input int stop);
+    logic [255:0] word;
+    int remaining_exact;
+    int remaining_bound;
+    int surplus;
+    for (int j = first; j < stop && j < expected_count; j++) begin
+      word = expected[j];
+      if (!(track_count > j && occasion_closed[j])) begin
+        report($sformatf("case %s occasion %0d: never closed in the testbench's count", case_name, j));
+        continue;
+      end
+      if (word[255:252] == KIND_EXACT) begin
+        if (word[242:240] == 0)
+          $display("[%t] case %s occasion %0d: COUNT 0, no steering", $realtime, case_name, j);
+        else if (u_steering.count() == 0)
+          report($sformatf("case %s occasion %0d: no steering", case_name, j));
+        else
+          check_pulse(j, word, u_steering.pop());
+        continue;
+      end
+      remaining_exact = 0;
+      remaining_bound = 0;
+      for (int m = j + 1; m < stop && m < expected_count; m++) begin
+        if (expected[m][255:252] == KIND_EXACT && expected[m][242:240] != 0)
+          remaining_exact++;
+        else if (expected[m][255:252] == KIND_BOUND)
+          remaining_bound++;
+      end
+      surplus = u_steering.count() - remaining_exact;
+      if (surplus > remaining_bound || (surplus > 0 && plausible(word, u_steering.peek())))
+        check_pulse(j, word, u_steering.pop());
+      else
+        $display("[%t] case %s occasion %0d: bound only, no steering", $realtime, case_name, j);
+    end
+  endtask
+
+  // Check each occasion
+  task automatic check_occasions();
+    logic [255:0] word;
+    longint deadline;
+    int index;
+    index = 0;
+    while (!case_abort) begin
+
+      // Wait for the case end
+      if (index >= expected_count) begin
+        checked_count = index;
+        while (!case_abort && !case_finished)
+          @(negedge clk);
+        return;
+      end
+      word = expected[index];
+
+      // Resolve at the next DRAIN
+      if (word[255:252] == KIND_BOUND) begin
+        while (!case_abort && sync_count <= index)
+          @(negedge clk);
+        if (case_abort)
+          return;
+        resolve_stretch(index, sync_count);
+        index = sync_count;
+        checked_count = index;
+        continue;
+      end
+      if (word[255:252] != KIND_EXACT)
+        report($sformatf("case %s occasion %0d: unknown kind %0d", case_name, index, word[255:252]));
+
+      // Wait for the close
+      while (!case_abort && sync_count <= index && !(track_count > index && occasion_closed[index]))
+        @(negedge clk);
+      if (case_abort)
+        return;
+      if (!(track_count > index && occasion_closed[index])) begin
+        report($sformatf("case %s occasion %0d: never closed in the testbench's count", case_name, index));
+      end else if (word[242:240] == 0) begin
+        $display("[%t] case %s occasion %0d: COUNT 0, no steering", $realtime, case_name, index);
+      end else begin
+
+        // Wait for its steering pulse
+        deadline = occasion_close_edge[index] + LATENCY_LIMIT;
+        while (!case_abort && u_steering.count() == 0 && edge_count <= deadline)
+          @(negedge clk);
+        if (case_abort)
+          return;
+        if (u_steering.count() == 0)
+          report($sformatf("case %s occasion %0d: no steering within %0d cycles of the close at edge %0d",
+                           case_name, index, LATENCY_LIMIT, occasion_close_edge[index]));
+        else
+          check_pulse(index, word, u_steering.pop());
+      end
+      index++;
+      checked_count = index;
+    end
+  endtask
+
+  // Play cases for every caller
+  task automatic serve_cases();
+    forever begin
+      wait (case_request);
+      play_and_check(case_request_name, case_request_trigger);
+      case_request = 0;
+    end
+  endtask
+
+  // Request a case
+  task automatic run_case(input string name, input int trigger);
+    case_request_name = name;
+    case_request_trigger = trigger;
+    case_request = 1;
+    wait (!case_request);
+  endtask
+
+  // Play and check a case
+  task automatic play_and_check(input string name, input int trigger);
+    load_case(name);
+    arm_watchdog(3.0 * case_cycles * clock_period_ns + 200000.0);
+    case_abort = 0;
+    case_finished = 0;
+    checked_count = 0;
+    sync_count = 0;
+    u_steering.clear();
+    fork
+      play_case();
+      check_occasions();
+      interrupt_traffic(trigger);
+    join
+    case_abort = 0;
+    u_steering.clear();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+
+  // Give a reset's length
+  function automatic real reset_length_ns(input bit compute);
+    real length;
+    length = BUS_RESET_CYCLES * PCLK_PERIOD_NS;
+    if (compute && COMPUTE_RESET_CYCLES * clock_period_ns > length)
+      length = COMPUTE_RESET_CYCLES * clock_period_ns;
+    return length;
+  endfunction
+
+  // Access right after a release
+  // The caller holds the bus and calls at the falling edge of pclk at which the reset
+  // pins rose. After rst_n alone the access phase begins before the bridge sees the end
+  // of the compute reset, so it must end at once in PSLVERR. After both resets either
+  // outcome is allowed, since the bridge leaves its own reset as late.
+  task automatic first_access(input bit compute, input bit bus, input string label);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int cycles;
+    bus_transfer(0, ADDRESS_ID, 32'h0, 1, data, error, aborted, cycles);
+    first_access_cycles = cycles;
+    if (aborted)
+      report($sformatf("%s: first access after the release was abandoned", label));
+    else if (error && (!compute || expect_bypass))
+      report($sformatf("%s: first access after the release gave PSLVERR", label));
+    else if (compute && !bus && !expect_bypass && (!error || cycles != 1))
+      report($sformatf("%s: first access after rst_n gave PSLVERR %0d after %0d cycles, expected 1 at once", label,
+                       error, cycles));
+    else if (error && data !== 32'h0)
+      report($sformatf("%s: first access gave PSLVERR with PRDATA %h", label, data));
+    else if (!error && !identity_valid(data))
+      report($sformatf("%s: first access read ID %h", label, data));
+    $display("[%t] %s: first access after the release completed in %0d cycles with PSLVERR %0d", $realtime,
+             label, cycles, error);
+  endtask
+
+  // Wait for a working bus
+  task automatic wait_bus_ready(input string label);
+    logic [31:0] data;
+    bit error;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      apb_access(0, ADDRESS_ID, 32'h0, data, error);
+      if (!error)
+        return;
+    end
+    report($sformatf("%s: accesses still end in PSLVERR", label));
+  endtask
+
+  // Pulse resets for every caller
+  task automatic serve_resets();
+    forever begin
+      wait (reset_request);
+      pulse_once(reset_compute, reset_bus, reset_abort, reset_label);
+      reset_request = 0;
+    end
+  endtask
+
+  // Request a reset pulse
+  task automatic pulse_resets(input bit compute, input bit bus, input bit abort_case, input string label);
+    reset_compute = compute;
+    reset_bus = bus;
+    reset_abort = abort_case;
+    reset_label = label;
+    reset_request = 1;
+    wait (!reset_request);
+  endtask
+
+  // Pulse resets at minimum length
+  task automatic pulse_once(input bit compute, input bit bus, input bit abort_case, input string label);
+    real length;
+    realtime release_time;
+    length = reset_length_ns(compute);
+    @(negedge pclk);
+    release_time = $realtime + PCLK_PERIOD_NS * $ceil(length / PCLK_PERIOD_NS);
+    #(release_time - length - $realtime);
+    if (abort_case)
+      case_abort = 1;
+    if (compute)
+      rst_n = 0;
+    if (bus)
+      presetn = 0;
+    if (compute && bus)
+      $display("[%t] %s: rst_n and presetn low for %0.1f ns", $realtime, label, length);
+    else
+      $display("[%t] %s: %s low for %0.1f ns", $realtime, label, compute ? "rst_n" : "presetn", length);
+    #(length / 2.0);
+
+    // Take the bus, then release
+    u_apb.lock();
+    if (bus && irq !== 1'b0)
+      report($sformatf("%s: irq high during presetn", label));
+    if ($realtime > release_time)
+      report($sformatf("%s: the bus was not free before the release", label));
+    else
+      #(release_time - $realtime);
+    rst_n = 1;
+    presetn = 1;
+    first_access(compute, bus, label);
+    u_apb.unlock();
+
+    // Let the compute side start
+    if (compute) begin
+      wait_bus_ready(label);
+      repeat (6) @(negedge pclk);
+      if (irq !== 1'b0)
+        report($sformatf("%s: irq still high after the compute reset", label));
+    end
+  endtask
+
+  // Reset in traffic
+  task automatic interrupt_traffic(input int trigger);
+    if (trigger == TRIGGER_NONE)
+      return;
+
+    // Wait for the reset point
+    if (trigger == TRIGGER_BUS_TRANSFER) begin
+      while (!case_finished && !(u_apb.in_access && track_count > 0))
+        @(negedge clk);
+    end else if (trigger == TRIGGER_COMPUTE_RANDOM) begin
+      while (!case_finished && track_count == 0)
+        @(negedge clk);
+      for (int i = $urandom_range(0, 1000); i > 0 && !case_finished; i--)
+        @(negedge clk);
+    end else begin
+      while (!case_finished && !(track_open && occasion_accepted[track_current] >= 3))
+        @(negedge clk);
+    end
+    if (case_finished) begin
+      report($sformatf("case %s: no point in its traffic for the reset", case_name));
+      return;
+    end
+    case (trigger)
+      TRIGGER_COMPUTE: pulse_resets(1, 0, 1, "rst_n alone in traffic");
+      TRIGGER_COMPUTE_RANDOM: pulse_resets(1, 0, 1, $sformatf("rst_n alone at edge %0d of the traffic",
+                                                              edge_count - occasion_open_edge[0]));
+      TRIGGER_BUS: pulse_resets(0, 1, 0, "presetn alone in traffic");
+      TRIGGER_BUS_TRANSFER: pulse_resets(0, 1, 0, "presetn alone during a transfer");
+      default: pulse_resets(1, 1, 1, "both resets in traffic");
+    endcase
+  endtask
+
+  // Reset during a transfer
+  // Kind 0 is rst_n alone, 1 presetn alone and 2 both. The pins fall a random fraction
+  // into pclk cycle offset of the transfer, counted from its setup phase.
+  task automatic transfer_reset_trial(input int kind, input int offset, input bit write);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    bit completed_early;
+    bit straddled;
+    bit compute;
+    bit bus;
+    int cycles;
+    int fraction;
+    realtime fall_time;
+    string label;
+    compute = kind != 1;
+    bus = kind != 0;
+    label = kind == 0 ? "rst_n" : kind == 1 ? "presetn" : "both resets";
+    label = $sformatf("%s in cycle %0d of a %s", label, offset, write ? "write" : "read");
+    old_value = $urandom;
+    new_value = ~old_value;
+    register_write(ADDRESS_THRESHOLD, old_value);
+
+    // Avoid the rising edge
+    fraction = $urandom_range(100, 9900);
+    if (fraction > 4800 && fraction < 5200)
+      fraction = fraction + 400;
+
+    // Transfer and reset
+    u_apb.lock();
+    @(negedge pclk);
+    fall_time = 0;
+    fork
+      bus_transfer(write, ADDRESS_THRESHOLD, new_value, 1, data, error, aborted, cycles);
+      begin
+        #(offset * PCLK_PERIOD_NS + fraction / 1000.0);
+        fall_time = $realtime;
+        if (compute)
+          rst_n = 0;
+        if (bus)
+          presetn = 0;
+        fork
+          begin
+            if (compute)
+              repeat (COMPUTE_RESET_CYCLES) @(posedge clk);
+          end
+          repeat (BUS_RESET_CYCLES) @(posedge pclk);
+        join
+      end
+    join
+
+    // Check how the transfer ended
+    // A transfer whose PREADY was sampled before the fall completed normally. One whose
+    // PREADY edge came before the fall but its sample after may end either way.
+    completed_early = !aborted && u_apb.ready_time < fall_time;
+    straddled = !aborted && !completed_early && u_apb.ready_edge_time < fall_time;
+    if (completed_early || (straddled && !error)) begin
+      if (error)
+        report($sformatf("%s: PSLVERR before the reset", label));
+      if (!write && data !== old_value)
+        report($sformatf("%s: read %h before the reset, expected %h", label, data, old_value));
+    end else if (bus) begin
+      if (!aborted)
+        report($sformatf("%s: the transfer went on after presetn fell", label));
+    end else begin
+      if (aborted)
+        report($sformatf("%s: the transfer was abandoned", label));
+      else if (!error || (!write && data !== 32'h0))
+        report($sformatf("%s: completed with PSLVERR %0d PRDATA %h after rst_n fell", label, error, data));
+      else if (u_apb.ready_time > fall_time + 2.0 * PCLK_PERIOD_NS + 0.1)
+        report($sformatf("%s: completed %0.1f ns after rst_n fell", label, u_apb.ready_time - fall_time));
+    end
+
+    // Release and access
+    @(negedge pclk);
+    rst_n = 1;
+    presetn = 1;
+    first_access(compute, bus, label);
+    u_apb.unlock();
+    if (compute)
+      wait_bus_ready(label);
+
+    // Check the target register
+    register_read(ADDRESS_THRESHOLD, data);
+    if (compute) begin
+      if (data !== 32'h0)
+        report($sformatf("%s: THRESHOLD %h after the compute reset", label, data));
+    end else if (write && completed_early) begin
+      if (data !== new_value)
+        report($sformatf("%s: THRESHOLD %h, the completed write gave %h", label, data, new_value));
+    end else if (data !== old_value && !(write && data === new_value)) begin
+      report($sformatf("%s: THRESHOLD %h, expected %h%s", label, data, old_value,
+                       write ? $sformatf(" or %h", new_value) : ""));
+    end
+
+    // Repeat the access after presetn
+    if (!compute && write) begin
+      register_write(ADDRESS_THRESHOLD, new_value);
+      register_check(ADDRESS_THRESHOLD, new_value, 32'hFFFF_FFFF, label);
+    end
+    if (aborted)
+      $display("[%t] %s: abandoned", $realtime, label);
+    else
+      $display("[%t] %s: completed with PSLVERR %0d", $realtime, label, error);
+  endtask
+
+  // Access during rst_n
+  task automatic compute_reset_accesses();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int cycles;
+    realtime fall_time;
+    register_write(ADDRESS_CTRL, 0);
+    u_apb.lock();
+    @(negedge pclk);
+    rst_n = 0;
+    fall_time = $realtime;
+    repeat (2) @(negedge pclk);
+
+    // Refuse each access at once
+    for (int i = 0; i < 3; i++) begin
+      bus_transfer(i == 1, i == 2 ? ADDRESS_THRESHOLD : i == 1 ? ADDRESS_CTRL : ADDRESS_ID, 32'h1, 0, data, error,
+                   aborted, cycles);
+      if (aborted || !error || cycles != 1 || (i != 1 && data !== 32'h0))
+        report($sformatf("access %0d during rst_n: PSLVERR %0d PRDATA %h after %0d cycles", i, error, data,
+                         cycles));
+    end
+    while ($realtime < fall_time + reset_length_ns(1))
+      @(negedge pclk);
+    rst_n = 1;
+    first_access(1, 0, "accesses during rst_n");
+    u_apb.unlock();
+    wait_bus_ready("accesses during rst_n");
+    register_check(ADDRESS_CTRL, 32'h0, 32'hFFFF_FFFF, "write during rst_n");
+    $display("[%t] accesses during rst_n: done", $realtime);
+  endtask
+
+  // Access while presetn is low
+  task automatic bus_reset_accesses();
+    realtime fall_time;
+    register_write(ADDRESS_INT_ENABLE, 32'h5);
+    u_apb.lock();
+    @(negedge pclk);
+    presetn = 0;
+    fall_time = $realtime;
+    u_apb.probe_in_reset(ADDRESS_INT_ENABLE, 32'hA, 4);
+    while ($realtime < fall_time + reset_length_ns(0))
+      @(negedge pclk);
+    presetn = 1;
+    first_access(0, 1, "access during presetn");
+    u_apb.unlock();
+    register_check(ADDRESS_INT_ENABLE, 32'h5, 32'hFFFF_FFFF, "write during presetn");
+    register_write(ADDRESS_INT_ENABLE, 32'h0);
+    $display("[%t] access during presetn: done", $realtime);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Occasions of the testbench's own
+  // ------------------------------------------------------------------
+
+  // These occasions hold up to sixteen blocks, each in a window of its own, so their results
+  // follow from the arithmetic of the specification without the model: one energy per
+  // enabled beam and block, with no sums across blocks.
+
+  int trig_table [0:64];
+  int beam_total;
+  int stream_total;
+  int setting_delay;
+  int setting_window;
+  int setting_modulus;
+  int setting_root;
+  int setting_phase;
+  int setting_step;
+  int setting_scale;
+  logic [31:0] setting_threshold;
+  logic [63:0] setting_enable;
+  logic [11:0] setting_codebook [0:63];
+  logic [5:0] setting_donor [0:63];
+  int plan_count;
+  int plan_blocks;
+  bit plan_last;
+  int plan_offset [0:PLAN_LIMIT-1];
+  bit plan_first [0:PLAN_LIMIT-1];
+  int plan_window [0:PLAN_LIMIT-1];
+  logic [95:0] plan_data [0:PLAN_LIMIT-1];
+  longint block_energy [0:WINDOWS-1][0:63];
+  int block_window [0:WINDOWS-1];
+  int result_count;
+  int result_beam [0:3];
+  int result_window [0:3];
+  longint result_energy [0:3];
+
+  // Fill the quarter-wave table
+  function automatic void fill_trig_table();
+    for (int i = 0; i <= 64; i++)
+      trig_table[i] = int'($floor(127.0 * $sin(2.0 * 3.141592653589793 * i / 256.0) + 0.5));
+  endfunction
+
+  // Give sine and cosine
+  function automatic int sine(input int angle);
+    int remainder;
+    remainder = angle & 63;
+    case ((angle >> 6) & 3)
+      0: return trig_table[remainder];
+      1: return trig_table[64 - remainder];
+      2: return -trig_table[remainder];
+      default: return -trig_table[64 - remainder];
+    endcase
+  endfunction
+
+  function automatic int cosine(input int angle);
+    return sine((angle + 64) & 255);
+  endfunction
+
+  // Add modulo N
+  function automatic int modular_add(input int left, input int right, input int modulus);
+    int total;
+    total = left + right;
+    if (total >= modulus)
+      total = total - modulus;
+    return total & 2047;
+  endfunction
+
+  // Wrap into a signed field
+  function automatic int wrap(input int value, input int width);
+    int span;
+    span = 1 << width;
+    value = value & (span - 1);
+    if (value >= span / 2)
+      value = value - span;
+    return value;
+  endfunction
+
+  // Derotate one stream
+  function automatic void derotate(input logic [95:0] data, input int stream, input int angle,
+                                   output int rotated_in_phase, output int rotated_quadrature);
+    int cosine_value;
+    int sine_value;
+    int in_phase;
+    int quadrature;
+    cosine_value = cosine(angle);
+    sine_value = sine(angle);
+    in_phase = wrap(int'(data[24 * stream +: 12]), 12);
+    quadrature = wrap(int'(data[24 * stream + 12 +: 12]), 12);
+    rotated_in_phase = wrap((in_phase * cosine_value - quadrature * sine_value) >>> 7, 13);
+    rotated_quadrature = wrap((in_phase * sine_value + quadrature * cosine_value) >>> 7, 13);
+  endfunction
+
+  // Step the sequence
+  function automatic int sequence_angle(inout int phase, inout int step);
+    int angle;
+    angle = int'((longint'(phase) * setting_scale) >> 16) & 255;
+    phase = modular_add(phase, step, setting_modulus);
+    step = modular_add(step, setting_root, setting_modulus);
+    return angle;
+  endfunction
+
+  // Work out the results
+  function automatic void plan_results();
+    longint sum_in_phase [0:63];
+    longint sum_quadrature [0:63];
+    int phase;
+    int step;
+    int angle;
+    int block;
+    int rotated_in_phase;
+    int rotated_quadrature;
+    int turned_in_phase;
+    int turned_quadrature;
+    int beam_phase;
+    int best_block;
+    int best_beam;
+    bit better;
+    bit taken [0:WINDOWS-1][0:63];
+    block = -1;
+    phase = 0;
+    step = 0;
+
+    // Accumulate each block
+    for (int n = 0; n <= plan_count; n++) begin
+      if (n == plan_count || plan_first[n]) begin
+        if (block >= 0)
+          for (int b = 0; b < beam_total; b++)
+            block_energy[block][b] = setting_enable[b]
+              ? ((sum_in_phase[b] * sum_in_phase[b] + sum_quadrature[b] * sum_quadrature[b]) >> 16) & 64'hFF_FFFF
+              : 0;
+        if (n == plan_count)
+          break;
+        block++;
+        block_window[block] = plan_window[n];
+        phase = setting_phase;
+        step = setting_step;
+        for (int b = 0; b < beam_total; b++) begin
+          sum_in_phase[b] = 0;
+          sum_quadrature[b] = 0;
+        end
+      end
+      angle = sequence_angle(phase, step);
+      for (int stream = 0; stream < stream_total; stream++) begin
+        derotate(plan_data[n], stream, angle, rotated_in_phase, rotated_quadrature);
+        for (int b = 0; b < beam_total; b++) begin
+          beam_phase = (setting_codebook[b] >> (3 * stream)) & 7;
+          case ((beam_phase >> 1) & 3)
+            0: begin
+              turned_in_phase = rotated_in_phase;
+              turned_quadrature = rotated_quadrature;
+            end
+            1: begin
+              turned_in_phase = -rotated_quadrature;
+              turned_quadrature = rotated_in_phase;
+            end
+            2: begin
+              turned_in_phase = -rotated_in_phase;
+              turned_quadrature = -rotated_quadrature;
+            end
+            default: begin
+              turned_in_phase = rotated_quadrature;
+              turned_quadrature = -rotated_in_phase;
+            end
+          endcase
+          if (beam_phase & 1) begin
+            sum_in_phase[b] += ((turned_in_phase - turned_quadrature) * 181) >>> 8;
+            sum_quadrature[b] += ((turned_in_phase + turned_quadrature) * 181) >>> 8;
+          end else begin
+            sum_in_phase[b] += turned_in_phase;
+            sum_quadrature[b] += turned_quadrature;
+          end
+        end
+      end
+    end
+
+    // Pick the strongest pairs
+    // Ties go to the lower beam, then to the lower window, which is the earlier block.
+    for (int j = 0; j < plan_blocks; j++)
+      for (int b = 0; b < beam_total; b++)
+        taken[j][b] = 0;
+    result_count = 0;
+    for (int k = 0; k < 4; k++) begin
+      best_block = -1;
+      best_beam = 0;
+      for (int b = 0; b < beam_total; b++) begin
+        for (int j = 0; j < plan_blocks; j++) begin
+          if (!setting_enable[b] || taken[j][b] || block_energy[j][b] <= setting_threshold)
+            continue;
+          better = best_block < 0 || block_energy[j][b] > block_energy[best_block][best_beam];
+          if (better) begin
+            best_block = j;
+            best_beam = b;
+          end
+        end
+      end
+      result_beam[k] = 0;
+      result_window[k] = 0;
+      result_energy[k] = 0;
+      if (best_block >= 0) begin
+        taken[best_block][best_beam] = 1;
+        result_beam[k] = best_beam;
+        result_window[k] = block_window[best_block];
+        result_energy[k] = block_energy[best_block][best_beam];
+        result_count++;
+      end
+    end
+  endfunction
+
+  // Draw new settings
+  function automatic void draw_settings(input bit all_beams);
+    int primes [0:7] = '{139, 283, 571, 839, 1151, 1627, 71, 127};
+    setting_delay = $urandom_range(2, 40);
+    setting_window = $urandom_range(160, 300);
+    setting_modulus = primes[$urandom_range(0, 7)];
+    setting_root = $urandom_range(1, setting_modulus - 1);
+    setting_phase = $urandom_range(0, setting_modulus - 1);
+    setting_step = $urandom_range(0, setting_modulus - 1);
+    setting_scale = (1 << 24) / setting_modulus;
+    setting_enable = all_beams ? 64'hFFFF_FFFF_FFFF_FFFF : {$urandom, $urandom};
+    if (setting_enable == 0)
+      setting_enable[$urandom_range(0, 63)] = 1;
+    for (int b = 0; b < beam_total; b++) begin
+      setting_codebook[b] = $urandom;
+      setting_donor[b] = $urandom;
+    end
+    setting_threshold = 0;
+  endfunction
+
+  // Draw an occasion's REs
+  // Each block starts with re_sos in a later window than the one before and fits in its
+  // window, which needs a window of 160 cycles or more. A third of the blocks start at
+  // the first edge of their window, the first one then at the open edge itself. A block closes when the next one
+  // starts, at least 122 cycles on, or at the end of the occasion. The last block before
+  // re_last therefore holds seven REs or more, so that it closes at least 56 cycles after
+  // the block before it and no lane can overrun.
+  function automatic void draw_plan(input int blocks, input bit last, input int first_window);
+    logic [WINDOWS-1:0] chosen;
+    int window;
+    int count;
+    int spacing;
+    int start;
+    int j;
+
+    // Choose the windows
+    chosen = 0;
+    for (int k = 0; k < blocks; k++) begin
+      window = $urandom_range(first_window, WINDOWS - 1);
+      while (chosen[window])
+        window = window == WINDOWS - 1 ? first_window : window + 1;
+      chosen[window] = 1;
+    end
+    plan_count = 0;
+    plan_blocks = blocks;
+    plan_last = last;
+    j = 0;
+    for (window = first_window; window < WINDOWS; window++) begin
+      if (!chosen[window])
+        continue;
+      count = $urandom_range(j > 0 && j == blocks - 1 && last ? 7 : 1, 12);
+      spacing = steps + $urandom_range(0, 3);
+      start = window * setting_window;
+      if ($urandom_range(0, 2) != 0)
+        start = start + $urandom_range(0, setting_window - 11 * spacing - 1);
+      for (int n = 0; n < count; n++) begin
+        plan_offset[plan_count] = start + n * spacing;
+        plan_first[plan_count] = n == 0;
+        plan_window[plan_count] = window;
+        plan_data[plan_count] = {$urandom, $urandom, $urandom};
+        plan_count++;
+      end
+      j++;
+    end
+    shape_plan();
+  endfunction
+
+  // Draw sixteen equal blocks, one per window
+  // Every beam has the same codebook entry, so all 1024 pairs share one energy and the
+  // strongest are beam 0 in windows 0 to 3. A word that adds a stale value ranks first.
+  function automatic void draw_equal_plan();
+    int count;
+    int start;
+    count = $urandom_range(7, 12);
+    plan_count = 0;
+    plan_blocks = WINDOWS;
+    plan_last = 1;
+    for (int b = 0; b < beam_total; b++)
+      setting_codebook[b] = setting_codebook[0];
+    for (int window = 0; window < WINDOWS; window++) begin
+      start = window * setting_window + $urandom_range(0, setting_window - 11 * steps - 1);
+      for (int n = 0; n < count; n++) begin
+        plan_offset[plan_count] = start + n * steps;
+        plan_first[plan_count] = n == 0;
+        plan_window[plan_count] = window;
+        plan_data[plan_count] = window == 0 ? {$urandom, $urandom, $urandom} : plan_data[n];
+        plan_count++;
+      end
+    end
+  endfunction
+
+  // Aim at truncation steps
+  // For a chosen stream the I sample is nudged until the real or the imaginary sum before
+  // the shift by 7 ends in seven ones, so that an error in its lowest bit shows in the
+  // derotated value.
+  function automatic void shape_plan();
+    int phase;
+    int step;
+    int angle;
+    int cosine_value;
+    int sine_value;
+    int in_phase;
+    int quadrature;
+    int trial;
+    bit imaginary;
+    phase = 0;
+    step = 0;
+    for (int n = 0; n < plan_count; n++) begin
+      if (plan_first[n]) begin
+        phase = setting_phase;
+        step = setting_step;
+      end
+      angle = sequence_angle(phase, step);
+      cosine_value = cosine(angle);
+      sine_value = sine(angle);
+      for (int stream = 0; stream < stream_total; stream++) begin
+        if ($urandom_range(0, 1) == 0)
+          continue;
+        imaginary = $urandom_range(0, 1);
+        in_phase = wrap(int'(plan_data[n][24 * stream +: 12]), 12);
+        quadrature = wrap(int'(plan_data[n][24 * stream + 12 +: 12]), 12) | 1;
+        for (int offset = 0; offset < 256; offset++) begin
+          trial = wrap(in_phase + offset, 12);
+          if ((!imaginary && ((trial * cosine_value - quadrature * sine_value) & 127) == 127)
+              || (imaginary && ((trial * sine_value + quadrature * cosine_value) & 127) == 127)) begin
+            in_phase = trial;
+            break;
+          end
+        end
+        plan_data[n][24 * stream +: 12] = in_phase[11:0];
+        plan_data[n][24 * stream + 12 +: 12] = quadrature[11:0];
+      end
+    end
+  endfunction
+
+  // Add an RE on the last edge of window 15
+  // The RE joins the last block, or replaces its twelfth RE, and must be taken before the
+  // timeout closes the occasion.
+  function automatic void add_last_edge_re();
+    int first;
+    first = plan_count - 1;
+    while (!plan_first[first])
+      first--;
+    if (plan_count - first == 12)
+      plan_count--;
+    plan_offset[plan_count] = WINDOWS * setting_window - 1;
+    plan_first[plan_count] = 0;
+    plan_window[plan_count] = plan_window[first];
+    plan_data[plan_count] = {$urandom, $urandom, $urandom};
+    plan_count++;
+  endfunction
+
+  // Choose a threshold
+  function automatic void draw_threshold();
+    int choice;
+    setting_threshold = 0;
+    plan_results();
+    choice = $urandom_range(0, 5);
+    if (choice == 4 && result_count > 0)
+      setting_threshold = result_energy[0];
+    else if (choice < 4 && choice < result_count && choice > 0)
+      setting_threshold = result_energy[choice] == result_energy[choice - 1] ? 0 : result_energy[choice];
+    plan_results();
+  endfunction
+
+  // Write and commit settings
+  task automatic write_settings();
+    register_write(ADDRESS_OCC_DELAY, setting_delay);
+    register_write(ADDRESS_WIN_LEN, setting_window);
+    register_write(ADDRESS_SEQ_N, setting_modulus);
+    register_write(ADDRESS_SEQ_ROOT, setting_root);
+    register_write(ADDRESS_SEQ_PHASE0, setting_phase);
+    register_write(ADDRESS_SEQ_STEP0, setting_step);
+    register_write(ADDRESS_SEQ_SCALE, setting_scale);
+    register_write(ADDRESS_THRESHOLD, setting_threshold);
+    register_write(ADDRESS_BEAM_ENABLE_LO, setting_enable[31:0]);
+    register_write(ADDRESS_BEAM_ENABLE_HI, setting_enable[63:32]);
+    for (int b = 0; b < 64; b++)
+      register_write(ADDRESS_CODEBOOK + 4 * b, setting_codebook[b]);
+    for (int i = 0; i < 16; i++)
+      register_write(ADDRESS_DONOR_MAP + 4 * i, {2'b00, setting_donor[4 * i + 3], 2'b00, setting_donor[4 * i + 2],
+                                                2'b00, setting_donor[4 * i + 1], 2'b00, setting_donor[4 * i]});
+    register_write(ADDRESS_COMMIT, 1);
+  endtask
+
+  // Describe a plan
+  function automatic void describe_plan(input int index);
+    string text;
+    text = "";
+    for (int n = 0; n < plan_count; n++)
+      if (plan_first[n])
+        text = {text, $sformatf(" %0d@%0d", plan_window[n], plan_offset[n])};
+    if (!plan_last)
+      text = {text, ", then a timeout"};
+    $display("[%t] occasion %0d opens at edge %0d: %0d REs, window %0d cycles, blocks (window@offset)%s", $realtime,
+             index, occasion_open_edge[index], plan_count, setting_window, text);
+  endfunction
+
+  // Send a planned occasion
+  // The REs are timed from the scheduled open edge, so that the first can meet the open.
+  task automatic send_occasion(output int index);
+    longint open_edge;
+    longint target;
+    index = track_count;
+    @(negedge clk);
+    drive_inputs(1, 0, 0, 0, 96'h0);
+    @(negedge clk);
+    pause_inputs();
+    if (!track_scheduled)
+      report($sformatf("occasion %0d: the strobe scheduled no open", index));
+    open_edge = track_due;
+    if (disable_while_scheduled)
+      register_write(ADDRESS_CTRL, 0);
+
+    // Send each RE
+    for (int n = 0; n < plan_count; n++) begin
+      target = open_edge + plan_offset[n];
+      if (edge_count >= target)
+        report($sformatf("RE %0d of occasion %0d is late", n, index));
+      while (edge_count < target - 1)
+        @(negedge clk);
+      drive_inputs(0, 1, plan_last && n == plan_count - 1, plan_first[n], plan_data[n]);
+      @(negedge clk);
+      pause_inputs();
+    end
+    if (track_count != index + 1 || occasion_open_edge[index] != open_edge)
+      report($sformatf("occasion %0d did not open at edge %0d", index, open_edge));
+    describe_plan(index);
+    while (!occasion_closed[index])
+      @(negedge clk);
+    if (disable_while_scheduled)
+      register_write(ADDRESS_CTRL, 1);
+  endtask
+
+  // Check an own occasion
+  // Gives the time of the steering edge, or 0 without a pulse.
+  task automatic check_own_result(input int index, output realtime pulse_time, input string label);
+    logic [63:0] pulse;
+    longint deadline;
+    longint latency;
+    longint at_edge;
+    pulse_time = 0;
+    if (result_count > 0) begin
+      deadline = occasion_close_edge[index] + LATENCY_LIMIT;
+      while (u_steering.count() == 0 && edge_count <= deadline)
+        @(negedge clk);
+      if (u_steering.count() == 0) begin
+        report($sformatf("%s: no steering within %0d cycles", label, LATENCY_LIMIT));
+      end else begin
+        pulse = u_steering.pop();
+        at_edge = pulse[63:24];
+        latency = at_edge - occasion_close_edge[index];
+        pulse_time = edge_time - real'(edge_count - at_edge) * clock_period_ns;
+        steered++;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency < 1 || latency > LATENCY_LIMIT)
+          report($sformatf("%s: steering %0d cycles after the close", label, latency));
+        if (pulse[21:16] != result_beam[0] || pulse[3:0] != result_window[0]
+            || pulse[13:8] != setting_donor[result_beam[0]])
+          report($sformatf("%s: steering beam %0d window %0d donor %0d, expected %0d %0d %0d", label,
+                           pulse[21:16], pulse[3:0], pulse[13:8], result_beam[0], result_window[0],
+                           setting_donor[result_beam[0]]));
+      end
+    end
+
+    // Read the results
+    wait_results();
+    if (u_steering.count() != 0) begin
+      report($sformatf("%s: steering without a pair above the threshold", label));
+      u_steering.clear();
+    end
+    register_check(ADDRESS_RESULT_INFO,
+                   {23'h0, occasion_tag[index], 2'b00, occasion_timeout[index], 1'b0, 1'b0, 3'(result_count)},
+                   32'hFFFF_FFFF, label);
+    for (int k = 0; k < 4; k++) begin
+      register_check(ADDRESS_RESULT_PAIR + 8 * k, {20'h0, 4'(result_window[k]), 2'b00, 6'(result_beam[k])},
+                     32'hFFFF_FFFF, label);
+      register_check(ADDRESS_RESULT_ENERGY + 8 * k, 32'(result_energy[k]), 32'hFFFF_FFFF, label);
+    end
+    $display("[%t] %s: %0d pairs, strongest beam %0d window %0d energy %0d", $realtime, label, result_count,
+             result_beam[0], result_window[0], result_energy[0]);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests of the testbench's own
+  // ------------------------------------------------------------------
+
+  localparam int IDLE_CYCLES = 20000;
+  localparam int RANDOM_OCCASIONS = 20;
+
+  logic [31:0] written [0:1023];
+
+  // Start the watchdog
+  task automatic arm_watchdog(input real limit_ns);
+    fork
+      begin
+        #(limit_ns);
+        report($sformatf("watchdog: no end after %0.0f ns", limit_ns));
+        finish_run();
+      end
+    join_none
+  endtask
+
+  // Reset at start
+  task automatic start_run();
+    logic [31:0] data;
+    #(reset_length_ns(1));
+    u_apb.lock();
+    @(negedge pclk);
+    rst_n = 1;
+    presetn = 1;
+    if (test_name == "resets")
+      first_access(1, 1, "power-on reset");
+    u_apb.unlock();
+    wait_bus_ready("power-on reset");
+
+    // Learn the lane count
+    lanes = 8;
+    register_read(ADDRESS_ID, data);
+    if (!identity_valid(data))
+      report($sformatf("ID reads %h", data));
+    else
+      lanes = data[7:0];
+    lanes_known = 1;
+    steps = (64 + lanes - 1) / lanes;
+    $display("[%t] ID %h: %0d lanes, an RE every %0d cycles", $realtime, data, lanes, steps);
+  endtask
+
+  // Check every reset value
+  task automatic check_reset_values(input string label);
+    for (int address = 0; address < 4096; address += 4)
+      if (mapped(address))
+        register_check(address, reset_value(address), 32'hFFFF_FFFF, label);
+    $display("[%t] %s: every register checked", $realtime, label);
+  endtask
+
+  // Check every written register
+  task automatic check_written(input string label);
+    for (int address = 0; address < 4096; address += 4)
+      if (writable_bits(address) != 0)
+        register_check(address, written[address >> 2], 32'hFFFF_FFFF, label);
+  endtask
+
+  // Wait for irq
+  task automatic expect_irq(input bit level, input realtime start_time, input realtime end_time,
+                            input string label);
+    realtime limit;
+    realtime change_time;
+    limit = end_time + 4.0 * PCLK_PERIOD_NS + 3.0 * clock_period_ns;
+    while (irq !== level && $realtime < limit)
+      @(negedge clk);
+    change_time = level ? irq_rise_time : irq_fall_time;
+    if (irq !== level)
+      report($sformatf("%s: irq not %0d within four pclk cycles", label, level));
+    else if (change_time < start_time + 2.0 * PCLK_PERIOD_NS - 3.0 * clock_period_ns)
+      report($sformatf("%s: irq changed %0.1f ns after the cause, before two pclk cycles", label,
+                       change_time - start_time));
+  endtask
+
+  // Send a strobe
+  task automatic send_strobe();
+    @(negedge clk);
+    drive_inputs(1, 0, 0, 0, 96'h0);
+    @(negedge clk);
+    pause_inputs();
+  endtask
+
+  // Check the register map
+  task automatic check_register_map();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [11:0] address;
+    logic [11:0] unmapped [0:9] = '{12'h04C, 12'h054, 12'h058, 12'h05C, 12'h080, 12'h0FC, 12'h240, 12'h244,
+                                    12'h800, 12'hFFC};
+    check_reset_values("reset value");
+
+    // Read back every register
+    for (int a = 0; a < 4096; a += 4) begin
+      if (writable_bits(a) == 0)
+        continue;
+      value = $urandom;
+      register_write(a, writable_bits(a));
+      register_check(a, writable_bits(a), 32'hFFFF_FFFF, "all ones");
+      register_write(a, 0);
+      register_check(a, 0, 32'hFFFF_FFFF, "all zeros");
+      register_write(a, value);
+      written[a >> 2] = value & writable_bits(a);
+      register_check(a, written[a >> 2], 32'hFFFF_FFFF, "read-back");
+    end
+    check_written("read-back after every write");
+    $display("[%t] read-write registers: done", $realtime);
+
+    // Ignore address bits 1 and 0
+    value = $urandom;
+    register_write(ADDRESS_THRESHOLD + 1, value);
+    register_check(ADDRESS_THRESHOLD + 2, value, 32'hFFFF_FFFF, "address bits 1:0");
+    register_check(ADDRESS_ID + 3, reset_value(ADDRESS_ID), 32'hFFFF_FFFF, "address bits 1:0");
+    written[ADDRESS_THRESHOLD >> 2] = value;
+
+    // Ignore writes to read-only registers
+    register_write(ADDRESS_ID, $urandom);
+    register_write(ADDRESS_STATUS, $urandom);
+    register_write(ADDRESS_RESULT_INFO, $urandom);
+    for (int k = 0; k < 8; k++)
+      register_write(ADDRESS_RESULT_PAIR + 4 * k, $urandom);
+    register_check(ADDRESS_ID, reset_value(ADDRESS_ID), 32'hFFFF_FFFF, "write to ID");
+    register_check(ADDRESS_STATUS, 0, 32'hFFFF_FFFF, "write to STATUS");
+    register_check(ADDRESS_RESULT_INFO, 0, 32'hFFFF_FFFF, "write to RESULT_INFO");
+    for (int k = 0; k < 8; k++)
+      register_check(ADDRESS_RESULT_PAIR + 4 * k, 0, 32'hFFFF_FFFF, "write to a result register");
+
+    // Refuse unmapped addresses
+    for (int i = 0; i < 16; i++) begin
+      if (i < 10) begin
+        address = unmapped[i];
+      end else begin
+        address = $urandom;
+        while (mapped(address))
+          address = $urandom;
+      end
+      register_write(address, $urandom);
+      register_read(address, data);
+    end
+    check_written("after unmapped accesses");
+    $display("[%t] read-only and unmapped addresses: done", $realtime);
+  endtask
+
+  // Check control registers
+  task automatic check_control();
+    logic [31:0] data;
+    realtime pulse_time;
+    int index;
+    register_write(ADDRESS_CTRL, 0);
+    register_write(ADDRESS_INT_ENABLE, 0);
+    register_write(ADDRESS_INT_STATUS, 32'hF);
+
+    // Stage long delay settings
+    draw_settings(1);
+    setting_delay = 600;
+    setting_window = 200;
+    draw_plan($urandom_range(1, 4), 0, 2);
+    add_last_edge_re();
+    plan_results();
+    write_settings();
+    register_check(ADDRESS_COMMIT, 1, 32'hFFFF_FFFF, "COMMIT after a write of 1");
+    register_write(ADDRESS_COMMIT, 0);
+    register_check(ADDRESS_COMMIT, 1, 32'hFFFF_FFFF, "COMMIT after a write of 0");
+
+    // Count dropped REs
+    register_write(ADDRESS_DROPPED_RE, 0);
+    for (int n = 0; n < 5; n++) begin
+      @(negedge clk);
+      drive_inputs(0, 1, n == 4, n == 0, {$urandom, $urandom, $urandom});
+      @(negedge clk);
+      pause_inputs();
+      repeat (steps) @(negedge clk);
+    end
+    register_check(ADDRESS_DROPPED_RE, 5, 32'hFFFF_FFFF, "DROPPED_RE");
+
+    // Ignore a disabled strobe
+    send_strobe();
+    repeat (700) @(negedge clk);
+    register_check(ADDRESS_STATUS, 0, 32'hFFFF_FFFF, "STATUS after a strobe with ENABLE 0");
+    register_check(ADDRESS_OVERLAP_COUNT, 0, 32'hFFFF_FFFF, "OVERLAP_COUNT after a strobe with ENABLE 0");
+
+    // Refuse a second strobe
+    register_write(ADDRESS_CTRL, 1);
+    send_strobe();
+    register_check(ADDRESS_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS while an open is scheduled");
+    register_check(ADDRESS_COMMIT, 1, 32'hFFFF_FFFF, "COMMIT before the open");
+    send_strobe();
+    register_check(ADDRESS_OVERLAP_COUNT, 1, 32'hFFFF_FFFF, "OVERLAP_COUNT after a refused strobe");
+    register_check(ADDRESS_INT_STATUS, CAUSE_OVERLAP, 32'hFFFF_FFFF, "INT_STATUS after a refused strobe");
+
+    // Open and time out
+    while (!track_open)
+      @(negedge clk);
+    index = track_current;
+    register_check(ADDRESS_STATUS, 32'h9, 32'hFFFF_FFFF, "STATUS while open");
+    register_check(ADDRESS_COMMIT, 0, 32'hFFFF_FFFF, "COMMIT after the open");
+    for (int n = 0; n < plan_count; n++) begin
+      if (edge_count >= occasion_open_edge[index] + plan_offset[n])
+        report($sformatf("RE %0d of the occasion with a timeout is late", n));
+      while (edge_count < occasion_open_edge[index] + plan_offset[n] - 1)
+        @(negedge clk);
+      drive_inputs(0, 1, 0, plan_first[n], plan_data[n]);
+      @(negedge clk);
+      pause_inputs();
+    end
+    describe_plan(index);
+    while (!occasion_closed[index])
+      @(negedge clk);
+    if (!occasion_timeout[index] || occasion_close_edge[index] != occasion_last_edge[index])
+      report("the first occasion did not time out at its last RE");
+
+    // Drop an RE after the timeout
+    while (edge_count < occasion_close_edge[index] + steps - 1)
+      @(negedge clk);
+    drive_inputs(0, 1, 0, 0, {$urandom, $urandom, $urandom});
+    @(negedge clk);
+    pause_inputs();
+    check_own_result(index, pulse_time, "occasion with a timeout");
+    register_check(ADDRESS_INT_STATUS, CAUSE_RESULT | CAUSE_TIMEOUT | CAUSE_OVERLAP, 32'hFFFF_FFFF,
+                   "INT_STATUS after a timeout");
+    register_check(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after the first occasion");
+    register_check(ADDRESS_DROPPED_RE, 6, 32'hFFFF_FFFF, "DROPPED_RE after the timeout");
+
+    // Reopen without COMMIT
+    draw_plan($urandom_range(1, 4), 1, 0);
+    plan_results();
+    disable_while_scheduled = 1;
+    send_occasion(index);
+    disable_while_scheduled = 0;
+    check_own_result(index, pulse_time, "occasion without COMMIT, ENABLE cleared");
+    register_check(ADDRESS_STATUS, 32'h4, 32'hFFFF_FFFF, "STATUS after the second occasion");
+
+    // Overrun single-RE blocks
+    draw_settings(1);
+    setting_delay = 4;
+    write_settings();
+    send_strobe();
+    while (!track_open)
+      @(negedge clk);
+    index = track_current;
+    for (int n = 0; n < 16; n++) begin
+      while (edge_count < occasion_open_edge[index] + n * steps - 1)
+        @(negedge clk);
+      drive_inputs(0, 1, n == 15, 1, {$urandom, $urandom, $urandom});
+      @(negedge clk);
+      pause_inputs();
+    end
+    wait_results();
+    register_read(ADDRESS_RESULT_INFO, data);
+    if (!data[4] || data[8] !== occasion_tag[index])
+      report($sformatf("RESULT_INFO %h after blocks of one RE, expected OVERRUN and tag %0d", data,
+                       occasion_tag[index]));
+    if (data[2:0] != 0) begin
+      if (u_steering.count() == 0)
+        report("no steering for an occasion with pairs");
+      u_steering.clear();
+    end
+    register_read(ADDRESS_OVERRUN_COUNT, data);
+    if (data == 0 || data > 16)
+      report($sformatf("OVERRUN_COUNT %0d after 16 blocks of one RE", data));
+    register_check(ADDRESS_INT_STATUS, 32'hF, 32'hFFFF_FFFF, "INT_STATUS after an overrun");
+
+    // Clear the counters
+    register_write(ADDRESS_OVERRUN_COUNT, $urandom);
+    register_write(ADDRESS_OVERLAP_COUNT, $urandom);
+    register_write(ADDRESS_DROPPED_RE, $urandom);
+    register_check(ADDRESS_OVERRUN_COUNT, 0, 32'hFFFF_FFFF, "OVERRUN_COUNT after a write");
+    register_check(ADDRESS_OVERLAP_COUNT, 0, 32'hFFFF_FFFF, "OVERLAP_COUNT after a write");
+    register_check(ADDRESS_DROPPED_RE, 0, 32'hFFFF_FFFF, "DROPPED_RE after a write");
+
+    // Reuse every word of both sets
+    draw_settings(1);
+    setting_window = $urandom_range(160, 200);
+    draw_equal_plan();
+    plan_results();
+    write_settings();
+    for (int i = 0; i < 3; i++) begin
+      send_occasion(index);
+      check_own_result(index, pulse_time, $sformatf("equal occasion %0d", i));
+    end
+
+    // Saturate OVERLAP_COUNT
+    // The strobe stays high through an OCC_DELAY of 65535, so 65536 strobes are refused.
+    setting_delay = 65535;
+    setting_window = 4;
+    write_settings();
+    @(negedge clk);
+    drive_inputs(1, 0, 0, 0, 96'h0);
+    while (!track_open)
+      @(negedge clk);
+    pause_inputs();
+    index = track_current;
+    while (!occasion_closed[index])
+      @(negedge clk);
+    wait_results();
+    register_check(ADDRESS_OVERLAP_COUNT, 32'hFFFF, 32'hFFFF_FFFF, "OVERLAP_COUNT after 65536 refusals");
+    register_check(ADDRESS_RESULT_INFO, {23'h0, occasion_tag[index], 8'h20}, 32'hFFFF_FFFF,
+                   "RESULT_INFO after a timeout with no RE");
+    register_write(ADDRESS_OVERLAP_COUNT, 0);
+    register_check(ADDRESS_OVERLAP_COUNT, 0, 32'hFFFF_FFFF, "OVERLAP_COUNT after a write");
+    $display("[%t] COMMIT, STATUS, counters and causes: done", $realtime);
+  endtask
+
+  // Interrupt enables and write-1-to-clear causes
+  task automatic check_causes();
+    realtime start_time;
+    logic [3:0] remaining;
+    register_write(ADDRESS_INT_ENABLE, 0);
+    repeat (6) @(negedge pclk);
+    if (irq !== 1'b0)
+      report("irq high with every cause masked");
+
+    // Unmask and mask each cause
+    for (int k = 0; k < 4; k++) begin
+      start_time = $realtime;
+      register_write(ADDRESS_INT_ENABLE, 1 << k);
+      expect_irq(1, start_time, $realtime, $sformatf("cause %0d unmasked", k));
+      start_time = $realtime;
+      register_write(ADDRESS_INT_ENABLE, 0);
+      expect_irq(0, start_time, $realtime, $sformatf("cause %0d masked", k));
+    end
+
+    // Clear each cause in turn
+    register_write(ADDRESS_INT_STATUS, 0);
+    register_check(ADDRESS_INT_STATUS, 32'hF, 32'hFFFF_FFFF, "INT_STATUS after a write of 0");
+    start_time = $realtime;
+    register_write(ADDRESS_INT_ENABLE, 32'hF);
+    expect_irq(1, start_time, $realtime, "every cause unmasked");
+    remaining = 4'hF;
+    for (int k = 3; k >= 0; k--) begin
+      start_time = $realtime;
+      register_write(ADDRESS_INT_STATUS, 1 << k);
+      remaining[k] = 0;
+      register_check(ADDRESS_INT_STATUS, remaining, 32'hFFFF_FFFF, "INT_STATUS after a clear");
+      if (remaining != 0 && irq !== 1'b1)
+        report($sformatf("irq low with causes %b left", remaining));
+    end
+    expect_irq(0, start_time, $realtime, "last cause cleared");
+    register_write(ADDRESS_INT_ENABLE, 0);
+    $display("[%t] interrupt enables and clears: done", $realtime);
+  endtask
+
+  // Check occasions and irq
+  task automatic check_interrupt_occasions();
+    realtime pulse_time;
+    realtime start_time;
+    realtime rise_limit;
+    realtime rise_floor;
+    int index;
+    int rises;
+    string label;
+    register_write(ADDRESS_INT_STATUS, 32'hF);
+    register_write(ADDRESS_INT_ENABLE, CAUSE_RESULT);
+    draw_settings(0);
+    for (int i = 0; i < RANDOM_OCCASIONS; i++) begin
+      label = $sformatf("random occasion %0d", i);
+
+      // Move pclk against clk
+      pclk_stretch_ns = $urandom_range(0, 9999) / 1000.0;
+      repeat (2) @(negedge pclk);
+
+      // Change settings, plan REs
+      if (i % 4 == 0) begin
+        draw_settings(i % 8 == 0);
+        draw_plan($urandom_range(1, 4), 1, 0);
+        draw_threshold();
+        write_settings();
+      end else begin
+        setting_delay = $urandom_range(2, 40);
+        setting_phase = $urandom_range(0, setting_modulus - 1);
+        setting_enable[$urandom_range(0, 63)] = $urandom;
+        for (int j = 0; j < 4; j++) begin
+          setting_codebook[$urandom_range(0, 63)] = $urandom;
+          setting_donor[$urandom_range(0, 63)] = $urandom;
+        end
+        draw_plan($urandom_range(1, 4), 1, 0);
+        draw_threshold();
+        write_settings();
+      end
+      if (irq !== 1'b0)
+        report($sformatf("%s: irq high before the occasion", label));
+      rises = irq_rises;
+
+      // Run and check
+      send_occasion(index);
+      check_own_result(index, pulse_time, label);
+      if (irq_rises != rises + 1) begin
+        report($sformatf("%s: irq rose %0d times", label, irq_rises - rises));
+      end else begin
+        if (pulse_time > 0) begin
+          rise_floor = pulse_time + 2.0 * PCLK_PERIOD_NS - 3.0 * clock_period_ns;
+          rise_limit = pulse_time + 4.0 * PCLK_PERIOD_NS + 3.0 * clock_period_ns;
+        end else begin
+          rise_floor = occasion_close_time[index] + 2.0 * PCLK_PERIOD_NS;
+          rise_limit = occasion_close_time[index] + (LATENCY_LIMIT + 3) * clock_period_ns
+                       + 4.0 * PCLK_PERIOD_NS;
+        end
+        if (irq_rise_time < rise_floor || irq_rise_time > rise_limit)
+          report($sformatf("%s: irq rose at %0.3f ns, outside %0.3f to %0.3f ns", label, irq_rise_time,
+                           rise_floor, rise_limit));
+      end
+
+      // Clear the cause
+      start_time = $realtime;
+      register_write(ADDRESS_INT_STATUS, CAUSE_RESULT);
+      expect_irq(0, start_time, $realtime, label);
+      register_check(ADDRESS_INT_STATUS, 0, 32'hFFFF_FFFF, label);
+    end
+
+    // Check that irq stays low
+    rises = irq_rises;
+    repeat (300) @(negedge clk);
+    if (irq_rises != rises || irq !== 1'b0)
+      report("irq rose with no cause");
+    $display("[%t] %0d occasions at random phase: done", $realtime, RANDOM_OCCASIONS);
+  endtask
+
+  // APB run
+  task automatic run_apb();
+    run_case("apb", TRIGGER_NONE);
+    pulse_resets(1, 1, 0, "both resets after the case");
+    check_register_map();
+    check_control();
+    check_causes();
+    check_interrupt_occasions();
+    compute_reset_accesses();
+    bus_reset_accesses();
+  endtask
+
+  // Idle run
+  task automatic run_idle();
+    longint pulses;
+    int rises;
+    bit unknown;
+    run_case("idle", TRIGGER_NONE);
+    pulses = u_steering.pulses;
+    rises = irq_rises;
+    unknown = 0;
+    activity_start_ns = $realtime;
+    for (int i = 1; i <= IDLE_CYCLES; i++) begin
+      @(negedge clk);
+      if (!unknown && $isunknown({steer_valid, steer_access_beam, steer_donor_beam, steer_window, irq, pready,
+                                  pslverr, scan_out})) begin
+        unknown = 1;
+        report("unknown value on an output while idle");
+      end
+      if (i % 5000 == 0)
+        $display("[%t] idle: %0d quiet cycles", $realtime, i);
+    end
+    activity_end_ns = $realtime;
+    if (u_steering.pulses != pulses)
+      report("steering while idle");
+    if (irq_rises != rises || irq !== 1'b0)
+      report("irq while idle");
+    register_check(ADDRESS_STATUS, 0, 32'hFFFF_FFFF, "STATUS while idle");
+    register_check(ADDRESS_INT_STATUS, 0, 32'hFFFF_FFFF, "INT_STATUS while idle");
+    register_check(ADDRESS_CTRL, 1, 32'hFFFF_FFFF, "CTRL while idle");
+    register_check(ADDRESS_DROPPED_RE, 0, 32'hFFFF_FFFF, "DROPPED_RE while idle");
+  endtask
+
+  // Reset with scan_mode
+  // The first access after rst_n must then complete without PSLVERR, and the one after
+  // presetn sooner than in func, where both wait for two edges of their clock. Nothing
+  // else is checked with scan_mode high, since its open clock gates may load registers.
+  task automatic scan_mode_resets();
+    int function_cycles;
+    pulse_resets(0, 1, 0, "presetn in func");
+    function_cycles = first_access_cycles;
+    @(negedge clk);
+    scan_mode = 1;
+    expect_bypass = 1;
+    pulse_resets(1, 0, 0, "rst_n with scan_mode");
+    pulse_resets(0, 1, 0, "presetn with scan_mode");
+    if (first_access_cycles >= function_cycles)
+      report($sformatf("first access after presetn with scan_mode took %0d cycles, %0d in func",
+                       first_access_cycles, function_cycles));
+    @(negedge clk);
+    scan_mode = 0;
+    expect_bypass = 0;
+    pulse_resets(1, 1, 0, "both resets after scan_mode");
+    check_reset_values("after scan_mode");
+  endtask
+
+  // Resets run
+  task automatic run_resets();
+    check_reset_values("after the power-on reset");
+    run_case("resets_traffic", TRIGGER_NONE);
+
+    // Reset rst_n in traffic
+    pulse_resets(1, 1, 0, "both resets before the case");
+    run_case("resets_traffic", TRIGGER_COMPUTE);
+    check_reset_values("after rst_n alone");
+    run_case("resets_traffic", TRIGGER_NONE);
+
+    // Reset rst_n at random points
+    for (int i = 0; i < 3; i++) begin
+      pulse_resets(1, 1, 0, "both resets before the case");
+      run_case("resets_traffic", TRIGGER_COMPUTE_RANDOM);
+      run_case("resets_traffic", TRIGGER_NONE);
+    end
+
+    // Reset presetn in traffic
+    pulse_resets(1, 1, 0, "both resets before the case");
+    run_case("resets_traffic", TRIGGER_BUS);
+    pulse_resets(1, 1, 0, "both resets before the case");
+    run_case("resets_traffic", TRIGGER_BUS_TRANSFER);
+
+    // Reset both domains in traffic
+    pulse_resets(1, 1, 0, "both resets before the case");
+    run_case("resets_traffic", TRIGGER_BOTH);
+    check_reset_values("after both resets in traffic");
+
+    // Reset in each cycle
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < 10; offset++)
+        transfer_reset_trial(kind, offset, offset % 2 == 0);
+    compute_reset_accesses();
+    bus_reset_accesses();
+    scan_mode_resets();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main sequence
+  // ------------------------------------------------------------------
+
+  initial begin
+    int hash;
+    $timeformat(-9, 3, " ns", 0);
+
+    // Set every variable
+    errors = 0;
+    edge_count = 0;
+    edge_time = 0;
+    lanes = 8;
+    lanes_known = 0;
+    steps = 8;
+    apb_retries = 0;
+    latency_max = 0;
+    steered = 0;
+    spacing_max = 0;
+    spacing_samples = 0;
+    activity_start_ns = 0;
+    activity_end_ns = 0;
+    irq_rises = 0;
+    irq_rise_time = 0;
+    irq_fall_time = 0;
+    pclk_stretch_ns = 0;
+    case_abort = 0;
+    case_finished = 0;
+    checked_count = 0;
+    sync_count = 0;
+    access_request = 0;
+    register_request = 0;
+    register_busy = 0;
+    case_request = 0;
+    reset_request = 0;
+    expect_bypass = 0;
+    first_access_cycles = 0;
+    disable_while_scheduled = 0;
+    command_count = 0;
+    expected_count = 0;
+    case_cycles = 0;
+    rst_n = 0;
+    presetn = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = 0;
+    pause_inputs();
+    track_clear();
+    track_ignored = IGNORED_EDGES;
+    for (int i = 0; i < OCCASION_LIMIT; i++) begin
+      occasion_open_edge[i] = 0;
+      occasion_close_edge[i] = 0;
+      occasion_last_edge[i] = 0;
+      occasion_window_length[i] = 1;
+      occasion_accepted[i] = 0;
+      occasion_closed[i] = 0;
+      occasion_timeout[i] = 0;
+      occasion_tag[i] = 0;
+      occasion_close_time[i] = 0;
+    end
+    for (int i = 0; i < 1024; i++)
+      written[i] = 0;
+    fill_trig_table();
+    beam_total = 64;
+    stream_total = 4;
+
+    // Read the plusargs
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", random_seed))
+      random_seed = 1;
+    void'($urandom(random_seed));
+    clock_period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", clock_period_ns));
+    clock_half_ns = clock_period_ns / 2.0;
+
+    // Choose the pclk phase
+    hash = 0;
+    for (int i = 0; i < test_name.len(); i++)
+      hash = (hash * 31 + test_name[i]) % 10007;
+    pclk_phase_ns = test_name == "apb" ? $urandom_range(0, 9999) / 1000.0 : (hash % 10000) / 1000.0;
+    clk = 0;
+    pclk = 0;
+    fork
+      generate_clk();
+      generate_pclk();
+      serve_accesses();
+      serve_registers();
+      serve_cases();
+      serve_resets();
+    join_none
+    $display("[%t] test %s, clk period %0.3f ns, pclk phase %0.3f ns, seed %0d", $realtime, test_name,
+             clock_period_ns, pclk_phase_ns, random_seed);
+    arm_watchdog(test_name == "resets" ? 4.0e6 : 2.0e6);
+
+    // Run the test
+    start_run();
+    case (test_name)
+      "idle": run_idle();
+      "resets": run_resets();
+      "apb": run_apb();
+      default: run_case(test_name, TRIGGER_NONE);
+    endcase
+    finish_run();
+  end
+
+endmodule
