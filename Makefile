@@ -1,0 +1,115 @@
+# Sculptor-BSE build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place
+TOP := sculptor_bse
+CONFIG := signoff/$(TOP).toml
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON := python3
+
+# Sources
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# Build folders
+SYNTH_DIR := build/synth
+LANES_DIR := build/lanes
+PLACE_DIR := build/place
+EQCHECK_DIR := build/eqcheck
+CI_DIR := build/ci
+
+# Results of each stage
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOORPLAN_DEF := $(PLACE_DIR)/$(TOP)_floorplan.def
+PLACED_DEF := $(PLACE_DIR)/$(TOP).def
+PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
+FINAL_DEF := build/final/$(TOP).def
+FINAL_GDS := build/final/$(TOP).gds
+
+# Views for the project's own checks
+CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+# Rewrite a stamp only when the content of its inputs changes
+# A stage depends on its stamp, so it runs again after a real change and never after a mere touch.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo $(2); cat $(2); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(dir $(1)) changed"; fi
+endef
+
+# Keep stamps and trial netlists that pattern rules make
+.SECONDARY:
+
+.PHONY: FORCE synth floorplan place eqcheck bench function early lanes slvt-check utilisation-check model-tests model-cases readme-picture four-state ci signoff clean
+
+include tools/synth.mk
+include tools/eqcheck.mk
+include tools/four_state.mk
+-include tools/layout.mk
+
+# Stages
+synth: $(SYNTH_NETLIST)
+
+place: $(PLACED_DEF)
+
+floorplan: $(FLOORPLAN_DEF)
+
+eqcheck: $(EQCHECK_DIR)/passed
+
+# Trial lane counts
+LANE_COUNTS := 6 7 8 10 11
+lanes: $(foreach lanes,$(LANE_COUNTS),$(LANES_DIR)/$(lanes)/$(TOP).v)
+	$(PYTHON) scripts/lanes_trials.py --top $(TOP) --lef $(CHECK_LEFS) --trials $(LANES_DIR) --lanes $(LANE_COUNTS) \
+		--output runs/lanes_trials.csv
+
+# Testbench and design checks of sign-off
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench -j 8
+
+# The same with mutants, as CI runs them
+FUNCTION_CHECKS := lock,design,bench,mutants
+function:
+	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff_function -j 8
+
+# Reference model
+model-tests:
+	$(PYTHON) -m unittest discover -s model -p "test_*.py" -v
+
+model-cases:
+	$(PYTHON) model/make_cases.py --check
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff_early -j 8
+
+# SLVT share of the placed design
+slvt-check: $(PLACED_DEF)
+	$(PYTHON) scripts/slvt_share.py --lef $(CHECK_LEFS) --def $(PLACED_DEF) --max-share 25
+
+# Utilisation of the placed design
+# The floorplan starts at 54%. Placement may add buffers, but past 60% the clock tree and repair would
+# have too little room.
+utilisation-check: $(PLACED_DEF)
+	$(PYTHON) scripts/utilisation.py --lef $(CHECK_LEFS) --def $(PLACED_DEF) --min 50 --max 60
+
+# Small placement picture for the README
+readme-picture: build/layout/placement.png
+	$(PYTHON) scripts/shrink_picture.py build/layout/placement.png doc/images/placement.png --width 720
+
+# Continuous integration
+ci:
+	@bash scripts/ci_steps.sh
+
+# Full sign-off from a clean build
+signoff:
+	rm -rf $(SYNTH_DIR) build/layout $(PLACE_DIR) build/final $(EQCHECK_DIR)
+	$(MAKE) $(FINAL_DEF) $(FINAL_GDS) eqcheck
+	signoff run $(CONFIG) -j 8
+	$(PYTHON) scripts/slvt_share.py --lef $(CHECK_LEFS) --def $(FINAL_DEF) --max-share 25
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LANES_DIR) build/layout $(PLACE_DIR) build/final $(EQCHECK_DIR) $(CI_DIR) \
+		build/signoff_bench build/signoff_function build/signoff_early
