@@ -15,7 +15,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('d
 SYNTH_DIR := build/synth
 LANES_DIR := build/lanes
 PLACE_DIR := build/place
-EQCHECK_DIR := build/eqcheck
+EQUIVALENCE_DIR := build/equivalence
 CI_DIR := build/ci
 
 # Results of each stage
@@ -43,10 +43,10 @@ endef
 # Keep stamps and trial netlists that pattern rules make
 .SECONDARY:
 
-.PHONY: FORCE synth floorplan place eqcheck bench function early lanes slvt-check utilisation-check model-tests model-cases readme-picture four-state ci signoff clean
+.PHONY: FORCE synth floorplan place equivalence bench function early lanes slvt-check utilisation-check model-tests model-cases readme-picture four-state ci signoff clean
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/four_state.mk
 -include tools/layout.mk
 
@@ -57,7 +57,7 @@ place: $(PLACED_DEF)
 
 floorplan: $(FLOORPLAN_DEF)
 
-eqcheck: $(EQCHECK_DIR)/passed
+equivalence: $(EQUIVALENCE_DIR)/passed
 
 # Trial lane counts
 LANE_COUNTS := 6 7 8 10 11
@@ -105,11 +105,11 @@ ci:
 
 # Full sign-off from a clean build
 signoff:
-	rm -rf $(SYNTH_DIR) build/layout $(PLACE_DIR) build/final $(EQCHECK_DIR)
-	$(MAKE) $(FINAL_DEF) $(FINAL_GDS) eqcheck
+	rm -rf $(SYNTH_DIR) build/layout $(PLACE_DIR) build/final $(EQUIVALENCE_DIR)
+	$(MAKE) $(FINAL_DEF) $(FINAL_GDS) equivalence
 	signoff run $(CONFIG) -j 8
 	$(PYTHON) scripts/slvt_share.py --lef $(CHECK_LEFS) --def $(FINAL_DEF) --max-share 25
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LANES_DIR) build/layout $(PLACE_DIR) build/final $(EQCHECK_DIR) $(CI_DIR) \
+	rm -rf $(SYNTH_DIR) $(LANES_DIR) build/layout $(PLACE_DIR) build/final $(EQUIVALENCE_DIR) $(CI_DIR) \
 		build/signoff_bench build/signoff_function build/signoff_early

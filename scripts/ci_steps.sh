@@ -41,7 +41,7 @@ step place 20 make --no-print-directory place
 step floorplan_check 3 make --no-print-directory floorplan-check
 step slvt_share 3 make --no-print-directory slvt-check
 step utilisation 3 make --no-print-directory utilisation-check
-step eqcheck 20 make --no-print-directory eqcheck
+step equivalence 20 make --no-print-directory equivalence
 step early 15 make --no-print-directory early
 
 # Summary
