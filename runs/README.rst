@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Setup figures are at the
+slow corner (SS, 0.63 V, 100 C) in ``func`` with ideal clocks, 30 ps of
+uncertainty and 5% derates. "Placed" is the placement estimate and "routed" the
+estimate after global routing. Hold is not timed before the clock tree, and
+no run has reached detailed routing, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS placed / routed (ps)
+     - TNS placed / routed (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (µm²)
+     - Record
+   * - 1, first synthesis, 8 lanes
+     - working copy before ``921e7cf``
+     - detailed placement
+     - −28.0 / −20.7
+     - −319 / −190
+     - not timed
+     - 0
+     - not run
+     - 11,199 (71,373 cells)
+     - ``first_synthesis.rst``
+   * - 2, lane count trials
+     - ``98f0748``
+     - synthesis
+     - see the table
+     - 
+     - 
+     - 
+     - 
+     - ``lanes_trials.csv``
+     - ``lane_count.rst``
+   * - 3, six lanes
+     - ``349ee0f``
+     - detailed placement
+     - −110.4 / −191.3
+     - −20,981 / −31,371
+     - not timed
+     - 0
+     - not run
+     - 10,156 (64,777 cells)
+     - ``bank_paths.rst``
+   * - 4, bank and lane paths shortened
+     - ``98f0748``
+     - detailed placement
+     - +19.4 / +22.6
+     - 0 / 0
+     - not timed
+     - 0
+     - not run
+     - 10,831 (67,318 cells)
+     - ``bank_paths.rst``
