@@ -231,7 +231,7 @@ The three value outputs change together with ``steer_valid`` and hold until the
 next occasion with at least one pair. An occasion with COUNT = 0 gives no
 ``steer_valid`` and leaves them unchanged. ``steer_valid`` is first seen high at
 most 400 cycles after the edge that samples the occasion's last RE. The budget
-at L = 6 is 80 to 90 cycles.
+at L = 6 is 83 to 93 cycles.
 
 Forward bus
 -----------

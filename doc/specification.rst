@@ -285,9 +285,13 @@ feed engines 1 and 3.
 An engine takes the lowest-index valid candidate and issues one update every
 two cycles. In the first cycle it reads the word, and in the second it adds with
 saturation at 2^32 − 1 and writes. An SRAM's read data is valid only in the
-cycle after the read. The written value then passes two more stages, in which
-the set's sorted list compares and inserts it (see `Selector`_). An engine
-counts as busy with a tag from the take of an update until its insert.
+cycle after the read. Each SRAM has its own adder, saturation and write-data
+select, fed from its own read data and from an operand register that loads at
+the take, so one set's write never loads the other SRAM's pins. The written
+value then passes three more stages. The first carries it from the SRAM
+wrapper's hold register, and in the other two the set's sorted list compares
+and inserts it (see `Selector`_). An engine counts as busy with a tag from the
+take of an update until its insert.
 
 A written bit is kept for each set, window and lane. It is cleared when that
 set opens, and set when a block of that lane and window is accepted into the
@@ -592,24 +596,24 @@ later.
    * - Frame of the last RE, up to the closing frame
      - 11
    * - Lane pipeline, first emission of the closing frame
-     - 4
+     - 5
    * - Squarer and output buffer
-     - 4
+     - 5
    * - Drain of 16 energies per engine, last update inserted in its list
-     - 36
+     - 37
    * - Merge of the four lists
      - 16
    * - Result and steering registers
      - 2
    * - Total, against the limit of 400
-     - 80 to 90
+     - 83 to 93
 
 In each step of the closing frame the six lanes emit six energies, so every
 bank receives one or two while its engine takes one every two cycles. The
 engines and not the lanes therefore set the drain time. At any L the total is
-69 + S cycles plus a wait of up to S − 1. A timeout gives the same figure,
+72 + S cycles plus a wait of up to S − 1. A timeout gives the same figure,
 counted from the occasion's last edge. With fewer beams enabled the drain is
-shorter, and the testbench measures 58 to 90 cycles at L = 6, well under 400.
+shorter, and the testbench measures 61 to 93 cycles at L = 6, well under 400.
 The selector is busy for about 18 cycles per occasion, so back-to-back
 occasions of any length keep the same latency. The testbench prints the worst
 figure it measures as ``steering_latency_cycles``, and the workload run prints
@@ -657,8 +661,9 @@ Lane activity therefore scales with the enabled beam-steps. Operand isolation
 comes from the same gated registers. The rotation, the 181 scaling and the
 four-stream adder take their operands from a stage register that loads only on
 a valid step, so a disabled step presents the previous operands and nothing
-toggles. The squarer's inputs load only at an emission, and an engine's adder
-inputs only at an update. No gating logic is placed on the accumulation
+toggles. The squarer's inputs load only at an emission, and each SRAM's adder
+inputs only at a take for its own set, so the idle set's adder and pins stay
+still. No gating logic is placed on the accumulation
 path, which the architecture fixes at one cycle.
 
 Synthesis uses LVT cells first and SLVT cells only where timing needs them, up to
