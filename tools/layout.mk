@@ -35,6 +35,12 @@ $(LAYOUT_DIR)/pdn.sha: FORCE
 $(LAYOUT_DIR)/place.sha: FORCE
 	$(call content_stamp,$@,flow/setup.tcl flow/place.tcl $(LAYOUT_SDC))
 
+$(LAYOUT_DIR)/cts.sha: FORCE
+	$(call content_stamp,$@,flow/setup.tcl flow/corners.tcl flow/cts.tcl $(LAYOUT_SDC))
+
+$(LAYOUT_DIR)/eco.sha: FORCE
+	$(call content_stamp,$@,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(LAYOUT_SDC))
+
 # Stages, each from the database of the one before
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_DIR)/floorplan.sha
 	$(call layout_stage,1_floorplan,flow/floorplan.tcl,)
@@ -48,6 +54,20 @@ $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_scan_swap.odb $(LAYOUT_DIR)/pdn.sha
 $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_DIR)/place.sha
 	$(call layout_stage,4_place,flow/place.tcl,$<)
 
+$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/cts.sha
+	$(call layout_stage,5_cts,flow/cts.tcl,$<)
+
+# ECO on the routed layout
+# It reads the parasitics that sign-off extracted from the final layout, one SPEF a corner. Give
+# ECO_SPEF_DIR empty to time on placement estimates instead.
+ECO_INPUT ?= $(LAYOUT_DIR)/6_route.odb
+ECO_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+ECO_SPEF := $(if $(ECO_SPEF_DIR),$(foreach corner,SS TT FF,$(ECO_SPEF_DIR)/$(corner).spef))
+
+$(LAYOUT_DIR)/7_eco.odb: export LAYOUT_SPEF_DIR = $(ECO_SPEF_DIR)
+$(LAYOUT_DIR)/7_eco.odb: $(ECO_INPUT) $(ECO_SPEF) $(LAYOUT_DIR)/eco.sha
+	$(call layout_stage,7_eco,flow/eco.tcl,$<)
+
 # Results under the names the build expects
 $(FLOORPLAN_DEF): $(LAYOUT_DIR)/3_pdn.odb
 	@mkdir -p $(@D)
@@ -59,6 +79,14 @@ $(PLACED_DEF): $(LAYOUT_DIR)/4_place.odb
 
 $(PLACED_NETLIST): $(PLACED_DEF)
 	cp $(LAYOUT_DIR)/4_place.v $@
+
+# Clock tree and ECO stages, with the SLVT share of each
+.PHONY: cts eco
+cts: $(LAYOUT_DIR)/5_cts.odb
+	$(PYTHON) scripts/slvt_share.py --lef $(CHECK_LEFS) --def $(LAYOUT_DIR)/5_cts.def --max-share 25
+
+eco: $(LAYOUT_DIR)/7_eco.odb
+	$(PYTHON) scripts/slvt_share.py --lef $(CHECK_LEFS) --def $(LAYOUT_DIR)/7_eco.def --max-share 25
 
 # Floorplan and scan targets of the placed design
 .PHONY: floorplan-check placement-picture
