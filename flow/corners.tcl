@@ -1,0 +1,41 @@
+# Timing corners
+
+# Name the Liberty files of a corner
+proc corner_libraries {corner} {
+  set files {}
+  foreach flavour {LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend files [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]
+    }
+  }
+  return $files
+}
+
+# Read the typical and fast corners
+# The slow libraries of the setup stay loaded and become scene ss, so that setup at ss, hold at ff and
+# the clock slew at tt are seen in one session. The SRAM has one view, which serves every scene. The
+# scenes keep the wire parasitics of the setup.
+foreach corner {TT FF} {
+  foreach library [corner_libraries $corner] {
+    read_liberty $library
+  }
+}
+set sram_library $platform/lib/NLDM/fakeram7_256x32.lib
+define_scene ss -liberty [concat [corner_libraries SS] $sram_library]
+define_scene tt -liberty [concat [corner_libraries TT] $sram_library]
+define_scene ff -liberty [concat [corner_libraries FF] $sram_library]
+
+# Report slack by corner
+proc report_slack {stage} {
+  foreach {scene side check} {ss max setup ss min hold ff max setup ff min hold} {
+    set worst [sta::worst_slack -$side -scene $scene]
+    set total [sta::total_negative_slack -$side -scene $scene]
+    puts [format "%s: %s at %s, worst slack %.1f ps, total negative slack %.1f ps" $stage $check $scene \
+      $worst $total]
+  }
+}
+
+# Count the cells
+proc cell_count {} {
+  llength [[ord::get_db_block] getInsts]
+}

@@ -1,0 +1,352 @@
+# Clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+set report_dir [file join $layout_dir reports]
+file mkdir $report_dir
+
+source [file join [file dirname [info script]] corners.tcl]
+set placed_cells [cell_count]
+
+# Take the SRAM clock pins off the clock
+# The tree builder would put the SRAMs on a macro tree of their own, which reaches them well ahead of
+# the registers that feed them and costs hold buffers at every SRAM input. They are hung on the register
+# tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+  }
+}
+puts "took [llength $srams] SRAM clock pins off clk"
+
+# Build the trees
+# LVT buffers only, because the ungated part of the tree runs in every workload and SLVT leaks more.
+# The skew bound keeps the registers on port paths within 30 ps of the mean arrival. Clock gates
+# are not copied, so the forward pipe keeps its one always-enabled gate and a branch of its own.
+set clock_buffers [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} { string cat BUFx $size _ASAP7_75t_L }]
+set clock_skew 30
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_skew -no_gate_clones
+report_cts -out_file [file join $report_dir 5_cts_builder.rpt]
+
+# Mark the tree built
+# The SDC helper measures the mean register arrival only from here on.
+set ::clock_tree_built 1
+
+# List the input pins of a clock network
+# The walk goes through buffers and inverters, and through clock gates unless told to stop there.
+proc clock_network_pins {net {through_gates 1}} {
+  set nets [list $net]
+  set pins {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      lappend pins $pin
+      set inst [$pin getInst]
+      set inputs [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+      set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        if {$through_gates && [[$pin getMTerm] getName] eq "CLK"} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
+      } elseif {[llength $inputs] == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+        lappend nets [[lindex $outputs 0] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# Find a clock port's net
+proc clock_net {port} {
+  [[ord::get_db_block] findBTerm $port] getNet
+}
+
+# Find the driver of a net
+proc driver_pin {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+# Upsize the drivers of slow clock nets
+# The first nets below a gate whose registers lie far apart, such as the forward pipe's, can reach over
+# 120 um. Their far loads see more slew than the leaves, so their drivers take the next larger buffer.
+# The aim holds at the slow corner, 5 ps inside the 60 ps that sign-off allows at typical.
+set clock_slew_aim 55
+set buffer_sizes [lmap size {2 3 4f 6f 8 10 12 12f 16f 24} { string cat BUFx $size _ASAP7_75t_L }]
+estimate_parasitics -placement
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set slow_drivers {}
+  foreach port {clk pclk} {
+    foreach pin [clock_network_pins [clock_net $port]] {
+      if {[get_property [get_pins [$pin getName /]] slew_max] <= $clock_slew_aim} continue
+      set driver [driver_pin [$pin getNet]]
+      if {$driver ne "NULL"} {
+        dict set slow_drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+  set upsized 0
+  dict for {name inst} $slow_drivers {
+    set size [lsearch $buffer_sizes [[$inst getMaster] getName]]
+    if {$size >= 0 && $size < [llength $buffer_sizes] - 1} {
+      $inst swapMaster [$db findMaster [lindex $buffer_sizes $size+1]]
+      incr upsized
+    }
+  }
+  puts "slew pass $pass: [dict size $slow_drivers] clock nets over $clock_slew_aim ps, $upsized drivers upsized"
+  if {$upsized == 0} break
+}
+
+# Read the clock arrival at a pin, midway between early and late
+proc clock_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "no rising clock edge reaches [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Hang each SRAM pair on the register tree
+# Each pair gets a buffer at the mouth of its channel, fed from the ungated tree net nearby that brings
+# the SRAMs closest to the mean register arrival at the slow corner. Every candidate is timed, because
+# a net one level up the tree comes a whole buffer delay earlier.
+set register_mean [mean_clock_arrival clk ss]
+set tree_drivers {}
+foreach pin [clock_network_pins [clock_net clk] 0] {
+  set inst [$pin getInst]
+  if {[[$pin getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend tree_drivers [$inst findITerm Y]
+  }
+}
+set pairs {}
+foreach inst $srams {
+  dict lappend pairs [regsub {\.u_set_[ab]\.u_macro$} [$inst getName] ""] $inst
+}
+set sram_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set feed_radius 30
+set pair_index 0
+dict for {bank members} $pairs {
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set mouth_x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
+  set mouth_y [expr {round([tcl::mathfunc::max {*}$ys] + 2 * $micron)}]
+
+  # Make the pair's buffer and net
+  set sram_net [odb::dbNet_create $block "sram_clock_$pair_index"]
+  $sram_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$pair_index"]
+  [$buffer findITerm Y] connect $sram_net
+  $buffer setLocation $mouth_x $mouth_y
+  $buffer setPlacementStatus PLACED
+  foreach inst $members {
+    [$inst findITerm clk] connect $sram_net
+  }
+
+  # Time each feed nearby
+  set buffer_input [$buffer findITerm A]
+  set sram_pin [get_pins [[lindex $members 0] getName]/clk]
+  set best ""
+  foreach driver $tree_drivers {
+    lassign [$driver getAvgXY] found x y
+    if {abs($x - $mouth_x) + abs($y - $mouth_y) > $feed_radius * $micron} continue
+    $buffer_input connect [$driver getNet]
+    set offset [expr {[clock_arrival $sram_pin ss] - $register_mean}]
+    $buffer_input disconnect
+    if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+      set best [list $driver $offset]
+    }
+  }
+  if {$best eq ""} {
+    error "no clock tree buffer within $feed_radius um of the SRAMs of $bank"
+  }
+  lassign $best driver offset
+  $buffer_input connect [$driver getNet]
+  puts [format "%s: SRAM clock fed by %s, %+.1f ps from the mean register arrival at ss" $bank \
+    [[$driver getInst] getName] $offset]
+  incr pair_index
+}
+set tree_cells [expr {[cell_count] - $placed_cells}]
+puts "clock trees: $tree_cells buffers"
+
+# Legalise the SRAM clock buffers
+detailed_placement
+
+# Time against the built tree
+# Port budgets follow the mean register arrival once the tree stands.
+read_sdc $constraints
+estimate_parasitics -placement
+report_slack "after the tree"
+
+# Repair setup
+repair_timing -setup
+report_slack "after setup repair"
+
+# Repair hold
+# The HB delay cells are freed for this step alone. The port and SRAM inputs need up to 65 ps, which
+# one or two of them give in place of four buffers, and the rows by the west edge have no room for
+# more. The 5 ps margin covers most of the change from estimated to extracted wires. Endpoints
+# that already meet it get no padding, and the few that routing pushes below zero are left to the ECO.
+set hold_margin 5
+set repaired_cells [cell_count]
+unset_dont_use {HB*xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use {HB*xp67_ASAP7_75t_L}
+set hold_cells [expr {[cell_count] - $repaired_cells}]
+puts "hold repair: $hold_cells cells added"
+report_slack "after hold repair"
+
+# Legalise
+detailed_placement
+check_placement
+
+# Connect the supplies of new cells
+global_connect
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[$pin getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$pin getMTerm] getName] is unconnected"
+    }
+  }
+}
+
+save_stage 5_cts
+write_verilog -remove_cells TAPCELL_ASAP7_75t_L [file join $layout_dir 5_cts.v]
+
+# Report the repaired timing
+estimate_parasitics -placement
+report_slack "after repair"
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
+  > [file join $report_dir 5_cts_setup.rpt]
+report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
+  > [file join $report_dir 5_cts_hold.rpt]
+report_checks -path_delay max -scenes ss -group_path_count 20 -format end > [file join $report_dir 5_cts_endpoints.rpt]
+report_checks -path_delay min -scenes ff -group_path_count 20 -format end >> [file join $report_dir 5_cts_endpoints.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir 5_cts_electrical.rpt]
+report_design_area
+
+# Find the registers on port paths
+# Resets and the scan controls are left out, as they carry no port budget.
+proc is_register {cell} {
+  set master [get_lib_cells -of_objects $cell]
+  expr {[get_property $master is_sequential] && ![get_property $master is_macro] && ![get_property $master is_clock_gate]}
+}
+set timed_inputs [get_ports {re_* fwd_in* slot_strobe paddr* psel penable pwrite pwdata* scan_in*}]
+set port_registers {}
+foreach pin [get_fanout -from $timed_inputs -endpoints_only] {
+  if {[get_property $pin is_port]} continue
+  set cell [get_cells -of_objects $pin]
+  if {[is_register $cell]} {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+  if {![get_property $pin is_port] && [get_property $pin is_register_clock]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+puts "[dict size $port_registers] registers on port paths"
+
+# Report the trees by corner
+# Latency is midway between early and late at the register clock pins, gates and SRAMs left out, as
+# the port budgets count it. Slew is the largest at any input pin of the tree.
+set tree_report [open [file join $report_dir 5_cts_tree.rpt] w]
+foreach clock {clk pclk} {
+  set registers {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[is_register [get_cells -of_objects $pin]]} {
+      lappend registers $pin
+    }
+  }
+  set tree_pins [lmap pin [clock_network_pins [clock_net $clock]] { get_pins [$pin getName /] }]
+  foreach scene {ss tt ff} {
+    set latencies {}
+    set port_latencies {}
+    foreach pin $registers {
+      set latency [clock_arrival $pin $scene]
+      lappend latencies $latency
+      if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend port_latencies $latency
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set port_offset 0.0
+    foreach latency $port_latencies {
+      set port_offset [expr {max($port_offset, abs($latency - $mean))}]
+    }
+    set slew 0.0
+    foreach pin $tree_pins {
+      with_output_to_variable text { report_slews -scenes $scene $pin }
+      foreach value [regexp -all -inline {:[0-9.]+} $text] {
+        set slew [expr {max($slew, [string range $value 1 end])}]
+      }
+    }
+    set earliest [tcl::mathfunc::min {*}$latencies]
+    set latest [tcl::mathfunc::max {*}$latencies]
+    set line [format "%s at %s: latency %.1f to %.1f ps, mean %.1f ps, skew %.1f ps, " $clock $scene $earliest \
+      $latest $mean [expr {$latest - $earliest}]]
+    append line [format "port registers within %.1f ps of the mean, clock slew up to %.1f ps" $port_offset $slew]
+    puts $line
+    puts $tree_report $line
+  }
+}
+
+# Report where clk enters
+set clock_port [$block findBTerm clk]
+set root [[lindex [[$clock_port getNet] getITerms] 0] getInst]
+set port_box [$clock_port getBBox]
+lassign [$root getLocation] x y
+set line [format "clk enters at (%.1f, %.1f) um, root buffer %s at (%.1f, %.1f) um" \
+  [expr {double([$port_box xMin]) / $micron}] [expr {double([$port_box yMin]) / $micron}] [$root getName] \
+  [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+puts $line
+puts $tree_report $line
+
+# Report the SRAM clocks
+foreach inst $srams {
+  set pin [get_pins [$inst getName]/clk]
+  set line [format "%s clock: %+.1f ps from the mean register arrival at ss" [$inst getName] \
+    [expr {[clock_arrival $pin ss] - [mean_clock_arrival clk ss]}]]
+  puts $line
+  puts $tree_report $line
+}
+
+# Report the forward pipe branch
+set forward_gate [$block findInst u_forward_pipe.u_gate.u_cell]
+set branch_buffers 0
+set branch_registers 0
+foreach pin [clock_network_pins [[$forward_gate findITerm GCLK] getNet]] {
+  if {[string match BUF* [[[$pin getInst] getMaster] getName]]} {
+    incr branch_buffers
+  } else {
+    incr branch_registers
+  }
+}
+lassign [$forward_gate getLocation] x y
+set line [format "forward pipe gate at (%.1f, %.1f) um: %d buffers, %d registers behind it" \
+  [expr {double($x) / $micron}] [expr {double($y) / $micron}] $branch_buffers $branch_registers]
+puts $line
+puts $tree_report $line
+close $tree_report
+
+# Report the stock tree figures
+foreach scene {ss tt ff} {
+  report_clock_latency -scenes $scene -digits 1 >> [file join $report_dir 5_cts_latency.rpt]
+  report_clock_skew -scenes $scene -digits 1 >> [file join $report_dir 5_cts_latency.rpt]
+}
+puts "cells: [cell_count], of which $tree_cells clock buffers and $hold_cells hold cells"
