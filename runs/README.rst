@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow that decided something. Setup figures are at the
 slow corner (SS, 0.63 V, 100 C) in ``func`` with ideal clocks, 30 ps of
 uncertainty and 5% derates. "Placed" is the placement estimate and "routed" the
-estimate after global routing. Hold is not timed before the clock tree, and
-no run has reached detailed routing, so there is no DRC count yet.
+estimate after global routing. Hold is timed from the clock tree on, at the
+fast corner (FF). No run has reached detailed routing, so there is no DRC
+count yet.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +61,13 @@ no run has reached detailed routing, so there is no DRC count yet.
      - not run
      - 10,831 (67,318 cells)
      - ``bank_paths.rst``
+   * - 5, clock tree
+     - ``191e806``
+     - clock tree with setup and hold repair
+     - +23.7 (after the tree, placement parasitics)
+     - 0
+     - +4.6 ps at FF
+     - not routed
+     - not run
+     - 13,001 (75,010 cells)
+     - ``clock_tree.rst``
