@@ -17,9 +17,10 @@ from bse_model import (
     ADDRESS_DONOR_MAP, ADDRESS_DROPPED_RE, ADDRESS_ID, ADDRESS_INT_ENABLE, ADDRESS_INT_STATUS,
     ADDRESS_OCC_DELAY, ADDRESS_OVERLAP_COUNT, ADDRESS_OVERRUN_COUNT, ADDRESS_RESULT_ENERGY,
     ADDRESS_RESULT_INFO, ADDRESS_RESULT_PAIR, ADDRESS_SEQ_SCALE, ADDRESS_STATUS, ADDRESS_THRESHOLD, ALL_BITS,
-    BEAMS, BLOCK_LENGTH, GENERATED_LINE, OPCODE_APB_READ, OPCODE_APB_WRITE, OPCODE_CYCLE, OPCODE_DRAIN,
-    OPCODE_END, OPCODE_IDLE, SHORTEST_SAFE_BLOCK, STAGED_FIELDS, STEPS, TIMINGS, WINDOWS, AmbiguousCase,
-    Model, Sequence, Settings, Timing, check_case, encode_command, join_streams,
+    BEAMS, BLOCK_LENGTH, ENERGY_MAX, GENERATED_LINE, OPCODE_APB_READ, OPCODE_APB_WRITE, OPCODE_CYCLE,
+    OPCODE_DRAIN, OPCODE_END, OPCODE_IDLE, SHORTEST_SAFE_BLOCK, STAGED_FIELDS, STEPS, TIMINGS, WINDOWS,
+    AmbiguousCase, Model, Sequence, Settings, Timing, beam_contributions, block_energy, check_case, derotate,
+    encode_command, join_streams,
 )
 
 SEED = 20240611
@@ -893,6 +894,140 @@ def case_ends():
     return builder
 
 
+# Bank words of the carry-chain occasions, one per block of twelve REs
+# Each word is a multiple of 0x40000 plus one bit, at which the next block's carry starts. The last
+# block carries from bit 0 into bit 21. A stuck term that two blocks pass can add an error and take
+# it away again, so the bits were picked to leave every group term below bit 21 visible in the final
+# word (check_carry_occasions checks it). Twelve REs add at most about 0x46000, so carries through bits
+# 21 to 23 would take some 60 blocks per set.
+CARRY_WORDS = [0x040020, 0x080008, 0x0C0200, 0x100004, 0x140800, 0x180020, 0x1C0001, 0x200000]
+CARRY_BEAMS = range(4)
+CARRY_TOP = 21
+
+
+def carry_setup(builder):
+    # Give the carry beams phase 0 on every stream
+    codebook = list(builder.staged.codebook)
+    for beam in CARRY_BEAMS:
+        codebook[beam] = 0
+    builder.stage_codebook(codebook, CARRY_BEAMS)
+    builder.stage_enables(sum(1 << beam for beam in CARRY_BEAMS))
+
+    # Hold the angle at 0 and keep every block in window 0
+    builder.stage(seq_scale=0, win_len=STEPS * BLOCK_LENGTH * len(CARRY_WORDS))
+    return builder.commit()
+
+
+def derotated_sample(value):
+    sample = -(-128 * value // 127)
+    require(-2048 <= sample < 2048 and derotate(sample, 0, 0)[0] == value, "no sample derotates to %d" % value)
+    return sample
+
+
+def spread(total, count):
+    base, extra = divmod(total, count)
+    return [base + 1] * extra + [base] * (count - extra)
+
+
+def exact_block(energy):
+    # Find block sums whose energy is exactly the target
+    # One step of the in-phase sum moves the squared magnitude by far more than the 65536 of one
+    # unit of energy, so the quadrature sum is fitted to each in-phase sum in turn.
+    target = energy << 16
+    limit = 4 * BLOCK_LENGTH * 2029
+    in_phase = min(math.isqrt(target // 2), limit)
+    while True:
+        rest = target - in_phase * in_phase
+        quadrature = math.isqrt(rest - 1) + 1 if rest > 0 else 0
+        if in_phase * in_phase + quadrature * quadrature < target + (1 << 16):
+            break
+        in_phase -= 1
+    require(in_phase >= 0 and quadrature <= limit, "energy 0x%x is beyond one block" % energy)
+
+    # Spread the sums over the samples of the block
+    in_phase_parts = [derotated_sample(value) for value in spread(in_phase, 4 * BLOCK_LENGTH)]
+    quadrature_parts = [derotated_sample(value) for value in spread(quadrature, 4 * BLOCK_LENGTH)]
+    words = []
+    for index in range(BLOCK_LENGTH):
+        parts = slice(4 * index, 4 * index + 4)
+        words.append(join_streams(list(zip(in_phase_parts[parts], quadrature_parts[parts]))))
+
+    # Check the block with the model
+    real = 0
+    imaginary = 0
+    for data in words:
+        contribution = beam_contributions(data, 0, [0] * BEAMS, 1)[0]
+        real += contribution[0]
+        imaginary += contribution[1]
+    require(block_energy(real, imaginary) == energy, "block energy 0x%x missed" % energy)
+    return words
+
+
+def carry_energies():
+    return [CARRY_WORDS[0]] + [word - previous for previous, word in zip(CARRY_WORDS, CARRY_WORDS[1:])]
+
+
+def carry_occasion(builder, settings):
+    plan = builder.occasion(builder.later(20), DELAY, settings)
+    offset = 0
+    for index, energy in enumerate(carry_energies()):
+        final = index == len(CARRY_WORDS) - 1
+        for position, data in enumerate(exact_block(energy)):
+            plan.re(offset, sos=int(position == 0), last=int(final and position == BLOCK_LENGTH - 1), data=data)
+            offset += STEPS
+
+
+def bank_sum(word, energy, stuck=None):
+    # Follow the bank adder's parallel prefix, with one group term held at 0
+    low = word & 0xFFFFFF
+    generated = [(low >> bit) & (energy >> bit) & 1 for bit in range(24)]
+    propagated = [((low | energy) >> bit) & 1 for bit in range(24)]
+    span = 1
+    while span < 24:
+        for bit in range(23, span - 1, -1):
+            generated[bit] |= propagated[bit] & generated[bit - span]
+            propagated[bit] &= 0 if stuck == (span, bit) else propagated[bit - span]
+        span *= 2
+
+    # Add the carries and saturate
+    total = low ^ energy
+    for bit in range(23):
+        total ^= generated[bit] << (bit + 1)
+    return min((word & ~0xFFFFFF) + (generated[23] << 24) + total, ENERGY_MAX)
+
+
+def check_carry_occasions(model):
+    occasions = model.occasions[-2:]
+    final = CARRY_WORDS[-1]
+    require({occasion.tag for occasion in occasions} == {0, 1}, "carry: both occasions in one set")
+    for occasion in occasions:
+        require([block[1] for block in occasion.blocks] == [BLOCK_LENGTH] * len(CARRY_WORDS), "carry: blocks")
+        require(occasion.pairs == [(final, beam, 0) for beam in CARRY_BEAMS], "carry: pairs %s" % occasion.pairs)
+
+    # Check that the last block carries from bit 0 into the top bit
+    previous = CARRY_WORDS[-2]
+    carries = previous ^ (final - previous) ^ final
+    run = (1 << (CARRY_TOP + 1)) - 2
+    require(previous & 1 and carries & run == run, "carry: last block carries 0x%06x" % carries)
+
+    # Check that each group term below the top bit changes the final word
+    # A group term of span s at bit b is read only where b >= 2s.
+    energies = carry_energies()
+    word = energies[0]
+    for energy in energies[1:]:
+        word = bank_sum(word, energy)
+    require(word == final, "carry: adder model gives 0x%x" % word)
+    hidden = []
+    for span in (1, 2, 4, 8):
+        for bit in range(2 * span, CARRY_TOP):
+            word = energies[0]
+            for energy in energies[1:]:
+                word = bank_sum(word, energy, (span, bit))
+            if word == final:
+                hidden.append((span, bit))
+    require(not hidden, "carry: stuck group terms %s leave the final word" % hidden)
+
+
 # Case: timing windows and dropped REs
 
 def case_windows():
@@ -970,9 +1105,15 @@ def case_windows():
     builder.read(ADDRESS_OVERLAP_COUNT)
     builder.write(ADDRESS_DROPPED_RE, 0)
     builder.read(ADDRESS_DROPPED_RE)
+
+    # Send the carry-chain blocks once into each set
+    settings = carry_setup(builder)
+    for _ in range(2):
+        carry_occasion(builder, settings)
+        builder.drain(readback=True)
     builder.finish()
 
-    expect_shape(builder, 5, bound=(2,), timeouts=(1, 2), counts={3: 4})
+    expect_shape(builder, 7, bound=(2,), timeouts=(1, 2), counts={3: 4, 5: 4, 6: 4})
 
     def check_windows(model):
         occasions = model.occasions
@@ -985,6 +1126,7 @@ def case_windows():
         require(len({energy for energy, beam, window in occasions[3].pairs}) == 1, "windows: ties differ")
         require(model.dropped == 0, "windows: dropped count not cleared")
     builder.expect(check_windows)
+    builder.expect(check_carry_occasions)
     return builder
 
 
