@@ -69,8 +69,8 @@ lanes: $(foreach lanes,$(LANE_COUNTS),$(LANES_DIR)/$(lanes)/$(TOP).v)
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench -j 8
 
-# The same with mutants, as CI runs them
-FUNCTION_CHECKS := lock,design,bench,mutants
+# The same with coverage and mutants, as CI runs them
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
 	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff_function -j 8
 
