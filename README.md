@@ -8,19 +8,21 @@ block is hardened flat in ASAP7 at 1.0 GHz with six beam lanes and eight 256x32 
 
 ![Placed layout: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/placement.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow through placement are in place;
-clock tree, routing, GDS and the full sign-off run are the next stage of work.
+The design is **not signed off**. The RTL, testbench, constraints, the flow through placement and the clock tree
+are in place. Routing, GDS, power and the full sign-off run are the next stage of work.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on commit `98f0748` for the layout and on the CI run of the
-commit that carries this README for the bench. Placement figures use ideal clocks.
+Figures come from the runs named in the last column: runs 4 and 5 of [runs/](runs/README.rst) on the RTL of
+`98f0748` for the layout, and the CI run of `41fc785` for the bench, coverage and mutants. Placement figures use
+ideal clocks, and clock tree figures use placement parasitics, so none of them is a sign-off figure yet.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
 | Compute clock setup at SS, func | 1.0 GHz, 30 ps uncertainty, 5% derate | WNS +19.4 ps placed, +22.6 ps after global route, TNS 0 | met at placement, not signed off | runs/bank_paths.rst, run 4 |
 | APB clock setup at SS | 100 MHz | met at placement | not signed off | run 4 |
-| Hold at FF | 8 ps uncertainty | not timed before the clock tree | open | |
+| Hold at FF | 8 ps uncertainty | +4.6 ps after the clock tree and hold repair | met on estimates, not signed off | runs/clock_tree.rst, run 5 |
+| Clock tree | clock-pin slew at most 60 ps at TT, port registers within 30 ps of the mean | 48.8 ps, 9.7 ps (clk at TT); skew 29.9 ps at SS | met on estimates | run 5 |
 | Cell count | about 52,000 (estimate), ceiling 104,000 | 67,318 cells after synthesis at six lanes | within the ceiling | runs/lane_count.rst |
 | SRAMs | eight 256x32, 2,808 to 2,810 µm² | eight `fakeram7_256x32`, 2,809 µm² | met | run 4 |
 | Outline | rectangle, 1.6:1, 54% starting utilisation | core 211.1 x 131.8 µm (1.602:1), 54.0% at the floorplan, 55.4% placed | met | `make floorplan-check`, run 4 |
