@@ -58,6 +58,17 @@ The fixes went into the RTL of ``98f0748``:
      - 90
      - 93
 
-The worst path of run 4 is the lanes' 181/256 scaling at +19 ps. The engines
-still make one update every two cycles, and the bench passes every run on
+The worst path of run 4 is the lanes' 181/256 scaling at +19 ps, a ripple of
+full adders that synthesis built for the three-operand sum.
+
+.. code-block:: text
+
+   g_lane[3].u_lane.multiple_five_x[54]/QN          75.4  SDFHx1_ASAP7_75t_L
+   _096395_/Y (MAJx2_ASAP7_75t_L)                  257.5
+   ... 16 FAx1_ASAP7_75t_L carries with inverters
+   _109654_/CON (FAx1_ASAP7_75t_L)                 805.4
+   _115594_/Y (OAI22x1_ASAP7_75t_L)                914.3
+   g_lane[3].u_lane.scaled_x[55]/D                 914.3  required 933.7, slack +19.4
+
+The engines still make one update every two cycles, and the bench passes every run on
 both RTL versions.
