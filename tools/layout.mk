@@ -38,8 +38,14 @@ $(LAYOUT_DIR)/place.sha: FORCE
 $(LAYOUT_DIR)/cts.sha: FORCE
 	$(call content_stamp,$@,flow/setup.tcl flow/corners.tcl flow/cts.tcl $(LAYOUT_SDC))
 
+$(LAYOUT_DIR)/route.sha: FORCE
+	$(call content_stamp,$@,flow/setup.tcl flow/corners.tcl flow/route.tcl $(LAYOUT_SDC))
+
 $(LAYOUT_DIR)/eco.sha: FORCE
 	$(call content_stamp,$@,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(LAYOUT_SDC))
+
+$(LAYOUT_DIR)/final.sha: FORCE
+	$(call content_stamp,$@,scripts/stream_gds.py scripts/design_files.py)
 
 # Stages, each from the database of the one before
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_DIR)/floorplan.sha
@@ -56,6 +62,9 @@ $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/3_pdn.odb $(LAYOUT_DIR)/place.sha
 
 $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/cts.sha
 	$(call layout_stage,5_cts,flow/cts.tcl,$<)
+
+$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_DIR)/route.sha
+	$(call layout_stage,6_route,flow/route.tcl,$<)
 
 # ECO on the routed layout
 # It reads the parasitics that sign-off extracted from the final layout, one SPEF a corner. Give
@@ -80,10 +89,35 @@ $(PLACED_DEF): $(LAYOUT_DIR)/4_place.odb
 $(PLACED_NETLIST): $(PLACED_DEF)
 	cp $(LAYOUT_DIR)/4_place.v $@
 
-# Clock tree and ECO stages, with the SLVT share of each
-.PHONY: cts eco
+# Final layout
+# FINAL_STAGE names the routed stage that sign-off reads (7_eco after an ECO). The SRAM has no layout in
+# the platform, so it stays an empty cell in the GDS and sign-off takes it as a black box.
+FINAL_STAGE ?= 6_route
+FINAL_CELL_GDS := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FINAL_DEF): $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/$(FINAL_STAGE).def $@
+
+$(FINAL_GDS): $(FINAL_DEF) $(LAYOUT_DIR)/final.sha
+	@mkdir -p $(LAYOUT_LOGS)
+	@rm -f $@
+	/usr/bin/time -f "final_gds %e s %M kB" -o $(LAYOUT_LOGS)/final_gds.time \
+		$(PYTHON) scripts/stream_gds.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) --gds $(FINAL_CELL_GDS) \
+		--technology $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(TOP) --empty fakeram7_256x32 --output $@ \
+		> $(LAYOUT_LOGS)/final_gds.log 2>&1 || { tail -20 $(LAYOUT_LOGS)/final_gds.log; rm -f $@; exit 1; }
+	@tail -3 $(LAYOUT_LOGS)/final_gds.log
+	@cat $(LAYOUT_LOGS)/final_gds.time
+
+# Clock tree, routing and ECO stages, with the SLVT share of each
+.PHONY: cts route final eco
 cts: $(LAYOUT_DIR)/5_cts.odb
 	$(PYTHON) scripts/slvt_share.py --lef $(CHECK_LEFS) --def $(LAYOUT_DIR)/5_cts.def --max-share 25
+
+route: $(LAYOUT_DIR)/6_route.odb
+	$(PYTHON) scripts/slvt_share.py --lef $(CHECK_LEFS) --def $(LAYOUT_DIR)/6_route.def --max-share 25
+
+final: $(FINAL_DEF) $(FINAL_GDS)
 
 eco: $(LAYOUT_DIR)/7_eco.odb
 	$(PYTHON) scripts/slvt_share.py --lef $(CHECK_LEFS) --def $(LAYOUT_DIR)/7_eco.def --max-share 25
