@@ -5,8 +5,8 @@ Each row is one run of the flow that decided something. Setup figures are at the
 slow corner (SS, 0.63 V, 100 C) in ``func`` with ideal clocks, 30 ps of
 uncertainty and 5% derates. "Placed" is the placement estimate and "routed" the
 estimate after global routing. Hold is timed from the clock tree on, at the
-fast corner (FF). No run has reached detailed routing, so there is no DRC
-count yet.
+fast corner (FF). Run 6 is the first with detailed routing and extracted
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +71,13 @@ count yet.
      - not run
      - 13,001 (75,010 cells)
      - ``clock_tree.rst``
+   * - 6, first routed layout and sign-off
+     - ``9d98f98``
+     - GDS and a full sign-off run
+     - +38.4 (sign-off, extracted)
+     - 0
+     - −2.2 ps at FF, 5 endpoints
+     - 0
+     - 0 router, 126 deck markers on the grid's via stacks
+     - 13,001 (75,010 cells)
+     - ``first_full_pass.rst``
