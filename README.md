@@ -8,20 +8,21 @@ block is hardened flat in ASAP7 at 1.0 GHz with six beam lanes and eight 256x32 
 
 ![Placed layout: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/placement.png)
 
-The design is **not signed off**. The RTL, testbench, constraints, the flow through placement and the clock tree
-are in place. Routing, GDS, power and the full sign-off run are the next stage of work.
+The design is **not signed off**. The RTL, testbench, constraints and the flow to GDS are in place. The first
+sign-off run on a routed layout (run 6) passed 23 checks and failed on static drop, deck markers on the power
+grid's via stacks, 2.2 ps of hold on five scan-in pins and six unbuffered ports; each stands in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named in the last column: runs 4 and 5 of [runs/](runs/README.rst) on the RTL of
-`98f0748` for the layout, and the CI run of `41fc785` for the bench, coverage and mutants. Placement figures use
-ideal clocks, and clock tree figures use placement parasitics, so none of them is a sign-off figure yet.
+`98f0748` for the layout, run 6 on `9d98f98` for the routed layout and sign-off, and the CI run of `41fc785` for
+the bench, coverage and mutants. Placement figures use ideal clocks and clock tree figures placement parasitics.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Compute clock setup at SS, func | 1.0 GHz, 30 ps uncertainty, 5% derate | WNS +19.4 ps placed, +22.6 ps after global route, TNS 0 | met at placement, not signed off | runs/bank_paths.rst, run 4 |
+| Compute clock setup at SS, func | 1.0 GHz, 30 ps uncertainty, 5% derate | +38.4 ps at sign-off on the routed layout (+19.4 ps placed) | met, not signed off | runs/first_full_pass.rst, run 6 |
 | APB clock setup at SS | 100 MHz | met at placement | not signed off | run 4 |
-| Hold at FF | 8 ps uncertainty | +4.6 ps after the clock tree and hold repair | met on estimates, not signed off | runs/clock_tree.rst, run 5 |
+| Hold at FF | 8 ps uncertainty | −2.2 ps on five scan-in pins at sign-off (+4.6 ps on estimates after the tree) | open | run 6 |
 | Clock tree | clock-pin slew at most 60 ps at TT, port registers within 30 ps of the mean | 48.8 ps, 9.7 ps (clk at TT); skew 29.9 ps at SS | met on estimates | run 5 |
 | Cell count | about 52,000 (estimate), ceiling 104,000 | 67,318 cells after synthesis at six lanes | within the ceiling | runs/lane_count.rst |
 | SRAMs | eight 256x32, 2,808 to 2,810 µm² | eight `fakeram7_256x32`, 2,809 µm² | met | run 4 |
@@ -33,9 +34,10 @@ ideal clocks, and clock tree figures use placement parasitics, so none of them i
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 in control | met | `make function` |
 | Coverage | 90% of lines and of branches | 100% of lines, 99.2% of branches | met | `make function` |
 | Equivalence | placed netlist equal to the RTL | proved | met | `make equivalence` |
-| Signal and power layers | M1 to M7 signals, M8 and M9 power | set in the flow, held by the floorplan check | not routed yet | |
-| Static IR drop | 2% per rail, SRAMs at 2 mW | not run | open | |
-| Power ratios | idle at most 15% and prach16 at most 40% of load | not measured | open | |
+| Signal and power layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7 only, 0 router violations | met | run 6 |
+| DRC and LVS | no class beyond a stock block's | LVS clean; 126 deck markers on the grid's via stacks | open | run 6 |
+| Static IR drop | 2% per rail, SRAMs at 2 mW | 2.37% on VDD (16.6 mV) | open | run 6 |
+| Power ratios | idle at most 15% and prach16 at most 40% of load | load workload 51.8 mW at TT; idle and prach16 not measured | open | run 6 |
 
 Six lanes were chosen by trial synthesis as the count nearest 52,000 cells (runs/lane_count.rst). They accept an RE
 every 11 cycles, which the requirements allow for six lanes, but the locked goal of 8 cycles was written for eight
