@@ -389,6 +389,11 @@ while {[llength $loads] > $fanout} {
   incr level
 }
 
+# Buffer the ports
+# Each switching port then drives or loads one cell of known size, whatever logic stands behind it.
+# Clock ports and the test pins under case analysis are left out by the command itself.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # Repair slew and load
 estimate_parasitics -placement
 repair_design
