@@ -81,3 +81,13 @@ parasitics.
      - 0 router, 126 deck markers on the grid's via stacks
      - 13,001 (75,010 cells)
      - ``first_full_pass.rst``
+   * - 7, port buffers
+     - ``f4b517f``
+     - GDS, sign-off electrical, slack and clocks
+     - +28.3 (sign-off, extracted)
+     - 0
+     - −11.5 ps at FF, 8 endpoints
+     - 0
+     - 0 router, decks not run
+     - 13,136 (76,339 cells)
+     - ``port_buffers.rst``
