@@ -16,8 +16,8 @@ other misses stand in `signoff/pending`.
 ## Targets and results
 
 Figures come from the runs named in the last column: runs 4 and 5 of [runs/](runs/README.rst) on the RTL of
-`98f0748` for the layout, run 6 on `9d98f98` for the routed layout and sign-off, and the CI run of `41fc785` for
-the bench, coverage and mutants. Placement figures use ideal clocks and clock tree figures placement parasitics.
+`98f0748` for the layout, runs 6 and 7 on `9d98f98` and `f4b517f` for the routed layout and sign-off, and the CI
+runs of `41fc785` and of this commit's parent for the bench, coverage and mutants, which agree. Placement figures use ideal clocks and clock tree figures placement parasitics.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
