@@ -27,7 +27,7 @@ define_scene ff -liberty [concat [corner_libraries FF] $sram_library]
 
 # Report slack by corner
 proc report_slack {stage} {
-  foreach {scene side check} {ss max setup ss min hold ff max setup ff min hold} {
+  foreach {scene side check} {ss max setup ss min hold tt max setup tt min hold ff max setup ff min hold} {
     set worst [sta::worst_slack -$side -scene $scene]
     set total [sta::total_negative_slack -$side -scene $scene]
     puts [format "%s: %s at %s, worst slack %.1f ps, total negative slack %.1f ps" $stage $check $scene \
@@ -38,4 +38,19 @@ proc report_slack {stage} {
 # Count the cells
 proc cell_count {} {
   llength [[ord::get_db_block] getInsts]
+}
+
+# Extract the routed wires
+# The technology LEF gives the cuts no resistance, so they take the platform's RC settings first. Each
+# scene reads the file on its own, because one read leaves the fast scene with a few ps of hold unseen.
+proc extract_routed_wires {spef} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach scene {ss tt ff} {
+    read_spef -corner $scene $spef
+  }
 }

@@ -24,14 +24,20 @@ set ::clock_tree_built 1
 read_sdc $constraints
 
 # Read the extracted parasitics
-# Nets that the repairs change fall back to the placement estimate until the next extraction.
+# LAYOUT_SPEF_DIR names a folder with one file a corner, as sign-off writes them, and LAYOUT_SPEF one file
+# for every corner, as the routing stage writes it. Nets that the repairs change fall back to the placement
+# estimate until the next extraction.
 estimate_parasitics -placement
 set spef_dir [setting LAYOUT_SPEF_DIR ""]
-if {$spef_dir ne ""} {
-  foreach {scene corner} {ss SS tt TT ff FF} {
+set spef_file [setting LAYOUT_SPEF ""]
+foreach {scene corner} {ss SS tt TT ff FF} {
+  if {$spef_dir ne ""} {
     read_spef -corner $scene [file join $spef_dir $corner.spef]
+  } elseif {$spef_file ne ""} {
+    read_spef -corner $scene $spef_file
   }
-} else {
+}
+if {$spef_dir eq "" && $spef_file eq ""} {
   puts "no extracted parasitics given, so every net is timed on the placement estimate"
 }
 report_slack "before the ECO"
@@ -80,12 +86,13 @@ if {[sta::worst_slack -max] < 0} {
 }
 
 # Repair hold
-# The HB delay cells are freed for hold alone, as in the clock tree stage. Only failing endpoints are
-# repaired, because the untouched nets carry sign-off's own parasitics, and each is aimed 5 ps past
-# its limit for the nets that are routed again.
+# The HB delay cells are freed for hold alone, as in the clock tree stage. Only endpoints within 2 ps of
+# failing are repaired, since sign-off's timing of the same wires came out up to 1.1 ps worse than this
+# stage's (run 8). Each is aimed 8 ps past the margin for the nets that are routed again.
+set hold_margin 2
 unset_dont_use {HB*xp67_ASAP7_75t_L}
-if {[sta::worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin 0 -hold_beyond 5 -hold_missed_only
+if {[sta::worst_slack -min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_beyond 8 -hold_missed_only
 }
 
 # Delay the hold endpoints that repair leaves
@@ -94,7 +101,7 @@ if {[sta::worst_slack -min] < 0} {
 set delay_cell HB4xp67_ASAP7_75t_L
 for {set round 1} {$round <= 3} {incr round} {
   set inserted 0
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
     set pin [$path endpoint]
     if {[get_property $pin is_port] || [get_property $pin slack_max] < 100} continue
     insert_buffer -buffer_cell $delay_cell -load_pins [list [get_full_name $pin]] \
@@ -179,10 +186,14 @@ foreach inst [$block getInsts] {
 }
 
 save_stage $output_stage
-write_verilog -remove_cells TAPCELL_ASAP7_75t_L [file join $layout_dir $output_stage.v]
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER*_ASAP7_75t_*} [file join $layout_dir $output_stage.v]
+
+# Extract the routed wires again
+if {$routed} {
+  extract_routed_wires [file join $layout_dir $output_stage.spef]
+}
 
 # Report the timing after the ECO
-# Touched nets are timed on estimates here, and the next extraction gives the figures that count.
 report_slack "after the ECO"
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
   > [file join $report_dir ${output_stage}_setup.rpt]

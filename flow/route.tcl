@@ -104,9 +104,7 @@ if {[llength $unrouted_nets]} {
 # Extract the routed wires
 # The platform has one set of rules, so one file serves every scene.
 set spef [file join $layout_dir 6_route.spef]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
+extract_routed_wires $spef
 
 # Report the routed timing
 report_slack "after routing"

@@ -2,10 +2,14 @@
 include = "signoff/sculptor_bse.limits.toml"
 design = "design.json"
 
+# Folder of the final layout, which a trial layout can replace with -D final=FOLDER
+[vars]
+final = "build/final"
+
 [files]
 synth = "build/synth/sculptor_bse.v"
-def = "build/final/sculptor_bse.def"
-gds = "build/final/sculptor_bse.gds"
+def = "$final/sculptor_bse.def"
+gds = "$final/sculptor_bse.gds"
 
 # Functional mode
 [[mode]]
