@@ -67,13 +67,16 @@ $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_DIR)/route.sha
 	$(call layout_stage,6_route,flow/route.tcl,$<)
 
 # ECO on the routed layout
-# It reads the parasitics that sign-off extracted from the final layout, one SPEF a corner. Give
-# ECO_SPEF_DIR empty to time on placement estimates instead.
+# By default it reads the routing stage's own extraction for every corner. ECO_SPEF_DIR can name
+# sign-off's parasitics instead, one SPEF a corner.
 ECO_INPUT ?= $(LAYOUT_DIR)/6_route.odb
-ECO_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
-ECO_SPEF := $(if $(ECO_SPEF_DIR),$(foreach corner,SS TT FF,$(ECO_SPEF_DIR)/$(corner).spef))
+ECO_SPEF_DIR ?=
+ECO_SPEF := $(if $(ECO_SPEF_DIR),$(foreach corner,SS TT FF,$(ECO_SPEF_DIR)/$(corner).spef),$(basename $(ECO_INPUT)).spef)
+
+$(LAYOUT_DIR)/6_route.spef: $(LAYOUT_DIR)/6_route.odb ;
 
 $(LAYOUT_DIR)/7_eco.odb: export LAYOUT_SPEF_DIR = $(ECO_SPEF_DIR)
+$(LAYOUT_DIR)/7_eco.odb: export LAYOUT_SPEF = $(if $(ECO_SPEF_DIR),,$(ECO_SPEF))
 $(LAYOUT_DIR)/7_eco.odb: $(ECO_INPUT) $(ECO_SPEF) $(LAYOUT_DIR)/eco.sha
 	$(call layout_stage,7_eco,flow/eco.tcl,$<)
 
@@ -92,7 +95,7 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 # Final layout
 # FINAL_STAGE names the routed stage that sign-off reads (7_eco after an ECO). The SRAM has no layout in
 # the platform, so it stays an empty cell in the GDS and sign-off takes it as a black box.
-FINAL_STAGE ?= 6_route
+FINAL_STAGE ?= 7_eco
 FINAL_CELL_GDS := $(foreach flavour,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 $(FINAL_DEF): $(LAYOUT_DIR)/$(FINAL_STAGE).odb
