@@ -48,6 +48,7 @@ endef
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/four_state.mk
+include tools/scan_shift.mk
 -include tools/layout.mk
 
 # Stages

@@ -44,6 +44,10 @@ step utilisation 3 make --no-print-directory utilisation-check
 step equivalence 20 make --no-print-directory equivalence
 step early 15 make --no-print-directory early
 
+# Scan chains of the placed netlist
+step scan_shift 10 make --no-print-directory scan-shift FINAL_STAGE=4_place
+step scan_shift_broken 10 make --no-print-directory scan-shift-broken FINAL_STAGE=4_place
+
 # Summary
 if ((failed)); then
     echo "failed steps: ${failures[*]}"
