@@ -1,0 +1,25 @@
+# Clock tree report rules
+
+# Place and route tool, one thread a corner with the three corners side by side
+CLOCK_REPORT_TOOL := laypnr -threads 1 -no_splash -exit
+CLOCK_REPORT_DIR ?= build/clock_report
+CLOCK_REPORT_LAYOUT ?= $(FINAL_DEF)
+CLOCK_REPORT_SDC ?= constraints/func.sdc
+CLOCK_SLEW_LIMIT ?= 60
+CLOCK_PORT_WINDOW ?= 30
+
+# Parasitics of each corner
+# The default is sign-off's extraction of the final layout. Give CLOCK_REPORT_SPEF_DIR empty to time
+# every corner on the flow's own extraction of the final stage instead.
+CLOCK_REPORT_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+CLOCK_REPORT_SPEF = $(if $(CLOCK_REPORT_SPEF_DIR),$(foreach corner,SS TT FF,$(CLOCK_REPORT_SPEF_DIR)/$(corner).spef),$(LAYOUT_DIR)/$(FINAL_STAGE).spef)
+CLOCK_REPORT_SPEF_OPTION = $(if $(CLOCK_REPORT_SPEF_DIR),--spef-dir $(CLOCK_REPORT_SPEF_DIR),--spef $(LAYOUT_DIR)/$(FINAL_STAGE).spef)
+
+# Measure the trees at SS, TT and FF
+.PHONY: clock-report
+clock-report: $(CLOCK_REPORT_LAYOUT) $(CLOCK_REPORT_SPEF)
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	FLOW_HOME=$(FLOW_HOME) /usr/bin/time -f "clock_report %e s %M kB" \
+		$(PYTHON) scripts/clock_report.py --tool "$(CLOCK_REPORT_TOOL)" --script scripts/clock_report.tcl \
+		--layout $(CLOCK_REPORT_LAYOUT) $(CLOCK_REPORT_SPEF_OPTION) --sdc $(CLOCK_REPORT_SDC) \
+		--out $(CLOCK_REPORT_DIR) --slew-limit $(CLOCK_SLEW_LIMIT) --port-window $(CLOCK_PORT_WINDOW) --jobs 3

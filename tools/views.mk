@@ -1,0 +1,68 @@
+# Hand-off view rules
+
+# Place and route tool, one thread a session
+VIEWS_TOOL := laypnr -threads 1 -no_splash -exit
+VIEWS_DIR ?= build/views
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+VIEWS_LAYOUT ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+VIEWS_NETLIST ?= $(LAYOUT_DIR)/$(FINAL_STAGE).v
+VIEWS_GDS ?= $(FINAL_GDS)
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+
+# Parasitics of each corner
+# The default is sign-off's extraction of the final layout. Give VIEWS_SPEF_DIR empty to have each
+# corner's session extract the layout with the platform's rules instead.
+VIEWS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+
+# Views
+VIEWS_LEF = $(VIEWS_DIR)/$(TOP).lef
+VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEWS_FILES = $(VIEWS_LEF) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds
+
+# Run one session of flow/views.tcl
+# $(1) names the session, $(2) holds its settings and $(3) its outputs, which a failed session removes.
+define views_session
+	@mkdir -p $(VIEWS_LOGS)
+	@echo "views: session $(1)"
+	$(2) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
+		/usr/bin/time -f "$(1) %e s %M kB" -o $(VIEWS_LOGS)/$(1).time $(VIEWS_TOOL) flow/views.tcl \
+		> $(VIEWS_LOGS)/$(1).log 2>&1 || { tail -20 $(VIEWS_LOGS)/$(1).log; rm -f $(3); exit 1; }
+	@cat $(VIEWS_LOGS)/$(1).time
+endef
+
+# Abstract
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_LAYOUT) flow/views.tcl
+	$(call views_session,lef,VIEWS_LEF_OUT=$@,$@)
+
+# Timing model and parasitics of each corner
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_LAYOUT) constraints/func.sdc flow/views.tcl \
+		$(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/%.spef)
+	@mkdir -p $(VIEWS_DIR)
+	$(if $(VIEWS_SPEF_DIR),cp $(VIEWS_SPEF_DIR)/$*.spef $(VIEWS_DIR)/$(TOP)_$*.spef)
+	$(call views_session,$*,VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_LIBERTY_OUT=$(VIEWS_DIR)/$(TOP)_$*.lib \
+		$(if $(VIEWS_SPEF_DIR),VIEWS_SPEF_IN,VIEWS_SPEF_OUT)=$(VIEWS_DIR)/$(TOP)_$*.spef,\
+		$(VIEWS_DIR)/$(TOP)_$*.lib $(VIEWS_DIR)/$(TOP)_$*.spef)
+
+# Constraints of each mode
+# They are written at TT, with the port delays' reference pins chosen on that corner's parasitics.
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_LAYOUT) constraints/%.sdc flow/views.tcl $(VIEWS_DIR)/$(TOP)_TT.spef
+	$(call views_session,$*,VIEWS_CORNER=TT VIEWS_MODE=$* VIEWS_SPEF_IN=$(VIEWS_DIR)/$(TOP)_TT.spef VIEWS_SDC_OUT=$@,$@)
+
+# Routed netlist and GDS
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Check every view
+.PHONY: views
+views: $(VIEWS_FILES)
+	@for view in $(VIEWS_FILES); do test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; done
+	@grep -q "^module $(TOP)\b" $(VIEWS_DIR)/$(TOP).v || { echo "views: the netlist has no module $(TOP)"; exit 1; }
+	@ls -l $(VIEWS_FILES)
