@@ -30,8 +30,10 @@ puts "took [llength $srams] SRAM clock pins off clk"
 # are not copied, so the forward pipe keeps its one always-enabled gate and a branch of its own.
 set clock_buffers [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} { string cat BUFx $size _ASAP7_75t_L }]
 set clock_skew 30
+set clock_wire_reach 60
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_skew -no_gate_clones
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_skew -no_gate_clones \
+  -distance_between_buffers $clock_wire_reach
 report_cts -out_file [file join $report_dir 5_cts_builder.rpt]
 
 # Mark the tree built
