@@ -43,13 +43,15 @@ endef
 # Keep stamps and trial netlists that pattern rules make
 .SECONDARY:
 
-.PHONY: FORCE synth floorplan place equivalence bench function early lanes slvt-check utilisation-check model-tests model-cases readme-picture four-state ci signoff clean
+.PHONY: FORCE synth floorplan place equivalence bench function early lanes slvt-check utilisation-check model-tests model-cases readme-picture four-state final-utilisation-check final-slvt-check ci signoff clean
 
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/four_state.mk
 include tools/scan_shift.mk
 -include tools/layout.mk
+include tools/views.mk
+include tools/clock_report.mk
 
 # Stages
 synth: $(SYNTH_NETLIST)
@@ -104,12 +106,19 @@ readme-picture: build/layout/placement.png
 ci:
 	@bash scripts/ci_steps.sh
 
-# Full sign-off from a clean build
-signoff:
-	rm -rf $(SYNTH_DIR) build/layout $(PLACE_DIR) build/final $(EQUIVALENCE_DIR)
-	$(MAKE) $(FINAL_DEF) $(FINAL_GDS) equivalence
-	signoff run $(CONFIG) -j 8
+# Utilisation and SLVT share of the final layout
+# Past 65% the rows would leave an ECO too little room.
+final-utilisation-check: $(FINAL_DEF)
+	$(PYTHON) scripts/utilisation.py --lef $(CHECK_LEFS) --def $(FINAL_DEF) --min 50 --max 65
+
+final-slvt-check: $(FINAL_DEF)
 	$(PYTHON) scripts/slvt_share.py --lef $(CHECK_LEFS) --def $(FINAL_DEF) --max-share 25
+
+# Full sign-off from a clean build
+# The layout is rebuilt to GDS, the sign-off command judges it, and the project's own checks follow.
+# SIGNOFF_OPTIONS passes options such as --record to the command.
+signoff:
+	@bash scripts/signoff_steps.sh
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LANES_DIR) build/layout $(PLACE_DIR) build/final $(EQUIVALENCE_DIR) $(CI_DIR) \
