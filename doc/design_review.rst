@@ -285,3 +285,16 @@ These cases came up once the design was built, after the two reviews.
        keeps as they are.
      - The sign-off crossing check on the synthesized netlist, and
        ``+test=resets``.
+   * - I3
+     - high
+     - The first power measurement on the routed netlist gave idle at 17.5% and
+       prach16 at 43.1% of the load. The free-running clock tree, 1.73 mW in
+       every workload, reached 369 gates, 719 ungated flops and the SRAMs. The
+       320 SRAM hold registers were clocked every cycle, and each lane's phase
+       select toggled with the step count while idle.
+     - The SRAM hold registers are gated by their request, the phase select
+       passes only the phases that load, rarely open gates hang behind group
+       gates, and the lanes' slot flags are gated. Idle fell to 11.4% and
+       prach16 to 39.8% on the same layout flow.
+     - ``make power-figures`` on the final netlist with extracted parasitics,
+       and ``runs/power_ratios.rst``.

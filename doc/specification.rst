@@ -624,9 +624,37 @@ Power
 
 Every clock gate's enable is the OR of its unit's work, of valid data still in
 its stages, and of its domain's reset. A gate can therefore never stop with work
-inside, and the synchronous reset reaches every flop behind it. The test pin
+inside, and the synchronous reset reaches every flop behind it. The SRAM hold
+registers have no reset, so their gates open on a request alone. The test pin
 (SE) of every gate is ``scan_mode``. Valid bits and control outputs sit on
-ungated flops.
+ungated flops, except the slot flags of each lane's output buffer, which change
+only at a slot load or a drain and are gated by those.
+
+Groups of gates that are rarely open hang behind a gate of their own, whose
+enable is the OR of theirs. A gate behind one sees a clock edge only when its
+group has work, so the free-running tree reaches about 250 fewer gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group gate
+     - Opens on
+     - Gates behind it
+   * - Settings, in the register file
+     - any register write
+     - the registers that only software writes (92 gates)
+   * - Accumulators, in each lane
+     - any summed step
+     - the beam accumulators (11 gates at L = 6)
+   * - Slots, in each lane
+     - a slot load
+     - the output buffer slots (11 gates)
+   * - Copies, in each lane
+     - an open
+     - the two settings copies
+   * - Emission, in each lane
+     - an emission in the squarer, product or partial stage
+     - those three stages
 
 .. list-table::
    :header-rows: 1
@@ -648,6 +676,8 @@ ungated flops.
      - an open of that tag
    * - Bank engines
      - a valid candidate or an update in flight
+   * - SRAM hold registers (address and write data)
+     - a request to that SRAM, and a write for the write data
    * - Selector lists and merge
      - an engine write, an open or a merge in progress
    * - Each register of the register file
@@ -657,7 +687,9 @@ ungated flops.
    * - Forward pipe
      - always (enable tied to 1)
 
-Lane activity therefore scales with the enabled beam-steps. Operand isolation
+Lane activity therefore scales with the enabled beam-steps. The step count runs
+in every frame, so the phase select of a lane passes a step's phases only when
+that step loads the next stage, and stays at zero otherwise. Operand isolation
 comes from the same gated registers. The rotation, the 181 scaling and the
 four-stream adder take their operands from a stage register that loads only on
 a valid step, so a disabled step presents the previous operands and nothing
@@ -755,9 +787,9 @@ rows beside them. The derotation sits beside the RE pins, and its broadcast
 wires run east on M4 between the two rows of lanes. Control, the register file
 and the APB bridge sit in the north-east corner by their pins. The forward bus
 enters and leaves in the south band and crosses on M6 over the SRAMs, which
-block only M1 to M4. The 42 µm height of the SRAM band holds 656 M6 tracks for
-its 256 wires, away from the broadcast wires on M4. ``fwd_out`` keeps the order
-and height of ``fwd_in``. ``clk`` enters near the middle of the north edge.
+block only M1 to M4. The 42 µm height of the SRAM band holds 656 M6 tracks,
+about 600 of them clear of the power straps, for its 256 wires, away from the
+broadcast wires on M4. ``fwd_out`` keeps the order and height of ``fwd_in``. ``clk`` enters near the middle of the north edge.
 
 Pins
 ~~~~
@@ -788,9 +820,12 @@ Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
 Signals are routed on M1 to M7, and M8 and M9 carry power only. The grid has M1
-and M2 rails in the standard-cell rows, M5 straps that also tap the SRAMs' M4
-supply pins, and an M8 and M9 mesh joined to the straps by via stacks through
-M6 and M7. The block's supply pins are on M9.
+and M2 rails in the standard-cell rows, M5 straps every 5.4 µm, M6 and M7
+straps every 10.8 µm, and an M8 and M9 mesh every 10.8 µm. Each layer joins only
+the layers next to it, because a via stack from M5 straight to M8 would leave
+M6 and M7 landing pads wider than those layers allow. Each SRAM has M5 straps
+every 1.536 µm over its M4 supply rails, which the M6 straps collect. The
+block's supply pins are on M9.
 
 Static IR drop must stay within 2% per rail, which is 14 mV at 0.7 V. Each SRAM
 is taken as 2 mW because the SRAM model has no power data. The block is one

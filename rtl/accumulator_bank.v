@@ -220,6 +220,7 @@ module accumulator_bank #(
 
     sram_256x32 u_set_a (
         .clk             (clk),
+        .scan_mode       (scan_mode),
         .enable          (sram_enable[0]),
         .write           (sram_write[0]),
         .address         (sram_address),
@@ -230,6 +231,7 @@ module accumulator_bank #(
 
     sram_256x32 u_set_b (
         .clk             (clk),
+        .scan_mode       (scan_mode),
         .enable          (sram_enable[1]),
         .write           (sram_write[1]),
         .address         (sram_address),

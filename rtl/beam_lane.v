@@ -92,15 +92,25 @@ module beam_lane #(
     assign copy_load[0] = open_pulse & ~open_tag;
     assign copy_load[1] = open_pulse & open_tag;
 
-    clock_gate u_copy0_gate (
+    // Hang both copy gates behind one that opens at an open
+    wire copies_clk;
+
+    clock_gate u_copies_gate (
         .clk       (clk),
+        .enable    (open_pulse | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (copies_clk)
+    );
+
+    clock_gate u_copy0_gate (
+        .clk       (copies_clk),
         .enable    (copy_load[0] | rst),
         .scan_mode (scan_mode),
         .gated_clk (copy_clk[0])
     );
 
     clock_gate u_copy1_gate (
-        .clk       (clk),
+        .clk       (copies_clk),
         .enable    (copy_load[1] | rst),
         .scan_mode (scan_mode),
         .gated_clk (copy_clk[1])
@@ -236,12 +246,17 @@ module beam_lane #(
     assign emit_enables = (frame_emit_tag ? enables_copy1 : enables_copy0) & present;
     assign tag_phases = frame_tag ? phases_copy1 : phases_copy0;
 
+    // Pass only the phases that the stage loads
+    // The step count runs in every frame, so an open select would toggle the whole mux each cycle
+    // while idle. A step picks its phases only when it loads the next stage.
+    wire [STEPS-1:0] step_picks = step_hot & (({STEPS{frame_re}} & tag_enables) | ({STEPS{frame_emit}} & emit_enables));
+
     always @(*) begin : phase_mux
         integer i;
 
         pick_phases = 12'd0;
         for (i = 0; i < STEPS; i = i + 1) begin
-            pick_phases = pick_phases | ({12{step_hot[i]}} & tag_phases[12*i +: 12]);
+            pick_phases = pick_phases | ({12{step_picks[i]}} & tag_phases[12*i +: 12]);
         end
     end
 
@@ -632,6 +647,17 @@ module beam_lane #(
     wire [19:0] next_q = base_q + {{4{summed_q[15]}}, summed_q};
 
     // Beam accumulators
+    // Their gates hang behind one gate that opens on any summed step, so that the gates of steps
+    // without an enabled beam see no clock edge.
+    wire accumulators_clk;
+
+    clock_gate u_accumulators_gate (
+        .clk       (clk),
+        .enable    (summed_valid | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (accumulators_clk)
+    );
+
     generate
         for (k = 0; k < STEPS; k = k + 1) begin : accumulator
             if (k * LANES + LANE < 64) begin : beam
@@ -640,7 +666,7 @@ module beam_lane #(
                 reg [19:0]  sum_q;
 
                 clock_gate u_gate (
-                    .clk       (clk),
+                    .clk       (accumulators_clk),
                     .enable    ((summed_valid & summed_hot[k]) | rst),
                     .scan_mode (scan_mode),
                     .gated_clk (beam_clk)
@@ -660,6 +686,18 @@ module beam_lane #(
         end
     endgenerate
 
+    // Emission gate
+    // The squarer, product and partial stage gates open only while an emission passes, so they hang
+    // behind one gate that opens on any of their enables.
+    wire emission_clk;
+
+    clock_gate u_emission_gate (
+        .clk       (clk),
+        .enable    (summed_emit | square_emit | product_emit | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (emission_clk)
+    );
+
     // Squarer input stage
     wire        square_clk;
     reg [19:0]  square_i;
@@ -669,7 +707,7 @@ module beam_lane #(
     reg [3:0]   square_window;
 
     clock_gate u_square_gate (
-        .clk       (clk),
+        .clk       (emission_clk),
         .enable    (summed_emit | rst),
         .scan_mode (scan_mode),
         .gated_clk (square_clk)
@@ -716,7 +754,7 @@ module beam_lane #(
     reg [3:0]   product_window;
 
     clock_gate u_product_gate (
-        .clk       (clk),
+        .clk       (emission_clk),
         .enable    (square_emit | rst),
         .scan_mode (scan_mode),
         .gated_clk (product_clk)
@@ -756,7 +794,7 @@ module beam_lane #(
     reg [3:0]   partial_window;
 
     clock_gate u_partial_gate (
-        .clk       (clk),
+        .clk       (emission_clk),
         .enable    (product_emit | rst),
         .scan_mode (scan_mode),
         .gated_clk (partial_clk)
@@ -813,7 +851,17 @@ module beam_lane #(
     end
 
     // Slot flags
-    always @(posedge clk) begin
+    // They change only at a slot load or a drain, so unlike the other valid bits they are gated.
+    wire slot_flags_clk;
+
+    clock_gate u_slot_flags_gate (
+        .clk       (clk),
+        .enable    (slot_take | (slot_ack != {STEPS{1'b0}}) | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (slot_flags_clk)
+    );
+
+    always @(posedge slot_flags_clk) begin
         if (rst) begin
             slot_valid <= {STEPS{1'b0}};
         end else begin
@@ -822,6 +870,16 @@ module beam_lane #(
     end
 
     // Slot energies
+    // The slot gates hang behind one gate that opens only when a slot loads.
+    wire slots_clk;
+
+    clock_gate u_slots_gate (
+        .clk       (clk),
+        .enable    (slot_take | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (slots_clk)
+    );
+
     generate
         for (k = 0; k < STEPS; k = k + 1) begin : slot
             if (k * LANES + LANE < 64) begin : beam
@@ -829,7 +887,7 @@ module beam_lane #(
                 reg [23:0]  value;
 
                 clock_gate u_gate (
-                    .clk       (clk),
+                    .clk       (slots_clk),
                     .enable    (slot_write[k] | rst),
                     .scan_mode (scan_mode),
                     .gated_clk (slot_clk)

@@ -171,9 +171,21 @@ module register_file #(
     assign overlap_write = write & (access_word == ADDRESS_OVERLAP_COUNT);
     assign overrun_write = write & (access_word == ADDRESS_OVERRUN_COUNT);
 
+    // Settings gate
+    // The gates of the registers that only software writes hang behind one gate that opens on any
+    // write, which keeps about ninety gates off the free-running clock tree.
+    wire settings_clk;
+
+    clock_gate u_settings_gate (
+        .clk       (clk),
+        .enable    (write | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (settings_clk)
+    );
+
     // Control register
     clock_gate u_ctrl_gate (
-        .clk       (clk),
+        .clk       (settings_clk),
         .enable    (ctrl_write | rst),
         .scan_mode (scan_mode),
         .gated_clk (ctrl_clk)
@@ -225,7 +237,7 @@ module register_file #(
     end
 
     clock_gate u_int_enable_gate (
-        .clk       (clk),
+        .clk       (settings_clk),
         .enable    (int_enable_write | rst),
         .scan_mode (scan_mode),
         .gated_clk (int_enable_clk)
@@ -250,7 +262,7 @@ module register_file #(
 
     // Staged occasion settings
     clock_gate u_occ_delay_gate (
-        .clk       (clk),
+        .clk       (settings_clk),
         .enable    (occ_delay_write | rst),
         .scan_mode (scan_mode),
         .gated_clk (occ_delay_clk)
@@ -265,7 +277,7 @@ module register_file #(
     end
 
     clock_gate u_win_len_gate (
-        .clk       (clk),
+        .clk       (settings_clk),
         .enable    (win_len_write | rst),
         .scan_mode (scan_mode),
         .gated_clk (win_len_clk)
@@ -281,7 +293,7 @@ module register_file #(
 
     // Staged sequence settings
     clock_gate u_seq_n_gate (
-        .clk       (clk),
+        .clk       (settings_clk),
         .enable    (seq_n_write | rst),
         .scan_mode (scan_mode),
         .gated_clk (seq_n_clk)
@@ -296,7 +308,7 @@ module register_file #(
     end
 
     clock_gate u_seq_root_gate (
-        .clk       (clk),
+        .clk       (settings_clk),
         .enable    (seq_root_write | rst),
         .scan_mode (scan_mode),
         .gated_clk (seq_root_clk)
@@ -311,7 +323,7 @@ module register_file #(
     end
 
     clock_gate u_seq_phase0_gate (
-        .clk       (clk),
+        .clk       (settings_clk),
         .enable    (seq_phase0_write | rst),
         .scan_mode (scan_mode),
         .gated_clk (seq_phase0_clk)
@@ -326,7 +338,7 @@ module register_file #(
     end
 
     clock_gate u_seq_step0_gate (
-        .clk       (clk),
+        .clk       (settings_clk),
         .enable    (seq_step0_write | rst),
         .scan_mode (scan_mode),
         .gated_clk (seq_step0_clk)
@@ -341,7 +353,7 @@ module register_file #(
     end
 
     clock_gate u_seq_scale_gate (
-        .clk       (clk),
+        .clk       (settings_clk),
         .enable    (seq_scale_write | rst),
         .scan_mode (scan_mode),
         .gated_clk (seq_scale_clk)
@@ -357,7 +369,7 @@ module register_file #(
 
     // Staged threshold and beam enables
     clock_gate u_threshold_gate (
-        .clk       (clk),
+        .clk       (settings_clk),
         .enable    (threshold_write | rst),
         .scan_mode (scan_mode),
         .gated_clk (threshold_clk)
@@ -372,7 +384,7 @@ module register_file #(
     end
 
     clock_gate u_beam_enable_lo_gate (
-        .clk       (clk),
+        .clk       (settings_clk),
         .enable    (beam_enable_lo_write | rst),
         .scan_mode (scan_mode),
         .gated_clk (beam_enable_lo_clk)
@@ -387,7 +399,7 @@ module register_file #(
     end
 
     clock_gate u_beam_enable_hi_gate (
-        .clk       (clk),
+        .clk       (settings_clk),
         .enable    (beam_enable_hi_write | rst),
         .scan_mode (scan_mode),
         .gated_clk (beam_enable_hi_clk)
@@ -493,7 +505,7 @@ module register_file #(
             reg [11:0] row;
 
             clock_gate u_gate (
-                .clk       (clk),
+                .clk       (settings_clk),
                 .enable    ((write & codebook_hit & (access_word[5:0] == beam)) | rst),
                 .scan_mode (scan_mode),
                 .gated_clk (row_clk)
@@ -518,7 +530,7 @@ module register_file #(
             reg [23:0] donors;
 
             clock_gate u_gate (
-                .clk       (clk),
+                .clk       (settings_clk),
                 .enable    ((write & donor_hit & (access_word[3:0] == group)) | rst),
                 .scan_mode (scan_mode),
                 .gated_clk (donor_clk)

@@ -2,6 +2,7 @@
 
 module sram_256x32 (
     input  wire        clk,
+    input  wire        scan_mode,
     input  wire        enable,
     input  wire        write,
     input  wire [7:0]  address,
@@ -11,19 +12,32 @@ module sram_256x32 (
 );
 
     // Held operands
+    // The hold registers have no reset, so their gates open on a request alone.
+    wire       address_clk;
+    wire       write_data_clk;
     reg [7:0]  held_address;
     reg [31:0] held_write_data;
 
-    always @(posedge clk) begin
-        if (enable) begin
-            held_address <= address;
-        end
+    clock_gate u_address_gate (
+        .clk       (clk),
+        .enable    (enable),
+        .scan_mode (scan_mode),
+        .gated_clk (address_clk)
+    );
+
+    clock_gate u_write_data_gate (
+        .clk       (clk),
+        .enable    (enable & write),
+        .scan_mode (scan_mode),
+        .gated_clk (write_data_clk)
+    );
+
+    always @(posedge address_clk) begin
+        held_address <= address;
     end
 
-    always @(posedge clk) begin
-        if (enable & write) begin
-            held_write_data <= write_data;
-        end
+    always @(posedge write_data_clk) begin
+        held_write_data <= write_data;
     end
 
     // Keep the macro pins still while idle
