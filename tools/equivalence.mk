@@ -1,13 +1,13 @@
 # Equivalence rules
 
 EQUIVALENCE := eqcheck
-EQCHECK_NETLIST ?= $(PLACED_NETLIST)
+EQUIVALENCE_NETLIST ?= $(PLACED_NETLIST)
 comma := ,
 LIBERTY_LIST := $(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIBS),'$(lib)'))
-EQCHECK_INPUTS := $(RTL_FILES) $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml tools/equivalence.mk tools/remove_ports.py
+EQCHECK_INPUTS := $(RTL_FILES) $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml tools/equivalence.mk tools/remove_ports.py
 
 # Stamp the inputs by content
-$(EQUIVALENCE_DIR)/inputs.sha: $(EQCHECK_NETLIST) FORCE
+$(EQUIVALENCE_DIR)/inputs.sha: $(EQUIVALENCE_NETLIST) FORCE
 	$(call content_stamp,$@,$(EQCHECK_INPUTS))
 
 # Prove the netlist equal to the RTL
@@ -21,11 +21,11 @@ $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha
 	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 		--findings $(EQUIVALENCE_DIR)/ref/findings.txt -o $(EQUIVALENCE_DIR)/ref/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/out/ref.log 2>&1 \
 		|| { tail -20 $(EQUIVALENCE_DIR)/out/ref.log; exit 1; }
-	@echo "netlist $(EQCHECK_NETLIST) without its scan outputs"
-	$(PYTHON) tools/remove_ports.py --top $(TOP) --port scan_out $(EQCHECK_NETLIST) $(EQUIVALENCE_DIR)/net/net.v
+	@echo "netlist $(EQUIVALENCE_NETLIST) without its scan outputs"
+	$(PYTHON) tools/remove_ports.py --top $(TOP) --port scan_out $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/net/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/st
 	sed "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/eqcheck.yaml > $(EQUIVALENCE_DIR)/job.yaml
-	@echo "equivalence of $(EQCHECK_NETLIST) and the RTL"
+	@echo "equivalence of $(EQUIVALENCE_NETLIST) and the RTL"
 	cd $$(readlink -f $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml > out/console.log 2>&1; \
 		status=$$?; tail -3 out/console.log; exit $$status
 	@touch $@

@@ -1,0 +1,20 @@
+# Power figure rules
+
+# Inputs and build folder
+# The defaults are the final layout's netlist and sign-off's extraction of it at TT.
+POWER_DIR ?= build/power
+POWER_NETLIST ?= $(LAYOUT_DIR)/$(FINAL_STAGE).v
+POWER_SPEF ?= build/signoff/$(TOP)/parasitics/TT.spef
+POWER_SDC ?= constraints/func.sdc
+POWER_THREADS := 4
+POWER_OPTIONS ?=
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: power-figures
+
+# Simulate the four workloads with Poppy and measure them
+power-figures:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/power_ratios.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
+		--sdc $(POWER_SDC) --power-dir $(POWER_DIR) --simulator tools/simulate_power.sh \
+		--threads $(POWER_THREADS) --snapshot --breakdown $(POWER_OPTIONS)

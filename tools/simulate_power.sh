@@ -1,0 +1,66 @@
+#!/bin/bash
+# Gate-level activity run with Poppy
+
+# Arguments: NETLIST TEST WORK_DIR THREADS
+set -euo pipefail
+netlist=$1
+test=$2
+work=$3
+threads=${4:-4}
+models=$FLOW_HOME/platforms/asap7/verilog/stdcell
+mkdir -p "$work/simulation"
+
+# Map every threshold flavour to the kit's models
+# The kit ships behavioural models for the RVT cells only. LVT and SLVT cells have the same function, so a
+# copy of the netlist names the RVT models. Instance and net names stay as they are, so that the dump
+# matches the netlist that power analysis reads.
+sim_netlist=$work/simulation/netlist_models.v
+if [ ! -f "$sim_netlist" ] || [ "$netlist" -nt "$sim_netlist" ]; then
+    echo "mapping cells of $netlist to the kit's models"
+    sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$sim_netlist.new"
+    mv "$sim_netlist.new" "$sim_netlist"
+fi
+
+# Dump the nets of the design under test
+# Depth 1 gives every net of the flat netlist and no cell internals. Each net carries the activity of
+# all the pins on it.
+cat > "$work/simulation/activity_dump.v" <<'VERILOG'
+// Activity dump
+
+module activity_dump;
+  string path;
+  initial begin
+    if (!$value$plusargs("activity_vcd=%s", path))
+      path = "activity.vcd";
+    $dumpfile(path);
+    $dumpvars(1, sculptor_bse_tb.dut);
+  end
+endmodule
+VERILOG
+
+# List the sources
+cat > "$work/simulation/files.f" <<EOF
+$models/asap7sc7p5t_AO_RVT_TT_201020.v
+$models/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+$models/asap7sc7p5t_OA_RVT_TT_201020.v
+$models/asap7sc7p5t_SEQ_RVT_TT_220101.v
+$models/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+tb/fakeram7_256x32.v
+$sim_netlist
+tb/apb_master.sv
+tb/forward_checker.sv
+tb/steering_monitor.sv
+tb/sculptor_bse_tb.sv
+$work/simulation/activity_dump.v
+EOF
+
+# Run the testbench without cell delays from a random start
+# Flops start at random values, as on silicon. From X, the flops that no reset reaches stayed unknown, and
+# 45% of the nets were unknown in the window of prach16, so their activity was lost.
+echo "simulating +test=$test on $netlist with $threads threads"
+echo "$(poppy --version | head -1), zero delay, flops start at random values (seed 1), bench seed 1" \
+    > "$work/$test.simulator"
+exec poppy sim -f "$work/simulation/files.f" --top sculptor_bse_tb --top activity_dump \
+    --threads "$threads" --build-threads "$threads" -nospecify --timescale 1ns/1ps --seed 1 \
+    --two-state=random:1 --two-state-module sculptor_bse \
+    --cache "$work/simulation/cache" "+test=$test" "+activity_vcd=$work/$test.vcd"
