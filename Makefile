@@ -52,6 +52,7 @@ include tools/scan_shift.mk
 -include tools/layout.mk
 include tools/views.mk
 include tools/clock_report.mk
+include tools/power.mk
 
 # Stages
 synth: $(SYNTH_NETLIST)

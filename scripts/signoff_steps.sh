@@ -66,7 +66,7 @@ if grep -q "^SIGNOFF OPEN" "$log_dir/signoff.log"; then
 fi
 
 # Prove the final netlist equal to the RTL
-step equivalence 30 make --no-print-directory equivalence EQCHECK_NETLIST=build/layout/7_eco.v
+step equivalence 30 make --no-print-directory equivalence EQUIVALENCE_NETLIST=build/layout/7_eco.v
 
 # Shift every scan chain of the final netlist
 step scan_shift 20 make --no-print-directory scan-shift

@@ -40,9 +40,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan, so the synthesized netlist has neither"
 
-# Activity for power
+# Activity for power, over the sustained part of the workload run
 [power]
 workload = "test=workload"
+from_ns = "activity_start_ns"
+to_ns = "activity_end_ns"
 
 # APB request into the compute clock
 [[crossing]]
