@@ -99,9 +99,13 @@ slvt-check: $(PLACED_DEF)
 utilisation-check: $(PLACED_DEF)
 	$(PYTHON) scripts/utilisation.py --lef $(CHECK_LEFS) --def $(PLACED_DEF) --min 50 --max 60
 
-# Small placement picture for the README
-readme-picture: build/layout/placement.png
-	$(PYTHON) scripts/shrink_picture.py build/layout/placement.png doc/images/placement.png --width 720
+# Small picture of the final layout for the README
+readme-picture: $(FINAL_DEF)
+	@mkdir -p build/pictures
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=build/pictures/layout.png PICTURE_WIDTH=1600 FLOW_HOME=$(FLOW_HOME) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/placement_picture.tcl \
+		> build/pictures/layout.log 2>&1 || { tail -20 build/pictures/layout.log; exit 1; }
+	$(PYTHON) scripts/shrink_picture.py build/pictures/layout.png doc/images/layout.png --width 720
 
 # Continuous integration
 ci:

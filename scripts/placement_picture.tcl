@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 # Read the placed layout
 set platform [file join $::env(FLOW_HOME) platforms asap7]

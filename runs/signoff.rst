@@ -1,0 +1,139 @@
+Sign-off passes
+===============
+
+``make signoff`` rebuilds the layout from synthesis to GDS in a clean build
+folder, runs the sign-off command on it with both modes at every corner, and
+then runs the project's own checks (``scripts/signoff_steps.sh``). Three such
+passes were made.
+
+Run 9 (``066cd78``)
+-------------------
+
+The first pass after the power grid change ended SIGNOFF OPEN with every check
+passing but hold. One scan-in pin missed by 2.3 ps at FF in both modes. Its
+capture clock came through a BUFx3 that a BUFx10 drove over 120 µm of wire,
+below the energy gate of bank 0, set 1, and that buffer's input saw 84 ps of
+slew at TT on sign-off's parasitics. Static drop was 0.83% and the deck found
+no marker.
+
+Run 10 (``4faca80``)
+--------------------
+
+With the tree's wires bounded to 60 µm, every timing check passed (setup
++42.9 ps, hold +2.0 ps), and the pass failed only on the pending rows that
+nothing failed under any more. The power step had not landed yet.
+
+Run 14 (``fa507e2``, RTL frozen)
+--------------------------------
+
+The pass ran on ``fa507e2`` with the pending list of the commit that records
+it, which drops the row for the missing record. It ended with every check of
+the sign-off command
+passing but the goal on the RE interval, which is listed as open (see the
+README), and every check of the project's own passing. Its figures are in
+``runs/signoff.csv``, written with ``--record``.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 391 s
+   PASS  clocks       16 of 16 items passed, 1145 s
+   PASS  drc          3 of 3 items passed, 877 s
+   PASS  lvs          7 of 7 items passed, 217 s
+   PASS  ir           2 of 2 items passed, 936 s
+   PASS  gatesim      20 of 20 items passed, 733 s
+   OPEN  goals        3 of 4 items passed, 0 s
+         fail bench_re_interval_cycles: 11 (at most 8) [open: ...]
+   SIGNOFF OPEN sculptor_bse (not signed off): 27 passed; open: goals;
+     not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   PASS  layout
+   OPEN  signoff: every failure is in signoff/pending
+   PASS  equivalence
+   PASS  scan_shift
+   PASS  four_state
+   PASS  utilisation
+   PASS  slvt_share
+   PASS  clock_report
+   PASS  power_ratios
+   PASS  views
+   9 passed, 1 open, 0 failed
+
+The whole pass took 36 minutes on eight threads, of which the sign-off command
+took 20.
+
+Worst paths
+~~~~~~~~~~~
+
+The worst path of each check in each mode and corner, from sign-off's
+reports, with extracted parasitics and 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Worst setup path
+     - Hold (ps)
+     - Worst hold path
+   * - func, SS
+     - +29.3
+     - lane 0 ``multiple_five_y[54]`` to ``scaled_y[55]``
+     - +7.7
+     - ``u_selector.donor_copy1[219]`` to a forward pipe register (scan shift path)
+   * - func, TT
+     - +217.6
+     - an SRAM of bank 0 to itself
+     - +5.6
+     - the same as at SS
+   * - func, FF
+     - +293.3
+     - ``re_valid`` to the derotation input gate
+     - +0.8
+     - ``held_write_data[0]`` of bank 1, set B, to its SRAM's data input
+   * - shift, SS
+     - +173.3
+     - APB bridge ``hold_word[1]`` to ``result_data[3]``
+     - +7.7
+     - the same as in func
+   * - shift, TT
+     - +425.1
+     - the same as at SS
+     - +5.6
+     - the same as in func
+   * - shift, FF
+     - +564.8
+     - the same as at SS
+     - +0.8
+     - the same as in func
+
+Other figures
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells placed, cell area, utilisation
+     - 76,904, 13,136 µm², 57.5%
+   * - Signal wire length, vias
+     - 489,104 µm, 774,674
+   * - Router violations, deck markers beyond the stock classes
+     - 0, 0 (62 of 308 windows of 10 µm checked)
+   * - Static drop on VDD
+     - 1.00% (7.0 mV)
+   * - Clock skew, latency, clock-pin slew (sign-off)
+     - 27.4 ps, 286 ps, 29.7 ps
+   * - Port registers from the mean arrival (sign-off)
+     - 12.3 ps
+   * - Largest slew in the clk tree at TT (clock report)
+     - 44.0 ps, at a register file gate
+   * - SLVT share
+     - 5.71% of cells
+   * - Power at TT, idle / prach16 / strided of the load
+     - 11.4% / 39.8% / 37.9% of 18.71 mW
+
+The tightest margins are hold into the SRAM data pins at FF (+0.8 ps) and the
+prach16 ratio (0.2 points). The SRAM's Liberty has one typical view, which the
+constraints derate by 10% at every corner, so the hold figure into it is an
+estimate.

@@ -6,58 +6,81 @@ energy of 64 codebook beams in 16 timing windows, keeps the four strongest beam-
 panel to the strongest. A 256-bit forward bus of the front end crosses the block through two register stages. The
 block is hardened flat in ASAP7 at 1.0 GHz with six beam lanes and eight 256x32 SRAMs, and is configured over APB3.
 
-![Placed layout: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/placement.png)
+![Routed layout: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/layout.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow to GDS are in place. The first
-sign-off run on a routed layout (run 6) passed 23 checks and failed on static drop, deck markers on the power
-grid's via stacks, hold on a few scan-in pins and six unbuffered ports. The ports are buffered since run 7; the
-other misses stand in `signoff/pending`.
+The RTL is frozen at `fa507e2`. On that commit, `make signoff` (run 14) rebuilt the layout to GDS and every check of
+the sign-off command passed but one, the goal on the RE interval, whose locked bound was written for eight lanes
+(below). The project's own checks all passed. The design is therefore **not signed off**: the verdict is SIGNOFF OPEN
+with that one item in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column: runs 4 and 5 of [runs/](runs/README.rst) on the RTL of
-`98f0748` for the layout, runs 6 and 7 on `9d98f98` and `f4b517f` for the routed layout and sign-off, and the CI
-runs of `41fc785` and of this commit's parent for the bench, coverage and mutants, which agree. Placement figures use ideal clocks and clock tree figures placement parasitics.
+Every figure below comes from run 14 on `fa507e2` ([runs/signoff.rst](runs/signoff.rst)) unless its row names another
+run. Timing is sign-off's, with extracted parasitics, 5% derates and the clock uncertainty of the limits.
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Compute clock setup at SS, func | 1.0 GHz, 30 ps uncertainty, 5% derate | +28.3 ps at sign-off on the routed layout (+18.9 ps placed) | met, not signed off | runs/port_buffers.rst, run 7 |
-| APB clock setup at SS | 100 MHz | met at placement | not signed off | run 4 |
-| Hold at FF | 8 ps uncertainty | −11.5 ps on eight scan-in pins at sign-off (−2.2 ps in run 6) | open | runs/port_buffers.rst, run 7 |
-| Clock tree | clock-pin slew at most 60 ps at TT, port registers within 30 ps of the mean | 48.8 ps, 9.7 ps (clk at TT); skew 29.9 ps at SS | met on estimates | run 5 |
-| Cell count | about 52,000 (estimate), ceiling 104,000 | 67,318 cells after synthesis at six lanes | within the ceiling | runs/lane_count.rst |
-| SRAMs | eight 256x32, 2,808 to 2,810 µm² | eight `fakeram7_256x32`, 2,809 µm² | met | run 4 |
-| Outline | rectangle, 1.6:1, 54% starting utilisation | core 211.1 x 131.8 µm (1.602:1), 54.0% at the floorplan, 55.4% placed | met | `make floorplan-check`, run 4 |
-| Pins | west: REs and forward bus in; east: forward bus out; north: the rest | as planned, held by the floorplan check | met | `make floorplan-check` |
-| SLVT share | at most 25% of cells | 8.65% of placed cells | met | `make slvt-check`, run 4 |
-| RE interval | 8 cycles (locked goal at eight lanes) | 11 cycles at six lanes | open, see below | bench `workload` |
-| Steering latency | at most 400 cycles after the last RE | at most 93 cycles over every bench run | met | bench |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 in control | met | `make function` |
-| Coverage | 90% of lines and of branches | 100% of lines, 99.2% of branches | met | `make function` |
-| Equivalence | placed netlist equal to the RTL | proved | met | `make equivalence` |
-| Signal and power layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7 only, 0 router violations | met | run 6 |
-| DRC and LVS | no class beyond a stock block's | LVS clean; 126 deck markers on the grid's via stacks | open | run 6 |
-| Static IR drop | 2% per rail, SRAMs at 2 mW | 2.37% on VDD (16.6 mV) | open | run 6 |
-| Power ratios | idle at most 15% and prach16 at most 40% of load | load workload 51.8 mW at TT; idle and prach16 not measured | open | run 6 |
+| Setup, func and shift, SS | 1.0 GHz, 30 ps uncertainty | +29.3 ps (func), +173.3 ps (shift) | met | 14 |
+| Hold, func and shift, FF | 8 ps uncertainty, SRAM inputs 50 ps | +0.8 ps, into an SRAM data pin | met | 14 |
+| Setup and hold at TT | as above | +217.6 ps, +5.6 ps | met | 14 |
+| Clock-pin slew at TT | at most 60 ps | 29.7 ps at register pins, 44.0 ps anywhere in the tree | met | 14, `make clock-report` |
+| Port registers at every corner | within 30 ps of the mean arrival | 12.3 ps | met | 14 |
+| Clock skew and insertion delay | reported at each corner | clk skew 27.4 / 25.7 / 24.6 ps, mean insertion 286 / 211 / 169 ps at SS / TT / FF | reported | 14, `make clock-report` |
+| Router violations, antennas | none | 0; the kit has no antenna rules | met | 14 |
+| DRC | no class beyond a stock block's | 0 markers outside the stock classes | met | 14 |
+| LVS | every pin on its net | clean (traced from the GDS, SRAMs as black boxes) | met | 14 |
+| Static IR drop | 2% per rail, SRAMs at 2 mW | 1.00% (7.0 mV) on VDD | met | 14 |
+| Power ratios | idle at most 15%, prach16 at most 40% of load | 11.4% and 39.8% of 18.71 mW (strided prach16 37.9%) | met | 14, [runs/power_ratios.rst](runs/power_ratios.rst) |
+| Scan chains | 16 chains, 15 on clk and one on pclk, shift every bit | 16 chains of up to 1,257 flops, no mismatch | met | 14, `make scan-shift` |
+| Four-state reset check | no control output unknown after reset | passes, and fails on its bad input | met | 14, `make four-state` |
+| Equivalence | final netlist equal to the RTL | proved | met | 14 |
+| Cell count | about 52,000 (estimate), ceiling 104,000 | 67,883 after synthesis, 76,904 placed | within the ceiling | 14 |
+| SRAMs | eight 256x32, 2,808 to 2,810 µm² | eight `fakeram7_256x32`, 2,809 µm² | met | 14 |
+| Outline | rectangle, 1.6:1, 54% starting utilisation | core 211.14 x 132.03 µm (1.599:1), 54.0% at the floorplan, 57.5% routed | met | 14 |
+| Pins | west: REs and forward bus in; east: forward bus out; north: the rest | as planned, held by the floorplan check | met | `make floorplan-check` in CI |
+| SLVT share | at most 25% of cells | 5.71% | met | 14 |
+| Signal and power layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, power grid on M1, M2 and M5 to M9 | met | 14 |
+| RE interval | 8 cycles (locked goal at eight lanes) | 11 cycles at six lanes | open, see below | 14, bench `workload` |
+| Steering latency | at most 400 cycles after the last RE | 61 to 93 cycles | met | 14 |
+| Coverage | 90% of lines and of branches | 100% of lines, 99.2% of branches | met | 14 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 20 of 20 | met | 14 |
 
 Six lanes were chosen by trial synthesis as the count nearest 52,000 cells (runs/lane_count.rst). They accept an RE
 every 11 cycles, which the requirements allow for six lanes, but the locked goal of 8 cycles was written for eight
 lanes. That goal stays listed in `signoff/pending`.
 
+The tightest margins are hold into the SRAM data pins at FF (+0.8 ps, on the SRAM's typical-only timing view with a
+10% derate) and the prach16 ratio (0.2 points). Three mutants survive the bench (the test pin of a clock gate, the
+reset of a lane's emit flag and the reset term of a list compare gate). The deck checks 62 of the die's 308 windows
+of 10 µm, as sign-off does at this size.
+
+### RTL freeze
+
+The RTL is frozen at `fa507e2`, after the power changes that the first power figures called for
+([runs/power_ratios.rst](runs/power_ratios.rst)). The frozen netlist has 12,243.0 µm² of cells after the scan swap and
+2,809.0 µm² of SRAMs. At 54% utilisation and 1.6:1 they give a core of 211.140 x 132.030 µm (27,876.8 µm²) and,
+with 2.16 µm margins, a die of 215.460 x 136.350 µm (29,378 µm²).
+
 ## Using the repository
 
 You need the sign-off command `signoff`, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator,
-OpenROAD and Python 3 with Pillow for the README picture. The synthesis, layout, simulation and equivalence tools
+OpenROAD, KLayout's Python module for the GDS merge and Python 3 with Pillow for the README picture. The synthesis, layout, simulation and equivalence tools
 and their versions are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, model checks, four-state check, flow through placement, floorplan, SLVT and utilisation checks, equivalence and the early sign-off run |
+| `make ci` | the test command: bench, coverage, mutants, model checks, four-state check, flow through placement, floorplan, SLVT and utilisation checks, equivalence, the early sign-off run and the scan shift of the placed netlist |
+| `make signoff` | rebuilds the layout to GDS in a clean build folder, runs the sign-off command and then the project's own checks; `SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` |
 | `make bench` | lock, design and the ten bench runs of sign-off |
-| `make synth`, `make place` | synthesis and the layout through detailed placement, in `build/` |
+| `make synth`, `make place`, `make final` | synthesis, the layout through detailed placement, and the layout through routing, ECO and GDS, in `build/` |
+| `make scan-shift`, `make scan-shift-broken` | shifts every scan chain of the final netlist, and shows that a broken chain fails |
+| `make power-figures` | power of the load, idle and prach16 workloads on the final netlist, and their ratios |
+| `make clock-report` | skew, insertion delay and slew of the clock trees at SS, TT and FF |
+| `make views` | the hand-off views in `build/views/`: LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and GDS |
 | `make lanes` | trial synthesis at 6, 7, 8, 10 and 11 lanes |
 | `make four-state` | the four-state reset check of `tests/four_state/` |
-| `make equivalence` | proves the placed netlist equal to the RTL |
+| `make equivalence` | proves the placed netlist, or `EQUIVALENCE_NETLIST`, equal to the RTL |
+| `make readme-picture` | the layout picture of this page |
 
 `.ci/run` calls `make ci` from a clean checkout and prints a final `N passed, N failed` line.
 
@@ -68,9 +91,9 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking testbench and the SRAM simulation model |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
-| `tests/` | generated bench cases and the four-state check |
+| `tests/` | generated bench cases, the four-state check and the scan shift check |
 | `constraints/` | the `func` and `shift` constraints |
-| `flow/` | floorplan, scan, power grid and placement scripts |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface and design review |
