@@ -58,7 +58,7 @@ EOF
 # Flops start at random values, as on silicon. From X, the flops that no reset reaches stayed unknown, and
 # 45% of the nets were unknown in the window of prach16, so their activity was lost.
 echo "simulating +test=$test on $netlist with $threads threads"
-echo "$(poppy --version | head -1), zero delay, flops start at random values (seed 1), bench seed 1" \
+echo "simulator $(poppy --version | head -1 | cut -d' ' -f2-) of tools/README.rst, zero delay, flops start at random values (seed 1), bench seed 1" \
     > "$work/$test.simulator"
 exec poppy sim -f "$work/simulation/files.f" --top sculptor_bse_tb --top activity_dump \
     --threads "$threads" --build-threads "$threads" -nospecify --timescale 1ns/1ps --seed 1 \
