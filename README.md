@@ -51,8 +51,10 @@ lanes. That goal stays listed in `signoff/pending`.
 
 The tightest margins are hold into the SRAM data pins at FF (+0.8 ps, on the SRAM's typical-only timing view with a
 10% derate) and the prach16 ratio (0.2 points). Three mutants survive the bench (the test pin of a clock gate, the
-reset of a lane's emit flag and the reset term of a list compare gate). The deck checks 62 of the die's 308 windows
-of 10 µm, as sign-off does at this size.
+reset of a lane's emit flag and the reset term of a list compare gate). None of them changes an output in functional
+mode ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). The deck checks 62 of the die's 308 windows of 10 µm,
+as sign-off does at this size, and two more draws of 62 windows on the run 14 layout (`--seed 2` and `--seed 3`)
+found no marker either.
 
 ### RTL freeze
 
