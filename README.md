@@ -26,7 +26,8 @@ run. Timing is sign-off's, with extracted parasitics, 5% derates and the clock u
 | Clock-pin slew at TT | at most 60 ps | 29.7 ps at register pins, 44.0 ps anywhere in the tree | met | 14, `make clock-report` |
 | Port registers at every corner | within 30 ps of the mean arrival | 12.3 ps | met | 14 |
 | Clock skew and insertion delay | reported at each corner | clk skew 27.4 / 25.7 / 24.6 ps, mean insertion 286 / 211 / 169 ps at SS / TT / FF | reported | 14, `make clock-report` |
-| Router violations, antennas | none | 0; the kit has no antenna rules | met | 14 |
+| Router violations | none | 0 | met | 14 |
+| Antennas | none | check_antennas finds nothing, but the kit has no antenna rules, so nothing is judged | not judged | 14 |
 | DRC | no class beyond a stock block's | 0 markers outside the stock classes | met | 14 |
 | LVS | every pin on its net | clean (traced from the GDS, SRAMs as black boxes) | met | 14 |
 | Static IR drop | 2% per rail, SRAMs at 2 mW | 1.00% (7.0 mV) on VDD | met | 14 |
