@@ -61,6 +61,12 @@ README), and every check of the project's own passing. Its figures are in
 The whole pass took 36 minutes on eight threads, of which the sign-off command
 took 20.
 
+Run 15 repeated the pass on ``12eaf75``, which adds only records to
+``fa507e2``, in a fresh clone with an empty HOME. It gave the same figures,
+and the record check, which compares them with ``runs/signoff.csv``, passed
+(SIGNOFF OPEN with 28 checks passed, open only on the goal). The project's own
+checks again gave 9 passed, 1 open and 0 failed, in 37 minutes.
+
 Worst paths
 ~~~~~~~~~~~
 
