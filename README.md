@@ -10,7 +10,7 @@ block is hardened flat in ASAP7 at 1.0 GHz with six beam lanes and eight 256x32 
 
 The RTL is frozen at `fa507e2`. On that commit, `make signoff` (run 14) rebuilt the layout to GDS and every check of
 the sign-off command passed but one, the goal on the RE interval, whose locked bound was written for eight lanes
-(below). The project's own checks all passed. The design is therefore **not signed off**: the verdict is SIGNOFF OPEN
+(below). The project's own checks all passed. A fresh clone of `12eaf75` gave the same figures (run 15). The design is therefore **not signed off**: the verdict is SIGNOFF OPEN
 with that one item in `signoff/pending`.
 
 ## Targets and results
