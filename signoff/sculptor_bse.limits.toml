@@ -90,10 +90,10 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# throughput at the planned eight lanes
+# throughput: one RE every ceil(64/6) cycles at the six lanes chosen by trial synthesis
 [[goal]]
 figure = "bench_re_interval_cycles"
-max = 8
+max = 11
 
 # steering latency after an occasion's last RE
 [[goal]]
@@ -105,3 +105,9 @@ max = 400
 figure = "macro_area_um2"
 min = 2808
 max = 2810
+
+# outline frozen with the RTL: 54% utilization at 1.6:1, core 211.140 x 132.030 um, die 215.460 x 136.350 um
+[[goal]]
+figure = "die_area_um2"
+min = 29370
+max = 29390
