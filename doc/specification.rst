@@ -732,38 +732,34 @@ Floorplan
 ---------
 
 The outline is a rectangle, 1.6 times as wide (west to east) as it is high, at
-54% starting utilization. It is sized from the cell area after the scan swap,
-because every flop grows by 0.073 µm² when it becomes a scan flop.
+54% utilization. It was sized once, from the netlist of the RTL freeze
+(``fa507e2``), and is a set figure from then on: later netlists take whatever
+utilization they give in it. The cell area counts after the scan swap, because
+every flop grows by 0.073 µm² when it becomes a scan flop.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area
-   * - Synthesis at L = 6, 64,777 cells with 16,708 registers
-     - 12,908.0 µm²
-   * - Less the eight SRAMs at their library area
-     - −2,751.9 µm²
-   * - Standard cells before the scan swap
-     - 10,156.2 µm²
-   * - Scan swap, 16,702 flops at 0.073 µm²
-     - 1,219.2 µm²
-   * - Standard cells after the scan swap
-     - 11,375.4 µm²
+     - Figure
+   * - Standard cells after the scan swap, frozen netlist
+     - 12,243.0 µm²
    * - SRAMs, 8 at 8.36 µm by 42 µm
      - 2,809.0 µm²
    * - Total
-     - 14,184.4 µm²
+     - 15,052.0 µm²
    * - Core at 54% utilization
-     - about 26,270 µm²
-   * - Core at 1.6:1
-     - about 204.8 µm by 128.3 µm
+     - 27,874.1 µm²
+   * - Core at 1.6:1, in whole rows of 0.27 µm and sites of 0.054 µm
+     - 211.140 µm by 132.030 µm (489 rows, 3,910 sites), 27,876.8 µm²
+   * - Die, with a margin of 2.16 µm on each side
+     - 215.460 µm by 136.350 µm, 29,378 µm²
 
-The six reset synchroniser flops have no scan twin and keep their size. The
-core height is rounded to whole rows of 0.27 µm (475 rows) and the width to
-sites of 0.054 µm. The die adds a margin of 2.16 µm on each side, which gives
-about 209.1 µm by 132.6 µm. The floorplan step sums the same areas from the
-synthesized netlist whenever it runs, so the outline follows each synthesis.
+The six reset synchroniser flops have no scan twin and keep their size.
+``flow/floorplan.tcl`` sets this core and prints the utilization that the
+netlist it reads gives in it; the floorplan check of ``make floorplan-check``
+holds the core, the margins and the ratio to these figures. The locked limits
+hold the die area between 29,370 and 29,390 µm².
 
 Placement
 ~~~~~~~~~

@@ -7,6 +7,7 @@ set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 
 # Sum cell area as after the scan swap
+# The sum only gives the utilisation that this netlist takes in the frozen outline.
 proc master_area {master} {
   expr {double([$master getWidth]) * [$master getHeight] / $::micron / $::micron}
 }
@@ -29,16 +30,16 @@ foreach inst [$block getInsts] {
 }
 puts [format "cells %.1f um2 after scan swap, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core
-set utilisation 0.54
-set aspect_ratio 1.6
+# Set the outline
+# The outline was frozen with the RTL (specification, Floorplan): 12,243.0 um2 of cells after the scan swap
+# and 2,809.0 um2 of SRAMs at 54% and 1.6:1, in whole rows of 0.27 um and sites of 0.054 um. It stays the
+# same for any later netlist, which only changes the utilisation printed here.
+set core_width 211.140
+set core_height 132.030
 set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-puts [format "core %.3f x %.3f um, %.1f um2, utilisation %.2f%%" $core_width $core_height \
-  [expr {$core_width * $core_height}] [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "core %.3f x %.3f um, %.1f um2, %.3f:1, utilisation %.2f%% of this netlist" $core_width $core_height \
+  [expr {$core_width * $core_height}] [expr {$core_width / $core_height}] \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make the die and rows
 set margin 2.16

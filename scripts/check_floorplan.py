@@ -7,8 +7,11 @@ import sys
 from pathlib import Path
 
 # Targets of the specification
-UTILISATION = 54.0
-UTILISATION_TOLERANCE = 1.0
+# The outline frozen with the RTL (specification, Floorplan): 54% of the frozen netlist at 1.6:1
+CORE_WIDTH = 211.140
+CORE_HEIGHT = 132.030
+DIE_MARGIN = 2.16
+OUTLINE_TOLERANCE = 0.0005
 ASPECT_RATIO = 1.6
 ASPECT_TOLERANCE = 0.02
 SIGNAL_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
@@ -176,15 +179,22 @@ def logic_area(design, masters):
 
 def check_outline(report, swapped, placed, masters):
     left, bottom, right, top = core_box(placed, masters)
-    core = (right - left) * (top - bottom)
-    cells, macros = logic_area(swapped, masters)
-    utilisation = 100.0 * (cells + macros) / core
-    report.item("utilisation", abs(utilisation - UTILISATION) <= UTILISATION_TOLERANCE,
-                f"{utilisation:.2f}% of the scan netlist ({cells:.1f} um2 cells, {macros:.1f} um2 macros) "
-                f"in a core of {core:.1f} um2, target {UTILISATION} +/- {UTILISATION_TOLERANCE}%")
-    aspect = (right - left) / (top - bottom)
+    width, height = right - left, top - bottom
+    report.item("core size", abs(width - CORE_WIDTH) <= OUTLINE_TOLERANCE and abs(height - CORE_HEIGHT) <= OUTLINE_TOLERANCE,
+                f"core {width:.3f} x {height:.3f} um, target {CORE_WIDTH:.3f} x {CORE_HEIGHT:.3f} um")
+    die_left, die_bottom, die_right, die_top = placed["die"]
+    die_width, die_height = die_right - die_left, die_top - die_bottom
+    margins = (left - die_left, bottom - die_bottom, die_right - right, die_top - top)
+    report.item("die size", all(abs(margin - DIE_MARGIN) <= OUTLINE_TOLERANCE for margin in margins),
+                f"die {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:.1f} um2, "
+                f"margins {', '.join(f'{margin:.3f}' for margin in margins)} um, target {DIE_MARGIN} um each")
+    aspect = width / height
     report.item("aspect ratio", abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE,
-                f"core {right - left:.3f} x {top - bottom:.3f} um, {aspect:.3f}:1, target {ASPECT_RATIO}:1")
+                f"core {aspect:.3f}:1, target {ASPECT_RATIO}:1")
+    core = width * height
+    cells, macros = logic_area(swapped, masters)
+    say(f"note: the scan netlist takes {100.0 * (cells + macros) / core:.2f}% of the core "
+        f"({cells:.1f} um2 cells, {macros:.1f} um2 macros in {core:.1f} um2)")
     placed_cells, _ = logic_area(placed, masters)
     say(f"note: placed cells take {100.0 * (placed_cells + macros) / core:.2f}% with buffers and repairs")
     return left, bottom, right, top
@@ -314,11 +324,11 @@ def check_settings(report, flow):
     found = f"{layers[1]}-{layers[2]}" if layers else "none"
     report.item("signal routing layers", found == wanted, f"flow sets {found}, target {wanted}")
     floorplan = read_text(Path(flow) / "floorplan.tcl")
-    utilisation = re.search(r"^set utilisation\s+([\d.]+)", floorplan, re.M)
-    aspect = re.search(r"^set aspect_ratio\s+([\d.]+)", floorplan, re.M)
-    report.item("outline settings", bool(utilisation and aspect) and abs(float(utilisation[1]) * 100 - UTILISATION) < 1e-6
-                and abs(float(aspect[1]) - ASPECT_RATIO) < 1e-6,
-                f"utilisation {utilisation[1] if utilisation else 'unset'}, aspect ratio {aspect[1] if aspect else 'unset'}")
+    width = re.search(r"^set core_width\s+([\d.]+)", floorplan, re.M)
+    height = re.search(r"^set core_height\s+([\d.]+)", floorplan, re.M)
+    report.item("outline settings", bool(width and height) and abs(float(width[1]) - CORE_WIDTH) <= OUTLINE_TOLERANCE
+                and abs(float(height[1]) - CORE_HEIGHT) <= OUTLINE_TOLERANCE,
+                f"core {width[1] if width else 'unset'} x {height[1] if height else 'unset'} um")
 
 
 class Netlist:
