@@ -26,14 +26,12 @@ puts "took [llength $srams] SRAM clock pins off clk"
 
 # Build the trees
 # LVT buffers only, because the ungated part of the tree runs in every workload and SLVT leaks more.
-# The skew bound keeps the registers on port paths within 30 ps of the mean arrival. Clock gates
-# are not copied, so the forward pipe keeps its one always-enabled gate and a branch of its own.
+# Buffers stand at most 60 um apart, since a longer leg slowed the edge at its far end past the slew
+# limit (runs/README.rst, run 9). The tool running the layout may add options of its own.
 set clock_buffers [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} { string cat BUFx $size _ASAP7_75t_L }]
-set clock_skew 30
 set clock_wire_reach 60
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_skew -no_gate_clones \
-  -distance_between_buffers $clock_wire_reach
+clock_tree_synthesis -buf_list $clock_buffers -distance_between_buffers $clock_wire_reach {*}[tool_options cts_tree]
 report_cts -out_file [file join $report_dir 5_cts_builder.rpt]
 
 # Mark the tree built
@@ -202,12 +200,13 @@ report_slack "after setup repair"
 # Repair hold
 # The HB delay cells are freed for this step alone. The port and SRAM inputs need up to 65 ps, which
 # one or two of them give in place of four buffers, and the rows by the west edge have no room for
-# more. The 5 ps margin covers most of the change from estimated to extracted wires. Endpoints
-# that already meet it get no padding, and the few that routing pushes below zero are left to the ECO.
+# more. The 5 ps margin covers most of the change from estimated to extracted wires, and the few
+# endpoints that routing pushes below zero are left to the ECO. The tool running the layout may add
+# options that leave endpoints which already meet the margin unpadded.
 set hold_margin 5
 set repaired_cells [cell_count]
 unset_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options cts_hold]
 set_dont_use {HB*xp67_ASAP7_75t_L}
 set hold_cells [expr {[cell_count] - $repaired_cells}]
 puts "hold repair: $hold_cells cells added"

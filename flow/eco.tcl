@@ -78,21 +78,22 @@ foreach net [$block getNets] {
 }
 
 # Repair setup
-# Only a failing design is repaired, a few cells at a time, with logic, pins and places kept, so that
-# most routes stand.
+# Only a failing design is repaired, with logic and pins kept, so that most routes stand. The tool
+# running the layout may add options that keep the repair smaller still.
 if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -few_cells -skip_pin_swap -skip_gate_cloning -skip_cell_moves
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning {*}[tool_options eco_setup]
   report_slack "after setup repair"
 }
 
 # Repair hold
 # The HB delay cells are freed for hold alone, as in the clock tree stage. Only endpoints within 2 ps of
 # failing are repaired, since sign-off's timing of the same wires came out up to 1.1 ps worse than this
-# stage's (run 8). Each is aimed 8 ps past the margin for the nets that are routed again.
+# stage's (run 8). The tool running the layout may add options that aim each one further past the margin
+# for the nets that are routed again.
 set hold_margin 2
 unset_dont_use {HB*xp67_ASAP7_75t_L}
 if {[sta::worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -hold_beyond 8 -hold_missed_only
+  repair_timing -hold -hold_margin $hold_margin {*}[tool_options eco_hold]
 }
 
 # Delay the hold endpoints that repair leaves

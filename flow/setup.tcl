@@ -15,6 +15,23 @@ set constraints [setting LAYOUT_SDC constraints/func.sdc]
 set input_database [setting LAYOUT_INPUT ""]
 file mkdir $layout_dir
 
+# Read the layout tool's own options
+# LAYOUT_TOOL_OPTIONS may name a Tcl file that sets layout_tool_options, a dict from a step of these
+# scripts to options that the tool running the layout adds to that step's command. Without it each
+# step runs its command as written here.
+set layout_tool_options {}
+set tool_options_file [setting LAYOUT_TOOL_OPTIONS ""]
+if {$tool_options_file ne ""} {
+  source $tool_options_file
+  puts "tool options from $tool_options_file: $layout_tool_options"
+}
+proc tool_options {step} {
+  if {[dict exists $::layout_tool_options $step]} {
+    return [dict get $::layout_tool_options $step]
+  }
+  return {}
+}
+
 # Read the slow corner
 foreach flavour {LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
