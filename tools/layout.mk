@@ -8,6 +8,9 @@ LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/func.sdc
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs
 
+# laypnr's options beyond OpenROAD's commands, handed to the layout scripts by step
+LAYOUT_TOOL_OPTIONS := tools/layout_options.tcl
+
 # Run one stage of the flow
 # $(1) is the stage, $(2) the script and $(3) the database it starts from. Each run keeps its log and its
 # wall time and peak memory, and a failed stage leaves no database behind.
@@ -16,6 +19,7 @@ define layout_stage
 	@echo "layout stage $(1) from $(if $(3),$(3),$(LAYOUT_NETLIST))"
 	@rm -f $(LAYOUT_DIR)/$(1).odb
 	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_INPUT=$(3) \
+		LAYOUT_TOOL_OPTIONS=$(LAYOUT_TOOL_OPTIONS) \
 		FLOW_HOME=$(FLOW_HOME) /usr/bin/time -f "$(1) %e s %M kB" -o $(LAYOUT_LOGS)/$(1).time \
 		$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(2) \
 		> $(LAYOUT_LOGS)/$(1).log 2>&1 || { grep -v "ORD-2011\|PPL-0070" $(LAYOUT_LOGS)/$(1).log | tail -20; rm -f $(LAYOUT_DIR)/$(1).odb; exit 1; }
@@ -36,13 +40,13 @@ $(LAYOUT_DIR)/place.sha: FORCE
 	$(call content_stamp,$@,flow/setup.tcl flow/place.tcl $(LAYOUT_SDC))
 
 $(LAYOUT_DIR)/cts.sha: FORCE
-	$(call content_stamp,$@,flow/setup.tcl flow/corners.tcl flow/cts.tcl $(LAYOUT_SDC))
+	$(call content_stamp,$@,flow/setup.tcl flow/corners.tcl flow/cts.tcl $(LAYOUT_SDC) $(LAYOUT_TOOL_OPTIONS))
 
 $(LAYOUT_DIR)/route.sha: FORCE
 	$(call content_stamp,$@,flow/setup.tcl flow/corners.tcl flow/route.tcl $(LAYOUT_SDC))
 
 $(LAYOUT_DIR)/eco.sha: FORCE
-	$(call content_stamp,$@,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(LAYOUT_SDC))
+	$(call content_stamp,$@,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(LAYOUT_SDC) $(LAYOUT_TOOL_OPTIONS))
 
 $(LAYOUT_DIR)/final.sha: FORCE
 	$(call content_stamp,$@,scripts/stream_gds.py scripts/design_files.py)

@@ -1,0 +1,26 @@
+# Options of the place and route tool beyond OpenROAD's commands
+# tools/layout.mk hands this file to every layout script as LAYOUT_TOOL_OPTIONS. It sets
+# layout_tool_options, a dict from a step of the layout scripts to the options that laypnr adds to
+# that step's command. The scripts read them with tool_options (flow/setup.tcl); in plain OpenROAD,
+# without this file, each step runs its command as OpenROAD has it.
+
+# Clock tree (flow/cts.tcl, clock_tree_synthesis)
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The bound of 30 ps keeps
+# the registers on port paths within 30 ps of the mean arrival, as the port budgets assume.
+# -no_gate_clones keeps each clock gate whole, so the forward pipe keeps its one always-enabled gate
+# and a branch of its own.
+dict set layout_tool_options cts_tree {-max_skew 30 -no_gate_clones}
+
+# Hold repair after the tree (flow/cts.tcl, repair_timing -hold)
+# -hold_missed_only pads only endpoints below the margin, and leaves those that meet it alone.
+dict set layout_tool_options cts_hold {-hold_missed_only}
+
+# Setup repair on the routed layout (flow/eco.tcl, repair_timing -setup)
+# -few_cells limits the repair to a few cells at a time, and -skip_cell_moves keeps every cell in its
+# place, so that most routes stand.
+dict set layout_tool_options eco_setup {-few_cells -skip_cell_moves}
+
+# Hold repair on the routed layout (flow/eco.tcl, repair_timing -hold)
+# -hold_missed_only pads only endpoints below the margin. -hold_beyond 8 aims each repaired endpoint
+# 8 ps past the margin, for the nets that are routed again after the ECO.
+dict set layout_tool_options eco_hold {-hold_missed_only -hold_beyond 8}
