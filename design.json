@@ -57,6 +57,6 @@
   "macros": ["fakeram7_256x32"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_re_interval_cycles", "claimed": 8},
+  "goal": {"figure": "bench_re_interval_cycles", "claimed": 11},
   "lineage": {"kind": "own", "documents": []}
 }
