@@ -47,8 +47,20 @@ module sram_256x32 (
     // Pass the last written word on
     assign last_write_data = held_write_data;
 
+    // Clock the macro only for a request
+    // An idle macro is left unclocked, so its read data keeps the last word rather than turning stale.
+    // Nothing reads it outside the cycle after a read.
+    wire macro_clk;
+
+    clock_gate u_macro_gate (
+        .clk       (clk),
+        .enable    (enable),
+        .scan_mode (scan_mode),
+        .gated_clk (macro_clk)
+    );
+
     fakeram7_256x32 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (macro_address),
