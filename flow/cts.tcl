@@ -11,18 +11,33 @@ file mkdir $report_dir
 source [file join [file dirname [info script]] corners.tcl]
 set placed_cells [cell_count]
 
-# Take the SRAM clock pins off the clock
-# The tree builder would put the SRAMs on a macro tree of their own, which reaches them well ahead of
-# the registers that feed them and costs hold buffers at every SRAM input. They are hung on the register
-# tree once it is built.
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    [$inst findITerm clk] disconnect
-    lappend srams $inst
+# Find the driver of a net
+proc driver_pin {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
   }
+  return NULL
 }
-puts "took [llength $srams] SRAM clock pins off clk"
+
+# Take the SRAM clock gates off the clock
+# Each SRAM is clocked through a gate of its own. The tree builder would put the SRAMs on a macro tree of
+# their own, which reaches them well ahead of the registers that feed them and costs hold buffers at every
+# SRAM input. The gates are hung on the register tree once it is built.
+set srams {}
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set gate [[driver_pin [[$inst findITerm clk] getNet]] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName] is clocked by [$gate getName], not by a clock gate"
+  }
+  [$gate findITerm CLK] disconnect
+  lappend srams $inst
+  dict set sram_gates [$inst getName] $gate
+}
+puts "took the [llength $srams] SRAM clock gates off clk"
 
 # Build the trees
 # LVT buffers only, because the ungated part of the tree runs in every workload and SLVT leaks more.
@@ -68,16 +83,6 @@ proc clock_net {port} {
   [[ord::get_db_block] findBTerm $port] getNet
 }
 
-# Find the driver of a net
-proc driver_pin {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return $pin
-    }
-  }
-  return NULL
-}
-
 # Upsize the drivers of slow clock nets
 # The first nets below a gate whose registers lie far apart, such as the forward pipe's, can reach over
 # 120 um. Their far loads see more slew than the leaves, so their drivers take the next larger buffer.
@@ -118,9 +123,10 @@ proc clock_arrival {pin scene} {
 }
 
 # Hang each SRAM pair on the register tree
-# Each pair gets a buffer at the mouth of its channel, fed from the ungated tree net nearby that brings
-# the SRAMs closest to the mean register arrival at the slow corner. Every candidate is timed, because
-# a net one level up the tree comes a whole buffer delay earlier.
+# Both gates of a pair stand at the mouth of its channel and take the clock from the ungated tree net
+# nearby that brings the SRAMs closest to the mean register arrival at the slow corner. Every candidate
+# is timed, because a net one level up the tree comes a whole buffer delay earlier. The gates grow to
+# ICGx2, since each drives an SRAM clock pin of 25 fF.
 set register_mean [mean_clock_arrival clk ss]
 set tree_drivers {}
 foreach pin [clock_network_pins [clock_net clk] 0] {
@@ -133,9 +139,8 @@ set pairs {}
 foreach inst $srams {
   dict lappend pairs [regsub {\.u_set_[ab]\.u_macro$} [$inst getName] ""] $inst
 }
-set sram_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set sram_gate_master [$db findMaster ICGx2_ASAP7_75t_L]
 set feed_radius 30
-set pair_index 0
 dict for {bank members} $pairs {
   set xs {}
   set ys {}
@@ -147,27 +152,31 @@ dict for {bank members} $pairs {
   set mouth_x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
   set mouth_y [expr {round([tcl::mathfunc::max {*}$ys] + 2 * $micron)}]
 
-  # Make the pair's buffer and net
-  set sram_net [odb::dbNet_create $block "sram_clock_$pair_index"]
-  $sram_net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$pair_index"]
-  [$buffer findITerm Y] connect $sram_net
-  $buffer setLocation $mouth_x $mouth_y
-  $buffer setPlacementStatus PLACED
+  # Move the pair's gates to the mouth
+  set gate_inputs {}
+  set side -1
   foreach inst $members {
-    [$inst findITerm clk] connect $sram_net
+    set gate [dict get $sram_gates [$inst getName]]
+    $gate swapMaster $sram_gate_master
+    $gate setLocation [expr {$mouth_x + $side * [$sram_gate_master getWidth]}] $mouth_y
+    $gate setPlacementStatus PLACED
+    lappend gate_inputs [$gate findITerm CLK]
+    incr side
   }
 
   # Time each feed nearby
-  set buffer_input [$buffer findITerm A]
   set sram_pin [get_pins [[lindex $members 0] getName]/clk]
   set best ""
   foreach driver $tree_drivers {
     lassign [$driver getAvgXY] found x y
     if {abs($x - $mouth_x) + abs($y - $mouth_y) > $feed_radius * $micron} continue
-    $buffer_input connect [$driver getNet]
+    foreach pin $gate_inputs {
+      $pin connect [$driver getNet]
+    }
     set offset [expr {[clock_arrival $sram_pin ss] - $register_mean}]
-    $buffer_input disconnect
+    foreach pin $gate_inputs {
+      $pin disconnect
+    }
     if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
       set best [list $driver $offset]
     }
@@ -176,15 +185,16 @@ dict for {bank members} $pairs {
     error "no clock tree buffer within $feed_radius um of the SRAMs of $bank"
   }
   lassign $best driver offset
-  $buffer_input connect [$driver getNet]
-  puts [format "%s: SRAM clock fed by %s, %+.1f ps from the mean register arrival at ss" $bank \
+  foreach pin $gate_inputs {
+    $pin connect [$driver getNet]
+  }
+  puts [format "%s: SRAM clock gates fed by %s, %+.1f ps from the mean register arrival at ss" $bank \
     [[$driver getInst] getName] $offset]
-  incr pair_index
 }
 set tree_cells [expr {[cell_count] - $placed_cells}]
 puts "clock trees: $tree_cells buffers"
 
-# Legalise the SRAM clock buffers
+# Legalise the SRAM clock gates
 detailed_placement
 
 # Time against the built tree
