@@ -18,6 +18,10 @@ set_case_analysis 1 [get_ports scan_en]
 # Hold scan_mode at 1 in shift mode, so that clock gates stay open and resets come straight from their pins.
 set_case_analysis 1 [get_ports scan_mode]
 
+# Hold psel at 0 in shift mode, because the bus stays idle while the chains shift.
+# This blocks the only paths from the APB inputs to the APB outputs, which run through the access phase to pready and pslverr.
+set_case_analysis 0 [get_ports psel]
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -84,9 +88,6 @@ set_max_delay -ignore_clock_latency -from [get_ports presetn] -to $apb_outputs 1
 # Drop hold on presetn, which has no clock to hold against
 set_false_path -hold -from [get_ports presetn]
 
-# APB feedthrough
-# Cut the paths from the APB inputs to the APB outputs in shift. No flop lies on them, the two port budgets fill the whole period, and the tester strobes only scan_out while it shifts.
-set_false_path -setup -from $apb_inputs -to $apb_outputs
 
 # Clock domain crossings
 # Keep the functional bound of one compute period from clk to pclk. The shift clocks are asynchronous as well, and the wires are the same.

@@ -151,6 +151,12 @@ output of each reset synchroniser follows its reset pin directly, so the tester
 controls both resets. A scan chain never mixes the two clocks, so no lockup
 latches are needed.
 
+While the chains shift, the tester holds both resets high and the APB idle
+(``psel`` low). The only paths from the APB inputs to the APB outputs run
+through the access phase (``psel`` and ``penable``) to ``pready`` and
+``pslverr``, so the shift constraints state the idle bus by case analysis on
+``psel`` rather than cut those paths.
+
 Units
 -----
 
