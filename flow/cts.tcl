@@ -123,10 +123,12 @@ proc clock_arrival {pin scene} {
 }
 
 # Hang each SRAM pair on the register tree
-# Both gates of a pair stand at the mouth of its channel and take the clock from the ungated tree net
-# nearby that brings the SRAMs closest to the mean register arrival at the slow corner. Every candidate
-# is timed, because a net one level up the tree comes a whole buffer delay earlier. The gates grow to
-# ICGx2, since each drives an SRAM clock pin of 25 fF.
+# Each pair gets a buffer at the mouth of its channel that clocks both of its gates, fed from the ungated
+# tree net nearby that brings the SRAMs closest to the mean register arrival at the slow corner. The
+# buffer keeps the gates' clock pins off the leaf nets, whose registers they slowed by 30 ps. Every
+# candidate is timed, because a net one level up the tree comes a whole buffer delay earlier. The gates
+# grow to ICGx8DC, since each drives an SRAM clock pin of 25 fF, and ICGx1 to ICGx4 give that load over
+# 100 ps of slew at the slow corner.
 set register_mean [mean_clock_arrival clk ss]
 set tree_drivers {}
 foreach pin [clock_network_pins [clock_net clk] 0] {
@@ -139,8 +141,10 @@ set pairs {}
 foreach inst $srams {
   dict lappend pairs [regsub {\.u_set_[ab]\.u_macro$} [$inst getName] ""] $inst
 }
-set sram_gate_master [$db findMaster ICGx2_ASAP7_75t_L]
+set sram_buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set sram_gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
 set feed_radius 30
+set pair_index 0
 dict for {bank members} $pairs {
   set xs {}
   set ys {}
@@ -152,31 +156,33 @@ dict for {bank members} $pairs {
   set mouth_x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
   set mouth_y [expr {round([tcl::mathfunc::max {*}$ys] + 2 * $micron)}]
 
-  # Move the pair's gates to the mouth
-  set gate_inputs {}
+  # Make the pair's buffer and move its gates to the mouth
+  set sram_net [odb::dbNet_create $block "sram_clock_$pair_index"]
+  $sram_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$pair_index"]
+  [$buffer findITerm Y] connect $sram_net
+  $buffer setLocation $mouth_x [expr {$mouth_y + [$sram_buffer_master getHeight]}]
+  $buffer setPlacementStatus PLACED
   set side -1
   foreach inst $members {
     set gate [dict get $sram_gates [$inst getName]]
     $gate swapMaster $sram_gate_master
     $gate setLocation [expr {$mouth_x + $side * [$sram_gate_master getWidth]}] $mouth_y
     $gate setPlacementStatus PLACED
-    lappend gate_inputs [$gate findITerm CLK]
+    [$gate findITerm CLK] connect $sram_net
     incr side
   }
 
   # Time each feed nearby
+  set buffer_input [$buffer findITerm A]
   set sram_pin [get_pins [[lindex $members 0] getName]/clk]
   set best ""
   foreach driver $tree_drivers {
     lassign [$driver getAvgXY] found x y
     if {abs($x - $mouth_x) + abs($y - $mouth_y) > $feed_radius * $micron} continue
-    foreach pin $gate_inputs {
-      $pin connect [$driver getNet]
-    }
+    $buffer_input connect [$driver getNet]
     set offset [expr {[clock_arrival $sram_pin ss] - $register_mean}]
-    foreach pin $gate_inputs {
-      $pin disconnect
-    }
+    $buffer_input disconnect
     if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
       set best [list $driver $offset]
     }
@@ -185,16 +191,15 @@ dict for {bank members} $pairs {
     error "no clock tree buffer within $feed_radius um of the SRAMs of $bank"
   }
   lassign $best driver offset
-  foreach pin $gate_inputs {
-    $pin connect [$driver getNet]
-  }
+  $buffer_input connect [$driver getNet]
   puts [format "%s: SRAM clock gates fed by %s, %+.1f ps from the mean register arrival at ss" $bank \
     [[$driver getInst] getName] $offset]
+  incr pair_index
 }
 set tree_cells [expr {[cell_count] - $placed_cells}]
 puts "clock trees: $tree_cells buffers"
 
-# Legalise the SRAM clock gates
+# Legalise the SRAM clock buffers and gates
 detailed_placement
 
 # Time against the built tree
