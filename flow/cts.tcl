@@ -215,9 +215,10 @@ report_slack "after setup repair"
 # Repair hold
 # The HB delay cells are freed for this step alone. The port and SRAM inputs need up to 65 ps, which
 # one or two of them give in place of four buffers, and the rows by the west edge have no room for
-# more. The 5 ps margin covers most of the change from estimated to extracted wires, and the few
-# endpoints that routing pushes below zero are left to the ECO. The tool running the layout may add
-# options that leave endpoints which already meet the margin unpadded.
+# more. Routing takes up to 7.5 ps of hold off at the fast corner, and the endpoints that it pushes
+# under the ECO's margin are left to the ECO, which pads about 1,250 of them. A 10 ps margin here cost
+# 4,500 more hold cells. The tool running the layout may add options that leave endpoints which already
+# meet the margin unpadded.
 set hold_margin 5
 set repaired_cells [cell_count]
 unset_dont_use {HB*xp67_ASAP7_75t_L}
