@@ -157,6 +157,26 @@ through the access phase (``psel`` and ``penable``) to ``pready`` and
 ``pslverr``, so the shift constraints state the idle bus by case analysis on
 ``psel`` rather than cut those paths.
 
+Timing margins
+--------------
+
+Sign-off must leave at least 5 ps of hold slack at SS, TT and FF in both modes,
+and at least 20 ps of setup slack at SS in ``func``. A chip's flat timing reads
+hold inside an ASAP7 block of this size 4 to 6 ps worse than the block's own
+timing (the sign-off tool's notes on closing, section "asap7, at 20,000 cells
+and more"), so the 5 ps are what the block hands to integration. The setup
+margin covers the same effect and the estimate in the SRAM figures below.
+
+The layout reaches these margins in two steps. The clock tree stage repairs hold
+to 5 ps on estimated wires. Routing then takes up to 7.5 ps off at FF, so the
+ECO stage on the routed layout repairs every endpoint under 7 ps: the 5 ps
+above, plus the 1.1 ps by which sign-off's timing of the same wires came out
+worse than the ECO's own, rounded up.
+
+The SRAM's Liberty has a typical view only, which the constraints derate by 10%
+at every corner. Setup and hold figures into and out of the SRAMs are therefore
+estimates.
+
 Units
 -----
 
