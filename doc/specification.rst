@@ -169,9 +169,11 @@ margin covers the same effect and the estimate in the SRAM figures below.
 
 The layout reaches these margins in two steps. The clock tree stage repairs hold
 to 5 ps on estimated wires. Routing then takes up to 7.5 ps off at FF, so the
-ECO stage on the routed layout repairs every endpoint under 7 ps: the 5 ps
-above, plus the 1.1 ps by which sign-off's timing of the same wires came out
-worse than the ECO's own, rounded up.
+ECO stage on the routed layout repairs every endpoint under 8 ps: the 5 ps
+above, plus the 2.8 ps by which sign-off's timing of the same wires came out
+worse than the ECO's own, rounded up. The largest differences lie on the SRAM
+data pins, whose wires run side by side down the channels; elsewhere the median
+difference is 0.4 ps.
 
 The SRAM's Liberty has a typical view only, which the constraints derate by 10%
 at every corner. Setup and hold figures into and out of the SRAMs are therefore

@@ -216,7 +216,7 @@ report_slack "after setup repair"
 # The HB delay cells are freed for this step alone. The port and SRAM inputs need up to 65 ps, which
 # one or two of them give in place of four buffers, and the rows by the west edge have no room for
 # more. Routing takes up to 7.5 ps of hold off at the fast corner, and the endpoints that it pushes
-# under the ECO's margin are left to the ECO, which pads about 1,250 of them. A 10 ps margin here cost
+# under the ECO's margin are left to the ECO, which pads about 2,200 of them. A 10 ps margin here cost
 # 4,500 more hold cells. The tool running the layout may add options that leave endpoints which already
 # meet the margin unpadded.
 set hold_margin 5

@@ -86,11 +86,11 @@ if {[sta::worst_slack -max] < 0} {
 }
 
 # Repair hold
-# The HB delay cells are freed for hold alone, as in the clock tree stage. Endpoints under 7 ps are
+# The HB delay cells are freed for hold alone, as in the clock tree stage. Endpoints under 8 ps are
 # repaired: sign-off must leave 5 ps (specification, Timing margins), and its timing of the same wires
-# came out up to 1.1 ps worse than this stage's (run 8). The tool running the layout may add options that
-# aim each one further past the margin for the nets that are routed again.
-set hold_margin 7
+# came out up to 2.8 ps worse than this stage's, at the SRAM data pins in the channels. The tool running
+# the layout may add options that aim each one further past the margin for the nets that are routed again.
+set hold_margin 8
 unset_dont_use {HB*xp67_ASAP7_75t_L}
 if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin {*}[tool_options eco_hold]
