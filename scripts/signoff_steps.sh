@@ -55,6 +55,10 @@ if ! step layout 120 make --no-print-directory final; then
     exit 1
 fi
 
+# Write the hand-off views
+# Sign-off holds the committed views to these, so they are built from the layout's own parasitics first.
+step views 30 make --no-print-directory views
+
 # Judge the layout with the sign-off command
 # Its verdict is PASS, or OPEN where every failure stands in the pending list.
 step signoff 150 signoff run signoff/sculptor_bse.toml -j 8 $signoff_options
@@ -81,9 +85,6 @@ step clock_report 20 make --no-print-directory clock-report
 
 # Measure the power of each workload
 step power_ratios 60 make --no-print-directory power-figures
-
-# Write the hand-off views
-step views 30 make --no-print-directory views
 
 # Summary
 echo

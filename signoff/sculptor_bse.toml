@@ -101,3 +101,20 @@ reason = "the tester sets them before each mode and holds them"
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "registers are word aligned, so the two low address bits are ignored as the interface specifies"
+
+# Hand-off views, rebuilt from the final layout before sign-off runs
+[[rebuilt]]
+committed = "views/sculptor_bse.lef"
+built = "build/views/sculptor_bse.lef"
+
+[[rebuilt]]
+committed = "views/sculptor_bse_SS.lib"
+built = "build/views/sculptor_bse_SS.lib"
+
+[[rebuilt]]
+committed = "views/sculptor_bse_TT.lib"
+built = "build/views/sculptor_bse_TT.lib"
+
+[[rebuilt]]
+committed = "views/sculptor_bse_FF.lib"
+built = "build/views/sculptor_bse_FF.lib"
