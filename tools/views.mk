@@ -10,10 +10,14 @@ VIEWS_GDS ?= $(FINAL_GDS)
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 
-# Parasitics of each corner
-# The default is sign-off's extraction of the final layout. Give VIEWS_SPEF_DIR empty to have each
-# corner's session extract the layout with the platform's rules instead.
-VIEWS_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+# Parasitics of the final stage
+# The views take the layout's own extraction, which exists before sign-off runs, so that sign-off can hold the
+# committed views to the ones just built. The platform has one set of extraction rules, so one file serves
+# every corner.
+VIEWS_PARASITICS ?= $(LAYOUT_DIR)/$(FINAL_STAGE).spef
+
+# The ECO stage writes its parasitics with its database
+$(LAYOUT_DIR)/7_eco.spef: $(LAYOUT_DIR)/7_eco.odb ;
 
 # Views
 VIEWS_LEF = $(VIEWS_DIR)/$(TOP).lef
@@ -38,13 +42,11 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_LAYOUT) flow/views.tcl
 	$(call views_session,lef,VIEWS_LEF_OUT=$@,$@)
 
 # Timing model and parasitics of each corner
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_LAYOUT) constraints/func.sdc flow/views.tcl \
-		$(if $(VIEWS_SPEF_DIR),$(VIEWS_SPEF_DIR)/%.spef)
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_LAYOUT) $(VIEWS_PARASITICS) constraints/func.sdc flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	$(if $(VIEWS_SPEF_DIR),cp $(VIEWS_SPEF_DIR)/$*.spef $(VIEWS_DIR)/$(TOP)_$*.spef)
+	cp $(VIEWS_PARASITICS) $(VIEWS_DIR)/$(TOP)_$*.spef
 	$(call views_session,$*,VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_LIBERTY_OUT=$(VIEWS_DIR)/$(TOP)_$*.lib \
-		$(if $(VIEWS_SPEF_DIR),VIEWS_SPEF_IN,VIEWS_SPEF_OUT)=$(VIEWS_DIR)/$(TOP)_$*.spef,\
-		$(VIEWS_DIR)/$(TOP)_$*.lib $(VIEWS_DIR)/$(TOP)_$*.spef)
+		VIEWS_SPEF_IN=$(VIEWS_DIR)/$(TOP)_$*.spef,$(VIEWS_DIR)/$(TOP)_$*.lib $(VIEWS_DIR)/$(TOP)_$*.spef)
 
 # Constraints of each mode
 # They are written at TT, with the port delays' reference pins chosen on that corner's parasitics.
@@ -66,3 +68,14 @@ views: $(VIEWS_FILES)
 	@for view in $(VIEWS_FILES); do test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; done
 	@grep -q "^module $(TOP)\b" $(VIEWS_DIR)/$(TOP).v || { echo "views: the netlist has no module $(TOP)"; exit 1; }
 	@ls -l $(VIEWS_FILES)
+
+# Time the Liberty views against the routed netlist
+# Each corner runs one flat and one view session side by side.
+VIEWS_CHECK_DIR ?= build/view_check
+VIEWS_CHECK_TOLERANCE ?= 3.0
+
+.PHONY: views-check
+views-check: $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP).v scripts/view_timing.tcl
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/view_timing.py --tool "$(VIEWS_TOOL)" --script scripts/view_timing.tcl \
+		--views $(VIEWS_DIR) --top $(TOP) --sdc constraints/func.sdc --corners SS FF \
+		--tolerance $(VIEWS_CHECK_TOLERANCE) --out $(VIEWS_CHECK_DIR) --jobs 4
