@@ -914,12 +914,5 @@ sign-off items. The ID register reports L in its low byte.
 Integration notes
 -----------------
 
-Both clocks must run while either reset is asserted, and each reset must last
-its minimum length. The front end must send REs at least S cycles apart (11 at
-L = 6) and hold ``slot_strobe`` high for one cycle only, since each sampled 1
-counts as a strobe. The forward bus adds exactly two ``clk`` cycles between
-``fwd_in`` and ``fwd_out`` and is not affected by either reset. Every ``clk``
-port goes straight to or comes straight from a flop at the block edge, so the
-port budgets in *Sculptor-BSE interface* hold with the external delays given
-there. A chip that places the block inside a hierarchy adds the drop of its own
-grid to the block's 14 mV.
+How to place, feed, clock and time the block in a chip is given in
+*Sculptor-BSE integration notes*.

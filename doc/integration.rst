@@ -1,0 +1,465 @@
+Sculptor-BSE integration notes
+==============================
+
+Sculptor-BSE is hardened flat in ASAP7 as the block ``sculptor_bse``, a
+rectangle of 215.460 µm by 136.350 µm with its origin at the lower left corner.
+It has a compute clock ``clk`` at 1 GHz and an APB clock ``pclk`` at 100 MHz,
+which are asynchronous. Signals use M1 to M7 inside the block, and its supplies
+come in on M9. This document gives what you need to place the block in a chip,
+feed its supplies and clocks, and time it from its views. The function of every
+port is given in *Sculptor-BSE interface*, and the design in *Sculptor-BSE
+specification*.
+
+The figures below come from two runs. Run 16 is the sign-off pass whose static
+drop is quoted, and run 17 is the layout from which the views, the clock figures
+and the scan chains were taken.
+
+Views
+-----
+
+``make views`` writes every view of the final layout into ``build/views``. The
+LEF abstract and the three Liberty files are also committed in ``views/``, and
+sign-off checks that the committed files equal the ones just built, so the
+copies in ``views/`` always belong to the signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File in ``build/views``
+     - Contents
+   * - ``sculptor_bse.lef``
+     - abstract with pin shapes, obstructions on M1 to M9 and the M9 supply pins
+   * - ``sculptor_bse_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of ``func`` mode at each corner, in ps and fF
+   * - ``sculptor_bse_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the routed wires
+   * - ``sculptor_bse_func.sdc``, ``sculptor_bse_shift.sdc``
+     - the block's constraints of each mode, as the timer holds them at TT
+   * - ``sculptor_bse.v``
+     - routed netlist, without taps and fillers
+   * - ``sculptor_bse.gds``
+     - layout, in which each SRAM is an empty cell
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Temperature
+     - Used for
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup and hold
+   * - TT
+     - 0.70 V
+     - 25 C
+     - hold, clock slew and power
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+Each Liberty file is written in a session that loads only its own corner, and
+from constraints without the port drivers, so that neither the delays of another
+corner nor the driver of the clock pin can enter the model. The parasitics come
+from the layout's own extraction of its final stage. The platform has one set of
+extraction rules, so the three SPEF files are the same. Sign-off extracts the
+same layout again with its own tool, and on those parasitics the port figures
+differ from the views by up to 6.4 ps (run 17).
+
+The setup and hold arcs of the Liberty views already contain the block's 5% cell
+and wire derates. The clock-to-output arcs are nominal and take the derates of
+the chip. Apply the same 5% early and late cell derates to the block's cell as
+to the rest of the chip, and do not derate its checks. The figures in `Timing of
+the ports`_ are timed that way.
+
+Placement and pins
+------------------
+
+West and east pins are on M4 and north pins on M5. Every pin is 0.024 µm by
+0.084 µm on the die edge, and the south edge has none. Positions are the pin
+centres, in µm from the block's origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Edge
+     - Ports
+     - Position
+   * - West
+     - ``fwd_in``
+     - y from 3.180 (bit 0) to 43.164 (bit 255)
+   * - West
+     - ``re_valid``, ``re_sos``, ``re_last``, ``re_data``
+     - y from 79.692 (``re_valid``) to 98.700 (``re_data[95]``), in that order
+   * - East
+     - ``fwd_out``
+     - the heights of ``fwd_in``, bit for bit
+   * - North
+     - ``scan_in[n]``, ``scan_out[n]`` for n = 0 to 14
+     - one pair over each fifteenth of the core, from x = 5.676 to 209.772
+   * - North
+     - ``scan_mode``, ``scan_en``, ``clk``, ``rst_n``
+     - x = 105.708, 106.716, 107.724 and 108.732
+   * - North
+     - steering outputs
+     - x from 120.396 (``steer_valid``) to 137.292 (``steer_window[3]``)
+   * - North
+     - ``slot_strobe``
+     - x = 145.740
+   * - North
+     - ``pclk``, ``presetn``, APB and ``irq``
+     - x from 154.188 (``pclk``) to 206.988 (``irq``)
+   * - North
+     - ``scan_in[15]``, ``scan_out[15]``
+     - x = 209.100 and 211.212
+
+Keep the RE and forward bus drivers to the west of the block and the receivers
+of ``fwd_out`` to the east. The forward bus crosses the block in its south band
+over the SRAMs, so ``fwd_out`` leaves at the heights at which ``fwd_in``
+entered.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on M9 only. They are vertical straps 1.6 µm wide
+from y = 2.151 µm to 134.199 µm, one of each net every 10.8 µm. Your grid must
+join every strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Left edges (µm)
+   * - ``VSS``
+     - 20
+     - 3.36 + 10.8·k, k = 0 to 19
+   * - ``VDD``
+     - 19
+     - 8.76 + 10.8·k, k = 0 to 18
+
+The LEF obstructs M1 to M9 over the block, and M8 and M9 carry its power mesh
+alone.
+
+The static drop limit is 2% per rail (14 mV at 0.7 V), and the drops of the
+block and of the chip's grid add. The block's own drop was measured with every
+M9 strap held at the supply, so your grid must keep its drop at the straps
+within what the block leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Limit per rail
+     - 2% (14.0 mV)
+   * - Block's own worst drop, run 16
+     - 1.00% (7.0 mV)
+   * - Left for the chip's grid up to the M9 straps
+     - 1.00% (7.0 mV)
+
+The block's drop takes each SRAM as 2 mW, because the SRAM model has no power
+data, so the figure is an estimate.
+
+Clocks and resets
+-----------------
+
+Balance your clock to the mean arrival at the block's registers, because the
+port budgets count from that mean. The figures below come from ``make
+clock-report`` on the layout of run 17, with each clock pin driven by
+``BUFx4_ASAP7_75t_L`` as the constraints model your driver, and each arrival
+taken midway between its early and late derated values. The Liberty views give
+the latency from the clock pin alone, as a function of its slew, in the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` registers, earliest (ps)
+     - ``clk`` registers, mean (ps)
+     - ``clk`` registers, latest (ps)
+     - ``pclk`` registers, mean (ps)
+   * - SS
+     - 262.7
+     - 277.7
+     - 291.3
+     - 101.9
+   * - TT
+     - 197.6
+     - 207.8
+     - 216.7
+     - 74.1
+   * - FF
+     - 159.1
+     - 168.5
+     - 174.7
+     - 58.5
+
+Sign-off leaves at least 5 ps of hold slack inside the block at SS, TT and FF,
+in both modes (*Sculptor-BSE specification*, section Timing margins). That margin
+is meant for your flat timing, which reads hold inside a block of this size 4 to
+6 ps worse than the block's own timing. Views hide the paths inside the block,
+so time the chip flat at FF with ``sculptor_bse.v`` and its SPEF before you
+release it.
+
+Both clocks must run while either reset is asserted, because every flop past
+the reset synchronisers has a synchronous reset. Either reset may be asserted
+alone or together with the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 64 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer
+     - the whole ``clk`` domain
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - the APB bridge and the ``irq`` flop
+
+Each reset pin feeds two-flop synchronisers, so its edges need no timing
+relation to either clock. While the ``clk`` domain is in reset, APB accesses
+complete at once with PSLVERR. What each reset leaves behind is given in
+*Sculptor-BSE specification*, section Resets.
+
+Timing of the ports
+-------------------
+
+The budget of every port is given in *Sculptor-BSE interface*, section Ports. An
+input delay is the latest arrival after the mean clock arrival at the block's
+registers, and an output delay is the time the receiver needs before the next
+edge. The front end must send REs at least S cycles apart (11 at L = 6), and
+hold ``slot_strobe`` high for one cycle only, since each sampled 1 counts as a
+strobe.
+
+The forward bus passes through exactly two ``clk`` register stages. Stage 1
+stands by the west edge and stage 2 by the east edge, so ``fwd_out`` follows
+``fwd_in`` by two cycles, and the wires between the stages have a whole cycle.
+The stages have no reset and keep passing data through both resets.
+
+The table gives each port group's figures as the Liberty views give them, beside
+flat timing of the routed netlist with its SPEF and ``constraints/func.sdc``,
+one corner a session. Every port switches at its clock edge at the block's pins,
+without uncertainty, so an input's figures are its setup and hold against the
+clock pin, and an output's are its clock-to-output delays. Each figure is that
+of the worst port in its group, and the difference is the largest between the
+view and flat figures of any one port. ``make views-check`` writes this table
+to ``build/view_check/view_timing.txt`` and fails if a port differs by more than
+3 ps. The figures are of run 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 19 10 10 8 10 10 8
+
+   * - Ports
+     - Clock
+     - Figure (ps)
+     - SS view
+     - SS flat
+     - SS diff
+     - FF view
+     - FF flat
+     - FF diff
+   * - RE input
+     - ``clk``
+     - setup
+     - 42.8
+     - 42.8
+     - +0.0
+     - 17.0
+     - 17.0
+     - +0.0
+   * - RE input
+     - ``clk``
+     - hold
+     - 204.5
+     - 204.5
+     - +0.0
+     - 129.9
+     - 129.9
+     - +0.0
+   * - ``fwd_in``
+     - ``clk``
+     - setup
+     - −76.8
+     - −76.8
+     - +0.0
+     - −67.7
+     - −67.7
+     - −0.0
+   * - ``fwd_in``
+     - ``clk``
+     - hold
+     - 187.1
+     - 187.1
+     - +0.0
+     - 126.3
+     - 126.3
+     - +0.0
+   * - ``fwd_out``
+     - ``clk``
+     - clock to output, max
+     - 432.3
+     - 431.8
+     - +0.5
+     - 248.7
+     - 248.5
+     - +0.3
+   * - ``fwd_out``
+     - ``clk``
+     - clock to output, min
+     - 339.9
+     - 339.9
+     - −0.2
+     - 201.2
+     - 201.3
+     - −0.2
+   * - ``slot_strobe``
+     - ``clk``
+     - setup
+     - 84.6
+     - 84.6
+     - +0.0
+     - 27.7
+     - 27.7
+     - +0.0
+   * - ``slot_strobe``
+     - ``clk``
+     - hold
+     - 196.5
+     - 196.5
+     - +0.0
+     - 128.3
+     - 128.3
+     - +0.0
+   * - steering
+     - ``clk``
+     - clock to output, max
+     - 470.3
+     - 469.9
+     - +0.6
+     - 269.6
+     - 269.4
+     - +0.3
+   * - steering
+     - ``clk``
+     - clock to output, min
+     - 374.7
+     - 374.8
+     - −0.4
+     - 220.3
+     - 220.4
+     - −0.2
+   * - APB inputs
+     - ``pclk``
+     - setup
+     - 150.8
+     - 150.8
+     - +0.0
+     - 80.0
+     - 80.0
+     - +0.0
+   * - APB inputs
+     - ``pclk``
+     - hold
+     - 39.5
+     - 39.5
+     - +0.0
+     - 30.2
+     - 30.2
+     - +0.0
+   * - APB outputs
+     - ``pclk``
+     - clock to output, max
+     - 338.4
+     - 338.1
+     - +0.3
+     - 192.0
+     - 191.9
+     - +0.2
+   * - APB outputs
+     - ``pclk``
+     - clock to output, min
+     - 68.9
+     - 69.0
+     - −0.0
+     - 41.7
+     - 41.8
+     - −0.0
+   * - ``irq``
+     - ``pclk``
+     - clock to output, max
+     - 215.8
+     - 215.7
+     - +0.1
+     - 118.2
+     - 118.2
+     - +0.1
+   * - ``irq``
+     - ``pclk``
+     - clock to output, min
+     - 186.7
+     - 186.7
+     - −0.1
+     - 102.8
+     - 102.8
+     - −0.0
+
+The RE input takes ``re_valid``, ``re_sos``, ``re_last`` and ``re_data``, and
+the APB inputs and outputs take every APB port. ``paddr[1:0]`` reach no
+register, because the registers are word aligned. The smallest APB output
+figure is the path from ``psel`` through the access logic to ``pready``, not a
+clock-to-output delay. The figures count from the edge at the block's clock pin
+and so include the latency of its own tree. A negative setup (as on ``fwd_in``)
+means that data may arrive after the edge reaches the clock pin.
+
+Scan
+----
+
+The block has 16 scan chains, each between ``scan_in[n]`` and ``scan_out[n]``.
+The six flops of the reset synchronisers are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each, run 17
+   * - 0 to 14
+     - ``clk``
+     - 1,253 or 1,254
+   * - 15
+     - ``pclk``
+     - 83
+
+To shift, set ``scan_mode`` and ``scan_en`` to 1, run both clocks at 10 ns, hold
+``rst_n`` and ``presetn`` high and keep the APB idle with ``psel`` low. In
+``scan_mode`` every clock gate is open and each reset synchroniser's output
+follows its pin. In ``func`` both ``scan_mode`` and ``scan_en`` are 0.
+
+The chains are stitched by location after placement, and the placement stage
+writes the order of every chain to ``build/layout/scan_chains.txt``. The scan
+flops have an inverted output only, so a bit can change polarity from one flop
+to the next. ``make scan-shift`` shifts a pattern through every chain of the
+final netlist and checks each flop.
+
+SRAM model
+----------
+
+The eight SRAMs are ``fakeram7_256x32`` macros of the platform. Their Liberty
+view has a typical corner only, which the block's constraints derate by 10% at
+every corner, and no power data. The GDS holds each SRAM as an empty cell, so
+your own layout of the macro must be merged in its place.
+
+Two kinds of figure are therefore estimates: the block's setup and hold slack on
+paths into and out of the SRAMs, and the static drop, which takes each SRAM as
+2 mW. The block's power figures leave SRAM power out. No port path passes
+through an SRAM, so the port figures of the views do not depend on the SRAM
+model.
