@@ -818,8 +818,8 @@ broadcast wires on M4. ``fwd_out`` keeps the order and height of ``fwd_in``. ``c
 Pins
 ~~~~
 
-West and east pins use the horizontal layers M4 and M6, and north pins the
-vertical layers M5 and M7. The south edge has no pins.
+West and east pins are on the horizontal layer M4, and north pins on the
+vertical layer M5. The south edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -865,8 +865,8 @@ location after global placement, so the RTL leaves ``scan_in`` and ``scan_en``
 unread and ties ``scan_out`` to 0. The three reset synchronisers' flops are not
 scanned. In ``scan_mode`` the clock gates open through their test pin and each
 reset synchroniser's output follows its pin, as described in `Modes`_. At L = 6
-the swap makes 16,702 scan flops. The ``pclk`` chain takes 83 of them, so each
-``clk`` chain holds about 1,108.
+the swap makes 18,884 scan flops. The ``pclk`` chain takes 83 of them, and each
+``clk`` chain holds 1,253 or 1,254.
 
 Lane count
 ----------
