@@ -94,20 +94,7 @@ module accumulator_bank #(
     reg update_valid;
     reg insert_valid;
 
-    // Clock the engine only while it has work
-    // Every register below changes only while a take starts, a stage holds a pair, a list clears or
-    // reset is high, and each gate below opens on a subset of that, so an idle bank leaves the
-    // free-running tree. The SRAM wrappers stay on clk and gate their own clocks.
-    wire bank_clk;
-
-    clock_gate u_bank_gate (
-        .clk       (clk),
-        .enable    (take | request_valid | write_valid | stored_valid | update_valid | insert_valid | list_clear | rst),
-        .scan_mode (scan_mode),
-        .gated_clk (bank_clk)
-    );
-
-    always @(posedge bank_clk) begin
+    always @(posedge clk) begin
         if (rst) begin
             request_valid <= 1'b0;
             write_valid <= 1'b0;
@@ -130,7 +117,7 @@ module accumulator_bank #(
     reg         request_first;
 
     clock_gate u_request_gate (
-        .clk       (bank_clk),
+        .clk       (clk),
         .enable    (take | rst),
         .scan_mode (scan_mode),
         .gated_clk (request_clk)
@@ -148,7 +135,7 @@ module accumulator_bank #(
     reg         write_tag;
 
     clock_gate u_write_gate (
-        .clk       (bank_clk),
+        .clk       (clk),
         .enable    (request_valid | rst),
         .scan_mode (scan_mode),
         .gated_clk (write_clk)
@@ -177,7 +164,7 @@ module accumulator_bank #(
     assign request_here[1] = request_valid & request_tag;
 
     // Decide each set's write a cycle ahead
-    always @(posedge bank_clk) begin
+    always @(posedge clk) begin
         if (rst) begin
             write_add <= 2'b00;
             write_pass <= 2'b00;
@@ -207,7 +194,7 @@ module accumulator_bank #(
             wire [31:0] saturated;
 
             clock_gate u_operand_gate (
-                .clk       (bank_clk),
+                .clk       (clk),
                 .enable    ((take & (take_tag == t)) | rst),
                 .scan_mode (scan_mode),
                 .gated_clk (operand_clk)
@@ -262,7 +249,7 @@ module accumulator_bank #(
     reg         update_tag;
 
     clock_gate u_update_gate (
-        .clk       (bank_clk),
+        .clk       (clk),
         .enable    (stored_valid | rst),
         .scan_mode (scan_mode),
         .gated_clk (update_clk)
@@ -280,7 +267,7 @@ module accumulator_bank #(
     // compare sees the list that this stage leaves.
     reg insert_tag;
 
-    always @(posedge bank_clk) begin
+    always @(posedge clk) begin
         if (update_valid) begin
             insert_tag <= update_tag;
         end
@@ -325,21 +312,21 @@ module accumulator_bank #(
             reg          valid_above;
 
             clock_gate u_gate (
-                .clk       (bank_clk),
+                .clk       (clk),
                 .enable    (insert_here | clear_here | rst),
                 .scan_mode (scan_mode),
                 .gated_clk (list_clk)
             );
 
             clock_gate u_compare_gate (
-                .clk       (bank_clk),
+                .clk       (clk),
                 .enable    (update_here | rst),
                 .scan_mode (scan_mode),
                 .gated_clk (compare_clk)
             );
 
             clock_gate u_energy_gate (
-                .clk       (bank_clk),
+                .clk       (clk),
                 .enable    ((stored_valid & (write_tag == t)) | rst),
                 .scan_mode (scan_mode),
                 .gated_clk (energy_clk)
@@ -437,9 +424,5 @@ module accumulator_bank #(
         !(read_request && request_here[0] && sram_write[0]));
     one_request_set_b: assert property (@(posedge clk) disable iff (rst)
         !(read_request && request_here[1] && sram_write[1]));
-
-    // Check that a closed bank gate holds no write decision
-    write_only_in_write_stage: assert property (@(posedge clk) disable iff (rst)
-        (write_add != 2'b00 || write_pass != 2'b00) |-> write_valid);
 
 endmodule
