@@ -11,10 +11,18 @@ POWER_OPTIONS ?=
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
+# Seeds
+# One run takes POWER_SEED for the start values and the bench. POWER_SEEDS measures each of its seeds in
+# a folder of its own under POWER_DIR, POWER_JOBS of them side by side.
+POWER_SEED ?= 1
+POWER_SEEDS ?=
+POWER_JOBS ?= 1
+
 .PHONY: power-figures
 
 # Simulate the four workloads with Poppy and measure them
 power-figures:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/power_ratios.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
 		--sdc $(POWER_SDC) --power-dir $(POWER_DIR) --simulator tools/simulate_power.sh \
-		--threads $(POWER_THREADS) --snapshot --breakdown $(POWER_OPTIONS)
+		--threads $(POWER_THREADS) --snapshot --breakdown --seed $(POWER_SEED) \
+		$(if $(strip $(POWER_SEEDS)),--seeds $(POWER_SEEDS) --jobs $(POWER_JOBS)) $(POWER_OPTIONS)

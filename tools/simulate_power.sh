@@ -1,12 +1,13 @@
 #!/bin/bash
 # Gate-level activity run with Poppy
 
-# Arguments: NETLIST TEST WORK_DIR THREADS
+# Arguments: NETLIST TEST WORK_DIR THREADS SEED
 set -euo pipefail
 netlist=$1
 test=$2
 work=$3
 threads=${4:-4}
+seed=${5:-1}
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$work/simulation"
 
@@ -56,11 +57,13 @@ EOF
 
 # Run the testbench without cell delays from a random start
 # Flops start at random values, as on silicon. From X, the flops that no reset reaches stayed unknown, and
-# 45% of the nets were unknown in the window of prach16, so their activity was lost.
-echo "simulating +test=$test on $netlist with $threads threads"
-echo "simulator $(poppy --version | head -1 | cut -d' ' -f2-) of tools/README.rst, zero delay, flops start at random values (seed 1), bench seed 1" \
+# 45% of the nets were unknown in the window of prach16, so their activity was lost. One seed sets the
+# start values, the bench's own draws (+seed) and the simulator's draws for the other threads, such as
+# the forward bus words.
+echo "simulating +test=$test with seed $seed on $netlist with $threads threads"
+echo "simulator $(poppy --version | head -1 | cut -d' ' -f2-) of tools/README.rst, zero delay, flops start at random values (seed $seed), bench seed $seed" \
     > "$work/$test.simulator"
 exec poppy sim -f "$work/simulation/files.f" --top sculptor_bse_tb --top activity_dump \
-    --threads "$threads" --build-threads "$threads" -nospecify --timescale 1ns/1ps --seed 1 \
-    --two-state=random:1 --two-state-module sculptor_bse \
-    --cache "$work/simulation/cache" "+test=$test" "+activity_vcd=$work/$test.vcd"
+    --threads "$threads" --build-threads "$threads" -nospecify --timescale 1ns/1ps --seed "$seed" \
+    --two-state=random:"$seed" --two-state-module sculptor_bse \
+    --cache "$work/simulation/cache" "+test=$test" "+seed=$seed" "+activity_vcd=$work/$test.vcd"
