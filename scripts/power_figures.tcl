@@ -179,20 +179,26 @@ if {[llength $unmodelled] > 0} {
 
 # Follow each clock from its port
 # Every cell on a clock net that is not a sink belongs to the branch of the nearest clock gate above it,
-# or to the root of its clock.
+# or to the root of its clock. Each clock load is listed with the cell that drives it and its pin
+# capacitance, so that the power of a tree can be shared out among its sinks.
 set branch {}
+set clock_loads [open [file join $power_dir clock_loads.tsv] w]
+puts $clock_loads "instance\tpin\tdriver\tcapacitance_ff"
 foreach clock_port {clk pclk} {
   set clock_net [get_nets $clock_port]
   if {[llength $clock_net] != 1} {
     error "no net on the clock port $clock_port"
   }
-  set queue [list [list $clock_net root_$clock_port]]
+  set queue [list [list $clock_net root_$clock_port $clock_port]]
   while {[llength $queue] > 0} {
-    lassign [lindex $queue 0] net owner
+    lassign [lindex $queue 0] net owner driver
     set queue [lrange $queue 1 end]
     foreach pin [net_pins $net load] {
       set instance [$pin instance]
       set name [get_full_name $instance]
+      set library_pin [$pin liberty_port]
+      set capacitance [expr {$library_pin eq "NULL" ? 0.0 : [get_property $library_pin capacitance]}]
+      puts $clock_loads [format "%s\t%s\t%s\t%.4f" $name [$pin port_name] $driver $capacitance]
       if {[dict exists $branch $name]} {
         continue
       }
@@ -206,11 +212,12 @@ foreach clock_port {clk pclk} {
       }
       set next_owner [expr {$kind eq "clock_gate" ? $name : $owner}]
       foreach output [instance_pins $instance driver] {
-        lappend queue [list [$output net] $next_owner]
+        lappend queue [list [$output net] $next_owner $name]
       }
     }
   }
 }
+close $clock_loads
 
 # Check the forward pipe's clock branch
 set forward {}

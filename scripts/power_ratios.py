@@ -10,6 +10,7 @@ import shutil
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 # Workloads and their bench tests
@@ -273,11 +274,12 @@ def simulate(arguments, workload, test, connections):
     """Run one workload on the netlist and turn its window into SAIF; return the origin of the activity."""
     power_dir = Path(arguments.power_dir)
     log_path = power_dir / f"{test}.log"
-    say(f"{workload}: simulating +test={test}, log {log_path}")
+    say(f"{workload}: simulating +test={test} with seed {arguments.seed}, log {log_path}")
     started = time.time()
     with open(log_path, "w") as log:
         try:
-            result = subprocess.run([arguments.simulator, arguments.netlist, test, str(power_dir), str(arguments.threads)],
+            result = subprocess.run([arguments.simulator, arguments.netlist, test, str(power_dir), str(arguments.threads),
+                                     str(arguments.seed)],
                                     stdout=log, stderr=subprocess.STDOUT, timeout=arguments.timeout)
         except subprocess.TimeoutExpired:
             raise PowerError(f"{workload}: the simulation ran past {arguments.timeout} s")
@@ -325,6 +327,7 @@ def simulate(arguments, workload, test, connections):
     simulator = simulator_path.read_text().strip() if simulator_path.is_file() else "unknown"
     origin = {
         "test": test,
+        "seed": arguments.seed,
         "simulator": simulator,
         "netlist": arguments.netlist,
         "netlist_sha256": digest(arguments.netlist),
@@ -510,6 +513,178 @@ def print_stages(power_dir, workloads, count=16):
         say(f"  {stage:48s}" + "".join(f"{entry.get(workload, 0.0):14.3f} mW" for workload in workloads))
 
 
+# Causes of the power
+
+CAUSE_UNITS = [
+    (r"g_lane\[\d+\]", "lanes"),
+    (r"g_bank\[\d+\]", "banks"),
+    (r"u_selector", "selector"),
+    (r"u_register_file", "register file"),
+    (r"u_control", "control"),
+    (r"u_derotation", "derotation"),
+    (r"u_apb_bridge", "APB bridge"),
+    (r"u_\w+_reset", "reset synchronisers"),
+]
+
+# Cells that the layout adds, by name
+ADDED_CELLS = [
+    (r"(eco_)?hold\d+", "hold buffers"),
+    (r"(rebuffer|load_slew|split|wire|max_length|max_cap|fanout)\d+", "repair buffers"),
+    (r"(input|output)\d+", "port buffers"),
+    (r"scan_enable_buffer_.*", "scan enable buffers"),
+]
+
+SRAM_CLOCK_BUFFER = re.compile(r"sram_clock_buffer_\d+")
+
+
+def cause_unit(unit):
+    for pattern, name in CAUSE_UNITS:
+        if re.fullmatch(pattern, unit):
+            return name
+    return "other"
+
+
+def instance_cause(row):
+    """Return the cause of an instance's dynamic power."""
+    name = row["instance"]
+    role = row["role"]
+    if role == "clock_buffer":
+        if SRAM_CLOCK_BUFFER.fullmatch(name):
+            return "SRAM clock branch"
+        if row["branch"] == "root_clk":
+            return "clock tree, free-running"
+        if row["branch"] == "root_pclk":
+            return "clock tree, pclk"
+        return "clock tree, gated branches"
+    if role == "clock_gate":
+        return "clock gates"
+    if role == "register":
+        ungated = row["branch"] in ("root_clk", "root_pclk")
+        return f"registers, {cause_unit(row['unit'])}, {'ungated' if ungated else 'gated'}"
+    for pattern, cause in ADDED_CELLS:
+        if re.fullmatch(pattern, name):
+            return cause
+    return f"logic, {cause_unit(row['unit'])}"
+
+
+def read_clock_loads(power_dir):
+    """Return {driver: [(load instance, capacitance in fF)]} of the clock trees."""
+    path = power_dir / "clock_loads.tsv"
+    if not path.is_file():
+        raise PowerError(f"{path} is missing")
+    loads = {}
+    with open(path) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            loads.setdefault(row["driver"], []).append((row["instance"], float(row["capacitance_ff"])))
+    return loads
+
+
+def tree_shares(rows, loads, port="clk"):
+    """Share the free-running tree's power out among its sinks, by pin capacitance.
+
+    Each buffer passes its own power, and what it was given from above, to its loads in proportion to their
+    pin capacitance. Return {sink instance: mW}."""
+    shares = {}
+    stack = [(port, 0.0)]
+    while stack:
+        driver, given = stack.pop()
+        pool = given
+        if driver in rows:
+            row = rows[driver]
+            pool += float(row["internal_mw"]) + float(row["switching_mw"])
+        children = loads.get(driver, [])
+        total = sum(capacitance for _, capacitance in children)
+        if total <= 0.0:
+            shares[driver] = shares.get(driver, 0.0) + pool
+            continue
+        for child, capacitance in children:
+            part = pool * capacitance / total
+            row = rows.get(child)
+            if row and row["role"] == "clock_buffer" and row["branch"] == "root_clk" \
+                    and not SRAM_CLOCK_BUFFER.fullmatch(child):
+                stack.append((child, part))
+            else:
+                shares[child] = shares.get(child, 0.0) + part
+    return shares
+
+
+def sink_group(rows, name):
+    row = rows.get(name)
+    if row is None:
+        return "unknown"
+    if SRAM_CLOCK_BUFFER.fullmatch(name) or row["role"] == "macro":
+        return "SRAM clock branch"
+    if row["forward"] == "1":
+        return "forward pipe gate"
+    kind = {"register": "ungated registers", "clock_gate": "clock gates"}.get(row["role"], row["role"])
+    return f"{kind}, {cause_unit(row['unit'])}"
+
+
+def print_causes(power_dir, workloads, reference):
+    """Print and write the power by cause, with the free-running tree shared out among its sinks."""
+    loads = read_clock_loads(power_dir)
+    causes = {}
+    sinks = {}
+    sink_counts = {}
+    for workload in workloads:
+        with open(power_dir / f"{workload}.instances.tsv") as stream:
+            rows = {row["instance"]: row for row in csv.DictReader(stream, delimiter="\t")}
+        sums = causes.setdefault(workload, {})
+        for row in rows.values():
+            if row["role"] == "macro" or row["forward"] == "1":
+                continue
+            cause = instance_cause(row)
+            sums[cause] = sums.get(cause, 0.0) + float(row["internal_mw"]) + float(row["switching_mw"])
+            sums["leakage"] = sums.get("leakage", 0.0) + float(row["leakage_mw"])
+        shares = tree_shares(rows, loads)
+        for name, row in rows.items():
+            if SRAM_CLOCK_BUFFER.fullmatch(name):
+                shares[name] = shares.get(name, 0.0) + float(row["internal_mw"]) + float(row["switching_mw"])
+        groups = sinks.setdefault(workload, {})
+        for name, value in shares.items():
+            group = sink_group(rows, name)
+            groups[group] = groups.get(group, 0.0) + value
+            if workload == workloads[0]:
+                sink_counts[group] = sink_counts.get(group, 0) + 1
+
+    # Write the table by cause
+    names = sorted({cause for sums in causes.values() for cause in sums},
+                   key=lambda cause: -max(sums.get(cause, 0.0) for sums in causes.values()))
+    output = power_dir / "power_causes.csv"
+    with open(output, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["cause"] + [f"{workload}_mw" for workload in workloads]
+                        + [f"{workload}_points" for workload in workloads])
+        for cause in names:
+            values = [causes[workload].get(cause, 0.0) for workload in workloads]
+            writer.writerow([cause] + [f"{value:.4f}" for value in values]
+                            + [f"{100.0 * value / reference:.3f}" for value in values])
+    say(f"power by cause written to {output}")
+    say(f"  {'cause':44s}" + "".join(f"{workload:>17s}" for workload in workloads) + "   points of the load")
+    for cause in names:
+        values = [causes[workload].get(cause, 0.0) for workload in workloads]
+        if max(values) < 0.0005:
+            continue
+        say(f"  {cause:44s}" + "".join(f"{value:14.3f} mW" for value in values)
+            + "  " + " ".join(f"{100.0 * value / reference:5.2f}" for value in values))
+
+    # Share the free-running tree out among its sinks
+    groups = sorted({group for values in sinks.values() for group in values},
+                    key=lambda group: -sinks[workloads[0]].get(group, 0.0))
+    output = power_dir / "power_tree_sinks.csv"
+    with open(output, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["sink", "sinks"] + [f"{workload}_mw" for workload in workloads])
+        for group in groups:
+            writer.writerow([group, sink_counts.get(group, 0)]
+                            + [f"{sinks[workload].get(group, 0.0):.4f}" for workload in workloads])
+    say(f"free-running clk tree and SRAM clock buffers shared out among the sinks by pin capacitance, written to {output}")
+    say(f"  {'sink':44s}{'sinks':>7s}" + "".join(f"{workload:>17s}" for workload in workloads))
+    for group in groups:
+        say(f"  {group:44s}{sink_counts.get(group, 0):7d}"
+            + "".join(f"{sinks[workload].get(group, 0.0):14.3f} mW" for workload in workloads))
+
+
 def judge(arguments, workloads):
     """Write the table of figures and return the list of failures."""
     power_dir = Path(arguments.power_dir)
@@ -595,6 +770,111 @@ def judge(arguments, workloads):
         measured = [row["workload"] for row in table]
         print_breakdown(power_dir, measured, load)
         print_stages(power_dir, measured)
+        print_causes(power_dir, measured, load)
+    return failures
+
+
+# Seeds
+
+def seed_command(arguments, seed):
+    """Return the command that measures one seed in a folder of its own."""
+    command = [sys.executable, os.path.abspath(__file__),
+               "--netlist", arguments.netlist, "--spef", arguments.spef, "--sdc", arguments.sdc,
+               "--power-dir", str(Path(arguments.power_dir) / f"seed_{seed}"), "--seed", str(seed),
+               "--openroad", arguments.openroad, "--threads", str(arguments.threads), "--timeout", str(arguments.timeout),
+               "--idle-bar", str(arguments.idle_bar), "--prach-bar", str(arguments.prach_bar),
+               "--min-annotated", str(arguments.min_annotated), "--max-unknown", str(arguments.max_unknown),
+               "--clock", arguments.clock, "--clock-period", str(arguments.clock_period),
+               "--workloads", *arguments.workloads]
+    if arguments.simulator:
+        command += ["--simulator", arguments.simulator]
+    for flag in ("keep_dumps", "judge_only", "breakdown"):
+        if getattr(arguments, flag):
+            command.append("--" + flag.replace("_", "-"))
+    return command
+
+
+def run_seed(arguments, seed):
+    """Measure one seed, passing its output on with the seed in front, and return its exit code."""
+    seed_dir = Path(arguments.power_dir) / f"seed_{seed}"
+    seed_dir.mkdir(parents=True, exist_ok=True)
+    log_path = seed_dir / "run.log"
+    say(f"seed {seed}: measuring in {seed_dir}, log {log_path}")
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(seed_command(arguments, seed), stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                   text=True)
+        for line in process.stdout:
+            log.write(line)
+            log.flush()
+            say(f"seed {seed}: {line.rstrip()}")
+        process.wait()
+    return process.returncode
+
+
+def run_seeds(arguments):
+    """Measure every seed, up to --jobs side by side, and write one row per seed and workload."""
+    power_dir = Path(arguments.power_dir)
+    failures = []
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        codes = dict(zip(arguments.seeds, pool.map(lambda seed: run_seed(arguments, seed), arguments.seeds)))
+
+    # Gather the figures of each seed
+    rows = []
+    for seed in arguments.seeds:
+        table = power_dir / f"seed_{seed}" / "power_figures.csv"
+        figures = []
+        if table.is_file():
+            with open(table) as stream:
+                figures = [{"seed": seed, **row} for row in csv.DictReader(stream)]
+        rows += figures
+        if codes[seed] != 0 and all(row["verdict"] != "fail" for row in figures):
+            failures.append(f"seed {seed}: the measurement failed with exit {codes[seed]}, see seed_{seed}/run.log")
+        if not figures:
+            failures.append(f"seed {seed}: {table} is missing")
+    if not rows:
+        failures.append("no seed gave figures")
+        return failures
+    output = power_dir / "power_seeds.csv"
+    with open(output, "w", newline="") as stream:
+        writer = csv.DictWriter(stream, fieldnames=list(rows[0]))
+        writer.writeheader()
+        writer.writerows(rows)
+    say(f"figures of {len(arguments.seeds)} seeds written to {output}")
+
+    # Print the spread over the seeds
+    bars = {"idle": arguments.idle_bar, "prach16": arguments.prach_bar, "prach16_strided": arguments.prach_bar}
+    say(f"{'workload':16s}{'seeds':>6s}{'least':>12s}{'most':>12s}{'least':>9s}{'most':>9s}{'bar':>7s}  verdict")
+    for workload in arguments.workloads:
+        measured = [row for row in rows if row["workload"] == workload]
+        if len(measured) < len(arguments.seeds):
+            failures.append(f"{workload}: figures of {len(measured)} of {len(arguments.seeds)} seeds")
+        if not measured:
+            continue
+        totals = [float(row["total_mw"]) for row in measured]
+        ratios = [float(row["ratio_to_load_pct"]) for row in measured]
+        bar = bars.get(workload)
+        verdict = "reference" if bar is None else "pass" if all(row["verdict"] == "pass" for row in measured) else "fail"
+        say(f"{workload:16s}{len(measured):6d}{min(totals):9.3f} mW{max(totals):9.3f} mW{min(ratios):8.1f}%"
+            f"{max(ratios):8.1f}%{'-' if bar is None else f'{bar:g}%':>7s}  {verdict}")
+        for row in measured:
+            if row["verdict"] == "fail":
+                failures.append(f"seed {row['seed']}: {workload} {row['ratio_to_load_pct']}% of the load, over {bar:g}%")
+
+    # Gather the causes of every seed
+    if arguments.breakdown:
+        causes = []
+        for seed in arguments.seeds:
+            table = power_dir / f"seed_{seed}" / "power_causes.csv"
+            if table.is_file():
+                with open(table) as stream:
+                    causes += [{"seed": seed, **row} for row in csv.DictReader(stream)]
+        if causes:
+            output = power_dir / "power_causes.csv"
+            with open(output, "w", newline="") as stream:
+                writer = csv.DictWriter(stream, fieldnames=list(causes[0]))
+                writer.writeheader()
+                writer.writerows(causes)
+            say(f"power by cause of every seed written to {output}")
     return failures
 
 
@@ -618,7 +898,10 @@ def main():
     parser.add_argument("--snapshot", action="store_true", help="copy the netlist and parasitics into the build folder first")
     parser.add_argument("--keep-dumps", action="store_true", help="keep the value change dumps")
     parser.add_argument("--judge-only", action="store_true", help="judge the figures of the last run again")
-    parser.add_argument("--breakdown", action="store_true", help="print power by unit and cell class")
+    parser.add_argument("--breakdown", action="store_true", help="print power by unit, cell class and cause")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the start values and of the bench")
+    parser.add_argument("--seeds", type=int, nargs="+", help="measure each of these seeds in a folder of its own")
+    parser.add_argument("--jobs", type=int, default=1, help="seeds measured side by side")
     arguments = parser.parse_args()
 
     power_dir = Path(arguments.power_dir)
@@ -631,7 +914,9 @@ def main():
         if arguments.snapshot and not arguments.judge_only:
             arguments.netlist = snapshot(arguments.netlist, power_dir)
             arguments.spef = snapshot(arguments.spef, power_dir)
-        if not arguments.judge_only:
+        if arguments.seeds:
+            failures += run_seeds(arguments)
+        elif not arguments.judge_only:
             if not arguments.simulator:
                 raise PowerError("give --simulator")
             say(f"reading {arguments.netlist}")
@@ -641,7 +926,8 @@ def main():
                 simulate(arguments, workload, WORKLOADS[workload], connections)
             if not measure(arguments, arguments.workloads):
                 failures.append("the power analysis failed, see power.log")
-        failures += judge(arguments, arguments.workloads)
+        if not arguments.seeds:
+            failures += judge(arguments, arguments.workloads)
     except (PowerError, OSError, subprocess.SubprocessError) as error:
         failures.append(str(error))
     if failures:
