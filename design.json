@@ -49,7 +49,8 @@
       "+test=ends",
       "+test=windows",
       "+test=resets",
-      "+test=apb"
+      "+test=apb",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

@@ -487,8 +487,12 @@ Requests that meet
 
 The APB access, the pins and the occasion logic all act at ``clk`` edges. A
 value written at an edge is seen by the logic from the next edge, so a decision
-taken at an edge uses the register as it stood before that edge. In the table,
-c\ :sub:`s` is the strobe's edge and c\ :sub:`o` the scheduled open.
+taken at an edge uses the register as it stood before that edge. Counters and
+interrupt causes are updated one edge after the edge at which the occasion
+logic takes their event, so a strobe or an RE sampled at edge c is counted, and
+sets its cause, at edge c + 1. An event that both counts and sets a cause, such
+as an overrun, does both at the same edge. In the table, c\ :sub:`s` is the
+strobe's edge and c\ :sub:`o` the scheduled open.
 
 .. list-table::
    :header-rows: 1
@@ -545,6 +549,11 @@ c\ :sub:`s` is the strobe's edge and c\ :sub:`o` the scheduled open.
      - The clear wins, and the counter reads 0.
    * - An increment of a counter at 0xFFFF
      - The counter stays at 0xFFFF.
+   * - An energy added to a pair whose sum would pass 0xFFFF_FFFF
+     - The sum stays at 0xFFFF_FFFF. No occasion within this specification
+       gets there. A block of n REs adds at most 16,381 n\ :sup:`2`, and the
+       blocks that start in one window of at most 65,535 cycles hold at most
+       5,969 REs at L = 6, so a pair gathers less than 1.2 × 10\ :sup:`9`.
    * - A register read at the edge at which hardware changes it
      - The read returns the value from before the edge.
    * - Result registers read while an occasion's results are written

@@ -895,14 +895,20 @@ def case_ends():
 
 
 # Bank words of the carry-chain occasions, one per block of twelve REs
-# Each word is a multiple of 0x40000 plus one bit, at which the next block's carry starts. The last
-# block carries from bit 0 into bit 21. A stuck term that two blocks pass can add an error and take
-# it away again, so the bits were picked to leave every group term below bit 21 visible in the final
-# word (check_carry_occasions checks it). Twelve REs add at most about 0x46000, so carries through bits
-# 21 to 23 would take some 60 blocks per set.
-CARRY_WORDS = [0x040020, 0x080008, 0x0C0200, 0x100004, 0x140800, 0x180020, 0x1C0001, 0x200000]
+# The words climb to 0x1000000, and the last block carries from bit 0 out of bit 23. A stuck term that two
+# blocks pass can add an error and take it away again, so the low bits of each word were chosen to leave
+# every propagate term of the bank adder's prefix, and nearly every generate term, visible in the final word
+# (check_carry_occasions checks it). Twelve REs add at most about 0x46000, so the climb takes 66 blocks per
+# set.
+CARRY_WORDS = [0x03E2D6, 0x0817FF, 0x0BCE85, 0x0F9E49, 0x137988, 0x179727, 0x1B3D2F, 0x1F168E, 0x22FA22, 0x26EE8E,
+    0x2ABBCF, 0x2E5EFB, 0x327D6C, 0x3644D2, 0x3A2EFE, 0x3E0792, 0x421BA3, 0x45458E, 0x496F36, 0x4D708B, 0x515E20,
+    0x5524DF, 0x5950C1, 0x5D6DFD, 0x61420B, 0x657EE4, 0x6875C2, 0x6C7F48, 0x70412C, 0x74285E, 0x7803FF, 0x7C07F7,
+    0x7FD3DA, 0x83E420, 0x873341, 0x8B22E9, 0x8F03B1, 0x9325D1, 0x976232, 0x9B7C71, 0x9F9C50, 0xA3CF5B, 0xA7FCA9,
+    0xAA8EEA, 0xAE41F6, 0xB1FFB7, 0xB632E3, 0xBA2F7A, 0xBE5638, 0xC249CB, 0xC5C115, 0xC9E640, 0xCDC216, 0xD1CEA9,
+    0xD557FE, 0xD8FBF5, 0xDD0A37, 0xE0C892, 0xE4FAC6, 0xE87FFF, 0xECBA4E, 0xF0000F, 0xF3E057, 0xF8001E, 0xFC1F09,
+    0x1000000]
 CARRY_BEAMS = range(4)
-CARRY_TOP = 21
+CARRY_TOP = 24
 
 
 def carry_setup(builder):
@@ -979,14 +985,26 @@ def carry_occasion(builder, settings):
 
 def bank_sum(word, energy, stuck=None):
     # Follow the bank adder's parallel prefix, with one group term held at 0
+    # A stuck term is (kind, span, bit), kind "g" for a generate and "p" for a propagate term, and span 0 for
+    # the bit's own terms.
     low = word & 0xFFFFFF
     generated = [(low >> bit) & (energy >> bit) & 1 for bit in range(24)]
     propagated = [((low | energy) >> bit) & 1 for bit in range(24)]
+
+    def hold(span, bit):
+        if stuck == ("g", span, bit):
+            generated[bit] = 0
+        if stuck == ("p", span, bit):
+            propagated[bit] = 0
+
+    for bit in range(24):
+        hold(0, bit)
     span = 1
     while span < 24:
         for bit in range(23, span - 1, -1):
             generated[bit] |= propagated[bit] & generated[bit - span]
-            propagated[bit] &= 0 if stuck == (span, bit) else propagated[bit - span]
+            propagated[bit] &= propagated[bit - span]
+            hold(span, bit)
         span *= 2
 
     # Add the carries and saturate
@@ -1010,8 +1028,8 @@ def check_carry_occasions(model):
     run = (1 << (CARRY_TOP + 1)) - 2
     require(previous & 1 and carries & run == run, "carry: last block carries 0x%06x" % carries)
 
-    # Check that each group term below the top bit changes the final word
-    # A group term of span s at bit b is read only where b >= 2s.
+    # Check that each propagate term changes the final word
+    # A propagate term of span s at bit b is read only where b >= 2s.
     energies = carry_energies()
     word = energies[0]
     for energy in energies[1:]:
@@ -1022,10 +1040,28 @@ def check_carry_occasions(model):
         for bit in range(2 * span, CARRY_TOP):
             word = energies[0]
             for energy in energies[1:]:
-                word = bank_sum(word, energy, (span, bit))
+                word = bank_sum(word, energy, ("p", span, bit))
             if word == final:
                 hidden.append((span, bit))
-    require(not hidden, "carry: stuck group terms %s leave the final word" % hidden)
+    require(not hidden, "carry: stuck propagate terms %s leave the final word" % hidden)
+
+    # Check that each generate term that these energies can set changes the final word
+    # The energies stay below 2^19, so a term whose bits all lie at 19 or above never generates. The terms of
+    # spans 4 and 8 at bit 23 are read only by a carry out of bit 23 that starts at bit 8 or above, and the
+    # one carry out of bit 23 here starts at bit 0.
+    require(max(energies) < 1 << 19, "carry: energy 0x%x reaches bit 19" % max(energies))
+    hidden = []
+    for span in (0, 1, 2, 4, 8, 16):
+        for bit in range(span, 24):
+            lowest = bit if span == 0 else max(0, bit - 2 * span + 1)
+            if lowest >= 19 or (span in (4, 8) and bit == 23):
+                continue
+            word = energies[0]
+            for energy in energies[1:]:
+                word = bank_sum(word, energy, ("g", span, bit))
+            if word == final:
+                hidden.append((span, bit))
+    require(not hidden, "carry: stuck generate terms %s leave the final word" % hidden)
 
 
 # Case: timing windows and dropped REs

@@ -49,10 +49,20 @@ cycle. The difference is only in ``scan_mode``, whose function the
 specification leaves open. The scan shift check covers each gate's test pin
 in the netlist.
 
+A run in capture mode (``scan_mode`` high, ``scan_en`` low) does not reach
+mutant 8 either. It was tried for three occasions on the RTL and on a copy with
+the mutant. With every gate open, every result energy read back 0xDEAD_5A5A,
+which is the SRAM model's read data outside a read, the occasions closed on
+their timeout, and both copies gave the same result registers. The
+specification leaves the function of ``scan_mode`` open and cannot define it,
+because it would rest on what the SRAM gives outside a read, so no capture run
+is part of the bench.
+
 Sign-off lists them because its proofs of mutants 21 and 28 ran out of time
 and its proof of mutant 8 treats the clock gate cell as cut out.
 
-One weakness of the bench turned up in the same work. Each case arms a
-watchdog that is never cancelled, so a run far longer than the committed ones
-fails on an earlier case's watchdog (seen at 238 µs). The committed runs end
-well before that.
+One weakness of the bench turned up in the same work. Each case armed a
+watchdog that was never cancelled, so a run far longer than the committed ones
+failed on an earlier case's watchdog (seen at 238 µs). The bench now cancels a
+case's watchdog when the case ends. The counters run goes on for about 1.5 ms
+after its first case and fails at 294 µs without that change.

@@ -130,6 +130,7 @@ module sculptor_bse_tb;
   bit case_finished;
   int checked_count;
   int sync_count;
+  int case_watchdogs;
 
   // Requests to the processes
   bit access_request;
@@ -1139,7 +1140,7 @@ module sculptor_bse_tb;
   // Play and check a case
   task automatic play_and_check(input string name, input int trigger);
     load_case(name);
-    arm_watchdog(3.0 * case_cycles * clock_period_ns + 200000.0);
+    arm_case_watchdog(3.0 * case_cycles * clock_period_ns + 200000.0);
     case_abort = 0;
     case_finished = 0;
     checked_count = 0;
@@ -1150,6 +1151,7 @@ module sculptor_bse_tb;
       check_occasions();
       interrupt_traffic(trigger);
     join
+    disarm_case_watchdog();
     case_abort = 0;
     u_steering.clear();
   endtask
@@ -1959,7 +1961,7 @@ module sculptor_bse_tb;
 
   logic [31:0] written [0:1023];
 
-  // Start the watchdog
+  // Start the run watchdog
   task automatic arm_watchdog(input real limit_ns);
     fork
       begin
@@ -1969,6 +1971,28 @@ module sculptor_bse_tb;
       end
     join_none
   endtask
+
+  // Start a case watchdog
+  // Each arm or disarm moves the count on, so a watchdog whose case has ended does nothing when it wakes.
+  task automatic arm_case_watchdog(input real limit_ns);
+    int armed;
+    case_watchdogs++;
+    armed = case_watchdogs;
+    fork
+      begin
+        #(limit_ns);
+        if (case_watchdogs == armed) begin
+          report($sformatf("watchdog: case %s not finished after %0.0f ns", case_name, limit_ns));
+          finish_run();
+        end
+      end
+    join_none
+  endtask
+
+  // Cancel the case watchdog
+  function automatic void disarm_case_watchdog();
+    case_watchdogs++;
+  endfunction
 
   // Reset at start
   task automatic start_run();
@@ -2473,6 +2497,367 @@ module sculptor_bse_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Counters and causes
+  // ------------------------------------------------------------------
+
+  localparam logic [31:0] COUNTER_FULL = 32'h0000_FFFF;
+  localparam int IDLE_PCLK_CYCLES = 3;
+  localparam int ACCESS_SWEEP_FIRST = 4;
+  localparam int ACCESS_SWEEP_LAST = 40;
+  localparam int EVENT_SWEEP_FIRST = -3;
+  localparam int EVENT_SWEEP_LAST = 1;
+  localparam int OVERRUN_SEARCH_FIRST = -120;
+  localparam int OVERRUN_SEARCH_LAST = 20;
+  localparam int OVERRUN_CHUNK = 4096;
+  localparam int OVERRUN_BLOCK_LIMIT = 160000;
+  localparam int DROPPED_REPORT_EVERY = 16384;
+  localparam int LONGEST_WINDOW = 65535;
+  localparam logic [95:0] PLAIN_RE = 96'h0C8_F38_190_E70_258_DA8_320_CE0;
+
+  int pclk_edges;
+  int access_offset;
+  longint frame_origin;
+
+  // Count clk edges per pclk cycle
+  // The edge checks place pins against pclk edges, so the two periods must divide.
+  task automatic count_pclk_edges();
+    pclk_edges = int'(PCLK_PERIOD_NS / clock_period_ns);
+    if (pclk_edges * clock_period_ns > PCLK_PERIOD_NS + 1.0e-6
+        || pclk_edges * clock_period_ns < PCLK_PERIOD_NS - 1.0e-6)
+      report($sformatf("a clk period of %0.3f ns does not divide the pclk period", clock_period_ns));
+  endtask
+
+  // Drive the pins sampled at one edge
+  task automatic drive_at(input longint at_edge, input logic strobe, input logic valid, input logic last,
+                          input logic sos, input logic [95:0] data);
+    if (edge_count >= at_edge)
+      report($sformatf("pins for edge %0d driven late, at edge %0d", at_edge, edge_count));
+    while (edge_count < at_edge - 1)
+      @(negedge clk);
+    drive_inputs(strobe, valid, last, sos, data);
+    @(negedge clk);
+    pause_inputs();
+  endtask
+
+  // Pick the start of a write
+  // The start is a falling pclk edge after a few idle pclk cycles, so that the previous acknowledge has
+  // fallen and the access edge lies access_offset edges after it.
+  task automatic pick_write_start(output longint start);
+    @(negedge pclk);
+    start = edge_count + IDLE_PCLK_CYCLES * pclk_edges;
+  endtask
+
+  // Write from a falling pclk edge
+  // The caller holds the bus. The write starts at the falling pclk edge at which edge_count is at_edge.
+  task automatic write_from(input longint at_edge, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    int cycles;
+    do
+      @(negedge pclk);
+    while (edge_count < at_edge);
+    if (edge_count != at_edge)
+      report($sformatf("write to 0x%03h started at edge %0d, planned at %0d", address, edge_count, at_edge));
+    bus_transfer(1, address, data, 1, read_data, error, aborted, cycles);
+    if (error || aborted)
+      report($sformatf("timed write to 0x%03h gave PSLVERR %0d, abandoned %0d", address, error, aborted));
+  endtask
+
+  // Find the access edge of a write
+  // CTRL.ENABLE is written from 0 to 1 while a strobe is sampled d edges after the start of the write. The
+  // value from before the access edge decides, so the first strobe taken is sampled one edge after it.
+  task automatic find_access_edge();
+    longint start;
+    logic [31:0] status;
+    int first_taken;
+    first_taken = -1;
+    for (int d = ACCESS_SWEEP_FIRST; d <= ACCESS_SWEEP_LAST; d++) begin
+      u_apb.lock();
+      pick_write_start(start);
+      fork
+        write_from(start, ADDRESS_CTRL, 1);
+        drive_at(start + d, 1, 0, 0, 0, 96'h0);
+      join
+      u_apb.unlock();
+      register_read(ADDRESS_STATUS, status);
+      if (status[1] && first_taken < 0)
+        first_taken = d;
+      else if (!status[1] && first_taken >= 0)
+        report($sformatf("strobe %0d edges after the start of a CTRL write refused, one at %0d taken", d,
+                         first_taken));
+      wait_results();
+      register_write(ADDRESS_CTRL, 0);
+    end
+    if (first_taken <= ACCESS_SWEEP_FIRST)
+      report($sformatf("CTRL write against a strobe: first strobe taken at %0d, the sweep covers %0d to %0d",
+                       first_taken, ACCESS_SWEEP_FIRST, ACCESS_SWEEP_LAST));
+    access_offset = first_taken - 1;
+    $display("[%t] a write started at a falling pclk edge takes effect %0d clk edges later", $realtime,
+             access_offset);
+  endtask
+
+  // Meet a write with an event
+  // Kind 0 writes DROPPED_RE against an RE outside an occasion, kind 1 OVERLAP_COUNT against a refused strobe
+  // and kind 2 a 1 to INT_STATUS.OVERLAP against the same. The event is sampled offset edges after the access
+  // edge and counted or set at the edge after that, so offset -1 meets the write at its own edge.
+  task automatic event_trial(input int kind, input int offset);
+    longint start;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    string label;
+    address = kind == 0 ? ADDRESS_DROPPED_RE : kind == 1 ? ADDRESS_OVERLAP_COUNT : ADDRESS_INT_STATUS;
+    data = kind == 2 ? CAUSE_OVERLAP : $urandom;
+    label = kind == 0 ? "DROPPED_RE cleared" : kind == 1 ? "OVERLAP_COUNT cleared" : "INT_STATUS.OVERLAP cleared";
+
+    // Schedule an open, so that the strobe of the trial is refused
+    if (kind != 0)
+      send_strobe();
+
+    // Write and meet the event
+    u_apb.lock();
+    pick_write_start(start);
+    fork
+      write_from(start, address, data);
+      drive_at(start + access_offset + offset, kind != 0, kind == 0, 0, 0, kind == 0 ? PLAIN_RE : 96'h0);
+    join
+    u_apb.unlock();
+
+    // Compare with the stated order
+    // A cause set at the edge of its clear stays set, and a counter cleared at the edge of its increment reads 0.
+    register_read(address, value);
+    if (kind == 2) begin
+      value = value & CAUSE_OVERLAP;
+      expected = offset >= -1 ? CAUSE_OVERLAP : 0;
+    end else begin
+      expected = offset >= 0 ? 1 : 0;
+    end
+    if (value !== expected)
+      report($sformatf("%s by a write at edge w, event sampled at w + (%0d): reads %0d, expected %0d", label,
+                       offset, value, expected));
+    else
+      $display("[%t] %s by a write at edge w, event sampled at w + (%0d): reads %0d", $realtime, label, offset,
+               value);
+    wait_results();
+  endtask
+
+  // Time an overrun against a write
+  // Two blocks of one RE close one frame apart with every beam enabled, so the second one is dropped. The first
+  // RE is sampled offset edges after the start of the write, always at the same step of the lane frames, so the
+  // overrun reaches the registers a fixed number of edges after that RE.
+  task automatic overrun_trial(input logic [11:0] address, input logic [31:0] data, input int offset,
+                               output logic [31:0] value);
+    longint start;
+    longint first;
+    u_apb.lock();
+    pick_write_start(start);
+    while ((((start + offset - frame_origin) % steps) + steps) % steps != 0
+           || start + offset - setting_delay - 1 <= edge_count + 1)
+      start += pclk_edges;
+    first = start + offset;
+    fork
+      write_from(start, address, data);
+      begin
+        drive_at(first - setting_delay - 1, 1, 0, 0, 0, 96'h0);
+        drive_at(first, 0, 1, 0, 1, PLAIN_RE);
+        drive_at(first + steps, 0, 1, 1, 1, PLAIN_RE);
+      end
+    join
+    u_apb.unlock();
+    wait_results();
+    register_read(address, value);
+  endtask
+
+  // Find where an overrun meets a write
+  // Gives the smallest offset at which the register still shows the overrun after the write.
+  task automatic search_overrun_edge(input logic [11:0] address, input logic [31:0] data, input logic [31:0] mask,
+                                     input string label, output int boundary);
+    int low;
+    int high;
+    int middle;
+    logic [31:0] value;
+    low = OVERRUN_SEARCH_FIRST;
+    high = OVERRUN_SEARCH_LAST;
+    overrun_trial(address, data, low, value);
+    if ((value & mask) != 0)
+      report($sformatf("%s: overrun %0d edges after the write start shows after the write", label, low));
+    overrun_trial(address, data, high, value);
+    if ((value & mask) == 0)
+      report($sformatf("%s: overrun %0d edges after the write start does not show", label, high));
+    while (high - low > 1) begin
+      middle = low + (high - low) / 2;
+      overrun_trial(address, data, middle, value);
+      if (address == ADDRESS_OVERRUN_COUNT && value > 1)
+        report($sformatf("%s: reads %0d after one overrun", label, value));
+      if ((value & mask) != 0)
+        high = middle;
+      else
+        low = middle;
+    end
+    boundary = high;
+    $display("[%t] %s: an overrun shows after the write from a first RE at start + (%0d) on", $realtime, label,
+             boundary);
+  endtask
+
+  // Check overruns that meet a write
+  // The cause and the counter take an overrun at the same edge. A set wins over the clear and a clear over the
+  // increment, so the counter needs an overrun one edge later than the cause to show it.
+  task automatic check_overrun_edges();
+    int cause_boundary;
+    int count_boundary;
+    frame_origin = edge_count;
+    search_overrun_edge(ADDRESS_INT_STATUS, CAUSE_OVERRUN, CAUSE_OVERRUN, "INT_STATUS.OVERRUN cleared",
+                        cause_boundary);
+    search_overrun_edge(ADDRESS_OVERRUN_COUNT, 32'h0, 32'hFFFF, "OVERRUN_COUNT cleared", count_boundary);
+    if (count_boundary != cause_boundary + 1)
+      report($sformatf("a write meets an overrun: the cause shows it from %0d, the counter from %0d, expected %0d",
+                       cause_boundary, count_boundary, cause_boundary + 1));
+  endtask
+
+  // Send REs outside an occasion
+  task automatic send_dropped(input int count);
+    @(negedge clk);
+    for (int n = 1; n <= count; n++) begin
+      drive_inputs(0, 1, 0, 0, PLAIN_RE);
+      @(negedge clk);
+      pause_inputs();
+      repeat (steps - 1) @(negedge clk);
+      if (n % DROPPED_REPORT_EVERY == 0)
+        $display("[%t] %0d REs dropped", $realtime, n);
+    end
+  endtask
+
+  // Saturate DROPPED_RE
+  task automatic saturate_dropped();
+    register_write(ADDRESS_DROPPED_RE, 0);
+    send_dropped(COUNTER_FULL - 1);
+    register_check(ADDRESS_DROPPED_RE, COUNTER_FULL - 1, 32'hFFFF_FFFF, "DROPPED_RE one short of saturation");
+    send_dropped(1);
+    register_check(ADDRESS_DROPPED_RE, COUNTER_FULL, 32'hFFFF_FFFF, "DROPPED_RE saturated");
+    send_dropped(4);
+    register_check(ADDRESS_DROPPED_RE, COUNTER_FULL, 32'hFFFF_FFFF, "DROPPED_RE after four more REs");
+    $display("[%t] DROPPED_RE saturation: done", $realtime);
+  endtask
+
+  // Send blocks of one RE
+  // An occasion closes with re_last a few frames before its timeout, and the next one opens at once.
+  task automatic send_single_blocks(input int count);
+    longint limit;
+    int index;
+    @(negedge clk);
+    for (int n = 0; n < count; n++) begin
+      if (!track_open) begin
+        send_strobe();
+        while (!track_open)
+          @(negedge clk);
+      end
+      index = track_current;
+      limit = occasion_open_edge[index] + WINDOWS * occasion_window_length[index] - 4 * steps;
+      drive_inputs(0, 1, edge_count + 1 >= limit, 1, PLAIN_RE);
+      @(negedge clk);
+      pause_inputs();
+      if (track_open)
+        repeat (steps - 1) @(negedge clk);
+      else
+        wait_results();
+    end
+  endtask
+
+  // Close the occasion of single blocks
+  task automatic close_single_blocks();
+    if (track_open) begin
+      @(negedge clk);
+      drive_inputs(0, 1, 1, 1, PLAIN_RE);
+      @(negedge clk);
+      pause_inputs();
+    end
+    wait_results();
+  endtask
+
+  // Saturate OVERRUN_COUNT
+  // Beam 62 is the last candidate of its bank's engine, which the other lanes of that engine keep busy. Its
+  // lane keeps only beam 62 and the beam of step 0, so it never empties and nearly every block overruns,
+  // where every beam enabled gives two in three. The count is read between bursts of blocks. It must never
+  // fall, must reach 0xFFFF and must stay there while more blocks are dropped, which the OVERRUN cause shows.
+  task automatic saturate_overruns();
+    logic [31:0] count;
+    logic [31:0] previous;
+    int blocks;
+    int burst;
+    int starved;
+    starved = (beam_total - 2) % lanes;
+    setting_enable = 64'hFFFF_FFFF_FFFF_FFFF;
+    for (int b = starved + lanes; b < beam_total - 2; b += lanes)
+      setting_enable[b] = 0;
+    register_write(ADDRESS_BEAM_ENABLE_LO, setting_enable[31:0]);
+    register_write(ADDRESS_BEAM_ENABLE_HI, setting_enable[63:32]);
+    register_write(ADDRESS_COMMIT, 1);
+    register_write(ADDRESS_OVERRUN_COUNT, 0);
+    previous = 0;
+    blocks = 0;
+    while (previous != COUNTER_FULL && blocks < OVERRUN_BLOCK_LIMIT) begin
+      burst = COUNTER_FULL - previous > OVERRUN_CHUNK ? OVERRUN_CHUNK : COUNTER_FULL - previous + 32;
+      send_single_blocks(burst);
+      blocks += burst;
+      register_read(ADDRESS_OVERRUN_COUNT, count);
+      $display("[%t] %0d blocks of one RE: OVERRUN_COUNT %0d", $realtime, blocks, count);
+      if (count < previous || count > COUNTER_FULL)
+        report($sformatf("OVERRUN_COUNT went from %0d to %0d", previous, count));
+      previous = count;
+    end
+    if (previous != COUNTER_FULL)
+      report($sformatf("OVERRUN_COUNT %0d after %0d blocks of one RE", previous, blocks));
+
+    // Drop more blocks at saturation
+    repeat (LATENCY_LIMIT) @(negedge clk);
+    register_write(ADDRESS_INT_STATUS, CAUSE_OVERRUN);
+    send_single_blocks(64);
+    register_check(ADDRESS_INT_STATUS, CAUSE_OVERRUN, CAUSE_OVERRUN, "OVERRUN cause after more blocks");
+    register_check(ADDRESS_OVERRUN_COUNT, COUNTER_FULL, 32'hFFFF_FFFF, "OVERRUN_COUNT after more overruns");
+    close_single_blocks();
+    $display("[%t] OVERRUN_COUNT saturation: done", $realtime);
+  endtask
+
+  // Counters run
+  task automatic run_counters();
+    count_pclk_edges();
+    run_case("idle", TRIGGER_NONE);
+
+    // Stage a long delay and one-cycle windows
+    register_write(ADDRESS_INT_ENABLE, 0);
+    draw_settings(1);
+    setting_delay = 150;
+    setting_window = 1;
+    setting_threshold = 32'hFFFF_FFFF;
+    write_settings();
+    register_write(ADDRESS_CTRL, 1);
+    send_strobe();
+    wait_results();
+    register_write(ADDRESS_CTRL, 0);
+
+    // Check writes that meet events
+    find_access_edge();
+    register_write(ADDRESS_CTRL, 1);
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = EVENT_SWEEP_FIRST; offset <= EVENT_SWEEP_LAST; offset++)
+        event_trial(kind, offset);
+
+    // Start again in step with the testbench's tracker
+    pulse_resets(1, 0, 0, "rst_n after the edge checks");
+    draw_settings(1);
+    setting_delay = 4;
+    setting_window = LONGEST_WINDOW;
+    setting_threshold = 32'hFFFF_FFFF;
+    write_settings();
+    register_write(ADDRESS_CTRL, 1);
+    check_overrun_edges();
+    saturate_overruns();
+    saturate_dropped();
+  endtask
+
+  // ------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------
 
@@ -2502,6 +2887,10 @@ module sculptor_bse_tb;
     case_finished = 0;
     checked_count = 0;
     sync_count = 0;
+    case_watchdogs = 0;
+    pclk_edges = 10;
+    access_offset = 0;
+    frame_origin = 0;
     access_request = 0;
     register_request = 0;
     register_busy = 0;
@@ -2565,7 +2954,7 @@ module sculptor_bse_tb;
     join_none
     $display("[%t] test %s, clk period %0.3f ns, pclk phase %0.3f ns, seed %0d", $realtime, test_name,
              clock_period_ns, pclk_phase_ns, random_seed);
-    arm_watchdog(test_name == "resets" ? 4.0e6 : 2.0e6);
+    arm_watchdog(test_name == "resets" || test_name == "counters" ? 4.0e6 : 2.0e6);
 
     // Run the test
     start_run();
@@ -2573,6 +2962,7 @@ module sculptor_bse_tb;
       "idle": run_idle();
       "resets": run_resets();
       "apb": run_apb();
+      "counters": run_counters();
       default: run_case(test_name, TRIGGER_NONE);
     endcase
     finish_run();
