@@ -83,8 +83,6 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $apb_outputs 100
 set_false_path -hold -from [get_ports rst_n]
 # Bound presetn to half the shift period, like the other ports here. In shift it bypasses its synchroniser and reaches every flop of its domain.
 set_max_delay -ignore_clock_latency -from [get_ports presetn] 5000
-# Give presetn half the shift period inside the block on its way to the APB outputs as well, on top of their budget of the other half
-set_max_delay -ignore_clock_latency -from [get_ports presetn] -to $apb_outputs 10000
 # Drop hold on presetn, which has no clock to hold against
 set_false_path -hold -from [get_ports presetn]
 
