@@ -49,12 +49,14 @@ check repeats its failing run on every use.
 The sign-off mutant run in CI adds 50 drawn faults on every landing. One
 survivor, a group-propagate term of a bank adder's prefix tree, needed a long
 carry chain that no case made. The ``windows`` case now builds each bank word
-through carries into bits 9 to 21 (see ``tests/cases/README.rst``), and that
-mutant is caught. Three survivors remain, and each changes only what a reset or
+through carries up to bit 23 (see ``tests/cases/README.rst``), and that mutant
+is caught. Three survivors remain, and each changes only what a reset or
 the test pin does where no functional run can see it: the reset of a lane's
 emit select, whose input the minimum reset already clears, the reset term of a
 list compare gate, whose register is read only behind a valid bit that the
 reset clears, and the test pin of one clock gate, whose register loads the same
-value whether the gate is open or not. The carry test reaches bit 21 and not
-bit 23, because a block adds at most about 0x46E00, so group terms of bits 21
-to 23 remain untested by it.
+value whether the gate is open or not. The carry test first reached bit 21
+only, because a block adds at most about 0x46E00. It now climbs through 66
+blocks a set to 0x100_0000, so its last block carries from bit 0 out of bit 23.
+Two generate terms of bit 23 (spans 4 and 8) stay unreached, because the climb
+crosses bit 23 once, from bit 0.

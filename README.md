@@ -74,7 +74,7 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make ci` | the test command: bench, coverage, mutants, model checks, four-state check, flow through placement, floorplan, SLVT and utilisation checks, equivalence, the early sign-off run and the scan shift of the placed netlist |
 | `make signoff` | rebuilds the layout to GDS in a clean build folder, runs the sign-off command and then the project's own checks; `SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` |
-| `make bench` | lock, design and the ten bench runs of sign-off |
+| `make bench` | lock, design and the eleven bench runs of sign-off |
 | `make synth`, `make place`, `make final` | synthesis, the layout through detailed placement, and the layout through routing, ECO and GDS, in `build/` |
 | `make scan-shift`, `make scan-shift-broken` | shifts every scan chain of the final netlist, and shows that a broken chain fails |
 | `make power-figures` | power of the load, idle and prach16 workloads on the final netlist, and their ratios |
