@@ -363,7 +363,8 @@ ignored.
    * - 0x048
      - OVERRUN_COUNT
      - RO, any write clears
-     - [15:0] blocks dropped on overrun, saturating
+     - [15:0] blocks dropped on overrun, saturating. A block counts once,
+       however many lanes drop their part of it.
      - 0
    * - 0x050
      - RESULT_INFO

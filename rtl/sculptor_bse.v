@@ -338,8 +338,26 @@ module sculptor_bse #(
         end
     endgenerate
 
+    // Pass one overrun report for each dropped block
+    // Each lane decides at its own first enabled step, so the lanes of one block can report in
+    // different cycles of its emission frame. A lane reports step 0 ten cycles after the broadcast
+    // step 0, so a new frame of reports starts at broadcast step 10 modulo S.
+    localparam [3:0] REPORT_START_STEP = 10 % STEPS;
+
+    wire any_overrun = lane_overrun_pulse != {LANES{1'b0}};
+    wire report_frame_start = (bc_step == REPORT_START_STEP);
+    reg  overrun_reported;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            overrun_reported <= 1'b0;
+        end else begin
+            overrun_reported <= (overrun_reported & ~report_frame_start) | any_overrun;
+        end
+    end
+
     // Lanes run in lockstep, so any lane's overrun carries the tag of all
-    assign overrun_pulse = lane_overrun_pulse != {LANES{1'b0}};
+    assign overrun_pulse = any_overrun & ~(overrun_reported & ~report_frame_start);
     assign overrun_tag = (lane_overrun_pulse & lane_overrun_tag) != {LANES{1'b0}};
 
     // Accumulator banks

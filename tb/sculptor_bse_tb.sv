@@ -1904,7 +1904,8 @@ module sculptor_bse_tb;
 
   // Check an own occasion
   // Gives the time of the steering edge, or 0 without a pulse.
-  task automatic check_own_result(input int index, output realtime pulse_time, input string label);
+  task automatic check_own_result(input int index, output realtime pulse_time, input string label,
+                                  input bit overrun = 0);
     logic [63:0] pulse;
     longint deadline;
     longint latency;
@@ -1941,7 +1942,7 @@ module sculptor_bse_tb;
       u_steering.clear();
     end
     register_check(ADDRESS_RESULT_INFO,
-                   {23'h0, occasion_tag[index], 2'b00, occasion_timeout[index], 1'b0, 1'b0, 3'(result_count)},
+                   {23'h0, occasion_tag[index], 2'b00, occasion_timeout[index], overrun, 1'b0, 3'(result_count)},
                    32'hFFFF_FFFF, label);
     for (int k = 0; k < 4; k++) begin
       register_check(ADDRESS_RESULT_PAIR + 8 * k, {20'h0, 4'(result_window[k]), 2'b00, 6'(result_beam[k])},
@@ -2820,6 +2821,65 @@ module sculptor_bse_tb;
     $display("[%t] OVERRUN_COUNT saturation: done", $realtime);
   endtask
 
+  // Count a block that every lane drops
+  // The second RE starts a block and ends the occasion, so two blocks of one RE are emitted a frame
+  // apart and every lane drops its part of the second. A lane decides at its first enabled step, so
+  // an enable cleared at step 0 moves the decisions of some lanes to a later cycle than the others,
+  // and the block must still count once. Every beam has the same codebook entry and both REs restart
+  // the sequence, so a lane that kept its part would double the energy of its beams, put one of them
+  // first and fail the result check.
+  task automatic check_dropped_block_count();
+    logic [63:0] enables [0:2];
+    realtime pulse_time;
+    int index;
+    string label;
+    enables[0] = 64'hFFFF_FFFF_FFFF_FFFD;
+    enables[1] = 64'hFFFF_FFFF_FFFF_FF83;
+    enables[2] = 64'hFFFF_FFFF_FFFF_FFFF;
+
+    // Stage equal beams and a zero threshold
+    draw_settings(1);
+    setting_delay = 4;
+    setting_window = LONGEST_WINDOW;
+    for (int b = 0; b < beam_total; b++)
+      setting_codebook[b] = 0;
+    write_settings();
+    register_write(ADDRESS_CTRL, 1);
+
+    for (int i = 0; i < 3; i++) begin
+      label = $sformatf("BEAM_ENABLE %h, second block dropped", enables[i]);
+      setting_enable = enables[i];
+      register_write(ADDRESS_BEAM_ENABLE_LO, setting_enable[31:0]);
+      register_write(ADDRESS_BEAM_ENABLE_HI, setting_enable[63:32]);
+      register_write(ADDRESS_COMMIT, 1);
+      register_write(ADDRESS_OVERRUN_COUNT, 0);
+      register_write(ADDRESS_INT_STATUS, 32'hF);
+
+      // Send two blocks of one RE a frame apart
+      plan_count = 2;
+      plan_blocks = 1;
+      plan_last = 1;
+      for (int n = 0; n < plan_count; n++) begin
+        plan_offset[n] = n * steps;
+        plan_first[n] = 1;
+        plan_window[n] = 0;
+        plan_data[n] = PLAIN_RE;
+      end
+      send_occasion(index);
+
+      // Expect the first block alone
+      plan_count = 1;
+      plan_results();
+      if (result_count != 4)
+        report($sformatf("%s: %0d pairs above a zero threshold, so kept blocks would not show", label,
+                         result_count));
+      check_own_result(index, pulse_time, label, 1);
+      register_check(ADDRESS_OVERRUN_COUNT, 1, 32'hFFFF_FFFF, label);
+      register_check(ADDRESS_INT_STATUS, CAUSE_RESULT | CAUSE_OVERRUN, 32'hFFFF_FFFF, label);
+    end
+    $display("[%t] one count for a block that every lane drops: done", $realtime);
+  endtask
+
   // Counters run
   task automatic run_counters();
     count_pclk_edges();
@@ -2846,6 +2906,9 @@ module sculptor_bse_tb;
 
     // Start again in step with the testbench's tracker
     pulse_resets(1, 0, 0, "rst_n after the edge checks");
+    check_dropped_block_count();
+
+    // Stage every beam and an unreachable threshold
     draw_settings(1);
     setting_delay = 4;
     setting_window = LONGEST_WINDOW;
