@@ -6,7 +6,8 @@ work, by working concrete cases through it step by step: ordinary occasions,
 limits and errors, mode changes, and the area, timing and power budgets. Each
 row below is a case that failed, with its severity, the change made to the plan
 (or the reason for none) and the test or run that covers it. Two later cases,
-from trial synthesis and from the sign-off checks, are listed at the end. The
+from trial synthesis, the sign-off checks and the closure of the layout, are
+listed at the end. The
 *Sculptor-BSE specification* already contains every fix.
 
 A high severity means wrong results, a lost occasion or a missed target. A
@@ -272,7 +273,9 @@ These cases came up once the design was built, after the two reviews.
        among the pending sign-off items, and the specification says so in its
        section on the lane count.
      - ``+test=workload``, which prints ``re_interval_cycles`` (11 at L = 6).
-       The trial synthesis records in the runs table.
+       The trial synthesis records in the runs table. The locked limits were
+       later revised to at most 11 cycles, ceil(64/6), and the goal passes
+       from run 16 on.
    * - I2
      - medium
      - The scan bypass of each reset synchroniser was written as a
@@ -298,3 +301,74 @@ These cases came up once the design was built, after the two reviews.
        prach16 to 39.8% on the same layout flow.
      - ``make power-figures`` on the final netlist with extracted parasitics,
        and ``runs/power_ratios.rst``.
+   * - I4
+     - medium
+     - The floorplan step sized the core from the area of whatever netlist it
+       read, so any netlist after the RTL freeze would have moved the outline
+       that the limits and the chip plan hold.
+     - The core is a set figure, 211.140 µm by 132.030 µm with 2.16 µm margins,
+       derived once in the specification (section Floorplan) from the frozen
+       netlist. The floorplan prints the utilization that the current netlist
+       gives in it.
+     - The floorplan check in CI (core size, margins and ratio), and the
+       sign-off goal on ``die_area_um2`` (29,378 µm² from run 16 on).
+   * - I5
+     - low
+     - The clock tree and ECO scripts passed options that OpenROAD's commands
+       do not have (``clock_tree_synthesis -max_skew -no_gate_clones``,
+       ``repair_timing -few_cells -skip_cell_moves -hold_missed_only
+       -hold_beyond``), so the scripts did not read as plain OpenROAD.
+     - The layout scripts take those options by step from an options file of
+       the layout tool in ``tools/``, which the layout rules hand to them, and
+       run without it in plain OpenROAD.
+     - Run 16 rebuilt the frozen RTL with the moved options and gave run 14's
+       figures exactly (setup +29.3 ps, hold +0.8 ps, 13,136 µm² of cells,
+       489,104 µm of wire).
+   * - I6
+     - high
+     - Hold at FF was +0.8 ps into a bank SRAM's data pin (run 14), on an SRAM
+       view that is typical-only and derated by 10%. A chip's flat timing reads
+       hold inside the block a few picoseconds worse, so the block needs its
+       own margin. The ECO repaired only endpoints under 2 ps, and its
+       extraction read the SRAM data pins, whose wires run side by side down
+       the channels, up to 2.8 ps better than sign-off's.
+     - Sign-off must leave 5 ps of hold in both modes at every corner and
+       20 ps of setup at SS (specification, section Timing margins). The ECO
+       repairs every endpoint under 8 ps: the 5 ps, the 2.8 ps difference and a
+       rounding.
+     - Sign-off's slack check in runs 17 and 18 (``runs/closure.rst``).
+   * - I7
+     - medium
+     - prach16 was 39.8% of the load against a bar of 40%, measured on one bench
+       seed. The free-running tree, 1.25 mW in every workload, still drove the
+       eight SRAM clock pins (0.14 mW) and 138 rarely open gates.
+     - Each SRAM is clocked through a gate opened by its request, inside the
+       SRAM wrapper. Group gates over each bank's gates were tried and taken out
+       again, because the nested gates grew the clock tree and cost setup. The
+       power figures run on seeds 1 to 3 and give their spread.
+     - ``make power-figures`` on seeds 1 to 3 (``runs/closure.rst``).
+   * - I8
+     - low
+     - The shift constraints cut the paths from the APB inputs to the APB
+       outputs inside ``pclk`` with a false path that had no proof or
+       assertion behind it.
+     - The shift protocol holds the APB idle, so the shift constraints state
+       ``psel`` at 0 by case analysis (specification, section Modes). That
+       blocks the only such paths, through the access phase to ``pready`` and
+       ``pslverr``.
+     - Sign-off's shift mode timing, and the scan shift bench, which holds
+       ``psel`` at 0 while the chains shift.
+   * - I9
+     - medium
+     - OVERRUN_COUNT counted a dropped block once for each cycle in which one
+       of its lanes dropped its part. Each lane decides at its own first
+       enabled step, so with beam 1 disabled (BEAM_ENABLE
+       0xFFFF_FFFF_FFFF_FFFD) lane 1 decided a cycle after the others, and one
+       dropped block counted 2. The bench gap work found it with a case that
+       the bench had not held.
+     - The top passes only the first lane report of each emission frame. A
+       lane reports step 0 ten cycles after the broadcast step 0, so a frame of
+       reports starts at broadcast step 10 modulo S.
+     - ``+test=counters``: one dropped block with BEAM_ENABLE
+       0xFFFF_FFFF_FFFF_FFFD, 0xFFFF_FFFF_FFFF_FF83 and all ones must count 1
+       and set the occasion's OVERRUN flag. It failed on the old RTL.
