@@ -10,9 +10,8 @@ feed its supplies and clocks, and time it from its views. The function of every
 port is given in *Sculptor-BSE interface*, and the design in *Sculptor-BSE
 specification*.
 
-The figures below come from two runs. Run 16 is the sign-off pass whose static
-drop is quoted, and run 17 is the layout from which the views, the clock figures
-and the scan chains were taken.
+The figures below come from run 18, the sign-off pass of the final layout
+(*runs/closure.rst*), whose views are the ones committed in ``views/``.
 
 Views
 -----
@@ -67,7 +66,8 @@ corner nor the driver of the clock pin can enter the model. The parasitics come
 from the layout's own extraction of its final stage. The platform has one set of
 extraction rules, so the three SPEF files are the same. Sign-off extracts the
 same layout again with its own tool, and on those parasitics the port figures
-differ from the views by up to 6.4 ps (run 17).
+differed from the views by up to 6.4 ps (RE hold at SS) on a trial layout of the
+closure.
 
 The setup and hold arcs of the Liberty views already contain the block's 5% cell
 and wire derates. The clock-to-output arcs are nominal and take the derates of
@@ -157,10 +157,10 @@ within what the block leaves.
      - Value
    * - Limit per rail
      - 2% (14.0 mV)
-   * - Block's own worst drop, run 16
-     - 1.00% (7.0 mV)
+   * - Block's own worst drop, run 18
+     - 0.70% (4.9 mV) on ``VDD``, 3.5 mV on ``VSS``
    * - Left for the chip's grid up to the M9 straps
-     - 1.00% (7.0 mV)
+     - 1.30% (9.1 mV)
 
 The block's drop takes each SRAM as 2 mW, because the SRAM model has no power
 data, so the figure is an estimate.
@@ -170,7 +170,7 @@ Clocks and resets
 
 Balance your clock to the mean arrival at the block's registers, because the
 port budgets count from that mean. The figures below come from ``make
-clock-report`` on the layout of run 17, with each clock pin driven by
+clock-report`` on the layout of run 18, with each clock pin driven by
 ``BUFx4_ASAP7_75t_L`` as the constraints model your driver, and each arrival
 taken midway between its early and late derated values. The Liberty views give
 the latency from the clock pin alone, as a function of its slew, in the
@@ -185,20 +185,20 @@ the latency from the clock pin alone, as a function of its slew, in the
      - ``clk`` registers, latest (ps)
      - ``pclk`` registers, mean (ps)
    * - SS
-     - 262.7
-     - 277.7
-     - 291.3
-     - 101.9
+     - 263.5
+     - 277.8
+     - 293.9
+     - 148.9
    * - TT
-     - 197.6
-     - 207.8
-     - 216.7
-     - 74.1
+     - 196.1
+     - 207.7
+     - 221.7
+     - 109.8
    * - FF
-     - 159.1
-     - 168.5
-     - 174.7
-     - 58.5
+     - 157.8
+     - 168.1
+     - 180.8
+     - 87.4
 
 Sign-off leaves at least 5 ps of hold slack inside the block at SS, TT and FF,
 in both modes (*Sculptor-BSE specification*, section Timing margins). That margin
@@ -252,7 +252,7 @@ clock pin, and an output's are its clock-to-output delays. Each figure is that
 of the worst port in its group, and the difference is the largest between the
 view and flat figures of any one port. ``make views-check`` writes this table
 to ``build/view_check/view_timing.txt`` and fails if a port differs by more than
-3 ps. The figures are of run 17.
+3 ps. The figures are of run 18.
 
 .. list-table::
    :header-rows: 1
@@ -270,147 +270,147 @@ to ``build/view_check/view_timing.txt`` and fails if a port differs by more than
    * - RE input
      - ``clk``
      - setup
-     - 42.8
-     - 42.8
+     - 79.7
+     - 79.7
      - +0.0
-     - 17.0
-     - 17.0
+     - 37.7
+     - 37.7
      - +0.0
    * - RE input
      - ``clk``
      - hold
-     - 204.5
-     - 204.5
+     - 205.1
+     - 205.1
      - +0.0
-     - 129.9
-     - 129.9
+     - 122.3
+     - 122.3
      - +0.0
    * - ``fwd_in``
      - ``clk``
      - setup
-     - −76.8
-     - −76.8
+     - −87.2
+     - −87.2
      - +0.0
-     - −67.7
-     - −67.7
+     - −70.6
+     - −70.6
      - −0.0
    * - ``fwd_in``
      - ``clk``
      - hold
-     - 187.1
-     - 187.1
+     - 189.3
+     - 189.3
      - +0.0
-     - 126.3
-     - 126.3
+     - 126.2
+     - 126.2
      - +0.0
    * - ``fwd_out``
      - ``clk``
      - clock to output, max
-     - 432.3
-     - 431.8
+     - 422.3
+     - 421.9
      - +0.5
-     - 248.7
-     - 248.5
+     - 241.8
+     - 241.6
      - +0.3
    * - ``fwd_out``
      - ``clk``
      - clock to output, min
-     - 339.9
-     - 339.9
-     - −0.2
-     - 201.2
-     - 201.3
-     - −0.2
-   * - ``slot_strobe``
-     - ``clk``
-     - setup
-     - 84.6
-     - 84.6
-     - +0.0
-     - 27.7
-     - 27.7
-     - +0.0
-   * - ``slot_strobe``
-     - ``clk``
-     - hold
-     - 196.5
-     - 196.5
-     - +0.0
-     - 128.3
-     - 128.3
-     - +0.0
-   * - steering
-     - ``clk``
-     - clock to output, max
-     - 470.3
-     - 469.9
-     - +0.6
-     - 269.6
-     - 269.4
-     - +0.3
-   * - steering
-     - ``clk``
-     - clock to output, min
-     - 374.7
-     - 374.8
-     - −0.4
-     - 220.3
-     - 220.4
-     - −0.2
-   * - APB inputs
-     - ``pclk``
-     - setup
-     - 150.8
-     - 150.8
-     - +0.0
-     - 80.0
-     - 80.0
-     - +0.0
-   * - APB inputs
-     - ``pclk``
-     - hold
-     - 39.5
-     - 39.5
-     - +0.0
-     - 30.2
-     - 30.2
-     - +0.0
-   * - APB outputs
-     - ``pclk``
-     - clock to output, max
-     - 338.4
-     - 338.1
-     - +0.3
-     - 192.0
-     - 191.9
-     - +0.2
-   * - APB outputs
-     - ``pclk``
-     - clock to output, min
-     - 68.9
-     - 69.0
-     - −0.0
-     - 41.7
-     - 41.8
-     - −0.0
-   * - ``irq``
-     - ``pclk``
-     - clock to output, max
-     - 215.8
-     - 215.7
-     - +0.1
-     - 118.2
-     - 118.2
-     - +0.1
-   * - ``irq``
-     - ``pclk``
-     - clock to output, min
-     - 186.7
-     - 186.7
+     - 342.5
+     - 342.5
      - −0.1
-     - 102.8
-     - 102.8
-     - −0.0
+     - 199.7
+     - 199.7
+     - −0.2
+   * - ``slot_strobe``
+     - ``clk``
+     - setup
+     - 41.2
+     - 41.2
+     - +0.0
+     - 18.7
+     - 18.7
+     - +0.0
+   * - ``slot_strobe``
+     - ``clk``
+     - hold
+     - 199.7
+     - 199.7
+     - +0.0
+     - 125.2
+     - 125.2
+     - +0.0
+   * - steering
+     - ``clk``
+     - clock to output, max
+     - 493.6
+     - 493.4
+     - +0.5
+     - 282.4
+     - 282.2
+     - +0.4
+   * - steering
+     - ``clk``
+     - clock to output, min
+     - 356.8
+     - 356.8
+     - −0.3
+     - 207.0
+     - 207.1
+     - −0.2
+   * - APB inputs
+     - ``pclk``
+     - setup
+     - 109.3
+     - 109.2
+     - +0.1
+     - 56.5
+     - 56.5
+     - +0.0
+   * - APB inputs
+     - ``pclk``
+     - hold
+     - 84.7
+     - 84.7
+     - +0.0
+     - 59.2
+     - 59.2
+     - +0.0
+   * - APB outputs
+     - ``pclk``
+     - clock to output, max
+     - 474.7
+     - 474.3
+     - +0.4
+     - 264.9
+     - 264.6
+     - +0.3
+   * - APB outputs
+     - ``pclk``
+     - clock to output, min
+     - 72.2
+     - 72.3
+     - −0.2
+     - 44.3
+     - 44.3
+     - −0.1
+   * - ``irq``
+     - ``pclk``
+     - clock to output, max
+     - 256.3
+     - 256.0
+     - +0.3
+     - 142.4
+     - 142.3
+     - +0.1
+   * - ``irq``
+     - ``pclk``
+     - clock to output, min
+     - 219.0
+     - 219.0
+     - −0.1
+     - 123.2
+     - 123.2
+     - −0.1
 
 The RE input takes ``re_valid``, ``re_sos``, ``re_last`` and ``re_data``, and
 the APB inputs and outputs take every APB port. ``paddr[1:0]`` reach no
@@ -431,7 +431,7 @@ The six flops of the reset synchronisers are not scanned.
 
    * - Chains
      - Clock
-     - Flops in each, run 17
+     - Flops in each, run 18
    * - 0 to 14
      - ``clk``
      - 1,253 or 1,254
