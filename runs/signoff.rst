@@ -3,8 +3,8 @@ Sign-off passes
 
 ``make signoff`` rebuilds the layout from synthesis to GDS in a clean build
 folder, runs the sign-off command on it with both modes at every corner, and
-then runs the project's own checks (``scripts/signoff_steps.sh``). Three such
-passes were made.
+then runs the project's own checks (``scripts/signoff_steps.sh``). Runs 9, 10,
+14 and 15 came before the revised limits, and runs 16 to 18 after them.
 
 Run 9 (``066cd78``)
 -------------------
@@ -143,3 +143,140 @@ The tightest margins are hold into the SRAM data pins at FF (+0.8 ps) and the
 prach16 ratio (0.2 points). The SRAM's Liberty has one typical view, which the
 constraints derate by 10% at every corner, so the hold figure into it is an
 estimate.
+
+Run 16 (``feaa70a``, frozen RTL, revised limits)
+------------------------------------------------
+
+The pass rebuilt the frozen RTL of ``fa507e2`` after the layout tool's own
+options moved into ``tools/``, in a clean clone with an empty HOME. The layout
+came out as in run 14, netlist for netlist, and with the revised limits the
+verdict was SIGNOFF PASS with 29 checks passed. The project's own checks all
+passed.
+
+Run 17 (``7314b45``)
+--------------------
+
+The first pass with the SRAM clock gates and the ECO's 8 ps hold target ended
+SIGNOFF FAIL on two checks, both of which were fixed before run 18.
+
+.. code-block:: text
+
+   FAIL  rebuilt      0 of 4 items passed, 2 s
+         fail views/sculptor_bse.lef: differs from build/views/sculptor_bse.lef
+   FAIL  exceptions   2 of 3 items passed, 1073 s
+         fail paths: 1 of 23 exceptions match no path in any mode: set_max_delay at constraints/shift.sdc:87
+
+The committed views came from an earlier trial layout, and the shift bound
+from ``presetn`` to the APB outputs had lost its only path when ``psel`` was
+held at 0. Every timing check passed (setup +40.3 ps, hold +6.1 ps at FF).
+
+Run 18 (``60c57d9``, final)
+---------------------------
+
+The pass ran on the final RTL (freeze ``eccd6b6``) in a clean clone with an
+empty HOME, with ``--record``, and gave SIGNOFF PASS. The figures it wrote are
+committed in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  slack        42 of 42 items passed, 209 s
+   PASS  lvs          7 of 7 items passed, 245 s
+   PASS  bench        15 of 15 items passed, 510 s
+   PASS  exceptions   3 of 3 items passed, 956 s
+   PASS  ir           2 of 2 items passed, 1062 s
+   PASS  drc          3 of 3 items passed, 1103 s
+   PASS  mutants      2 of 2 items passed, 1360 s
+   PASS  gatesim      22 of 22 items passed, 1778 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sculptor_bse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The project's own checks all passed, and the whole pass took 57 minutes, of
+which the sign-off command took 30 and the power figures on three seeds 23.
+
+.. code-block:: text
+
+   PASS  layout
+   PASS  views
+   PASS  signoff
+   PASS  equivalence
+   PASS  scan_shift
+   PASS  four_state
+   PASS  utilisation
+   PASS  slvt_share
+   PASS  clock_report
+   PASS  power_ratios
+   10 passed, 0 open, 0 failed
+
+Worst paths of run 18
+~~~~~~~~~~~~~~~~~~~~~
+
+The worst path of each check in each mode and corner, from sign-off's
+reports, with extracted parasitics and 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Worst setup path
+     - Hold (ps)
+     - Worst hold path
+   * - func, SS
+     - +32.7
+     - read data of bank 1, set A's SRAM to its own write data (``rd_out[0]`` to ``wd_in[25]``)
+     - +12.8
+     - lane 4 ``summed_step[3]`` to the scan input of ``square_q[2]``
+   * - func, TT
+     - +216.3
+     - the same as at SS
+     - +11.3
+     - the same as at SS
+   * - func, FF
+     - +299.8
+     - ``re_valid`` to the enable of the derotation's input gate
+     - +5.6
+     - bank 0, set A's ``held_write_data[11]`` to its SRAM's ``wd_in[11]``
+   * - shift, SS
+     - +863.5
+     - APB bridge ``request`` to its synchroniser in the ``clk`` domain
+     - +12.8
+     - the same as in func
+   * - shift, TT
+     - +907.1
+     - the same as at SS
+     - +11.3
+     - the same as in func
+   * - shift, FF
+     - +930.4
+     - the same as at SS
+     - +5.6
+     - the same as in func
+
+Other figures of run 18
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells synthesized, placed, cell area, utilisation
+     - 67,931, 78,230, 13,265 µm², 58.0%
+   * - Signal wire length, vias
+     - 487,641 µm, 771,869
+   * - Router violations, deck markers beyond the stock classes
+     - 0, 0 (62 of 308 windows of 10 µm checked)
+   * - Static drop on VDD, VSS
+     - 0.70% (4.9 mV), 3.5 mV
+   * - Clock skew, latency, clock-pin slew (sign-off)
+     - 30.3 ps, 278 ps, 30.2 ps
+   * - Port registers from the mean arrival (sign-off)
+     - 6.1 ps
+   * - Largest slew in the clk tree at TT (clock report)
+     - 45.1 ps
+   * - SLVT share
+     - 5.57% of cells
+   * - Coverage, mutants
+     - 100% of lines, 99.7% of branches; 27 of 30, 20 of 20 in control
