@@ -18,6 +18,11 @@ POWER_SEED ?= 1
 POWER_SEEDS ?=
 POWER_JOBS ?= 1
 
+# Activity handed over with the views
+# The SAIF of the load, idle and prach16 windows of POWER_SEED, with the figures that name each window and seed.
+POWER_VIEWS_DIR ?= build/views/activity
+POWER_SEED_DIR = $(if $(strip $(POWER_SEEDS)),$(POWER_DIR)/seed_$(POWER_SEED),$(POWER_DIR))
+
 .PHONY: power-figures
 
 # Simulate the four workloads with Poppy and measure them
@@ -26,3 +31,6 @@ power-figures:
 		--sdc $(POWER_SDC) --power-dir $(POWER_DIR) --simulator tools/simulate_power.sh \
 		--threads $(POWER_THREADS) --snapshot --breakdown --seed $(POWER_SEED) \
 		$(if $(strip $(POWER_SEEDS)),--seeds $(POWER_SEEDS) --jobs $(POWER_JOBS)) $(POWER_OPTIONS)
+	@mkdir -p $(POWER_VIEWS_DIR)
+	cp $(foreach workload,load idle prach16,$(POWER_SEED_DIR)/$(workload).saif) $(POWER_SEED_DIR)/power_figures.csv \
+		$(POWER_VIEWS_DIR)/
