@@ -39,6 +39,10 @@ copies in ``views/`` always belong to the signed-off layout.
      - routed netlist, without taps and fillers
    * - ``sculptor_bse.gds``
      - layout, in which each SRAM is an empty cell
+   * - ``activity/load.saif``, ``idle.saif``, ``prach16.saif``
+     - activity of the three power figures, written by ``make power-figures``
+       after sign-off, for bench seed 1 over the window that
+       ``activity/power_figures.csv`` gives with each figure
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +168,36 @@ within what the block leaves.
 
 The block's drop takes each SRAM as 2 mW, because the SRAM model has no power
 data, so the figure is an estimate.
+
+Power
+-----
+
+The power figures are at TT on sign-off's extraction, with the activity of the
+bench's workloads on the routed netlist. They leave out the SRAMs, whose model
+has no power data, and give the forward pipe apart, because its power follows
+the traffic of the forward bus rather than the block's function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Standard cells, run 18
+     - Share of the load
+   * - load, 64 beams sustained
+     - 18.833 mW
+     - 100%
+   * - idle
+     - 2.105 mW
+     - 11.2%
+   * - prach16, 16 beams
+     - 7.482 mW
+     - 39.7%
+   * - forward pipe, in every workload
+     - 3.34 mW
+     - apart
+
+Seeds 1 to 3 gave the same figures to 0.001 mW. The SAIF behind the load, idle
+and prach16 figures is in ``build/views/activity`` after ``make signoff``.
 
 Clocks and resets
 -----------------
