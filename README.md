@@ -73,6 +73,26 @@ review I7 and I9). Every register loads the same values as before the SRAM gates
 `fa507e2`: 12,243.0 µm² of cells after the scan swap and 2,809.0 µm² of SRAMs at 54% and 1.6:1 give a core of
 211.140 x 132.030 µm (27,876.8 µm²) and, with 2.16 µm margins, a die of 215.460 x 136.350 µm (29,378 µm²).
 
+## Release 1.0
+
+Release 1.0 hands the signed-off block to chip integration. It holds:
+
+- the RTL in `rtl/` (freeze `eccd6b6`) and the `func` and `shift` constraints in `constraints/`
+- the LEF and the Liberty views at SS, TT and FF in `views/`, which sign-off holds equal to the ones rebuilt from the
+  layout; `make views` and `make signoff` write the GDS, routed netlist, SPEF, SDC per mode and the power activity
+- the specification, interface, integration notes and design review in `doc/`
+- the flow and checks that rebuild and sign off the layout (`make signoff`), and the run records in `runs/`
+
+Known limits of the release:
+
+- The SRAM's timing view is typical-only, derated by 10% at every corner, so setup and hold on SRAM paths are
+  estimates. The SRAM has no power data, so the static drop takes each SRAM at 2 mW, and the power figures leave the
+  SRAMs out.
+- Antennas are not judged, because the kit has no antenna rules.
+- The deck checks 62 of the die's 308 windows of 10 µm.
+- There are no ATPG patterns. The scan check shifts every chain and checks every flop, but no capture.
+- prach16 is 39.7% of the load against a bar of 40%, above the closure's aim of 38.5%, and hold at FF is +5.6 ps.
+
 ## Using the repository
 
 You need the sign-off command `signoff`, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, Verilator,
