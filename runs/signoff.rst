@@ -280,3 +280,29 @@ Other figures of run 18
      - 5.57% of cells
    * - Coverage, mutants
      - 100% of lines, 99.7% of branches; 27 of 30, 20 of 20 in control
+
+Run 19 (``7b4e555``, release 1.0)
+---------------------------------
+
+The release commit adds only records and documents to ``60c57d9``. The pass
+ran ``make signoff`` on it in a clean clone with an empty HOME, with
+``signoff run --release``, and rebuilt the same layout netlist for netlist. The
+sign-off command gave SIGNOFF PASS with 30 checks passed and nothing open. The
+record check compared the figures with ``runs/signoff.csv`` of run 18 and
+passed, and the rebuilt views equalled the committed ones. Every check of the
+project's own passed, with the same timing and power figures as run 18. The
+whole pass took 59 minutes, of which the sign-off command took 30 and the power
+figures on three seeds 24. CI (``.ci/run``) passed on the same commit with an
+empty HOME: 12 passed, 0 failed, in 9.7 minutes.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  slack        42 of 42 items passed, 410 s
+   PASS  drc          3 of 3 items passed, 1560 s
+   PASS  gatesim      22 of 22 items passed, 1745 s
+   PASS  mutants      2 of 2 items passed, 1784 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sculptor_bse: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   10 passed, 0 open, 0 failed

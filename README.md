@@ -11,7 +11,9 @@ block is hardened flat in ASAP7 at 1.0 GHz with six beam lanes and eight 256x32 
 The RTL is frozen at `eccd6b6`. On `60c57d9`, `make signoff` (run 18) rebuilt the layout to GDS from a clean clone
 with an empty HOME, and the sign-off command gave **SIGNOFF PASS** with 29 checks passed and nothing open. Every check
 of the project's own passed as well. The block is signed off at that commit, and `signoff/pending` is empty. The
-closure from run 14 to run 18 is written up in [runs/closure.rst](runs/closure.rst).
+closure from run 14 to run 18 is written up in [runs/closure.rst](runs/closure.rst). Release 1.0 is `7b4e555`, which
+adds only records and documents to `60c57d9`. On it, `make signoff` with `signoff run --release` (run 19) gave SIGNOFF
+PASS with 30 checks passed, the record check among them, and the same figures, and CI passed.
 
 ## Targets and results
 
@@ -69,13 +71,15 @@ every 11 cycles, which the revised goal holds.
 
 The RTL was frozen at `fa507e2` after the first power changes, and the freeze moved to `eccd6b6` for two changes of the
 closure: the SRAM clock gates, from the power breakdown, and the overrun count fix, from the bench gap work (design
-review I7 and I9). Every register loads the same values as before the SRAM gates. The outline stays the one frozen with
+review I7 and I9). The SRAM gates leave every register's value as it was, and the overrun fix changes OVERRUN_COUNT
+only where it counted a block twice. The outline stays the one frozen with
 `fa507e2`: 12,243.0 µm² of cells after the scan swap and 2,809.0 µm² of SRAMs at 54% and 1.6:1 give a core of
 211.140 x 132.030 µm (27,876.8 µm²) and, with 2.16 µm margins, a die of 215.460 x 136.350 µm (29,378 µm²).
 
 ## Release 1.0
 
-Release 1.0 hands the signed-off block to chip integration. It holds:
+Release 1.0 is commit `7b4e555` and hands the signed-off block to chip integration. Its release run is run 19
+([runs/signoff.rst](runs/signoff.rst)). It holds:
 
 - the RTL in `rtl/` (freeze `eccd6b6`) and the `func` and `shift` constraints in `constraints/`
 - the LEF and the Liberty views at SS, TT and FF in `views/`, which sign-off holds equal to the ones rebuilt from the
