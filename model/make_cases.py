@@ -30,6 +30,12 @@ ALL_BEAMS = (1 << BEAMS) - 1
 DELAY = 4
 NOISE = 120
 
+# Data sets
+# Data seed 1 gives the committed cases. Any other data seed redraws the REs, scene, codebook, enables and
+# timing of the power cases from a generator of its own, and leaves every other case as committed.
+POWER_CASES = ("workload", "idle", "prach16", "prach16_strided")
+DATA_SEED_STRIDE = 1000
+
 # Typical pause of one APB access, for the cycle estimate only
 NOMINAL_TIMING = Timing("nominal", (70, 70), (80, 80), (100, 100))
 
@@ -63,9 +69,19 @@ def donor_table(multiplier, offset):
     return [(beam * multiplier + offset) % BEAMS for beam in range(BEAMS)]
 
 
-def direction(settings, beam):
-    entry = settings.codebook[beam]
+def entry_direction(entry):
     return (entry >> 3) & 7, (entry >> 6) & 7
+
+
+def direction(settings, beam):
+    return entry_direction(settings.codebook[beam])
+
+
+def orthogonal(first, second):
+    # Half a turn between neighbouring streams in either axis nulls the four-stream sum
+    horizontal, vertical = entry_direction(first)
+    other_horizontal, other_vertical = entry_direction(second)
+    return (horizontal - other_horizontal) & 7 == 4 or (vertical - other_vertical) & 7 == 4
 
 
 def clip(value):
@@ -133,14 +149,23 @@ class OccasionPlan:
 
 class CaseBuilder:
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, data_seed=1):
         self.name = name
-        self.random = random.Random(seed)
+        self.data_seed = data_seed
+        self.random = random.Random(seed + DATA_SEED_STRIDE * (data_seed - 1))
         self.commands = []
         self.events = {}
         self.now = 0
         self.staged = Settings()
         self.checks = []
+        self.notes = []
+
+    @property
+    def drawn(self):
+        return self.data_seed != 1
+
+    def note(self, text):
+        self.notes.append(text)
 
     # Stimulus words
 
@@ -336,16 +361,23 @@ def solve(builder):
     return reference, runs[-1].time
 
 
+def header_line(data_seed):
+    if data_seed == 1:
+        return GENERATED_LINE
+    return GENERATED_LINE.replace("make_cases.py", "make_cases.py --data-seed %d" % data_seed)
+
+
 def write_case(builder, folder):
     command_path = os.path.join(folder, builder.name + ".cmd.hex")
     expected_path = os.path.join(folder, builder.name + ".exp.hex")
+    header = header_line(builder.data_seed)
     with open(command_path, "w") as handle:
-        handle.write(GENERATED_LINE + "\n")
+        handle.write(header + "\n")
         for command in builder.commands:
             handle.write(encode_command(command) + "\n")
     reference = builder.reference
     with open(expected_path, "w") as handle:
-        handle.write(GENERATED_LINE + "\n")
+        handle.write(header + "\n")
         for occasion in reference.occasions:
             handle.write("%064x\n" % occasion.expected_word())
         handle.write("%064x\n" % 0)
@@ -380,46 +412,95 @@ def expect_shape(builder, count, bound=(), timeouts=(), counts=None, strongest=N
     builder.expect(check)
 
 
-def full_setup(builder, modulus, root, window_length, threshold, enables=ALL_BEAMS, codebook=None, donors=None):
+def full_setup(builder, modulus, root, window_length, threshold, enables=ALL_BEAMS, codebook=None, donors=None,
+               delay=DELAY):
     builder.start()
     builder.stage_codebook(codebook or grid_codebook(), [beam for beam in range(BEAMS) if enables >> beam & 1])
     builder.stage_donors(donors or donor_table(5, 7), [beam for beam in range(BEAMS) if enables >> beam & 1])
     builder.stage_enables(enables)
     builder.stage_sequence(modulus, root)
-    builder.stage(occ_delay=DELAY, win_len=window_length, threshold=threshold)
+    builder.stage(occ_delay=delay, win_len=window_length, threshold=threshold)
     return builder.commit()
+
+
+def draw_codebook(builder):
+    seed = builder.random.randrange(1 << 30)
+    builder.note("codebook: the 64 grid entries shuffled with seed %d" % seed)
+    return shuffled_codebook(seed)
+
+
+def draw_delay(builder, strobe_low, strobe_high):
+    strobe_time = builder.random.randint(strobe_low, strobe_high)
+    delay = builder.random.randint(2, 12)
+    builder.note("timing: first strobe at cycle %d, OCC_DELAY %d" % (strobe_time, delay))
+    return strobe_time, delay
+
+
+def describe_source(kind, source):
+    beam, amplitude, phase = source[:3]
+    return "%s beam %d at %d, phase %.2f" % (kind, beam, amplitude, phase)
 
 
 # Case: sustained load
 
-def case_workload():
-    builder = CaseBuilder("workload", SEED + 1)
-    settings = full_setup(builder, 571, 25, 8 * STEPS, 9000)
+def case_workload(data_seed=1):
+    builder = CaseBuilder("workload", SEED + 1, data_seed)
+
+    # Place a background, a strong and a weak source in each occasion
+    # A source is (beam, amplitude, phase, first window). The strong and weak ones last two windows.
+    targets = [(9, 3, 44, 9), (27, 6, 50, 12), (54, 0, 13, 9), (36, 7, 62, 12)]
+    scenes = [[((strong + 1) % BEAMS, 120, 0.7, None), (strong, 700, 0.3, strong_window), (weak, 450, 1.1, weak_window)]
+              for strong, strong_window, weak, weak_window in targets]
+    gaps = [0] * (len(scenes) - 1)
+    codebook = None
+    strobe_time = 200 - DELAY - 1
+    delay = DELAY
+
+    # Draw another data set
+    # The strong and weak windows stay among the committed ones, since each starts a block that lies wholly
+    # inside the source's two windows. The background is placed opposite the strong direction in both axes,
+    # so that at any phase the strong beam and its four nearest neighbours stay over the threshold.
+    if builder.drawn:
+        codebook = draw_codebook(builder)
+        strobe_time, delay = draw_delay(builder, 140, 290)
+        gaps = [builder.random.randrange(STEPS) for _ in gaps]
+        builder.note("timing: occasions 1 to 3 open %s cycles after the last RE before them" % ", ".join(map(str, gaps)))
+        scenes = []
+        for index in range(len(targets)):
+            strong = builder.random.randrange(BEAMS)
+            horizontal, vertical = entry_direction(codebook[strong])
+            opposite = ((horizontal + 4) & 7, (vertical + 4) & 7)
+            background = next(beam for beam in range(BEAMS) if entry_direction(codebook[beam]) == opposite)
+            weak = builder.random.choice([beam for beam in range(BEAMS) if beam not in (strong, background)])
+            scene = [(background, builder.random.randint(100, 140), builder.random.uniform(0, 2 * math.pi), None),
+                     (strong, builder.random.randint(650, 750), builder.random.uniform(0, 2 * math.pi),
+                      builder.random.choice((0, 3, 6, 7))),
+                     (weak, builder.random.randint(400, 500), builder.random.uniform(0, 2 * math.pi),
+                      builder.random.choice((9, 12)))]
+            builder.note("occasion %d: %s; %s from window %d; %s from window %d" % (
+                index, describe_source("background", scene[0]), describe_source("strong", scene[1]), scene[1][3],
+                describe_source("weak", scene[2]), scene[2][3]))
+            scenes.append(scene)
+    settings = full_setup(builder, 571, 25, 8 * STEPS, 9000, codebook=codebook, delay=delay)
 
     # Run four SRS occasions with no gap between REs
-    targets = [(9, 3, 44, 9), (27, 6, 50, 12), (54, 0, 13, 9), (36, 7, 62, 12)]
-    time = 200
-    for index, (strong, strong_window, weak, weak_window) in enumerate(targets):
-        open_time = time if index == 0 else time - STEPS + 1
-        if index == 0:
-            builder.strobe(open_time - DELAY - 1)
+    open_time = strobe_time + delay + 1
+    time = open_time
+    builder.strobe(strobe_time)
+    for index, sources in enumerate(scenes):
         plan = OccasionPlan(builder, open_time, settings)
 
-        def scene(window, plan=plan, strong=strong, strong_window=strong_window, weak=weak, weak_window=weak_window):
-            sources = [plan.source((strong + 1) % BEAMS, 120, 0.7)]
-            if window in (strong_window, strong_window + 1):
-                sources.append(plan.source(strong, 700, 0.3))
-            if window in (weak_window, weak_window + 1):
-                sources.append(plan.source(weak, 450, 1.1))
-            return sources
+        def scene(window, plan=plan, sources=sources):
+            return [plan.source(beam, amplitude, phase) for beam, amplitude, phase, first in sources
+                    if first is None or first <= window <= first + 1]
 
         plan.scene = scene
-        first_offset = time - open_time
-        last_time = plan.burst(first_offset, 120, sos_every=60)
+        last_time = plan.burst(time - open_time, 120, sos_every=60)
 
-        # Schedule the next occasion to open right after this one's last RE
-        if index + 1 < len(targets):
-            builder.strobe(last_time + 1 - DELAY - 1)
+        # Open the next occasion after this one's last RE and before the next RE
+        if index + 1 < len(scenes):
+            open_time = last_time + 1 + gaps[index]
+            builder.strobe(open_time - delay - 1)
         time = last_time + STEPS
 
     builder.drain(readback=True)
@@ -429,7 +510,7 @@ def case_workload():
     builder.finish()
 
     expect_shape(builder, 4, counts={index: 4 for index in range(4)},
-                 strongest={index: (target[0], target[1]) for index, target in enumerate(targets)})
+                 strongest={index: (sources[1][0], sources[1][3]) for index, sources in enumerate(scenes)})
 
     def check_beams(model):
         for occasion in model.occasions:
@@ -441,9 +522,13 @@ def case_workload():
 
 # Case: idle power
 
-def case_idle():
-    builder = CaseBuilder("idle", SEED + 2)
-    full_setup(builder, 571, 25, 8 * STEPS, 40000)
+def case_idle(data_seed=1):
+    builder = CaseBuilder("idle", SEED + 2, data_seed)
+    codebook = None
+    if builder.drawn:
+        codebook = draw_codebook(builder)
+        builder.note("no occasion, so no REs or timing to draw")
+    full_setup(builder, 571, 25, 8 * STEPS, 40000, codebook=codebook)
     builder.read(ADDRESS_COMMIT)
     builder.wait_until(builder.later(3000))
     builder.read(ADDRESS_STATUS)
@@ -455,22 +540,51 @@ def case_idle():
 
 # Cases: PRACH power
 
-def prach_case(name, seed, enables, strong, weak):
-    builder = CaseBuilder(name, seed)
-    beams = [beam for beam in range(BEAMS) if enables >> beam & 1]
+def prach_case(name, seed, data_seed, stride, strong, weak):
+    builder = CaseBuilder(name, seed, data_seed)
+    beams = [stride * index for index in range(16)]
+    order = list(beams)
+    strobe_time = 100
+    delay = DELAY
+    sources = [(weak, 150, 0.5), (strong, 650, 2.0), (weak, 500, 0.9)]
+
+    # Draw another data set
+    # Strided sets take the offsets 1 to 3 in turn. The weak beam, which also carries the background, is
+    # drawn among the beams that null the strong direction, so that the strong beam's three windows stay
+    # over the threshold at any phase.
+    if builder.drawn:
+        first_beam = builder.random.randint(1, BEAMS - 16) if stride == 1 else 1 + (data_seed - 2) % (stride - 1)
+        beams = [first_beam + beam for beam in beams]
+        order = list(beams)
+        builder.random.shuffle(order)
+        builder.note("enables: beams %s" % " ".join(map(str, beams)))
+        builder.note("codebook: the 16 coarse entries in the beam order %s" % " ".join(map(str, order)))
+        strobe_time, delay = draw_delay(builder, 60, 160)
+        codebook = coarse_codebook(order)
+        strong = builder.random.choice(beams)
+        weak = builder.random.choice([beam for beam in beams if orthogonal(codebook[beam], codebook[strong])])
+        sources = [(weak, builder.random.randint(130, 170), builder.random.uniform(0, 2 * math.pi)),
+                   (strong, builder.random.randint(650, 750), builder.random.uniform(0, 2 * math.pi)),
+                   (weak, builder.random.randint(450, 550), builder.random.uniform(0, 2 * math.pi))]
+        builder.note("scene: %s; %s in windows 4 to 6; %s in window 10" % (
+            describe_source("background", sources[0]), describe_source("strong", sources[1]),
+            describe_source("weak", sources[2])))
+    enables = sum(1 << beam for beam in beams)
 
     # Fit four symbols into fifteen windows
     window_length = 75 * STEPS // 2
-    settings = full_setup(builder, 139, 22, window_length, 25000, enables=enables, codebook=coarse_codebook(beams))
-    plan = builder.occasion(100, DELAY, settings)
+    settings = full_setup(builder, 139, 22, window_length, 25000, enables=enables, codebook=coarse_codebook(order),
+                          delay=delay)
+    plan = builder.occasion(strobe_time, delay, settings)
+    background, strong_source, weak_source = [plan.source(*source) for source in sources]
 
     def scene(window):
-        sources = [plan.source(weak, 150, 0.5)]
+        present = [background]
         if 4 <= window <= 6:
-            sources.append(plan.source(strong, 650, 2.0))
+            present.append(strong_source)
         if window == 10:
-            sources.append(plan.source(weak, 500, 0.9))
-        return sources
+            present.append(weak_source)
+        return present
 
     plan.scene = scene
 
@@ -482,15 +596,12 @@ def prach_case(name, seed, enables, strong, weak):
     return builder
 
 
-def case_prach16():
-    return prach_case("prach16", SEED + 3, 0xFFFF, 5, 12)
+def case_prach16(data_seed=1):
+    return prach_case("prach16", SEED + 3, data_seed, 1, 5, 12)
 
 
-def case_prach16_strided():
-    enables = 0
-    for beam in range(0, BEAMS, 4):
-        enables |= 1 << beam
-    return prach_case("prach16_strided", SEED + 4, enables, 20, 44)
+def case_prach16_strided(data_seed=1):
+    return prach_case("prach16_strided", SEED + 4, data_seed, 4, 20, 44)
 
 
 # Case: back-to-back occasions and refused opens
@@ -1308,25 +1419,34 @@ def case_resets_traffic():
     return builder
 
 
-CASES = [
-    case_workload,
-    case_idle,
-    case_prach16,
-    case_prach16_strided,
-    case_occasions,
-    case_settings,
-    case_ends,
-    case_windows,
-    case_apb,
-    case_resets_traffic,
-]
+CASES = {
+    "workload": case_workload,
+    "idle": case_idle,
+    "prach16": case_prach16,
+    "prach16_strided": case_prach16_strided,
+    "occasions": case_occasions,
+    "settings": case_settings,
+    "ends": case_ends,
+    "windows": case_windows,
+    "apb": case_apb,
+    "resets_traffic": case_resets_traffic,
+}
 
 
-def generate(folder):
+def generate(folder, data_seed=1, names=None):
     os.makedirs(folder, exist_ok=True)
+    names = names or list(CASES)
     summary = []
-    for make in CASES:
-        builder = make()
+    if data_seed == 1:
+        print("data seed 1: the committed data of every case", flush=True)
+    else:
+        print("data seed %d: draws the REs, the scene, the codebook, the beam enables and the timing of %s; "
+              "the workload shapes, enabled beam counts, window lengths, thresholds, sequences and RE spacing stay; "
+              "other cases are written as committed" % (data_seed, ", ".join(POWER_CASES)), flush=True)
+    for name in names:
+        builder = CASES[name](data_seed) if name in POWER_CASES else CASES[name]()
+        for note in builder.notes:
+            print("case %s: data seed %d: %s" % (name, data_seed, note), flush=True)
         print("case %s: solving %d words under %d timings" % (builder.name, len(builder.commands), len(TIMINGS) + 1), flush=True)
         builder.reference, cycles = solve(builder)
         write_case(builder, folder)
@@ -1342,18 +1462,29 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model")
     parser.add_argument("--check", action="store_true", help="regenerate into a temporary folder and compare")
     parser.add_argument("--output", default=CASE_FOLDER)
+    parser.add_argument("--data-seed", type=int, default=1,
+                        help="1 writes the committed cases, any other seed draws new data for the power cases")
+    parser.add_argument("--cases", nargs="+", choices=list(CASES), metavar="NAME",
+                        help="write only these cases (default all): %s" % " ".join(CASES))
     arguments = parser.parse_args()
+    if arguments.data_seed < 1:
+        parser.error("--data-seed must be 1 or more")
 
     if not arguments.check:
-        generate(arguments.output)
+        generate(arguments.output, arguments.data_seed, arguments.cases)
         print("cases written to %s" % arguments.output)
         return 0
 
-    # Compare fresh cases with the committed ones
+    # Compare fresh cases with the ones in the output folder
+    names = arguments.cases or list(CASES)
+    wanted = {name + suffix for name in names for suffix in (".cmd.hex", ".exp.hex")}
     with tempfile.TemporaryDirectory() as folder:
-        generate(folder)
+        generate(folder, arguments.data_seed, names)
         fresh = sorted(name for name in os.listdir(folder) if name.endswith(".hex"))
-        committed = sorted(name for name in os.listdir(arguments.output) if name.endswith(".hex")) if os.path.isdir(arguments.output) else []
+        committed = []
+        if os.path.isdir(arguments.output):
+            committed = sorted(name for name in os.listdir(arguments.output)
+                               if name.endswith(".hex") and (arguments.cases is None or name in wanted))
         failures = []
         if fresh != committed:
             failures.append("file lists differ: %s" % sorted(set(fresh) ^ set(committed)))

@@ -1,7 +1,11 @@
 # Reference model unit tests
 
+import contextlib
+import filecmp
+import io
 import os
 import sys
+import tempfile
 import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -14,6 +18,7 @@ from bse_model import (
     Sequence, Settings, angle_index, beam_contributions, block_energy, cosine, decode_command, derotate,
     encode_command, join_streams, modular_add, rotate, saturating_add, select_pairs, sine, split_streams,
 )
+import make_cases
 
 
 def configured_model(delay=3, window_length=10, enables=1):
@@ -319,6 +324,33 @@ class CaseCodingTest(unittest.TestCase):
             text = encode_command(command)
             self.assertEqual(len(text), 32)
             self.assertEqual(decode_command(text), command)
+
+
+class DataSetTest(unittest.TestCase):
+
+    def test_other_data_seeds(self):
+        committed = make_cases.CASE_FOLDER
+        names = list(make_cases.POWER_CASES) + ["resets_traffic"]
+        with tempfile.TemporaryDirectory() as folder:
+
+            # Generate two data sets, which also solves them and checks their expectations
+            with contextlib.redirect_stdout(io.StringIO()):
+                for data_seed in (2, 3):
+                    make_cases.generate(os.path.join(folder, str(data_seed)), data_seed, names)
+
+            # Expect new power cases that name their data seed, and the other cases as committed
+            for name in names:
+                for suffix in (".cmd.hex", ".exp.hex"):
+                    paths = [os.path.join(folder, str(data_seed), name + suffix) for data_seed in (2, 3)]
+                    same = [filecmp.cmp(path, os.path.join(committed, name + suffix), shallow=False) for path in paths]
+                    if name in make_cases.POWER_CASES:
+                        self.assertEqual(same, [False, False], name + suffix)
+                        self.assertFalse(filecmp.cmp(paths[0], paths[1], shallow=False), name + suffix)
+                        for data_seed, path in zip((2, 3), paths):
+                            with open(path) as handle:
+                                self.assertIn("--data-seed %d" % data_seed, handle.readline())
+                    else:
+                        self.assertEqual(same, [True, True], name + suffix)
 
 
 if __name__ == "__main__":
