@@ -6,7 +6,7 @@ POWER_DIR ?= build/power
 POWER_NETLIST ?= $(LAYOUT_DIR)/$(FINAL_STAGE).v
 POWER_SPEF ?= build/signoff/$(TOP)/parasitics/TT.spef
 POWER_SDC ?= constraints/func.sdc
-POWER_THREADS := 4
+POWER_THREADS ?= 4
 POWER_OPTIONS ?=
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
@@ -23,7 +23,14 @@ POWER_JOBS ?= 1
 POWER_VIEWS_DIR ?= build/views/activity
 POWER_SEED_DIR = $(if $(strip $(POWER_SEEDS)),$(POWER_DIR)/seed_$(POWER_SEED),$(POWER_DIR))
 
-.PHONY: power-figures
+# Data sets
+# Each data seed of the case generator gives the four power cases their own REs, scene, codebook, enables
+# and timing, in $(POWER_DIR)/data_N/cases. Each data set is measured in $(POWER_DIR)/data_N with POWER_SEED,
+# POWER_JOBS of them side by side, and power_data_sets.csv sums them up.
+POWER_DATA_SEEDS ?= 1 2 3
+POWER_DATA_CASES := workload idle prach16 prach16_strided
+
+.PHONY: power-figures power-data-sets
 
 # Simulate the four workloads with Poppy and measure them
 power-figures:
@@ -34,3 +41,18 @@ power-figures:
 	@mkdir -p $(POWER_VIEWS_DIR)
 	cp $(foreach workload,load idle prach16,$(POWER_SEED_DIR)/$(workload).saif) $(POWER_SEED_DIR)/power_figures.csv \
 		$(POWER_VIEWS_DIR)/
+
+# Generate the data sets, then simulate them with Poppy and measure them
+power-data-sets:
+	for seed in $(POWER_DATA_SEEDS); do \
+		rm -rf $(POWER_DIR)/data_$$seed/cases && \
+		$(PYTHON) model/make_cases.py --data-seed $$seed --cases $(POWER_DATA_CASES) \
+			--output $(POWER_DIR)/data_$$seed/cases || exit 1; \
+	done
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/power_ratios.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
+		--sdc $(POWER_SDC) --power-dir $(POWER_DIR) --simulator tools/simulate_power.sh \
+		--threads $(POWER_THREADS) --snapshot --breakdown --seed $(POWER_SEED) \
+		--data-seeds $(POWER_DATA_SEEDS) --jobs $(POWER_JOBS) $(POWER_OPTIONS)
+	@mkdir -p $(POWER_VIEWS_DIR)
+	cp $(foreach workload,load idle prach16,$(POWER_DIR)/data_$(firstword $(POWER_DATA_SEEDS))/$(workload).saif) \
+		$(POWER_DIR)/data_$(firstword $(POWER_DATA_SEEDS))/power_figures.csv $(POWER_DIR)/power_data_sets.csv $(POWER_VIEWS_DIR)/

@@ -1,13 +1,15 @@
 #!/bin/bash
 # Gate-level activity run with Poppy
 
-# Arguments: NETLIST TEST WORK_DIR THREADS SEED
+# Arguments: NETLIST TEST WORK_DIR THREADS SEED CASE_DIR
 set -euo pipefail
-netlist=$1
+root=$(pwd)
+netlist=$(realpath "$1")
 test=$2
-work=$3
+work=$(realpath -m "$3")
 threads=${4:-4}
 seed=${5:-1}
+cases=$(realpath "${6:-tests/cases}")
 models=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$work/simulation"
 
@@ -46,21 +48,35 @@ $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 $models/asap7sc7p5t_OA_RVT_TT_201020.v
 $models/asap7sc7p5t_SEQ_RVT_TT_220101.v
 $models/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
-tb/fakeram7_256x32.v
+$root/tb/fakeram7_256x32.v
 $sim_netlist
-tb/apb_master.sv
-tb/forward_checker.sv
-tb/steering_monitor.sv
-tb/sculptor_bse_tb.sv
+$root/tb/apb_master.sv
+$root/tb/forward_checker.sv
+$root/tb/steering_monitor.sv
+$root/tb/sculptor_bse_tb.sv
 $work/simulation/activity_dump.v
 EOF
+
+# Link the case folder into a working folder of its own
+# The bench reads its cases from tests/cases under the folder it runs in, so a data set other than the
+# committed cases is linked in there.
+bench=$work/simulation/bench
+mkdir -p "$bench/tests"
+ln -sfn "$cases" "$bench/tests/cases"
+for file in "$bench/tests/cases/$test.cmd.hex" "$bench/tests/cases/$test.exp.hex"; do
+    if [ ! -f "$file" ]; then
+        echo "no case file $file" >&2
+        exit 1
+    fi
+done
+cd "$bench"
 
 # Run the testbench without cell delays from a random start
 # Flops start at random values, as on silicon. From X, the flops that no reset reaches stayed unknown, and
 # 45% of the nets were unknown in the window of prach16, so their activity was lost. One seed sets the
 # start values, the bench's own draws (+seed) and the simulator's draws for the other threads, such as
 # the forward bus words.
-echo "simulating +test=$test with seed $seed on $netlist with $threads threads"
+echo "simulating +test=$test with seed $seed on $netlist with $threads threads, cases from $cases"
 echo "simulator $(poppy --version | head -1 | cut -d' ' -f2-) of tools/README.rst, zero delay, flops start at random values (seed $seed), bench seed $seed" \
     > "$work/$test.simulator"
 exec poppy sim -f "$work/simulation/files.f" --top sculptor_bse_tb --top activity_dump \
