@@ -83,8 +83,8 @@ step utilisation 5 make --no-print-directory final-utilisation-check
 step slvt_share 5 make --no-print-directory final-slvt-check
 step clock_report 20 make --no-print-directory clock-report
 
-# Measure the power of each workload on seeds 1 to 3
-step power_ratios 60 make --no-print-directory power-figures POWER_SEEDS="1 2 3" POWER_JOBS=3
+# Measure the power of each workload on data sets 1 to 3
+step power_ratios 60 make --no-print-directory power-data-sets POWER_DATA_SEEDS="1 2 3" POWER_JOBS=3
 
 # Summary
 echo
