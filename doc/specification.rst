@@ -654,9 +654,13 @@ Every clock gate's enable is the OR of its unit's work, of valid data still in
 its stages, and of its domain's reset. A gate can therefore never stop with work
 inside, and the synchronous reset reaches every flop behind it. The SRAM hold
 registers have no reset, so their gates open on a request alone. The test pin
-(SE) of every gate is ``scan_mode``. Valid bits and control outputs sit on
-ungated flops, except the slot flags of each lane's output buffer, which change
-only at a slot load or a drain and are gated by those.
+(SE) of every gate is ``scan_mode``. The step count, the frame flags and the
+control outputs sit on ungated flops. A lane's stage flags (valid, emit, first,
+close and close tag) sit behind a gate of their own that opens while a step is
+picked or any stage holds a valid, emit or close flag. With the pipeline empty,
+each of them would only load a zero or a tag that nothing reads. The slot flags
+of each lane's output buffer change only at a slot load or a drain and are gated
+by those.
 
 Groups of gates that are rarely open hang behind a gate of their own, whose
 enable is the OR of theirs. A gate behind one sees a clock edge only when its
@@ -696,6 +700,10 @@ group has work, so the free-running tree reaches about 250 fewer gates.
    * - Each lane pipeline stage
      - the valid bit of its step, set only for an enabled beam with an RE or an
        emission
+   * - Each lane's stage flags
+     - a picked step, or a valid, emit or close flag in any stage
+   * - Multiples of five in each lane's multiple stage
+     - a valid step with an odd phase on at least one stream
    * - Each beam's accumulator
      - its step, when the frame carries an RE and the beam is enabled
    * - Squarer stages and output buffer slots
@@ -721,7 +729,11 @@ that step loads the next stage, and stays at zero otherwise. Operand isolation
 comes from the same gated registers. The rotation, the 181 scaling and the
 four-stream adder take their operands from a stage register that loads only on
 a valid step, so a disabled step presents the previous operands and nothing
-toggles. The squarer's inputs load only at an emission, and each SRAM's adder
+toggles. A stream with an even phase needs neither the sum and difference of
+the rotation nor the 181 scaling, so those adders take zero as their second
+operand for it and pass their first one. A step whose four phases are all even
+leaves the multiples of five at their last values. The coarse beams of a PRACH
+codebook, spaced at multiples of 90 degrees, are of this kind. The squarer's inputs load only at an emission, and each SRAM's adder
 inputs only at a take for its own set, so the idle set's adder and pins stay
 still. No gating logic is placed on the accumulation
 path, which the architecture fixes at one cycle.

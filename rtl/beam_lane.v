@@ -315,7 +315,27 @@ module beam_lane #(
     reg partial_close;
     reg partial_close_tag;
 
-    always @(posedge clk) begin
+    // Clock the flags only while a step is in the pipe
+    // With every flag clear and no step picked, each flag would load a zero or a tag that nothing reads.
+    wire flags_clk;
+    wire pipe_busy = pick_valid | pick_emit | pick_close
+                   | selected_valid | selected_emit | selected_close
+                   | rotated_valid | rotated_emit | rotated_close
+                   | multiple_valid | multiple_emit | multiple_close
+                   | scaled_valid | scaled_emit | scaled_close
+                   | summed_valid | summed_emit | summed_close
+                   | square_emit | square_close
+                   | product_emit | product_close
+                   | partial_emit | partial_close;
+
+    clock_gate u_flags_gate (
+        .clk       (clk),
+        .enable    (pipe_busy | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (flags_clk)
+    );
+
+    always @(posedge flags_clk) begin
         if (rst) begin
             selected_valid <= 1'b0;
             selected_emit <= 1'b0;
@@ -453,11 +473,15 @@ module beam_lane #(
             end
 
             // Form c - d and c + d for odd phases
+            // For an even phase the other operand is zero, so the adders pass c and d and stay still
+            // inside.
             wire [14:0] c_wide = {c[13], c};
             wire [14:0] d_wide = {d[13], d};
+            wire [14:0] c_odd = c_wide & {15{phase[0]}};
+            wire [14:0] d_odd = d_wide & {15{phase[0]}};
 
-            assign turn_x[15*s +: 15] = phase[0] ? (c_wide - d_wide) : c_wide;
-            assign turn_y[15*s +: 15] = phase[0] ? (c_wide + d_wide) : d_wide;
+            assign turn_x[15*s +: 15] = c_wide - d_odd;
+            assign turn_y[15*s +: 15] = d_wide + c_odd;
         end
     endgenerate
 
@@ -495,8 +519,9 @@ module beam_lane #(
 
     generate
         for (s = 0; s < 4; s = s + 1) begin : multiply
-            wire [17:0] x_wide = {{3{rotated_x[15*s+14]}}, rotated_x[15*s +: 15]};
-            wire [17:0] y_wide = {{3{rotated_y[15*s+14]}}, rotated_y[15*s +: 15]};
+            // An even phase gives zero, which the scaling never reads
+            wire [17:0] x_wide = {{3{rotated_x[15*s+14]}}, rotated_x[15*s +: 15]} & {18{rotated_odd[s]}};
+            wire [17:0] y_wide = {{3{rotated_y[15*s+14]}}, rotated_y[15*s +: 15]} & {18{rotated_odd[s]}};
 
             assign five_x[18*s +: 18] = (x_wide << 2) + x_wide;
             assign five_y[18*s +: 18] = (y_wide << 2) + y_wide;
@@ -507,8 +532,6 @@ module beam_lane #(
     wire        multiple_clk;
     reg [59:0]  multiple_x;
     reg [59:0]  multiple_y;
-    reg [71:0]  multiple_five_x;
-    reg [71:0]  multiple_five_y;
     reg [3:0]   multiple_odd;
     reg [3:0]   multiple_step;
     reg         multiple_load;
@@ -525,13 +548,30 @@ module beam_lane #(
     always @(posedge multiple_clk) begin
         multiple_x <= rotated_x;
         multiple_y <= rotated_y;
-        multiple_five_x <= five_x;
-        multiple_five_y <= five_y;
         multiple_odd <= rotated_odd;
         multiple_step <= rotated_step;
         multiple_load <= rotated_load;
         multiple_tag <= rotated_tag;
         multiple_window <= rotated_window;
+    end
+
+    // Store the multiples only for a step that scales
+    // A step whose four phases are all multiples of 90 degrees uses none of them, and neither does an
+    // emission, so the multiples keep their last values then.
+    wire        five_clk;
+    reg [71:0]  multiple_five_x;
+    reg [71:0]  multiple_five_y;
+
+    clock_gate u_five_gate (
+        .clk       (clk),
+        .enable    ((rotated_valid & (rotated_odd != 4'd0)) | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (five_clk)
+    );
+
+    always @(posedge five_clk) begin
+        multiple_five_x <= five_x;
+        multiple_five_y <= five_y;
     end
 
     // Scale odd phases by 181/256
@@ -548,8 +588,10 @@ module beam_lane #(
             wire [21:0] y_five = {{4{multiple_five_y[18*s+17]}}, multiple_five_y[18*s +: 18]};
 
             // Multiply by 181 from the stored multiple
-            wire [21:0] x_product = (x_five << 5) + (x_five << 2) + x_wide;
-            wire [21:0] y_product = (y_five << 5) + (y_five << 2) + y_wide;
+            // The stream's own value enters only for an odd phase, so that the adders stay still while the
+            // multiples are held.
+            wire [21:0] x_product = (x_five << 5) + (x_five << 2) + (x_wide & {22{multiple_odd[s]}});
+            wire [21:0] y_product = (y_five << 5) + (y_five << 2) + (y_wide & {22{multiple_odd[s]}});
 
             assign shrink_x[14*s +: 14] = multiple_odd[s] ? x_product[21:8] : x[13:0];
             assign shrink_y[14*s +: 14] = multiple_odd[s] ? y_product[21:8] : y[13:0];
