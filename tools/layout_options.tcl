@@ -5,11 +5,14 @@
 # without this file, each step runs its command as OpenROAD has it.
 
 # Clock tree (flow/cts.tcl, clock_tree_synthesis)
-# laypnr's tree builder spends skew on timing unless -max_skew bounds it. The bound of 30 ps keeps
-# the registers on port paths within 30 ps of the mean arrival, as the port budgets assume.
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and it keeps about 48 ps back
+# for that. At a bound of 30 ps it reported the bound used up by that reserve (CTS-0911) and named
+# 57 ps as the bound that leaves room, which is set here. The registers on port paths must stay within
+# 30 ps of the mean arrival, as the port budgets assume and sign-off checks; on the layouts of the
+# power recovery they stayed within 12 ps (runs/recovery.rst).
 # -no_gate_clones keeps each clock gate whole, so the forward pipe keeps its one always-enabled gate
 # and a branch of its own.
-dict set layout_tool_options cts_tree {-max_skew 30 -no_gate_clones}
+dict set layout_tool_options cts_tree {-max_skew 57 -no_gate_clones}
 
 # Hold repair after the tree (flow/cts.tcl, repair_timing -hold)
 # -hold_missed_only pads only endpoints below the margin, and leaves those that meet it alone.
