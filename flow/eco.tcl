@@ -78,10 +78,12 @@ foreach net [$block getNets] {
 }
 
 # Repair setup
-# Only a failing design is repaired, with logic and pins kept, so that most routes stand. The tool
-# running the layout may add options that keep the repair smaller still.
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -skip_pin_swap -skip_gate_cloning {*}[tool_options eco_setup]
+# Endpoints under 25 ps at SS are repaired: sign-off must leave 20 ps (specification, Timing margins),
+# and the tree of a new netlist can take that much off the SRAM paths. Logic and pins are kept, so that
+# most routes stand. The tool running the layout may add options that keep the repair smaller still.
+set setup_margin 25
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}[tool_options eco_setup]
   report_slack "after setup repair"
 }
 
