@@ -4,7 +4,8 @@ Sign-off passes
 ``make signoff`` rebuilds the layout from synthesis to GDS in a clean build
 folder, runs the sign-off command on it with both modes at every corner, and
 then runs the project's own checks (``scripts/signoff_steps.sh``). Runs 9, 10,
-14 and 15 came before the revised limits, and runs 16 to 18 after them.
+14 and 15 came before the revised limits, and runs 16 to 19 after them. Run 20
+is the first pass of release 1.1, after the power recovery.
 
 Run 9 (``066cd78``)
 -------------------
@@ -306,3 +307,106 @@ empty HOME: 12 passed, 0 failed, in 9.7 minutes.
    SIGNOFF PASS sculptor_bse: 30 passed; not applicable: frozen, antenna, levels, faults
 
    10 passed, 0 open, 0 failed
+
+Run 20 (``8b3ba1c``, release 1.1 recorded)
+------------------------------------------
+
+The pass ran on the RTL of release 1.1 (freeze ``e12b9d1``), with the tree bound
+of 57 ps and the ECO's setup margin of 25 ps, in a clean clone with an empty
+HOME and with ``--record``. The sign-off command gave SIGNOFF PASS, and the
+figures it wrote are committed in ``runs/signoff.csv``. The layout equalled the
+one built in the working folder, DEF for DEF.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  coverage     3 of 3 items passed, 185 s
+   PASS  bench        15 of 15 items passed, 365 s
+   PASS  slack        42 of 42 items passed, 373 s
+   PASS  clocks       16 of 16 items passed, 886 s
+   PASS  ir           2 of 2 items passed, 1054 s
+   PASS  drc          3 of 3 items passed, 1152 s
+   PASS  mutants      2 of 2 items passed, 1411 s
+   PASS  gatesim      22 of 22 items passed, 1475 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sculptor_bse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The project's own checks all passed, and the whole pass took 49 minutes, of
+which the sign-off command took 25 and the power of three data sets 19.
+
+.. code-block:: text
+
+   power_ratios: data sets 1 / 2 / 3
+   load 17.967 / 18.554 / 18.860 mW
+   idle 9.2% / 8.9% / 8.8%, prach16 35.0% / 34.2% / 33.8%, strided 33.9% / 33.6% / 33.9%
+   10 passed, 0 open, 0 failed
+
+Worst paths of run 20
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ps)
+     - Worst setup path
+     - Hold (ps)
+     - Worst hold path
+   * - func, SS
+     - +29.3
+     - read data of bank 1, set A's SRAM to its own write data (``rd_out[0]`` to ``wd_in[29]``)
+     - +15.8
+     - lane 4 ``summed_step[0]`` to ``square_step[0]``
+   * - func, TT
+     - +213.4
+     - the same as at SS
+     - +10.9
+     - lane 1 ``rotated_step[1]`` to ``multiple_step[1]``
+   * - func, FF
+     - +305.0
+     - ``re_valid`` to the enable of the derotation's input gate
+     - +5.6
+     - bank 1, set A's ``held_write_data[12]`` to its SRAM's ``wd_in[12]``
+   * - shift, SS
+     - +871.7
+     - APB bridge ``request`` to its synchroniser in the ``clk`` domain
+     - +15.8
+     - the same as in func
+   * - shift, TT
+     - +913.1
+     - the same as at SS
+     - +10.9
+     - the same as in func
+   * - shift, FF
+     - +934.9
+     - the same as at SS
+     - +5.6
+     - the same as in func
+
+Other figures of run 20
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells synthesized, placed, cell area, utilisation
+     - 68,562, 79,418, 13,369 µm², 58.3%
+   * - Signal wire length
+     - 489,326 µm
+   * - Router violations, deck markers beyond the stock classes
+     - 0, 0 (62 of 308 windows of 10 µm checked)
+   * - Static drop on VDD, VSS
+     - 0.55% (3.8 mV), 0.49% (3.5 mV)
+   * - Clock skew, latency, clock-pin slew (sign-off)
+     - 44.2 ps, 275 ps, 29.6 ps
+   * - Port registers from the mean arrival (sign-off)
+     - 11.4 ps
+   * - Largest slew in the clk tree at TT (clock report)
+     - 47.1 ps
+   * - SLVT share
+     - 3.75% of cells
+   * - Coverage, mutants
+     - 100% of lines, 99.7% of branches; 26 of 30, 19 of 20 in control
