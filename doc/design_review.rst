@@ -5,9 +5,9 @@ The plan of Sculptor-BSE was checked against the requirements before any design
 work, by working concrete cases through it step by step: ordinary occasions,
 limits and errors, mode changes, and the area, timing and power budgets. Each
 row below is a case that failed, with its severity, the change made to the plan
-(or the reason for none) and the test or run that covers it. Two later cases,
-from trial synthesis, the sign-off checks and the closure of the layout, are
-listed at the end. The
+(or the reason for none) and the test or run that covers it. Later cases,
+from trial synthesis, the sign-off checks, the closure of the layout and the
+power recovery of release 1.1, are listed at the end. The
 *Sculptor-BSE specification* already contains every fix.
 
 A high severity means wrong results, a lost occasion or a missed target. A
@@ -372,3 +372,53 @@ These cases came up once the design was built, after the two reviews.
      - ``+test=counters``: one dropped block with BEAM_ENABLE
        0xFFFF_FFFF_FFFF_FFFD, 0xFFFF_FFFF_FFFF_FF83 and all ones must count 1
        and set the occasion's OVERRUN flag. It failed on the old RTL.
+   * - I10
+     - medium
+     - prach16 was 39.7% of the load, 0.3 points inside its bar. Every enabled
+       step formed and stored five times each rotated value for the 181/256
+       scaling and ran the rotation's sum and difference, although the coarse
+       beams of a PRACH codebook have no odd phase. That took 0.63 mW of
+       prach16's 7.48 mW in the 5x registers alone.
+     - Each lane clocks its 5x registers only for a valid step with an odd
+       phase, and the rotation and scaling adders take zero as their second
+       operand for an even-phase stream (specification, section Power).
+     - The locked bench (every run passes unchanged), equivalence of the final
+       netlist, and ``make power-data-sets`` on data sets 1 to 3 in run 20
+       (``runs/recovery.rst``).
+   * - I11
+     - medium
+     - The power ratios were measured on one set of REs. The seeds of runs 18
+       and 19 changed only the start values of unreset flops and the forward
+       bus words, so the ratios' spread over RE data was unknown. On release
+       1.0, prach16 read 39.7%, 38.4% and 38.0% on three data sets.
+     - The case generator draws data sets from a data seed: RE values, codebook
+       order, beam enables and timing. ``make signoff`` measures data sets 1 to
+       3, and the margin counts from the worst one.
+     - ``make power-data-sets`` in run 20, and the model test that data seeds
+       2 and 3 give new, self-consistent power cases.
+   * - I12
+     - medium
+     - The free-running part of the clock tree moved between 160 and 385
+       buffers (1.06 to 1.73 mW, about 1.3 points of prach16) from one netlist
+       to the next. At a bound of 30 ps the tree builder reported its reserve
+       for skew on purpose as using up the bound.
+     - The bound is 57 ps, as the builder asks, and the ports' registers are
+       held within 30 ps of the mean by sign-off's check. The power margin is
+       kept above the measured spread.
+     - Trials 1 to 8 (``runs/recovery.rst``), and the clock checks and power
+       figures of run 20.
+   * - I13
+     - low
+     - A lane's 37 stage flags were clocked every cycle, with the pipeline
+       empty too, and took 0.19 mW of idle with their share of the tree.
+     - The flags sit behind a gate that opens while a step is picked or any
+       stage holds a valid, emit or close flag.
+     - The locked bench, and the idle figure of run 20. A mutant that holds the
+       gate open survives, since it changes power only
+       (``runs/mutant_survivors.rst``).
+   * - I14
+     - low
+     - With the new tree, setup at SS on the SRAM write paths came to +22.1 ps
+       in the ECO's timing, close to the 20 ps that sign-off must leave.
+     - The ECO sizes the cells of every path under 25 ps at SS.
+     - Setup at SS in run 20.

@@ -10,8 +10,8 @@ feed its supplies and clocks, and time it from its views. The function of every
 port is given in *Sculptor-BSE interface*, and the design in *Sculptor-BSE
 specification*.
 
-The figures below come from run 18, the sign-off pass of the final layout
-(*runs/closure.rst*), whose views are the ones committed in ``views/``.
+The figures below come from run 20, the sign-off pass of the layout of release
+1.1 (*runs/recovery.rst*), whose views are the ones committed in ``views/``.
 
 Views
 -----
@@ -161,10 +161,10 @@ within what the block leaves.
      - Value
    * - Limit per rail
      - 2% (14.0 mV)
-   * - Block's own worst drop, run 18
-     - 0.70% (4.9 mV) on ``VDD``, 3.5 mV on ``VSS``
+   * - Block's own worst drop, run 20
+     - 0.55% (3.8 mV) on ``VDD``, 0.49% (3.5 mV) on ``VSS``
    * - Left for the chip's grid up to the M9 straps
-     - 1.30% (9.1 mV)
+     - 1.45% (10.2 mV)
 
 The block's drop takes each SRAM as 2 mW, because the SRAM model has no power
 data, so the figure is an estimate.
@@ -181,30 +181,46 @@ the traffic of the forward bus rather than the block's function.
    :header-rows: 1
 
    * - Workload
-     - Standard cells, run 18
-     - Share of the load
+     - Data set 1
+     - Data set 2
+     - Data set 3
    * - load, 64 beams sustained
-     - 18.833 mW
-     - 100%
+     - 17.967 mW
+     - 18.554 mW
+     - 18.860 mW
    * - idle
-     - 2.105 mW
-     - 11.2%
+     - 1.654 mW (9.2%)
+     - 1.654 mW (8.9%)
+     - 1.654 mW (8.8%)
    * - prach16, 16 beams
-     - 7.482 mW
-     - 39.7%
+     - 6.297 mW (35.0%)
+     - 6.348 mW (34.2%)
+     - 6.382 mW (33.8%)
+   * - prach16, every fourth beam
+     - 6.097 mW (33.9%)
+     - 6.238 mW (33.6%)
+     - 6.400 mW (33.9%)
    * - forward pipe, in every workload
-     - 3.34 mW
-     - apart
+     - 3.69 mW, apart
+     - 3.69 mW, apart
+     - 3.69 mW, apart
 
-Seeds 1 to 3 gave the same figures to 0.001 mW. The SAIF behind the load, idle
-and prach16 figures is in ``build/views/activity`` after ``make signoff``.
+The figures are of run 20, and each share is of the load of the same data set.
+Data set 1 is the bench's own cases. Data sets 2 and 3 come from data seeds 2
+and 3 of ``model/make_cases.py`` and draw other RE values, codebook order, beam
+enables and timing for the same workloads (*runs/recovery.rst*). The PRACH
+codebooks of all three hold coarse beams at multiples of 90 degrees, which need
+no 181 scaling. A PRACH codebook with odd phases costs more and was not
+measured. The SAIF behind the load, idle and prach16 figures of data set 1, its
+figures and the summary of the three data sets are in ``build/views/activity``
+after ``make signoff``.
 
 Clocks and resets
 -----------------
 
 Balance your clock to the mean arrival at the block's registers, because the
 port budgets count from that mean. The figures below come from ``make
-clock-report`` on the layout of run 18, with each clock pin driven by
+clock-report`` on the layout of run 20, with each clock pin driven by
 ``BUFx4_ASAP7_75t_L`` as the constraints model your driver, and each arrival
 taken midway between its early and late derated values. The Liberty views give
 the latency from the clock pin alone, as a function of its slew, in the
@@ -219,23 +235,25 @@ the latency from the clock pin alone, as a function of its slew, in the
      - ``clk`` registers, latest (ps)
      - ``pclk`` registers, mean (ps)
    * - SS
-     - 263.5
-     - 277.8
-     - 293.9
-     - 148.9
+     - 263.3
+     - 274.5
+     - 307.6
+     - 82.9
    * - TT
-     - 196.1
-     - 207.7
-     - 221.7
-     - 109.8
+     - 193.4
+     - 202.3
+     - 224.3
+     - 60.1
    * - FF
-     - 157.8
-     - 168.1
-     - 180.8
-     - 87.4
+     - 152.6
+     - 161.0
+     - 176.2
+     - 47.3
 
 Sign-off leaves at least 5 ps of hold slack inside the block at SS, TT and FF,
-in both modes (*Sculptor-BSE specification*, section Timing margins). That margin
+in both modes (*Sculptor-BSE specification*, section Timing margins). In run 20
+the least hold slack is +15.8 ps at SS, +10.9 ps at TT and +5.6 ps at FF, the
+last into an SRAM data pin. That margin
 is meant for your flat timing, which reads hold inside a block of this size 4 to
 6 ps worse than the block's own timing. Views hide the paths inside the block,
 so time the chip flat at FF with ``sculptor_bse.v`` and its SPEF before you
@@ -286,7 +304,7 @@ clock pin, and an output's are its clock-to-output delays. Each figure is that
 of the worst port in its group, and the difference is the largest between the
 view and flat figures of any one port. ``make views-check`` writes this table
 to ``build/view_check/view_timing.txt`` and fails if a port differs by more than
-3 ps. The figures are of run 18.
+3 ps. The figures are of the layout of run 20.
 
 .. list-table::
    :header-rows: 1
@@ -304,147 +322,147 @@ to ``build/view_check/view_timing.txt`` and fails if a port differs by more than
    * - RE input
      - ``clk``
      - setup
-     - 79.7
-     - 79.7
-     - +0.0
-     - 37.7
-     - 37.7
+     - 88.9
+     - 88.9
+     - −0.0
+     - 43.5
+     - 43.5
      - +0.0
    * - RE input
      - ``clk``
      - hold
-     - 205.1
-     - 205.1
+     - 212.3
+     - 212.3
      - +0.0
-     - 122.3
-     - 122.3
+     - 126.0
+     - 126.0
      - +0.0
    * - ``fwd_in``
      - ``clk``
      - setup
-     - −87.2
-     - −87.2
-     - +0.0
-     - −70.6
-     - −70.6
+     - −84.0
+     - −84.0
      - −0.0
+     - −66.3
+     - −66.3
+     - +0.0
    * - ``fwd_in``
      - ``clk``
      - hold
-     - 189.3
-     - 189.3
+     - 191.2
+     - 191.2
      - +0.0
-     - 126.2
-     - 126.2
+     - 124.2
+     - 124.2
      - +0.0
    * - ``fwd_out``
      - ``clk``
      - clock to output, max
-     - 422.3
-     - 421.9
+     - 418.0
+     - 417.6
      - +0.5
-     - 241.8
-     - 241.6
-     - +0.3
+     - 235.1
+     - 234.9
+     - +0.4
    * - ``fwd_out``
      - ``clk``
      - clock to output, min
-     - 342.5
-     - 342.5
+     - 339.7
+     - 339.7
      - −0.1
-     - 199.7
-     - 199.7
-     - −0.2
+     - 194.7
+     - 194.8
+     - −0.1
    * - ``slot_strobe``
      - ``clk``
      - setup
-     - 41.2
-     - 41.2
+     - 97.4
+     - 97.4
      - +0.0
-     - 18.7
-     - 18.7
+     - 41.6
+     - 41.6
      - +0.0
    * - ``slot_strobe``
      - ``clk``
      - hold
-     - 199.7
-     - 199.7
+     - 205.4
+     - 205.4
      - +0.0
-     - 125.2
-     - 125.2
+     - 125.0
+     - 125.0
      - +0.0
    * - steering
      - ``clk``
      - clock to output, max
-     - 493.6
-     - 493.4
+     - 488.1
+     - 487.9
+     - +0.3
+     - 270.6
+     - 270.4
+     - +0.4
+   * - steering
+     - ``clk``
+     - clock to output, min
+     - 366.8
+     - 366.9
+     - −0.4
+     - 209.4
+     - 209.5
+     - −0.2
+   * - APB inputs
+     - ``pclk``
+     - setup
+     - 153.8
+     - 153.7
+     - +0.1
+     - 84.7
+     - 84.6
+     - +0.1
+   * - APB inputs
+     - ``pclk``
+     - hold
+     - 20.5
+     - 20.5
+     - +0.0
+     - 19.5
+     - 19.5
+     - +0.0
+   * - APB outputs
+     - ``pclk``
+     - clock to output, max
+     - 332.4
+     - 331.9
      - +0.5
-     - 282.4
-     - 282.2
-     - +0.4
-   * - steering
-     - ``clk``
-     - clock to output, min
-     - 356.8
-     - 356.8
-     - −0.3
-     - 207.0
-     - 207.1
-     - −0.2
-   * - APB inputs
-     - ``pclk``
-     - setup
-     - 109.3
-     - 109.2
+     - 186.2
+     - 186.1
      - +0.1
-     - 56.5
-     - 56.5
-     - +0.0
-   * - APB inputs
-     - ``pclk``
-     - hold
-     - 84.7
-     - 84.7
-     - +0.0
-     - 59.2
-     - 59.2
-     - +0.0
-   * - APB outputs
-     - ``pclk``
-     - clock to output, max
-     - 474.7
-     - 474.3
-     - +0.4
-     - 264.9
-     - 264.6
-     - +0.3
    * - APB outputs
      - ``pclk``
      - clock to output, min
-     - 72.2
-     - 72.3
-     - −0.2
-     - 44.3
-     - 44.3
+     - 75.6
+     - 75.6
      - −0.1
+     - 44.6
+     - 44.6
+     - −0.0
    * - ``irq``
      - ``pclk``
      - clock to output, max
-     - 256.3
-     - 256.0
-     - +0.3
-     - 142.4
-     - 142.3
+     - 200.3
+     - 200.2
+     - +0.1
+     - 107.3
+     - 107.3
      - +0.1
    * - ``irq``
      - ``pclk``
      - clock to output, min
-     - 219.0
-     - 219.0
-     - −0.1
-     - 123.2
-     - 123.2
-     - −0.1
+     - 172.5
+     - 172.5
+     - −0.0
+     - 93.8
+     - 93.8
+     - −0.0
 
 The RE input takes ``re_valid``, ``re_sos``, ``re_last`` and ``re_data``, and
 the APB inputs and outputs take every APB port. ``paddr[1:0]`` reach no
@@ -465,10 +483,10 @@ The six flops of the reset synchronisers are not scanned.
 
    * - Chains
      - Clock
-     - Flops in each, run 18
+     - Flops in each, run 20
    * - 0 to 14
      - ``clk``
-     - 1,253 or 1,254
+     - 1,256 or 1,257
    * - 15
      - ``pclk``
      - 83

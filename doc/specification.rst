@@ -768,6 +768,12 @@ lanes 4 and 5 two. The strided set gives lanes 0, 2 and 4 six, five and five
 steps and the odd lanes none. The two runs check that the power follows the
 enabled beam-steps wherever they fall.
 
+Each workload is also measured on data sets 2 and 3 of the case generator
+(``model/make_cases.py --data-seed``), which draw other RE values, codebook
+order, beam enables and timing for the same workload. Both PRACH runs aim at
+38.5% of the load of the same data set, 1.5 points inside their limit, because
+the clock tree of a later netlist can move the ratio by about 1.3 points.
+
 Floorplan
 ---------
 
@@ -877,8 +883,8 @@ location after global placement, so the RTL leaves ``scan_in`` and ``scan_en``
 unread and ties ``scan_out`` to 0. The three reset synchronisers' flops are not
 scanned. In ``scan_mode`` the clock gates open through their test pin and each
 reset synchroniser's output follows its pin, as described in `Modes`_. At L = 6
-the swap makes 18,884 scan flops. The ``pclk`` chain takes 83 of them, and each
-``clk`` chain holds 1,253 or 1,254.
+the swap makes 18,930 scan flops. The ``pclk`` chain takes 83 of them, and each
+``clk`` chain holds 1,256 or 1,257.
 
 Lane count
 ----------
