@@ -6,75 +6,98 @@ energy of 64 codebook beams in 16 timing windows, keeps the four strongest beam-
 panel to the strongest. A 256-bit forward bus of the front end crosses the block through two register stages. The
 block is hardened flat in ASAP7 at 1.0 GHz with six beam lanes and eight 256x32 SRAMs, and is configured over APB3.
 
-![Routed layout of run 18: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/layout.png)
+![Routed layout of run 20: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/layout.png)
 
-The RTL is frozen at `eccd6b6`. On `60c57d9`, `make signoff` (run 18) rebuilt the layout to GDS from a clean clone
+The RTL is frozen at `e12b9d1`. On `8b3ba1c`, `make signoff` (run 20) rebuilt the layout to GDS from a clean clone
 with an empty HOME, and the sign-off command gave **SIGNOFF PASS** with 29 checks passed and nothing open. Every check
-of the project's own passed as well. The block is signed off at that commit, and `signoff/pending` is empty. The
-closure from run 14 to run 18 is written up in [runs/closure.rst](runs/closure.rst). Release 1.0 is `7b4e555`, which
-adds only records and documents to `60c57d9`. On it, `make signoff` with `signoff run --release` (run 19) gave SIGNOFF
-PASS with 30 checks passed, the record check among them, and the same figures, and CI passed.
+of the project's own passed as well, the power ratios on three data sets among them. The block is signed off at that
+commit, and `signoff/pending` is empty. Release 1.1 recovers partial-load power: prach16 is at most 35.0% of the load
+on the worst of three data sets, against 39.7% in release 1.0 ([runs/recovery.rst](runs/recovery.rst)). Release 1.0
+(`7b4e555`, run 19) stays the reference that the figures of 1.1 are compared with.
 
 ## Targets and results
 
-Every figure below comes from run 18 on `60c57d9` ([runs/signoff.rst](runs/signoff.rst)) unless its row names another
-run. Timing is sign-off's, with extracted parasitics, 5% derates and the clock uncertainty of the limits.
+Every figure below comes from run 20 on `8b3ba1c` ([runs/signoff.rst](runs/signoff.rst)) unless its row names another
+run. Timing is sign-off's, with extracted parasitics, 5% derates and the clock uncertainty of the limits. Power is at
+TT on sign-off's extraction, for data sets 1 to 3 of the case generator ([runs/recovery.rst](runs/recovery.rst)).
 
 | Target | Limit | Result | Status | Run |
 |---|---|---|---|---|
-| Setup, func, SS | 1.0 GHz, 30 ps uncertainty, at least +20 ps (Timing margins) | +32.7 ps (func), +863.5 ps (shift) | met | 18 |
-| Hold, func and shift, SS / TT / FF | 8 ps uncertainty, at least +5 ps (Timing margins) | +12.8 / +11.3 / +5.6 ps, the same in both modes | met | 18 |
-| Clock-pin slew at TT | at most 60 ps | 30.2 ps at register pins, 45.1 ps anywhere in the tree | met | 18, `make clock-report` |
-| Port registers at every corner | within 30 ps of the mean arrival | 6.1 ps | met | 18 |
-| Clock skew and insertion delay | reported at each corner | clk skew 30.3 / 25.7 / 23.0 ps, mean insertion 277.8 / 207.7 / 168.1 ps at SS / TT / FF | reported | 18, `make clock-report` |
-| Router violations | none | 0 | met | 18 |
-| Antennas | none | the kit has no antenna rules, so nothing is judged | not judged | 18 |
-| DRC | no class beyond a stock block's | 0 markers outside the stock classes, in 62 of 308 windows | met | 18 |
-| LVS | every pin on its net | clean (traced from the GDS, SRAMs as black boxes) | met | 18 |
-| Static IR drop | 2% per rail, SRAMs at 2 mW | 0.70% (4.9 mV) on VDD | met | 18 |
-| Power ratios, seeds 1 to 3 | idle at most 15%, prach16 at most 40% of load (aim 38.5%) | 11.2% and 39.7% of 18.83 mW on each seed (strided prach16 37.8%) | met, aim missed | 18, [runs/closure.rst](runs/closure.rst) |
-| Scan chains | 16 chains, 15 on clk and one on pclk, shift every bit | 16 chains of up to 1,254 flops, no mismatch | met | 18, `make scan-shift` |
-| Four-state reset check | no control output unknown after reset | passes, and fails on its bad input | met | 18, `make four-state` |
-| Equivalence | final netlist equal to the RTL | proved | met | 18 |
-| Hand-off views | rebuilt views equal to the committed ones, within 3 ps of flat timing | equal; every port group within 0.5 ps at SS and FF | met | 18, `make views-check` |
-| Cell count | about 52,000 (estimate), ceiling 104,000 | 67,931 after synthesis, 78,230 placed | within the ceiling | 18 |
-| SRAMs | eight 256x32, 2,808 to 2,810 µm² | eight `fakeram7_256x32`, 2,809 µm² | met | 18 |
-| Outline | die 29,370 to 29,390 µm², 1.6:1 | core 211.140 x 132.030 µm (1.599:1), die 29,378 µm², 58.0% routed | met | 18 |
+| Setup, func, SS | 1.0 GHz, 30 ps uncertainty, at least +20 ps (Timing margins) | +29.3 ps (func), +871.7 ps (shift) | met | 20 |
+| Hold, func and shift, SS / TT / FF | 8 ps uncertainty, at least +5 ps (Timing margins) | +15.8 / +10.9 / +5.6 ps, the same in both modes | met | 20 |
+| Clock-pin slew at TT | at most 60 ps | 29.6 ps at register pins, 47.1 ps anywhere in the tree | met | 20, `make clock-report` |
+| Port registers at every corner | within 30 ps of the mean arrival | 11.4 ps | met | 20 |
+| Clock skew and insertion delay | reported at each corner | clk skew 44.3 / 30.9 / 23.6 ps, mean insertion 274.5 / 202.3 / 161.0 ps at SS / TT / FF | reported | 20, `make clock-report` |
+| Router violations | none | 0 | met | 20 |
+| Antennas | none | the kit has no antenna rules, so nothing is judged | not judged | 20 |
+| DRC | no class beyond a stock block's | 0 markers outside the stock classes, in 62 of 308 windows | met | 20 |
+| LVS | every pin on its net | clean (traced from the GDS, SRAMs as black boxes) | met | 20 |
+| Static IR drop | 2% per rail, SRAMs at 2 mW | 0.55% (3.8 mV) on VDD | met | 20 |
+| Power ratios, data sets 1 to 3 | idle at most 15%, prach16 and strided prach16 at most 38.5% of the load (bar 40%), load no higher than 1.0's | idle 9.2% at most; prach16 35.0% / 34.2% / 33.8%; strided 33.9% / 33.6% / 33.9%; load 17.97 / 18.55 / 18.86 mW against 18.83 / 19.53 / 19.89 mW | met | 20, [runs/recovery.rst](runs/recovery.rst) |
+| Scan chains | 16 chains, 15 on clk and one on pclk, shift every bit | 16 chains of up to 1,257 flops, no mismatch | met | 20, `make scan-shift` |
+| Four-state reset check | no control output unknown after reset | passes, and fails on its bad input | met | 20, `make four-state` |
+| Equivalence | final netlist equal to the RTL | proved | met | 20 |
+| Hand-off views | rebuilt views equal to the committed ones, within 3 ps of flat timing | equal; every port group within 0.51 ps at SS and FF | met | 20, `make views-check` |
+| Cell count | about 52,000 (estimate), ceiling 104,000 | 68,562 after synthesis, 79,418 placed | within the ceiling | 20 |
+| SRAMs | eight 256x32, 2,808 to 2,810 µm² | eight `fakeram7_256x32`, 2,809 µm² | met | 20 |
+| Outline | die 29,370 to 29,390 µm², 1.6:1 | core 211.140 x 132.030 µm (1.599:1), die 29,378 µm², 58.3% routed | met | 20 |
 | Pins | west: REs and forward bus in; east: forward bus out; north: the rest | as planned, held by the floorplan check | met | `make floorplan-check` in CI |
-| SLVT share | at most 25% of cells | 5.57% | met | 18 |
-| Signal and power layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, power grid on M1, M2 and M5 to M9 | met | 18 |
-| RE interval | at most 11 cycles | 11 cycles at six lanes | met | 18, bench `workload` |
-| Steering latency | at most 400 cycles after the last RE | 61 to 93 cycles | met | 18 |
-| Coverage | 90% of lines and of branches | 100% of lines, 99.7% of branches | met | 18 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | met | 18 |
+| SLVT share | at most 25% of cells | 3.75% | met | 20 |
+| Signal and power layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, power grid on M1, M2 and M5 to M9 | met | 20 |
+| RE interval | at most 11 cycles | 11 cycles at six lanes | met | 20, bench `workload` |
+| Steering latency | at most 400 cycles after the last RE | 61 to 93 cycles | met | 20 |
+| Coverage | 90% of lines and of branches | 100% of lines, 99.7% of branches | met | 20 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | met | 20 |
 
 Six lanes were chosen by trial synthesis as the count nearest 52,000 cells (runs/lane_count.rst). They accept an RE
 every 11 cycles, which the revised goal holds.
 
 ### What is open or unchecked
 
-- prach16 meets its bar, but not the aim of 38.5% that the closure set for it. The SRAM clock gates took 0.09 mW off
-  every workload, and group gates over the banks' gates grew the clock tree by more than they saved, so they were taken
-  out again ([runs/closure.rst](runs/closure.rst)). The tree builder's result moves by about 0.1 mW from one netlist to
-  the next, which is about half a point of the ratio.
 - Hold at FF is +5.6 ps, 0.6 ps over the 5 ps the block hands to flat timing, into an SRAM data pin. The SRAM's Liberty
   has one typical view, which the constraints derate by 10% at every corner, so every figure on an SRAM path is an
   estimate.
-- Three mutants survive the bench (the test pin of a clock gate, the reset of a lane's emit flag and the reset term of
-  a list compare gate). None of them changes an output in functional mode
-  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). A bank word's 32-bit saturation cannot be reached at the
-  ports, so its branch stays uncovered, as `doc/interface.rst` states.
+- The clock tree builder's free-running part took 160 to 385 buffers (1.06 to 1.73 mW, about 1.3 points of prach16)
+  over five builds of the recovery. The margin of 3.5 points on prach16 is kept above that spread, but a later netlist
+  can draw a larger tree ([runs/recovery.rst](runs/recovery.rst)).
+- The power data sets hold coarse PRACH beams at multiples of 90 degrees. A PRACH codebook with odd phases clocks the
+  multiples of five again and was not measured.
+- Five mutants survive the locked bench ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Three change no
+  output in functional mode. Two are gaps of the bench, which release 1.1 does not change: bit 8 of lane 1's low
+  product (an energy off in its lowest bit, on beams the bench does not read) and a control mutant of lane 3's flags
+  gate (an emission held up when a lane 3 beam is enabled alone). A bank word's 32-bit saturation cannot be reached at
+  the ports, so its branch stays uncovered, as `doc/interface.rst` states.
 - The deck checks 62 of the die's 308 windows of 10 µm, as sign-off does at this size. Antennas are not judged, because
   the kit has no antenna rules. There are no ATPG patterns; the scan check shifts every chain only.
 
 ### RTL freeze
 
-The RTL was frozen at `fa507e2` after the first power changes, and the freeze moved to `eccd6b6` for two changes of the
-closure: the SRAM clock gates, from the power breakdown, and the overrun count fix, from the bench gap work (design
-review I7 and I9). The SRAM gates leave every register's value as it was, and the overrun fix changes OVERRUN_COUNT
-only where it counted a block twice. The outline stays the one frozen with
+The RTL was frozen at `fa507e2` after the first power changes, moved to `eccd6b6` for the SRAM clock gates and the
+overrun count fix (release 1.0, design review I7 and I9), and moved to `e12b9d1` for the lane power changes of release
+1.1 (design review I10 and I13). Those change internal register values only where nothing reads them: the multiples
+of five of an even-phase step, and the stage flags of an empty pipeline. The ports, the register map, the RE interval
+and every output stay as they were, and the locked bench passes unchanged. The outline stays the one frozen with
 `fa507e2`: 12,243.0 µm² of cells after the scan swap and 2,809.0 µm² of SRAMs at 54% and 1.6:1 give a core of
 211.140 x 132.030 µm (27,876.8 µm²) and, with 2.16 µm margins, a die of 215.460 x 136.350 µm (29,378 µm²).
+
+## Release 1.1
+
+Release 1.1 recovers standard-cell power at its causes and keeps every other figure of 1.0 signed off. Its record is
+[runs/recovery.rst](runs/recovery.rst), and its recorded pass is run 20.
+
+- Each lane clocks its multiples of five only for a step with an odd phase, and feeds zero into the rotation and
+  scaling adders of an even-phase stream. PRACH's coarse beams have no odd phase, so the scaling no longer works on
+  them (prach16 from 39.7% to 36.3% on a trial layout).
+- Each lane's stage flags sit behind a gate that opens only while a step is in flight (idle from 10.7% to 9.8%).
+- The tree builder's skew bound is 57 ps, as the builder asks (`tools/layout_options.tcl`), which took the
+  free-running tree of the new netlist from 1.73 to 1.06 mW.
+- The ECO repairs setup below 25 ps at SS, so that sign-off keeps the 20 ps of the specification.
+- The power step of `make signoff` measures three data sets of the case generator, and judges idle at 15% and both
+  PRACH runs at 38.5% on each.
+- The views in `views/` are rebuilt from the new layout.
+
+Known limits of release 1.1 are those listed above under what is open. Compared with 1.0, the clock skew is 44 ps
+against 30 ps at SS, within the port budgets, and hold at FF is the same +5.6 ps.
 
 ## Release 1.0
 
@@ -110,7 +133,8 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | `make bench` | lock, design and the eleven bench runs of sign-off |
 | `make synth`, `make place`, `make final` | synthesis, the layout through detailed placement, and the layout through routing, ECO and GDS, in `build/` |
 | `make scan-shift`, `make scan-shift-broken` | shifts every scan chain of the final netlist, and shows that a broken chain fails |
-| `make power-figures` | power of the load, idle and prach16 workloads on the final netlist, and their ratios; `POWER_SEEDS="1 2 3"` measures each seed |
+| `make power-figures` | power of the load, idle and prach16 workloads on the final netlist, and their ratios; `POWER_SEEDS="1 2 3"` measures each start-value seed |
+| `make power-data-sets` | the same for each data set of `POWER_DATA_SEEDS` (default 1 2 3), each generated by `model/make_cases.py --data-seed`, with a summary in `power_data_sets.csv` |
 | `make clock-report` | skew, insertion delay and slew of the clock trees at SS, TT and FF |
 | `make views` | the hand-off views in `build/views/`: LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and GDS |
 | `make views-check` | compares each port group of the Liberty views with flat timing of the routed netlist at SS and FF |
