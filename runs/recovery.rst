@@ -69,7 +69,8 @@ Causes on release 1.0
 ---------------------
 
 The breakdown of run 19 on data set 1 puts most of prach16 in the lanes, and
-gives the fixed part that every workload pays.
+gives the fixed part that every workload pays. ``power_causes_1.0.csv`` holds it
+for each data set, and ``power_causes.csv`` the same for run 20.
 
 .. list-table::
    :header-rows: 1
@@ -292,6 +293,9 @@ Not built
 - The remaining ungated flops: the step count (24) changes every cycle, and the
   frame, overrun and end flags (about 45) load at most once a frame. The bank,
   derotation, selector and control flops (122) were not examined one by one.
+- The derotation. It takes 0.47 mW in the load and in prach16 alike, since it
+  works on every RE whatever the enables, and 0.06 mW in idle. Whether its
+  logic toggles in the ten cycles between two REs was not measured.
 - Vt and sizing. Leakage is 0.14 mW at TT, of which the 4,357 SLVT cells leak
   0.035 mW. Swapping all of them to LVT would take at most 0.035 mW, 0.1 points
   of prach16, and the flow has no RVT libraries, so it was not done.

@@ -410,3 +410,32 @@ Other figures of run 20
      - 3.75% of cells
    * - Coverage, mutants
      - 100% of lines, 99.7% of branches; 26 of 30, 19 of 20 in control
+
+Run 21 (``fb25060``, release 1.1)
+---------------------------------
+
+The release commit adds records and documents to ``8b3ba1c``. The pass ran
+``make signoff`` on it in a clean clone with an empty HOME, with ``signoff run
+--release``, and rebuilt the layout of run 20 DEF for DEF. The sign-off command
+gave SIGNOFF PASS with 30 checks passed and nothing open. The record check
+compared the figures with ``runs/signoff.csv`` of run 20 and passed, and the
+rebuilt views equalled the committed ones. Every check of the project's own
+passed, with the timing and power figures of run 20. The whole pass took
+46 minutes, of which the sign-off command took 27. CI (``.ci/run``)
+passed on the same commit with an empty HOME: 12 passed, 0 failed, in 9.2
+minutes.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  slack        42 of 42 items passed, 304 s
+   PASS  drc          3 of 3 items passed, 1070 s
+   PASS  mutants      2 of 2 items passed, 1347 s
+   PASS  gatesim      22 of 22 items passed, 1612 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sculptor_bse: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   power_ratios: data sets 1 / 2 / 3, the same figures as run 20
+   load 17.967 / 18.554 / 18.860 mW
+   idle 9.2% / 8.9% / 8.8%, prach16 35.0% / 34.2% / 33.8%, strided 33.9% / 33.6% / 33.9%
+   10 passed, 0 open, 0 failed

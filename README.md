@@ -12,8 +12,10 @@ The RTL is frozen at `e12b9d1`. On `8b3ba1c`, `make signoff` (run 20) rebuilt th
 with an empty HOME, and the sign-off command gave **SIGNOFF PASS** with 29 checks passed and nothing open. Every check
 of the project's own passed as well, the power ratios on three data sets among them. The block is signed off at that
 commit, and `signoff/pending` is empty. Release 1.1 recovers partial-load power: prach16 is at most 35.0% of the load
-on the worst of three data sets, against 39.7% in release 1.0 ([runs/recovery.rst](runs/recovery.rst)). Release 1.0
-(`7b4e555`, run 19) stays the reference that the figures of 1.1 are compared with.
+on the worst of three data sets, against 39.7% in release 1.0 ([runs/recovery.rst](runs/recovery.rst)). Release 1.1
+is `fb25060`, which adds only records and documents to `8b3ba1c`. On it, `make signoff` with `signoff run --release`
+(run 21) gave SIGNOFF PASS with 30 checks passed, the record check among them, and the same figures, and CI passed.
+Release 1.0 (`7b4e555`, run 19) stays the reference that the figures of 1.1 are compared with.
 
 ## Targets and results
 
@@ -82,8 +84,10 @@ and every output stay as they were, and the locked bench passes unchanged. The o
 
 ## Release 1.1
 
-Release 1.1 recovers standard-cell power at its causes and keeps every other figure of 1.0 signed off. Its record is
-[runs/recovery.rst](runs/recovery.rst), and its recorded pass is run 20.
+Release 1.1 is commit `fb25060`. It recovers standard-cell power at its causes and keeps every other figure of 1.0
+signed off. Its record is [runs/recovery.rst](runs/recovery.rst), its recorded pass is run 20, and its release run is
+run 21 ([runs/signoff.rst](runs/signoff.rst)). It holds the same kinds of file as release 1.0, below, with the RTL at
+freeze `e12b9d1` and the views of the new layout.
 
 - Each lane clocks its multiples of five only for a step with an odd phase, and feeds zero into the rotation and
   scaling adders of an even-phase stream. PRACH's coarse beams have no odd phase, so the scaling no longer works on
