@@ -54,3 +54,53 @@ proc extract_routed_wires {spef} {
     read_spef -corner $scene $spef
   }
 }
+
+# Check that every spare cell is kept
+# The placement stage writes how many it made, in its own folder unless another is named.
+proc check_spares {{folder ""}} {
+  if {$folder eq ""} {
+    set folder $::layout_dir
+  }
+  set file [open [file join $folder spares.txt]]
+  set expected [string trim [read $file]]
+  close $file
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr count
+    }
+  }
+  if {$count != $expected} {
+    error "$count spare cells left of $expected"
+  }
+  puts "spares: all $count kept"
+}
+
+# Open the spare clock gates for the timer
+# A spare gate's enable is tied low, so the timer sees no clock below it, and the tree builder and hold
+# repair would leave its flops alone. Those flops shift with the chains, so each tied enable is taken off
+# its tie cell for such a step, which leaves it unknown to the timer, and put back afterwards.
+proc open_spare_gates {} {
+  set opened {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm ENA]
+    set tie [$enable getNet]
+    if {$tie eq "NULL" || ![string match spare_*_tie_low [$tie getName]]} continue
+    $tie setDoNotTouch 0
+    $enable disconnect
+    $tie setDoNotTouch 1
+    lappend opened [list $enable $tie]
+  }
+  puts "[llength $opened] spare clock gates opened"
+  return $opened
+}
+proc close_spare_gates {opened} {
+  foreach item $opened {
+    lassign $item enable tie
+    $tie setDoNotTouch 0
+    $enable connect $tie
+    $tie setDoNotTouch 1
+  }
+  puts "[llength $opened] spare clock gates tied again"
+}

@@ -46,6 +46,9 @@ puts "took the [llength $srams] SRAM clock gates off clk"
 set clock_buffers [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} { string cat BUFx $size _ASAP7_75t_L }]
 set clock_wire_reach 60
 estimate_parasitics -placement
+
+# Balance the spare flops with the rest
+set spare_gates [open_spare_gates]
 clock_tree_synthesis -buf_list $clock_buffers -distance_between_buffers $clock_wire_reach {*}[tool_options cts_tree]
 report_cts -out_file [file join $report_dir 5_cts_builder.rpt]
 
@@ -242,6 +245,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+close_spare_gates $spare_gates
+check_spares
 save_stage 5_cts
 write_verilog -remove_cells TAPCELL_ASAP7_75t_L [file join $layout_dir 5_cts.v]
 
@@ -281,12 +286,13 @@ puts "[dict size $port_registers] registers on port paths"
 
 # Report the trees by corner
 # Latency is midway between early and late at the register clock pins, gates and SRAMs left out, as
-# the port budgets count it. Slew is the largest at any input pin of the tree.
+# the port budgets count it. Spare flops are left out too, because their gate is shut in functional
+# mode. Slew is the largest at any input pin of the tree.
 set tree_report [open [file join $report_dir 5_cts_tree.rpt] w]
 foreach clock {clk pclk} {
   set registers {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {[is_register [get_cells -of_objects $pin]]} {
+    if {[is_register [get_cells -of_objects $pin]] && ![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
       lappend registers $pin
     }
   }

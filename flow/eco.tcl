@@ -78,6 +78,7 @@ foreach net [$block getNets] {
 }
 
 # Repair setup
+set spare_gates [open_spare_gates]
 # Endpoints under 25 ps at SS are repaired: sign-off must leave 20 ps (specification, Timing margins),
 # and the tree of a new netlist can take that much off the SRAM paths. Logic and pins are kept, so that
 # most routes stand. The tool running the layout may add options that keep the repair smaller still.
@@ -116,6 +117,8 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 set_dont_use {HB*xp67_ASAP7_75t_L}
 report_slack "after hold repair"
+
+close_spare_gates $spare_gates
 
 # Legalise only new and resized cells
 # Every other cell is locked in its place, so that the routes around it stand.
@@ -188,6 +191,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+check_spares
 save_stage $output_stage
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER*_ASAP7_75t_*} [file join $layout_dir $output_stage.v]
 

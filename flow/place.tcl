@@ -106,6 +106,10 @@ puts "cells fill [format %.1f [expr {100 * $cell_area / $row_area}]]% of the row
 global_placement -timing_driven -routability_driven -density $density
 unset_dont_touch [get_nets [$scan_enable getName]]
 
+# Add the spare cells
+# They join the scan chains and the scan_en tree below like every other flop.
+source [file join [file dirname [info script]] spares.tcl]
+
 # Find an instance's clock pin
 proc clock_pin {inst} {
   foreach name {CLK clk} {

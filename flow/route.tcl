@@ -79,6 +79,7 @@ if {$route_violations > 0 || $fill_violations > 0 || $antenna_violations > 0} {
 
 # Save before extraction
 # Extraction drops the router's patches, so the database and DEF are written first.
+check_spares
 save_stage 6_route
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER*_ASAP7_75t_*} [file join $layout_dir 6_route.v]
 

@@ -61,6 +61,26 @@ if {[file extension $layout] eq ".odb"} {
 # Read the parasitics
 read_spef $spef
 
+# Open the spare clock gates for the measurement
+# A spare gate's enable is tied low until an ECO uses it, so the timer carries no clock below it, yet its branch clocks the spare
+# flops in scan shift. The report takes each tied enable off its tie cell, which leaves it unknown to the
+# timer, and measures those branches apart from the registers of functional mode. The layout is not saved.
+set spare_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm ENA]
+  set enable_net [$enable getNet]
+  if {$enable_net eq "NULL"} continue
+  foreach term [$enable_net getITerms] {
+    if {[$term isOutputSignal] && [string match TIELO* [[[$term getInst] getMaster] getName]]} {
+      $enable disconnect
+      dict set spare_gates [$inst getName] 1
+      break
+    }
+  }
+}
+puts "[dict size $spare_gates] clock gates with a tied enable opened for the measurement"
+
 # Time against the built tree
 set ::clock_tree_built 1
 read_sdc $constraints
@@ -123,7 +143,7 @@ proc clock_tree_pins {port} {
         continue
       }
       if {[is_register $cell]} {
-        lappend pins [list $pin register $branch]
+        lappend pins [list $pin [expr {$branch eq "spare" ? "spare_register" : "register"}] $branch]
         continue
       }
       set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
@@ -136,6 +156,9 @@ proc clock_tree_pins {port} {
         lappend pins [list $pin gate $branch]
         if {[$inst getName] eq $::forward_gate_name} {
           set output_branch forward
+        }
+        if {[dict exists $::spare_gates [$inst getName]]} {
+          set output_branch spare
         }
       } else {
         lappend pins [list $pin buffer $branch]
@@ -242,7 +265,7 @@ foreach clock $clocks {
   }
   set walked_registers {}
   foreach item $tree {
-    if {[lindex $item 1] eq "register"} {
+    if {[lindex $item 1] in {register spare_register}} {
       dict set walked_registers [get_full_name [lindex $item 0]] 1
     }
   }
@@ -261,7 +284,8 @@ foreach clock $clocks {
   }
 
   # Time every pin of the tree
-  set parts {registers {} main_registers {} forward_registers {} srams {} clock_gates {} tree {} forward_tree {}}
+  set parts {registers {} main_registers {} forward_registers {} spare_registers {} srams {} clock_gates {} tree {}
+    forward_tree {}}
   foreach item $tree {
     lassign $item pin kind branch
     set name [get_full_name $pin]
@@ -278,6 +302,9 @@ foreach clock $clocks {
       register {
         dict lappend parts registers $record
         dict lappend parts [expr {$branch eq "forward" ? "forward_registers" : "main_registers"}] $record
+      }
+      spare_register {
+        dict lappend parts spare_registers $record
       }
       sram {
         dict lappend parts srams $record
