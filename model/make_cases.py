@@ -17,7 +17,7 @@ from bse_model import (
     ADDRESS_DONOR_MAP, ADDRESS_DROPPED_RE, ADDRESS_ID, ADDRESS_INT_ENABLE, ADDRESS_INT_STATUS,
     ADDRESS_OCC_DELAY, ADDRESS_OVERLAP_COUNT, ADDRESS_OVERRUN_COUNT, ADDRESS_RESULT_ENERGY,
     ADDRESS_RESULT_INFO, ADDRESS_RESULT_PAIR, ADDRESS_SEQ_SCALE, ADDRESS_STATUS, ADDRESS_THRESHOLD, ALL_BITS,
-    BEAMS, BLOCK_LENGTH, ENERGY_MAX, GENERATED_LINE, OPCODE_APB_READ, OPCODE_APB_WRITE, OPCODE_CYCLE,
+    BEAMS, BLOCK_LENGTH, ENERGY_MAX, GENERATED_LINE, LANES, OPCODE_APB_READ, OPCODE_APB_WRITE, OPCODE_CYCLE,
     OPCODE_DRAIN, OPCODE_END, OPCODE_IDLE, SHORTEST_SAFE_BLOCK, STAGED_FIELDS, STEPS, TIMINGS, WINDOWS,
     AmbiguousCase, Model, Sequence, Settings, Timing, beam_contributions, block_energy, check_case, derotate,
     encode_command, join_streams,
@@ -33,8 +33,11 @@ NOISE = 120
 # Data sets
 # Data seed 1 gives the committed cases. Any other data seed redraws the REs, scene, codebook, enables and
 # timing of the power cases from a generator of its own, and leaves every other case as committed.
+# Data seeds 2 and 3 keep coarse PRACH beams. From GRID_DATA_SEED on, the PRACH cases enable beams of the
+# load's own codebook, so that odd phases take the 181/256 scaling as they do in the load.
 POWER_CASES = ("workload", "idle", "prach16", "prach16_strided")
 DATA_SEED_STRIDE = 1000
+GRID_DATA_SEED = 4
 
 # Typical pause of one APB access, for the cycle estimate only
 NOMINAL_TIMING = Timing("nominal", (70, 70), (80, 80), (100, 100))
@@ -429,6 +432,11 @@ def draw_codebook(builder):
     return shuffled_codebook(seed)
 
 
+def drawn_load_codebook(data_seed):
+    # Repeat the first draw of the drawn workload, which orders its codebook
+    return draw_codebook(CaseBuilder("workload", SEED + 1, data_seed))
+
+
 def draw_delay(builder, strobe_low, strobe_high):
     strobe_time = builder.random.randint(strobe_low, strobe_high)
     delay = builder.random.randint(2, 12)
@@ -462,6 +470,7 @@ def case_workload(data_seed=1):
     # so that at any phase the strong beam and its four nearest neighbours stay over the threshold.
     if builder.drawn:
         codebook = draw_codebook(builder)
+        require(codebook == drawn_load_codebook(data_seed), "workload: the PRACH cases would take another codebook")
         strobe_time, delay = draw_delay(builder, 140, 290)
         gaps = [builder.random.randrange(STEPS) for _ in gaps]
         builder.note("timing: occasions 1 to 3 open %s cycles after the last RE before them" % ", ".join(map(str, gaps)))
@@ -543,7 +552,7 @@ def case_idle(data_seed=1):
 def prach_case(name, seed, data_seed, stride, strong, weak):
     builder = CaseBuilder(name, seed, data_seed)
     beams = [stride * index for index in range(16)]
-    order = list(beams)
+    codebook = coarse_codebook(beams)
     strobe_time = 100
     delay = DELAY
     sources = [(weak, 150, 0.5), (strong, 650, 2.0), (weak, 500, 0.9)]
@@ -551,17 +560,25 @@ def prach_case(name, seed, data_seed, stride, strong, weak):
     # Draw another data set
     # Strided sets take the offsets 1 to 3 in turn. The weak beam, which also carries the background, is
     # drawn among the beams that null the strong direction, so that the strong beam's three windows stay
-    # over the threshold at any phase.
+    # over the threshold at any phase. A grid data set takes the codebook of its own load, and the strong
+    # beam is drawn among those that have such a partner.
     if builder.drawn:
         first_beam = builder.random.randint(1, BEAMS - 16) if stride == 1 else 1 + (data_seed - 2) % (stride - 1)
         beams = [first_beam + beam for beam in beams]
-        order = list(beams)
-        builder.random.shuffle(order)
         builder.note("enables: beams %s" % " ".join(map(str, beams)))
-        builder.note("codebook: the 16 coarse entries in the beam order %s" % " ".join(map(str, order)))
+        if data_seed >= GRID_DATA_SEED:
+            codebook = drawn_load_codebook(data_seed)
+            odd = [beam for beam in beams if any(phase & 1 for phase in entry_direction(codebook[beam]))]
+            builder.note("codebook: the load's grid order, odd phases on %d of the 16 beams (%s)" % (
+                len(odd), " ".join(map(str, odd))))
+        else:
+            order = list(beams)
+            builder.random.shuffle(order)
+            builder.note("codebook: the 16 coarse entries in the beam order %s" % " ".join(map(str, order)))
+            codebook = coarse_codebook(order)
         strobe_time, delay = draw_delay(builder, 60, 160)
-        codebook = coarse_codebook(order)
-        strong = builder.random.choice(beams)
+        strong = builder.random.choice([beam for beam in beams
+                                        if any(orthogonal(codebook[beam], codebook[other]) for other in beams)])
         weak = builder.random.choice([beam for beam in beams if orthogonal(codebook[beam], codebook[strong])])
         sources = [(weak, builder.random.randint(130, 170), builder.random.uniform(0, 2 * math.pi)),
                    (strong, builder.random.randint(650, 750), builder.random.uniform(0, 2 * math.pi)),
@@ -573,7 +590,7 @@ def prach_case(name, seed, data_seed, stride, strong, weak):
 
     # Fit four symbols into fifteen windows
     window_length = 75 * STEPS // 2
-    settings = full_setup(builder, 139, 22, window_length, 25000, enables=enables, codebook=coarse_codebook(order),
+    settings = full_setup(builder, 139, 22, window_length, 25000, enables=enables, codebook=codebook,
                           delay=delay)
     plan = builder.occasion(strobe_time, delay, settings)
     background, strong_source, weak_source = [plan.source(*source) for source in sources]
@@ -746,11 +763,31 @@ def case_occasions():
     builder.read(ADDRESS_OVERLAP_COUNT)
     builder.write(ADDRESS_INT_STATUS, 0xF)
     builder.read(ADDRESS_INT_STATUS)
+
+    # Send blocks that sit just under a step of the energy to step 0 of every lane
+    # Beams 0 to 5 have phase 0 on every stream and the angle is held at 0, so each lane sums the same
+    # blocks. Their four pairs tie, and an energy one unit high in any lane also changes their order.
+    lane_beams = range(LANES)
+    codebook = list(builder.staged.codebook)
+    for beam in lane_beams:
+        codebook[beam] = 0
+    builder.stage_codebook(codebook, lane_beams)
+    builder.stage_enables(sum(1 << beam for beam in lane_beams))
+    builder.stage(seq_scale=0, win_len=1000)
+    settings = builder.commit()
+    plan = builder.occasion(builder.later(20), DELAY, settings)
+    sums = low_square_sums(60000, 4)
+    offset = 0
+    for index, (in_phase, quadrature) in enumerate(sums):
+        for position, data in enumerate(block_words(in_phase, quadrature)):
+            plan.re(offset, last=int(index == len(sums) - 1 and position == BLOCK_LENGTH - 1), data=data)
+            offset += STEPS
+    builder.drain(readback=True)
     builder.finish()
 
-    total = chain + 1 + short_chain + 3
+    total = chain + 1 + short_chain + 4
     quick_index = chain + 1 + short_chain + 1
-    expect_shape(builder, total, bound=(quick_index,), counts={chain: 4})
+    expect_shape(builder, total, bound=(quick_index,), counts={chain: 4, total - 1: 4})
 
     def check_refusals(model):
         reasons = [entry[2] for entry in model.log if entry[1] == "refused"]
@@ -760,6 +797,9 @@ def case_occasions():
         require(model.occasions[quick_index].settings.threshold == 25000, "occasions: quick occasion missed the COMMIT")
         quiet = model.occasions[chain]
         require(all(window == 0 for (beam, window) in quiet.energies), "occasions: quiet occasion spans windows")
+        pairs = model.occasions[-1].pairs
+        require([(beam, window) for energy, beam, window in pairs] == [(0, 0), (1, 0), (2, 0), (3, 0)]
+                and len({energy for energy, beam, window in pairs}) == 1, "occasions: step 0 pairs %s" % pairs)
     builder.expect(check_refusals)
     return builder
 
@@ -867,9 +907,25 @@ def case_settings():
     builder.drain(readback=True)
     builder.read(ADDRESS_COMMIT)
     builder.read(ADDRESS_SEQ_SCALE)
+
+    # Enable beam 3 alone, so that its emissions leave lane 3 with no other step behind them
+    builder.stage_enables(1 << 3)
+    settings = builder.commit()
+    plan = builder.occasion(builder.later(20), DELAY, settings)
+    plan.scene = lambda window: [plan.source(3, 700, 0.3)]
+    plan.burst(0, 24)
+    builder.drain(readback=True)
+
+    # Close the last block of beam 3 by timeout
+    builder.stage(win_len=2 * STEPS)
+    settings = builder.commit()
+    plan = builder.occasion(builder.later(20), DELAY, settings)
+    plan.scene = lambda window: [plan.source(3, 700, 0.3)]
+    plan.burst(0, 24, last=False)
+    builder.drain(readback=True)
     builder.finish()
 
-    expect_shape(builder, 8)
+    expect_shape(builder, 10, timeouts=(9,), counts={8: 1, 9: 2})
 
     def check_settings(model):
         occasions = model.occasions
@@ -881,6 +937,9 @@ def case_settings():
                     "settings: occasion %d mixes settings" % index)
         require(occasions[7].settings.seq_n == 139 and occasions[7].settings.codebook == new_codebook,
                 "settings: occasion after the rewrite")
+        for index in (8, 9):
+            require(all(beam == 3 for energy, beam, window in occasions[index].pairs),
+                    "settings: occasion %d has a pair beside beam 3" % index)
     builder.expect(check_settings)
     return builder
 
@@ -1060,7 +1119,11 @@ def exact_block(energy):
             break
         in_phase -= 1
     require(in_phase >= 0 and quadrature <= limit, "energy 0x%x is beyond one block" % energy)
+    require(block_energy(in_phase, quadrature) == energy, "block energy 0x%x missed" % energy)
+    return block_words(in_phase, quadrature)
 
+
+def block_words(in_phase, quadrature):
     # Spread the sums over the samples of the block
     in_phase_parts = [derotated_sample(value) for value in spread(in_phase, 4 * BLOCK_LENGTH)]
     quadrature_parts = [derotated_sample(value) for value in spread(quadrature, 4 * BLOCK_LENGTH)]
@@ -1076,8 +1139,28 @@ def exact_block(energy):
         contribution = beam_contributions(data, 0, [0] * BEAMS, 1)[0]
         real += contribution[0]
         imaginary += contribution[1]
-    require(block_energy(real, imaginary) == energy, "block energy 0x%x missed" % energy)
+    require((real, imaginary) == (in_phase, quadrature), "block sums %d, %d missed" % (in_phase, quadrature))
     return words
+
+
+def low_square_sums(energy, count):
+    # Find block sums near this energy whose I * I + Q * Q lies less than 256 under a multiple of 65536
+    # The squarer adds the square of the low ten bits of I at bit 0, so its bit 8 reaches the energy only
+    # through a carry out of bit 15. With that bit clear in these sums, a stuck bit 8 adds one unit of energy.
+    # The sign of I alternates, so that both forms of the low half are used.
+    target = (energy + 1) << 16
+    magnitude = math.isqrt(target // 2)
+    sign = 1
+    sums = []
+    while len(sums) < count:
+        magnitude -= 1
+        in_phase = sign * magnitude
+        quadrature = math.isqrt(target - 1 - magnitude * magnitude)
+        low_square = (in_phase & 0x3FF) ** 2
+        if not low_square & 0x100 and (magnitude * magnitude + quadrature * quadrature) & 0xFFFF >= 0xFF00:
+            sums.append((in_phase, quadrature))
+            sign = -sign
+    return sums
 
 
 def carry_energies():

@@ -9,6 +9,12 @@ the lane changes of release 1.1. Mutants 8, 20 and 26 are the same three
 mutations that survived on release 1.0 (there numbered 8, 21 and 28). Mutants
 30 and 94 are new.
 
+The bench has since gained cases for mutants 30 and 94, with the RTL unchanged.
+On the working copy after commit ``9a5d9da``, a sign-off run of the lock,
+design, bench and mutants checks drew the same mutants and caught 27 of 30 and
+19 of 20 control mutants. The ``occasions`` run now catches mutant 30. Mutant 94
+still survives, and its reason below replaces the one written for release 1.1.
+
 .. list-table::
    :header-rows: 1
 
@@ -24,18 +30,16 @@ mutations that survived on release 1.0 (there numbered 8, 21 and 28). Mutants
    * - 8, test pin of bank 2, set 0's energy gate inverted
      - only in ``scan_mode``
      - never
-   * - 30, bit 8 of lane 1's low product ``product_low_i`` stuck at 1
-     - at most emissions of lane 1
-     - rarely, in the lowest bit of an energy
    * - 94 (control), ``summed_emit`` inverted in lane 3's flags gate enable
-     - only after a lone emission in lane 3
-     - only then, by a late or lost energy
+     - for up to five cycles after a lone emission in lane 3
+     - only if lane 3's buffer empties in those cycles, which the model leaves open
 
 The arguments for 8, 20 and 26 were checked on release 1.0 by a lockstep
 simulation, written for that analysis and not kept, that ran each mutated copy
 beside the real RTL through the bench runs, 60 random resets in traffic, and
-resets aimed at the cycle where the mutated logic is in use. The arguments for
-30 and 94 below are by reasoning only. No simulation was run for them.
+resets aimed at the cycle where the mutated logic is in use. The argument for
+94 below rests on reasoning, on the new ``settings`` occasions and on a trial
+described with it.
 
 Mutant 20. The synchronised reset ``rst`` is high at two or more ``clk``
 edges in a row, and the flags gate is open while it is. At the first edge, the
@@ -62,26 +66,47 @@ in the netlist. A run in capture mode was tried on release 1.0 and did not reach
 it either, because every result energy then reads the SRAM model's data
 outside a read.
 
-Mutant 30. The low product enters the energy only through bits 20:11 of the low
-sum, and the energy keeps bits 39:16 of I·I + Q·Q. Forcing bit 8 changes the
-energy only when the carry that it adds runs through bits 8 to 15 of the sum,
-so a block energy of a lane 1 beam (beams 1, 7, ..., 61) is off by one in its
-lowest bit in a small share of emissions. The bench compares the four
-strongest pairs of each occasion and the steering, and none of its cases puts
-a lane 1 beam where such an error shows. This is a gap of the bench, which is
-locked for release 1.1: a case that reads a lane 1 beam's energy among the
-four strongest over many blocks would catch it.
+Mutant 30 (caught). The low product enters the energy only through bits 20:11
+of the low sum, and the energy keeps bits 39:16 of I·I + Q·Q. Forcing bit 8
+changes the energy only when the carry that it adds runs through bits 8 to 15
+of the sum, so a block energy of a lane 1 beam is off by one in a small share
+of emissions, and no case of release 1.1 showed one in a pair that it compares.
+The ``occasions`` case now ends with an occasion of four blocks built for that
+carry. In each, I² + Q² lies less than 256 under a multiple of 65,536 and bit 8
+of the square of the low ten bits of I is clear. Beams 0 to 5, one in step 0 of
+each lane, sum the same blocks and tie. Under the mutant each block gains one
+unit in lane 1, and the run fails on that occasion::
+
+   ERROR case occasions occasion 21: steering beam 1 window 0 donor 12, expected beam 0 window 0 donor 7
+   ERROR case occasions occasion 21: 0x064 reads 0003a981, expected 0003a97d (mask ffffffff)
 
 Mutant 94. The mutation inverts one term of the OR that opens the flags gate.
 While ``summed_emit`` is 0 the gate opens in nearly every cycle, which changes
 power only, because with every flag clear each flag loads 0 again. While
 ``summed_emit`` is 1 the mutant gate stays shut unless another flag is set or a
-step is picked. That happens only for an emission with no other step of the
-lane within the eight stages, which needs a lane 3 beam (beams 3, 9, ..., 63)
-enabled alone or at least eight steps from the next one. The emission would
-then wait in the summed stage for the next picked step. No case of the bench
-enables lane 3 so sparsely (the ``ends`` case enables beam 0 alone, in lane 0),
-so this is a gap of the locked bench, and such a case would catch it.
+step is picked, so an emission with no other step of lane 3 behind it waits in
+the summed stage. Such a lone emission occurs only in the closing frame of an
+occasion. A block that closes in the frame of the next RE of its own occasion
+is emitted in the step where that RE is added, because both use the settings
+copy of one tag. The closing frame also carries the end flag, whose close is
+picked in the last step of the same frame. The waiting emission therefore moves
+on at most five cycles late, still ahead of the close, and reaches the output
+buffer before the lane reports the end, so no energy is lost. An output can
+differ only where lane 3's buffer empties within those five cycles, so that the
+mutant accepts a closing block that the design drops. The specification leaves
+that acceptance to timing, and the reference model makes such an occasion bound
+only, so no bench case can hold it to one outcome without a cycle-exact model of
+the lane buffers and bank engines.
+
+The ``settings`` case now ends with two occasions that enable beam 3 alone
+(step 0 of lane 3), one closed by ``re_last`` and one by timeout, with their
+results read back. Under mutant 94 they pass with the same steering latency as
+the design (59 and 57 cycles). A trial, written for this analysis and not kept,
+ran 96 pairs of occasions on the design and on the mutant, each an occasion of
+all 64 beams followed at once by one that enables beam 3, at most one more beam
+of lane 3 in its last two steps, and a random share of the other lanes. Every
+steering pulse named the same pair in both, some came one cycle later under the
+mutant, and every run passed.
 
 One weakness of the bench turned up in the earlier work on it. Each case armed
 a watchdog that was never cancelled, so a run far longer than the committed

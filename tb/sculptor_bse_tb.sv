@@ -117,6 +117,7 @@ module sculptor_bse_tb;
 
   // Run state
   string test_name;
+  string case_folder;
   int random_seed;
   int errors;
   bit stopping;
@@ -698,8 +699,8 @@ module sculptor_bse_tb;
       commands[i] = 0;
     for (int i = 0; i < EXPECTED_DEPTH; i++)
       expected[i] = 0;
-    read_list({"tests/cases/", name, ".cmd.hex"}, 1);
-    read_list({"tests/cases/", name, ".exp.hex"}, 0);
+    read_list({case_folder, "/", name, ".cmd.hex"}, 1);
+    read_list({case_folder, "/", name, ".exp.hex"}, 0);
 
     // Count words and cycles
     command_count = 0;
@@ -2995,6 +2996,8 @@ module sculptor_bse_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", random_seed))
       random_seed = 1;
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
     void'($urandom(random_seed));
     clock_period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", clock_period_ns));
