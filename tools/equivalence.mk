@@ -2,9 +2,12 @@
 
 EQUIVALENCE := eqcheck
 EQUIVALENCE_NETLIST ?= $(PLACED_NETLIST)
+EQUIVALENCE_RTL_FILES ?= $(RTL_FILES)
+EQUIVALENCE_SYNTH_DIR ?= $(SYNTH_DIR)
+EQUIVALENCE_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
 comma := ,
 LIBERTY_LIST := $(subst ' ','$(comma) ',$(foreach lib,$(SLOW_LIBS),'$(lib)'))
-EQCHECK_INPUTS := $(RTL_FILES) $(EQUIVALENCE_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml tools/equivalence.mk tools/remove_ports.py
+EQCHECK_INPUTS := $(EQUIVALENCE_RTL_FILES) $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_SYNTH_NETLIST) tools/eqcheck.yaml tools/equivalence.mk tools/remove_ports.py
 
 # Stamp the inputs by content
 $(EQUIVALENCE_DIR)/inputs.sha: $(EQUIVALENCE_NETLIST) FORCE
@@ -19,11 +22,11 @@ $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha
 	@mkdir -p $(EQUIVALENCE_DIR)/ref $(EQUIVALENCE_DIR)/net $(EQUIVALENCE_DIR)/out
 	@echo "reference of $(TOP) from the RTL"
 	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-		--findings $(EQUIVALENCE_DIR)/ref/findings.txt -o $(EQUIVALENCE_DIR)/ref/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/out/ref.log 2>&1 \
+		--findings $(EQUIVALENCE_DIR)/ref/findings.txt -o $(EQUIVALENCE_DIR)/ref/ref.v $(EQUIVALENCE_RTL_FILES) > $(EQUIVALENCE_DIR)/out/ref.log 2>&1 \
 		|| { tail -20 $(EQUIVALENCE_DIR)/out/ref.log; exit 1; }
 	@echo "netlist $(EQUIVALENCE_NETLIST) without its scan outputs"
 	$(PYTHON) tools/remove_ports.py --top $(TOP) --port scan_out $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/net/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/st
+	cp -r $(EQUIVALENCE_SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/st
 	sed "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/eqcheck.yaml > $(EQUIVALENCE_DIR)/job.yaml
 	@echo "equivalence of $(EQUIVALENCE_NETLIST) and the RTL"
 	cd $$(readlink -f $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml > out/console.log 2>&1; \

@@ -11,6 +11,12 @@ POWER_OPTIONS ?=
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
+# Bench and case generator
+# An ECO measures with the bench and generator of its own patched copy, named here by their paths. The
+# simulation script takes the bench folder from the environment.
+export POWER_BENCH_DIR ?= tb
+POWER_CASE_GENERATOR ?= model/make_cases.py
+
 # Seeds
 # One run takes POWER_SEED for the start values and the bench. POWER_SEEDS measures each of its seeds in
 # a folder of its own under POWER_DIR, POWER_JOBS of them side by side.
@@ -46,7 +52,7 @@ power-figures:
 power-data-sets:
 	for seed in $(POWER_DATA_SEEDS); do \
 		rm -rf $(POWER_DIR)/data_$$seed/cases && \
-		$(PYTHON) model/make_cases.py --data-seed $$seed --cases $(POWER_DATA_CASES) \
+		$(PYTHON) $(POWER_CASE_GENERATOR) --data-seed $$seed --cases $(POWER_DATA_CASES) \
 			--output $(POWER_DIR)/data_$$seed/cases || exit 1; \
 	done
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/power_ratios.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \

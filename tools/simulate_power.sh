@@ -2,8 +2,11 @@
 # Gate-level activity run with Poppy
 
 # Arguments: NETLIST TEST WORK_DIR THREADS SEED CASE_DIR
+# POWER_BENCH_DIR names the bench folder (default tb).
 set -euo pipefail
 root=$(pwd)
+bench_name=${POWER_BENCH_DIR:-tb}
+bench_dir=$(realpath "$bench_name")
 netlist=$(realpath "$1")
 test=$2
 work=$(realpath -m "$3")
@@ -48,12 +51,12 @@ $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 $models/asap7sc7p5t_OA_RVT_TT_201020.v
 $models/asap7sc7p5t_SEQ_RVT_TT_220101.v
 $models/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
-$root/tb/fakeram7_256x32.v
+$bench_dir/fakeram7_256x32.v
 $sim_netlist
-$root/tb/apb_master.sv
-$root/tb/forward_checker.sv
-$root/tb/steering_monitor.sv
-$root/tb/sculptor_bse_tb.sv
+$bench_dir/apb_master.sv
+$bench_dir/forward_checker.sv
+$bench_dir/steering_monitor.sv
+$bench_dir/sculptor_bse_tb.sv
 $work/simulation/activity_dump.v
 EOF
 
@@ -76,8 +79,8 @@ cd "$bench"
 # 45% of the nets were unknown in the window of prach16, so their activity was lost. One seed sets the
 # start values, the bench's own draws (+seed) and the simulator's draws for the other threads, such as
 # the forward bus words.
-echo "simulating +test=$test with seed $seed on $netlist with $threads threads, cases from $cases"
-echo "simulator $(poppy --version | head -1 | cut -d' ' -f2-) of tools/README.rst, zero delay, flops start at random values (seed $seed), bench seed $seed" \
+echo "simulating +test=$test with seed $seed on $netlist with $threads threads, bench $bench_name, cases from $cases"
+echo "simulator $(poppy --version | head -1 | cut -d' ' -f2-) of tools/README.rst, zero delay, flops start at random values (seed $seed), bench $bench_name with seed $seed" \
     > "$work/$test.simulator"
 exec poppy sim -f "$work/simulation/files.f" --top sculptor_bse_tb --top activity_dump \
     --threads "$threads" --build-threads "$threads" -nospecify --timescale 1ns/1ps --seed "$seed" \
