@@ -77,30 +77,50 @@ proc check_spares {{folder ""}} {
 }
 
 # Open the spare clock gates for the timer
-# A spare gate's enable is tied low, so the timer sees no clock below it, and the tree builder and hold
-# repair would leave its flops alone. Those flops shift with the chains, so each tied enable is taken off
-# its tie cell for such a step, which leaves it unknown to the timer, and put back afterwards.
+# A spare gate's enable is scan_en, which functional mode holds at 0, so the timer sees no clock below it,
+# and the tree builder and hold repair would leave its flops alone. Those flops shift with the chains, so
+# each such enable is taken off scan_en for these steps, which leaves it unknown to the timer, and put
+# back afterwards. Repairs may replace the scan_en net in between, so each enable goes back to the net of
+# the buffer that drove it, or to the port's net if that buffer is gone. A gate that an ECO has given
+# another enable stays as it is.
 proc open_spare_gates {} {
   set opened {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match spare_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
     set enable [$inst findITerm ENA]
-    set tie [$enable getNet]
-    if {$tie eq "NULL" || ![string match spare_*_tie_low [$tie getName]]} continue
-    $tie setDoNotTouch 0
+    set net [$enable getNet]
+    if {$net eq "NULL" || !([$net getName] eq "scan_en" || [string match scan_enable_* [$net getName]])} continue
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [[$pin getInst] getName]
+      }
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     $enable disconnect
-    $tie setDoNotTouch 1
-    lappend opened [list $enable $tie]
+    $net setDoNotTouch $kept
+    lappend opened [list [$inst getName] $driver]
   }
   puts "[llength $opened] spare clock gates opened"
   return $opened
 }
 proc close_spare_gates {opened} {
+  set block [ord::get_db_block]
   foreach item $opened {
-    lassign $item enable tie
-    $tie setDoNotTouch 0
-    $enable connect $tie
-    $tie setDoNotTouch 1
+    lassign $item name driver
+    set net [[$block findBTerm scan_en] getNet]
+    if {$driver ne "" && [$block findInst $driver] ne "NULL"} {
+      foreach pin [[$block findInst $driver] getITerms] {
+        if {[$pin isOutputSignal]} {
+          set net [$pin getNet]
+        }
+      }
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [[$block findInst $name] findITerm ENA] connect $net
+    $net setDoNotTouch $kept
   }
-  puts "[llength $opened] spare clock gates tied again"
+  puts "[llength $opened] spare clock gates back on scan_en"
 }

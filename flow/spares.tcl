@@ -83,9 +83,10 @@ if {$mouth == 0} {
 
 # Make the cells of each cluster
 # Every input is tied low by the cluster's own tie cell and every output stays open. A cluster's flops
-# are clocked through its spare clock gate, whose enable is tied low and whose test input is scan_mode,
-# so that they shift with the chains and never clock in functional mode. Each flop's output gets a net
-# for the chain stitch.
+# are clocked through its spare clock gate, whose test input is scan_mode, so that they shift with the
+# chains and never clock in functional mode. The gate's enable is scan_en rather than a tie: both are 0
+# in functional mode, but with a tie the timer also finds no clock at the flops in shift, where it then
+# times the chain links behind them in no mode at all. Each flop's output gets a net for the stitch.
 set spare_db [ord::get_db]
 set clock_net [[$spare_block findBTerm clk] getNet]
 set scan_mode_net [[$spare_block findBTerm scan_mode] getNet]
@@ -130,7 +131,7 @@ foreach {site kind x y} $spare_sites {
         ICG* {
           set gate_net [odb::dbNet_create $spare_block "${prefix}_clock"]
           [$inst findITerm CLK] connect $clock_net
-          [$inst findITerm ENA] connect $tie_net
+          [$inst findITerm ENA] connect $scan_enable_net
           [$inst findITerm SE] connect $scan_mode_net
           [$inst findITerm GCLK] connect $gate_net
         }

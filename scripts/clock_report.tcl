@@ -62,24 +62,22 @@ if {[file extension $layout] eq ".odb"} {
 read_spef $spef
 
 # Open the spare clock gates for the measurement
-# A spare gate's enable is tied low until an ECO uses it, so the timer carries no clock below it, yet its branch clocks the spare
-# flops in scan shift. The report takes each tied enable off its tie cell, which leaves it unknown to the
-# timer, and measures those branches apart from the registers of functional mode. The layout is not saved.
+# Until an ECO uses it, a spare gate's enable is scan_en, which functional mode holds at 0, so the timer
+# carries no clock below it, yet its branch clocks the spare flops in scan shift. The report takes each
+# such enable off scan_en, which leaves it unknown to the timer, and measures those branches apart from
+# the registers of functional mode. The layout is not saved.
 set spare_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match spare_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
   set enable [$inst findITerm ENA]
   set enable_net [$enable getNet]
   if {$enable_net eq "NULL"} continue
-  foreach term [$enable_net getITerms] {
-    if {[$term isOutputSignal] && [string match TIELO* [[[$term getInst] getMaster] getName]]} {
-      $enable disconnect
-      dict set spare_gates [$inst getName] 1
-      break
-    }
+  if {[$enable_net getName] eq "scan_en" || [string match scan_enable_* [$enable_net getName]]} {
+    $enable disconnect
+    dict set spare_gates [$inst getName] 1
   }
 }
-puts "[dict size $spare_gates] clock gates with a tied enable opened for the measurement"
+puts "[dict size $spare_gates] spare clock gates opened for the measurement"
 
 # Time against the built tree
 set ::clock_tree_built 1
