@@ -33,11 +33,12 @@ CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 # Rewrite a stamp only when the content of its inputs changes
-# A stage depends on its stamp, so it runs again after a real change and never after a mere touch.
+# A stage depends on its stamp, so it runs again after a real change and never after a mere touch. The
+# work file is named by process, so that two builds side by side never share it.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ echo $(2); cat $(2); } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(dir $(1)) changed"; fi
+	@new=$(1).$$$$.new; { echo $(2); cat $(2); } | sha256sum > $$new; \
+		if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "inputs of $(dir $(1)) changed"; fi
 endef
 
 # Keep stamps and trial netlists that pattern rules make
@@ -53,6 +54,7 @@ include tools/scan_shift.mk
 include tools/views.mk
 include tools/clock_report.mk
 include tools/power.mk
+include tools/eco.mk
 
 # Stages
 synth: $(SYNTH_NETLIST)

@@ -233,6 +233,16 @@ next occasion with at least one pair. An occasion with COUNT = 0 gives no
 most 400 cycles after the edge that samples the occasion's last RE. The budget
 at L = 6 is 83 to 93 cycles.
 
+From revision 0x02 on, CTRL.STEER_HOLD withholds steering without stopping the
+results. If STEER_HOLD is 1 at the edge at which an occasion's results are
+written (its value before that edge, as for every register), ``steer_valid``
+stays 0 and the three value outputs keep their values. The result registers and
+the RESULT cause are written exactly as with STEER_HOLD at 0. Clearing
+STEER_HOLD replays nothing, so the next occasion with at least one pair steers.
+The bound of 400 cycles applies to every occasion that steers, that is, every
+occasion with COUNT of 1 or more whose results are written while STEER_HOLD is
+0. CTRL.ENABLE behaves as before, whatever the value of STEER_HOLD.
+
 Forward bus
 -----------
 
@@ -262,6 +272,11 @@ Register map
 Reset values are 0 unless stated. Bits not listed read 0, and writes to them are
 ignored.
 
+The revision in ID[15:8] tells software which register set it finds. It is 0x01
+in the base layers of every release, and 0x02 in a block that carries the
+metal-only ECO of release 1.2, which adds CTRL.STEER_HOLD. In revision 0x01,
+CTRL[1] reads 0 and ignores writes.
+
 .. list-table::
    :header-rows: 1
 
@@ -273,12 +288,12 @@ ignored.
    * - 0x000
      - ID
      - RO
-     - [31:0] 0x5342_0100 + LANES
-     - 0x5342_0106 at L = 6
+     - [31:16] 0x5342, [15:8] revision, [7:0] LANES
+     - 0x5342_0106 at L = 6 (revision 0x01), 0x5342_0206 (revision 0x02)
    * - 0x004
      - CTRL
      - RW
-     - [0] ENABLE
+     - [0] ENABLE, [1] STEER_HOLD (revision 0x02 on)
      - 0
    * - 0x008
      - COMMIT
@@ -563,6 +578,56 @@ strobe's edge and c\ :sub:`o` the scheduled open.
    * - Two occasions done in the same cycle
      - The older occasion's results are written first, and the newer one's
        about 18 cycles later. Each sets RESULT.
+
+Steering hold
+~~~~~~~~~~~~~
+
+These requests meet only in revision 0x02. The third column names the check
+that covers each one in the ``+test=steer_hold`` run of the ECO's bench: its
+case ``steer_hold`` (occasions numbered from 0) or the run's own trials after
+the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+     - Covered by
+   * - CTRL.STEER_HOLD written at the edge at which an occasion's results are
+       written
+     - The value from before the edge decides. A write of 1 at that edge still
+       lets the occasion steer, and a write of 0 at that edge still holds it.
+       A write one edge earlier takes effect for this occasion.
+     - Trials "STEER_HOLD 0 to 1" and "STEER_HOLD 1 to 0 written at the
+       result edge", each with the write one edge before, at and one edge
+       after the result edge.
+   * - STEER_HOLD = 1 at an occasion with COUNT = 0
+     - Nothing changes. The occasion gives no ``steer_valid``, the steering
+       outputs keep their values, and its results and the RESULT cause are
+       written as usual.
+     - Case ``steer_hold``, occasion 2 (held, COUNT = 0), and occasion 5
+       (released, COUNT = 0) before occasion 6 steers.
+   * - STEER_HOLD written while two occasions finish together
+     - The older occasion's results are written first and the newer one's 17
+       or more edges later. Each result edge takes STEER_HOLD from before that
+       edge, so a write between the two holds one occasion and lets the other
+       steer.
+     - Trials "written at the first of two result edges", in both directions,
+       on a pair whose results come 17 edges apart. Case ``steer_hold``,
+       occasions 3 and 4, back to back and both held.
+   * - STEER_HOLD cleared after held occasions
+     - No steering is replayed. The outputs keep the values of the last
+       occasion that steered until the next occasion with a pair steers.
+     - Case ``steer_hold``, 1,000 quiet cycles after the clear, then
+       occasions 5 and 6.
+   * - STEER_HOLD = 1 with ENABLE = 0
+     - A strobe is ignored and not counted, as with ENABLE = 0 alone.
+     - Case ``steer_hold``, after occasion 6.
+
+The two sets never write results at one edge, because the selector merges one
+occasion at a time, so "finish together" reaches the pins as two result edges
+at least 17 edges apart. The bench checks that shortest spacing, not a shared
+edge.
 
 Resets and transfers
 ~~~~~~~~~~~~~~~~~~~~

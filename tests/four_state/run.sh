@@ -9,18 +9,19 @@ set -u
 simulator=${FOUR_STATE_SIMULATOR:?FOUR_STATE_SIMULATOR is not set, see tools/README.rst}
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/four_state
+work=${FOUR_STATE_DIR:-$root/build/four_state}
+design=${FOUR_STATE_DESIGN:-design.json}
 mkdir -p "$work"
 cd "$root" || exit 1
 
 # List the sources
 # Each kit cell that the RTL instantiates has a model of its own name here.
 python3 -c '
-import glob, json
-files = json.load(open("design.json"))["files"] + ["tb/fakeram7_256x32.v"]
+import glob, json, sys
+files = json.load(open(sys.argv[1]))["files"] + ["tb/fakeram7_256x32.v"]
 files += sorted(glob.glob("tests/four_state/*_ASAP7_75t_L.v")) + ["tests/four_state/four_state_tb.sv"]
 print("\n".join(files))
-' > "$work/files.f" || exit 1
+' "$design" > "$work/files.f" || exit 1
 
 failures=0
 
