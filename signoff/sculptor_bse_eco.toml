@@ -104,11 +104,12 @@ names = ["paddr[0]", "paddr[1]"]
 reason = "registers are word aligned, so the two low address bits are ignored as the interface specifies"
 
 # Base layers, ports and outline of the base, which a metal-only change keeps
+# The signal layers M1 to M7 and their vias may change, and the power layers above them may not.
 [frozen]
 start = "build/final/sculptor_bse.def"
 keep = ["base_layers", "ports", "pins", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-reason = "the ECO rewires spare cells of the base in metal and vias alone"
+layers = ["M8", "M9", "V7", "V8"]
+reason = "the ECO rewires spare cells of the base in the signal metal and vias alone"
 
 # Hand-off views of the ECO, rebuilt from its final layout before sign-off runs
 [[rebuilt]]
