@@ -593,6 +593,8 @@ def instance_cause(row):
     """Return the cause of an instance's dynamic power."""
     name = row["instance"]
     role = row["role"]
+    if name.startswith("spare_"):
+        return "spare cells"
     if role == "clock_buffer":
         if SRAM_CLOCK_BUFFER.fullmatch(name):
             return "SRAM clock branch"
@@ -659,6 +661,8 @@ def sink_group(rows, name):
         return "unknown"
     if SRAM_CLOCK_BUFFER.fullmatch(name) or row["role"] == "macro":
         return "SRAM clock branch"
+    if name.startswith("spare_"):
+        return "spare clock gates"
     if row["forward"] == "1":
         return "forward pipe gate"
     kind = {"register": "ungated registers", "clock_gate": "clock gates"}.get(row["role"], row["role"])
