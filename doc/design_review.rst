@@ -422,3 +422,123 @@ These cases came up once the design was built, after the two reviews.
        in the ECO's timing, close to the 20 ps that sign-off must leave.
      - The ECO sizes the cells of every path under 25 ps at SS.
      - Setup at SS in run 20.
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, spare cells in the base layers and one functional
+change as a metal-only ECO on them, was read against the requirements, the
+project as released in 1.1 and the sign-off command's notes on ECOs. Rows E1 to
+E6 are its findings, and the rows after them came up while it was built. Runs
+22 to 24 are in ``runs/signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E1
+     - high
+     - A bound on the load of 1.1's figure plus the spares' leakage (about
+       1 µW) fails on any rebuild, because the free-running tree of 1.1 moved
+       by 0.67 mW between builds of the same bound.
+     - No bound on the load in mW. The ratios keep their aims, and the load's
+       change from 1.1 is given by cause.
+     - Power on data sets 1 to 3 on the base and the ECO, with the change by
+       cause (``runs/eco.rst``).
+   * - E2
+     - high
+     - A spare flop on the free-running tree costs clock power in every
+       workload, one with a tied clock stops the chain, and a plain flop that an
+       ECO brings in is on no chain.
+     - Spare scan flops on the chains, clocked per cluster through a spare gate
+       with ``scan_mode`` on its test input. The ECO drives the gate's enable
+       with the write enable of the register that it extends.
+     - Scan shift through every chain on the base and the ECO, and the spare
+       gates' sinks and clock power (``runs/spares.rst``).
+   * - E3
+     - high
+     - A PRACH codebook on the 64-beam grid runs the 181/256 scaling again,
+       which release 1.1 skips for coarse beams, and could put prach16 over 40%
+       while the release reads SIGNOFF PASS.
+     - Data set 4 takes 16 beams of the load's grid codebook. A ratio between
+       38.5% and 40% is listed as open, one over 40% as a miss.
+     - ``power_ratios_grid`` and ``eco_power_ratios_grid`` of ``make
+       signoff``.
+   * - E4
+     - medium
+     - One set of committed views for the base and the ECO makes one of the
+       two ``rebuilt`` checks compare against the other layout.
+     - The ECO has its own views (``views/eco``) and build folder
+       (``build/eco``), and each configuration names its own set.
+     - ``rebuilt`` in both sign-offs.
+   * - E5
+     - medium
+     - Hold could be repaired only with spares, none of them at the SRAM
+       channels where the worst hold is, and an ECO route that disturbs nets it
+       did not touch moves slack by several ps.
+     - Delay cells and buffers at each SRAM channel mouth, and an ECO route
+       that holds every untouched net's wires as they are.
+     - Hold at SS, TT and FF in both modes on the ECO against the base, and
+       the frozen check's count of rerouted nets.
+   * - E6
+     - low
+     - STEER_HOLD withholds steering, but the 400-cycle bound had no case for
+       it.
+     - The bound applies to occasions that steer, and the bench measures it
+       with STEER_HOLD at 0.
+     - The latency figures of the ECO's bench.
+   * - I15
+     - high
+     - With each spare gate's enable tied low, sign-off's timer found no clock
+       at the spare flops in shift either, so the 50 chain links that follow a
+       spare flop were timed in no mode (constrained check, run 22a).
+     - The enable is ``scan_en``, which is 0 in functional mode like the tie,
+       and lets the shift timing clock the branches.
+     - The constrained check of run 22.
+   * - I16
+     - medium
+     - The flow times functional mode only, where the spare gates are shut, so
+       the tree builder left the spare flops 25 ps early and hold repair never
+       saw their chain links. Once the ECO opened one gate, two links missed
+       hold by 5.3 ps at FF.
+     - The flow lifts every spare enable for the tree builder and hold repair
+       and puts it back afterwards.
+     - The clock report's ``spare_registers`` row, and hold on the ECO.
+   * - I17
+     - medium
+     - An incremental route of the ECO's nets also moves the wires of
+       neighbouring nets, and the clock trunks.
+     - ``flow/eco_route.tcl`` holds every other routed net as fixed special
+       wiring of the same shapes while the touched nets are routed, then gives
+       each its own wires back.
+     - The frozen check of the ECO: 24 nets rerouted, which are the ECO's
+       touched nets, and the power layers unchanged.
+   * - I18
+     - medium
+     - A design file outside the project's root names its files from the root,
+       and the bench read its cases from ``tests/cases`` of the folder it runs
+       in, so a sign-off of the patched copy ran the base's RTL and cases.
+     - The ECO's design file names each file by its path in the copy, and the
+       bench takes ``+cases=FOLDER``.
+     - The ECO's bench check, which fails on the base's ID word otherwise.
+   * - I19
+     - low
+     - The argument of release 1.1 for mutant 94 said that a lone lane 3 beam
+       would catch it. A case with beam 3 enabled alone passes under the
+       mutant, because the closing frame's own pick reopens the gate within
+       five cycles.
+     - None in the design. The mutant stays a survivor with its corrected
+       reason, and the new cases stay in the bench.
+     - ``runs/mutant_survivors.rst``.
+   * - I20
+     - low
+     - The bench runs took 42.5 s together on a loaded machine, over the
+       40 s that sign-off asks for.
+     - None. The new cases add about 0.1 s; the figure on an idle machine is in
+       run 23.
+     - The bench check's note in runs 22 and 23.

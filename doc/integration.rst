@@ -11,7 +11,33 @@ port is given in *Sculptor-BSE interface*, and the design in *Sculptor-BSE
 specification*.
 
 The figures below come from run 20, the sign-off pass of the layout of release
-1.1 (*runs/recovery.rst*), whose views are the ones committed in ``views/``.
+1.1 (*runs/recovery.rst*). The layouts of release 1.2 have the same outline, pins
+and supplies, and their clock, timing and power figures are in
+*runs/signoff.rst* (run 23). Their views are the ones committed in ``views/``
+(the base) and ``views/eco/`` (the ECO).
+
+Revisions
+---------
+
+Release 1.2 has one set of base layers and two metal sets. The base is
+revision 0x01, with the function of release 1.1, and ID reads 0x5342_0106. The
+ECO of release 1.2 changes only metal and via masks of that base and makes
+revision 0x02, in which ID reads 0x5342_0206 and CTRL[1] is STEER_HOLD
+(*Sculptor-BSE interface*, Steering output). Software that writes CTRL[1] as 0
+sees no difference between the two, so read ID[15:8] before you use
+STEER_HOLD.
+
+For the chip, the two revisions are the same block: outline, pins, supplies,
+clocks, port budgets and scan chains are equal, and the ECO adds no cell and
+moves none. You take ``views/eco/`` for a chip built with the ECO's masks. The
+masks that differ are M1 to M7 and the vias V1 to V6, on 24 nets (*runs/eco.rst*).
+M8, M9, V7, V8 and every base layer are unchanged, which sign-off's frozen check
+confirms. STEER_HOLD is one more register bit in the compute clock domain,
+written and read over APB like ENABLE, and it adds no port or clock.
+
+The base holds 780 spare cells in 42 clusters for later fixes of the same kind
+(*runs/spares.rst*). Their flops shift on the scan chains like every other flop,
+so the chain lengths in the Scan section include them.
 
 Views
 -----
@@ -483,13 +509,13 @@ The six flops of the reset synchronisers are not scanned.
 
    * - Chains
      - Clock
-     - Flops in each, run 20
+     - Flops in each, release 1.2 (release 1.1)
    * - 0 to 14
      - ``clk``
-     - 1,256 or 1,257
+     - 1,261 or 1,262 (1,256 or 1,257)
    * - 15
      - ``pclk``
-     - 83
+     - 83 (83)
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1, run both clocks at 10 ns, hold
 ``rst_n`` and ``presetn`` high and keep the APB idle with ``psel`` low. In
