@@ -465,11 +465,22 @@ beam, then by lower window. The energy of a pair is defined in
 `Bank accumulation`_. The result registers are replaced at once in one cycle,
 with COUNT = 0 if no pair qualifies, and the RESULT cause is set.
 
-When COUNT is 1 or more, ``steer_valid`` is high for one cycle, and
-``steer_access_beam`` and ``steer_window`` give the strongest pair.
-``steer_donor_beam`` is the entry of that beam in the occasion's donor-beam map.
-The steering outputs hold their values until the next update. An occasion with
-COUNT = 0 gives no ``steer_valid`` and leaves the steering outputs unchanged.
+When COUNT is 1 or more and CTRL.STEER_HOLD is 0, ``steer_valid`` is high for
+one cycle, and ``steer_access_beam`` and ``steer_window`` give the strongest
+pair. ``steer_donor_beam`` is the entry of that beam in the occasion's donor-beam
+map. The steering outputs hold their values until the next update. An occasion
+with COUNT = 0 gives no ``steer_valid`` and leaves the steering outputs
+unchanged.
+
+STEER_HOLD exists from revision 0x02 on, which the metal-only ECO of release 1.2
+makes (see `Spare cells and the ECO`_). It lets software keep the panel on its
+present beam while results go on. The selector samples it at the edge at which
+it writes an occasion's results, and while it is 1 the steering registers are
+not loaded and ``steer_valid`` stays 0. The results themselves do not depend on
+it. A held occasion's steering is never sent later, so after STEER_HOLD is
+cleared the outputs change at the next occasion with a pair. STEER_HOLD is one
+flop in the register file beside ENABLE, and one more term in the load enable
+of the steering registers.
 
 Settings
 --------
@@ -606,7 +617,9 @@ cycles.
 
 The steering latency runs from the edge that samples the occasion's last RE to
 the edge at which ``steer_valid`` is first seen high. It must be at most 400
-cycles. The budget follows from the frames. The last RE waits up to S − 1
+cycles. The bound applies to occasions that steer, so a held occasion, which
+never raises ``steer_valid``, has no latency, and the testbench measures the
+figure only on occasions with STEER_HOLD at 0. The budget follows from the frames. The last RE waits up to S − 1
 cycles for its frame, and its block is emitted in the closing frame one frame
 later.
 
@@ -927,7 +940,34 @@ The sign-off limits hold a goal of an RE interval of at most 8 cycles, set for
 the eight lanes first planned. Six lanes give 11 cycles and do not meet it. The
 requirements accept 6 to 12 lanes chosen by trial synthesis, and this
 specification follows them, so the goal stays listed as open among the pending
-sign-off items. The ID register reports L in its low byte.
+sign-off items. The ID register reports L in its low byte and the revision in
+bits 15:8: 0x01 in the base layers, so that ID reads 0x5342_0106, and 0x02 after
+the ECO of release 1.2, which reads 0x5342_0206.
+
+Spare cells and the ECO
+-----------------------
+
+The base layers of release 1.2 hold 780 spare cells in 42 clusters, so that a
+functional fix needs metal and via masks only. A plain cluster of 19 cells
+stands at each point of a 9 by 5 grid over the core outside the SRAM band, and
+a cluster of 29 at the middle of the register file, the selector and the control
+unit, where a change of function most often lands. Every placed cell lies within
+35 µm (Manhattan) of a cluster. A cluster holds a spare clock gate with two or
+four scan flops behind it, a tie-low and a tie-high cell, and inverters, NAND2,
+NOR2, AND2, OR2, AO21, AO22 and OA22 (which stand in for a multiplexer), AOI22,
+OAI22, XOR2, a buffer and a delay cell. Four more clusters of delay cells and
+buffers stand at the mouths of the SRAM channels, where hold is tightest.
+Inputs are tied low, outputs are open, and the count is checked at every stage.
+
+The spare flops are on the scan chains. Their gate's test input is
+``scan_mode`` and its enable is ``scan_en``, so the flops shift with the chains
+and never clock in functional mode. A fix that adds a register bit takes a
+spare flop and drives its cluster's gate enable with the write enable of the
+register that it extends, so the new bit is a gated register on a chain.
+
+The ECO of release 1.2 adds STEER_HOLD and the revision 0x02 in that way. It
+uses ten spare cells of the base and no new cell, and routes only the 24 nets
+that it touches while every other wire stays as it is.
 
 Integration notes
 -----------------
