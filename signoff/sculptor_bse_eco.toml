@@ -41,9 +41,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan, so the synthesized netlist has neither"
 
-# Activity for power, over the sustained part of the workload run
+# Activity for power, over the sustained part of the workload run, as the ECO's design file names it
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco/source/tests/cases"
 from_ns = "activity_start_ns"
 to_ns = "activity_end_ns"
 
