@@ -439,3 +439,45 @@ minutes.
    load 17.967 / 18.554 / 18.860 mW
    idle 9.2% / 8.9% / 8.8%, prach16 35.0% / 34.2% / 33.8%, strided 33.9% / 33.6% / 33.9%
    10 passed, 0 open, 0 failed
+
+Run 22a (``91ab020`` to ``dd20b38``, release 1.2 base and ECO)
+-----------------------------------------------------------------
+
+The first layouts with spare cells were judged in the working tree by the
+sign-off command alone. On the base, every check passed but two. The committed
+views were those of release 1.1 (``rebuilt``), and the constrained check found
+50 register inputs timed in no mode: each was the scan input of the flop that
+follows a spare flop in its chain. The spare gates' enables were tied low then,
+so the timer saw no clock at the spare flops in shift either (design review
+I15). The first ECO of that layout also showed the spare flops 25 ps early, and
+two chain links behind the used cluster at -5.3 ps of hold at FF in the ECO's
+own timing (I16).
+
+.. code-block:: text
+
+   FAIL  constrained  17 of 19 items passed, 999 s
+         fail endpoints/func: 50 endpoints are unconstrained: g_bank[0].u_bank.set[0].energies[115]$_DFFE_PP_/SI, ...
+         fail endpoints/shift: 50 endpoints are unconstrained: ...
+
+Run 22 (``45a4dc8`` and ``c874b38``, release 1.2 base and ECO)
+----------------------------------------------------------------
+
+With the spare enables on ``scan_en`` and lifted for the tree and hold repair,
+the base gave SIGNOFF PASS with 30 checks passed, the record check among them,
+which still compared with release 1.1's figures and found every one within 2%.
+The ECO on that base failed three checks of its configuration and passed the
+rest: the frozen table held the signal layers that the ECO must change
+(``runs/eco.rst``), the power and drop checks could not find the workload run,
+whose name carries ``+cases`` in the ECO's design file, and ``runs/signoff.csv``
+had no row for it. The configuration was mended for all three, and the frozen
+and power checks then passed alone. The project's own equivalence check of the
+ECO ended without an answer (``runs/eco.rst``).
+
+.. code-block:: text
+
+   base: SIGNOFF PASS sculptor_bse: 30 passed; not applicable: frozen, antenna, levels, faults
+   ECO:  SIGNOFF FAIL sculptor_bse_eco (not signed off): 27 passed; failed: frozen, power, ir, record
+
+The base's power on data sets 1 to 4 in the same working tree (``make
+power-data-sets``) passed the aims on data sets 1 to 3 and read 38.8% and 39.3%
+for the two PRACH runs of data set 4.
