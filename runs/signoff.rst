@@ -440,8 +440,8 @@ minutes.
    idle 9.2% / 8.9% / 8.8%, prach16 35.0% / 34.2% / 33.8%, strided 33.9% / 33.6% / 33.9%
    10 passed, 0 open, 0 failed
 
-Run 22a (``91ab020`` to ``dd20b38``, release 1.2 base and ECO)
------------------------------------------------------------------
+Run 22a (working tree after ``91ab020``, release 1.2 base and ECO)
+-------------------------------------------------------------------
 
 The first layouts with spare cells were judged in the working tree by the
 sign-off command alone. On the base, every check passed but two. The committed

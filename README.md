@@ -6,71 +6,75 @@ energy of 64 codebook beams in 16 timing windows, keeps the four strongest beam-
 panel to the strongest. A 256-bit forward bus of the front end crosses the block through two register stages. The
 block is hardened flat in ASAP7 at 1.0 GHz with six beam lanes and eight 256x32 SRAMs, and is configured over APB3.
 
-![Routed layout of run 20: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/layout.png)
+![Routed layout of release 1.2's base, run 23: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/layout.png)
 
-The RTL is frozen at `e12b9d1`. On `8b3ba1c`, `make signoff` (run 20) rebuilt the layout to GDS from a clean clone
-with an empty HOME, and the sign-off command gave **SIGNOFF PASS** with 29 checks passed and nothing open. Every check
-of the project's own passed as well, the power ratios on three data sets among them. The block is signed off at that
-commit, and `signoff/pending` is empty. Release 1.1 recovers partial-load power: prach16 is at most 35.0% of the load
-on the worst of three data sets, against 39.7% in release 1.0 ([runs/recovery.rst](runs/recovery.rst)). Release 1.1
-is `fb25060`, which adds only records and documents to `8b3ba1c`. On it, `make signoff` with `signoff run --release`
-(run 21) gave SIGNOFF PASS with 30 checks passed, the record check among them, and the same figures, and CI passed.
-Release 1.0 (`7b4e555`, run 19) stays the reference that the figures of 1.1 are compared with.
+Release 1.2 puts 780 spare cells into the base layers and makes one functional change as a metal-only ECO on them:
+CTRL.STEER_HOLD, which withholds steering while results go on, and the revision 0x02 in ID[15:8]. The base keeps the
+RTL of release 1.1 (freeze `e12b9d1`) and is built by `make`; the ECO is `eco/steer_hold.patch` on a copy of the
+sources and `eco/steer_hold.tcl` on the base's routed database, and changes only M1 to M7 and V1 to V6
+([runs/eco.rst](runs/eco.rst)). `make signoff` builds and judges both. In run 23, from a clean clone with an empty HOME
+and `--record`, the sign-off command gave **SIGNOFF PASS** on the base and on the ECO, the frozen check of the ECO
+passing with no cell added, removed, resized or moved. The project's own checks passed but three, which stand open in
+`signoff/pending`: data set 4's PRACH ratios on the base and the ECO (38.8% and 39.3%, between the aim of 38.5% and the
+bar of 40%) and the project's own equivalence check of the ECO, which gives no answer while sign-off's proves it.
+Release 1.1 (`fb25060`, run 21) and release 1.0 (`7b4e555`, run 19) stay buildable from their commits and are the
+references that the figures of 1.2 are compared with.
 
 ## Targets and results
 
-Every figure below comes from run 20 on `8b3ba1c` ([runs/signoff.rst](runs/signoff.rst)) unless its row names another
-run. Timing is sign-off's, with extracted parasitics, 5% derates and the clock uncertainty of the limits. Power is at
-TT on sign-off's extraction, for data sets 1 to 3 of the case generator ([runs/recovery.rst](runs/recovery.rst)).
+Every figure below comes from run 23 ([runs/signoff.rst](runs/signoff.rst)) unless its row names another run. Timing
+is sign-off's, with extracted parasitics, 5% derates and the clock uncertainty of the limits. Power is at TT on
+sign-off's extraction, for the data sets of the case generator. Where the ECO's figure equals the base's, one figure
+stands for both.
 
-| Target | Limit | Result | Status | Run |
+| Target | Limit | Base | ECO | Status |
 |---|---|---|---|---|
-| Setup, func, SS | 1.0 GHz, 30 ps uncertainty, at least +20 ps (Timing margins) | +29.3 ps (func), +871.7 ps (shift) | met | 20 |
-| Hold, func and shift, SS / TT / FF | 8 ps uncertainty, at least +5 ps (Timing margins) | +15.8 / +10.9 / +5.6 ps, the same in both modes | met | 20 |
-| Clock-pin slew at TT | at most 60 ps | 29.6 ps at register pins, 47.1 ps anywhere in the tree | met | 20, `make clock-report` |
-| Port registers at every corner | within 30 ps of the mean arrival | 11.4 ps | met | 20 |
-| Clock skew and insertion delay | reported at each corner | clk skew 44.3 / 30.9 / 23.6 ps, mean insertion 274.5 / 202.3 / 161.0 ps at SS / TT / FF | reported | 20, `make clock-report` |
-| Router violations | none | 0 | met | 20 |
-| Antennas | none | the kit has no antenna rules, so nothing is judged | not judged | 20 |
-| DRC | no class beyond a stock block's | 0 markers outside the stock classes, in 62 of 308 windows | met | 20 |
-| LVS | every pin on its net | clean (traced from the GDS, SRAMs as black boxes) | met | 20 |
-| Static IR drop | 2% per rail, SRAMs at 2 mW | 0.55% (3.8 mV) on VDD | met | 20 |
-| Power ratios, data sets 1 to 3 | idle at most 15%, prach16 and strided prach16 at most 38.5% of the load (bar 40%), load no higher than 1.0's | idle 9.2% at most; prach16 35.0% / 34.2% / 33.8%; strided 33.9% / 33.6% / 33.9%; load 17.97 / 18.55 / 18.86 mW against 18.83 / 19.53 / 19.89 mW | met | 20, [runs/recovery.rst](runs/recovery.rst) |
-| Scan chains | 16 chains, 15 on clk and one on pclk, shift every bit | 16 chains of up to 1,257 flops, no mismatch | met | 20, `make scan-shift` |
-| Four-state reset check | no control output unknown after reset | passes, and fails on its bad input | met | 20, `make four-state` |
-| Equivalence | final netlist equal to the RTL | proved | met | 20 |
-| Hand-off views | rebuilt views equal to the committed ones, within 3 ps of flat timing | equal; every port group within 0.51 ps at SS and FF | met | 20, `make views-check` |
-| Cell count | about 52,000 (estimate), ceiling 104,000 | 68,562 after synthesis, 79,418 placed | within the ceiling | 20 |
-| SRAMs | eight 256x32, 2,808 to 2,810 µm² | eight `fakeram7_256x32`, 2,809 µm² | met | 20 |
-| Outline | die 29,370 to 29,390 µm², 1.6:1 | core 211.140 x 132.030 µm (1.599:1), die 29,378 µm², 58.3% routed | met | 20 |
-| Pins | west: REs and forward bus in; east: forward bus out; north: the rest | as planned, held by the floorplan check | met | `make floorplan-check` in CI |
-| SLVT share | at most 25% of cells | 3.75% | met | 20 |
-| Signal and power layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, power grid on M1, M2 and M5 to M9 | met | 20 |
-| RE interval | at most 11 cycles | 11 cycles at six lanes | met | 20, bench `workload` |
-| Steering latency | at most 400 cycles after the last RE | 61 to 93 cycles | met | 20 |
-| Coverage | 90% of lines and of branches | 100% of lines, 99.7% of branches | met | 20 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | met | 20 |
+| Setup, func, SS | 1.0 GHz, 30 ps uncertainty, at least +20 ps (Timing margins) | +40.3 ps (func), +869.7 ps (shift) | the same | met |
+| Hold, func and shift, SS / TT / FF | 8 ps uncertainty, at least +5 ps (Timing margins) | +14.6 / +10.8 / +5.5 ps, the same in both modes | the same | met |
+| Clock-pin slew at TT | at most 60 ps | 30.7 ps at register pins, 43.1 ps anywhere in the tree (`make clock-report`) | the same | met |
+| Port registers at every corner | within 30 ps of the mean arrival | 10.2 ps | 10.1 ps | met |
+| Frozen base layers | ECO: no cell added, removed, resized or moved; M8, M9, V7, V8 unchanged | - | 0 / 0 / 0 / 0 changes, 24 nets rerouted | met |
+| Router violations | none | 0 | 0 | met |
+| DRC | no class beyond a stock block's | 0 outside the stock classes, 62 of 308 windows | the same | met |
+| LVS | every pin on its net | clean (SRAMs as black boxes) | clean | met |
+| Static IR drop | 2% per rail, SRAMs at 2 mW | 0.51% (3.6 mV) on VDD | the same | met |
+| Power ratios, data sets 1 to 3 | idle at most 15%, prach16 and strided prach16 at most 38.5% of the load (bar 40%) | idle 10.7% / 10.3% / 10.2%; prach16 36.1% / 35.2% / 34.8%; strided 35.0% / 34.6% / 35.0% | see [runs/eco.rst](runs/eco.rst) | met |
+| Power ratios, data set 4 (PRACH on the grid codebook) | prach16 and strided prach16 at most 40% (aim 38.5%) | 38.8%, 39.3% | see [runs/eco.rst](runs/eco.rst) | open: under the bar, over the aim |
+| Load | no bound; its change from 1.1 is given by cause | 18.24 / 18.83 / 19.13 mW on data sets 1 to 3 (1.1: 17.97 / 18.55 / 18.86) | see [runs/eco.rst](runs/eco.rst) | reported |
+| Scan chains | 16 chains, shift every bit | 16 chains of up to 1,262 flops, spare flops included | the same chains | met |
+| Four-state reset check | no control output unknown after reset | passes, and fails on its bad input | passes on the patched RTL | met |
+| Equivalence | final netlist equal to the RTL | sign-off's equiv and rtl, and the project's checker | sign-off's equiv and rtl; the project's checker gives no answer | met by sign-off; own check open on the ECO |
+| Hand-off views | rebuilt equal to the committed ones, within 3 ps of flat timing | equal, within 0.7 ps (`make views-check`) | equal, within 0.7 ps (`make eco-views-check`) | met |
+| Cell count | about 52,000 (estimate), ceiling 104,000 | 68,562 after synthesis, 80,153 placed with 780 spares | 68,561 after synthesis of the patched RTL | within the ceiling |
+| Outline | die 29,370 to 29,390 µm², 1.6:1 | die 29,378 µm², 58.6% | the same | met |
+| SLVT share | at most 25% of cells | 5.29% | the same | met |
+| RE interval | at most 11 cycles | 11 | 11 | met |
+| Steering latency | at most 400 cycles after the last RE, on occasions that steer | 61 to 93 cycles | 61 to 93 cycles | met |
+| Coverage | 90% of lines and of branches | 100% / 99.7% | 100% / 99.7% | met |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | see [runs/eco.rst](runs/eco.rst) | met |
 
 Six lanes were chosen by trial synthesis as the count nearest 52,000 cells (runs/lane_count.rst). They accept an RE
 every 11 cycles, which the revised goal holds.
 
 ### What is open or unchecked
 
-- Hold at FF is +5.6 ps, 0.6 ps over the 5 ps the block hands to flat timing, into an SRAM data pin. The SRAM's Liberty
-  has one typical view, which the constraints derate by 10% at every corner, so every figure on an SRAM path is an
-  estimate.
-- The clock tree builder's free-running part took 160 to 385 buffers (1.06 to 1.73 mW, about 1.3 points of prach16)
-  over five builds of the recovery. The margin of 3.5 points on prach16 is kept above that spread, but a later netlist
-  can draw a larger tree ([runs/recovery.rst](runs/recovery.rst)).
-- The power data sets hold coarse PRACH beams at multiples of 90 degrees. A PRACH codebook with odd phases clocks the
-  multiples of five again and was not measured.
-- Five mutants survive the locked bench ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Three change no
-  output in functional mode. Two are gaps of the bench, which release 1.1 does not change: bit 8 of lane 1's low
-  product (an energy off in its lowest bit, on beams the bench does not read) and a control mutant of lane 3's flags
-  gate (an emission held up when a lane 3 beam is enabled alone). A bank word's 32-bit saturation cannot be reached at
-  the ports, so its branch stays uncovered, as `doc/interface.rst` states.
-- The deck checks 62 of the die's 308 windows of 10 µm, as sign-off does at this size. Antennas are not judged, because
-  the kit has no antenna rules. There are no ATPG patterns; the scan check shifts every chain only.
+- Data set 4 enables 16 beams of the load's grid codebook for both PRACH runs. Their odd phases run the 181/256 scaling
+  again, and prach16 reads 38.8% and strided prach16 39.3% of the load on the base: under the requirements' bar of 40%,
+  over the aim of 38.5%. The 38 spare clock gates add 0.23 mW to every workload, about 1.2 points of these ratios. The
+  fix would change the lanes' RTL, which the base keeps as in release 1.1. One grid data set was measured; a strided set
+  with all 16 beams odd was not.
+- The project's own equivalence checker gives no answer on the ECO's netlist. Sign-off's equiv and rtl checks prove it
+  equal to the patched RTL.
+- Hold at FF is +5.5 ps into an SRAM data pin, on the SRAM's typical-only view derated by 10%, so every figure on an
+  SRAM path is an estimate. The ECO routes only its own nets, so it leaves that margin as it is.
+- The spare clock gates add 38 sinks to the free-running tree (0.21 mW) and raise idle from 9.2% to 10.7% of the load.
+  The tree builder's free-running part moved by up to 0.67 mW between builds in release 1.1.
+- Four mutants survive ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Three change no output in functional
+  mode, and mutant 94 (lane 3's flags gate) delays an emission by at most five cycles in a way that the specification
+  leaves to timing.
+- The bench runs took 34.7 s in run 22 and 42.5 s on a loaded machine, against the 40 s that sign-off asks for.
+- The deck checks 62 of the die's 308 windows of 10 µm. Antennas are not judged, because the kit has no antenna rules.
+  There are no ATPG patterns; the scan check shifts every chain only.
 
 ### RTL freeze
 
@@ -81,6 +85,28 @@ of five of an even-phase step, and the stage flags of an empty pipeline. The por
 and every output stay as they were, and the locked bench passes unchanged. The outline stays the one frozen with
 `fa507e2`: 12,243.0 µm² of cells after the scan swap and 2,809.0 µm² of SRAMs at 54% and 1.6:1 give a core of
 211.140 x 132.030 µm (27,876.8 µm²) and, with 2.16 µm margins, a die of 215.460 x 136.350 µm (29,378 µm²).
+
+## Release 1.2
+
+Release 1.2 has two parts. The base is commit `18e5972`, recorded by run 23: the RTL and bench of 1.1, with cases
+that catch mutant 30, a case folder option and power data set 4, and the layout rebuilt with 780 spare cells
+([runs/spares.rst](runs/spares.rst)). The ECO on that base is `eco/steer_hold.patch` and `eco/steer_hold.tcl`, with its
+own sign-off configuration `signoff/sculptor_bse_eco.toml`, views in `views/eco/` and build folder `build/eco/`
+([runs/eco.rst](runs/eco.rst)). The release commit is the one that records run 24, the release run.
+
+- Spare cells: 42 clusters over the core, the register file, selector and control unit, and the SRAM channel mouths,
+  1.1% of the cells and 99.7 µm², with inputs tied low and outputs open. Each cluster's scan flops shift on the chains
+  through a spare clock gate that never opens in functional mode.
+- The ECO: CTRL.STEER_HOLD and ID revision 0x02, on ten spare cells. No cell is added, removed, resized or moved, and
+  only the 24 touched nets are routed while every other wire stays in place, so the base's timing is kept to the
+  tenth of a ps.
+- The bench gains cases for the surviving mutants (mutant 30 is caught now) and, in the ECO's copy, a run for
+  STEER_HOLD and the revision. The steering latency is measured on occasions that steer.
+- Data set 4 measures PRACH with odd phases. It is open at 38.8% and 39.3% on the base, under the bar of 40%.
+- Power on data sets 1 to 3 is within the aims on both. The load rose by 0.27 mW from 1.1 on each data set, mostly in
+  the free-running tree, which carries the spare gates.
+
+Known limits of release 1.2 are those listed above under what is open.
 
 ## Release 1.1
 
@@ -132,9 +158,9 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, model checks, four-state check, flow through placement, floorplan, SLVT and utilisation checks, equivalence, the early sign-off run and the scan shift of the placed netlist |
-| `make signoff` | rebuilds the layout to GDS in a clean build folder, runs the sign-off command and then the project's own checks; `SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` |
-| `make bench` | lock, design and the eleven bench runs of sign-off |
+| `make ci` | the test command: bench, coverage, mutants of the base and of the ECO's patched copy, model checks, four-state check, flow through placement, floorplan, SLVT and utilisation checks, equivalence, the early sign-off run and the scan shift of the placed netlist |
+| `make signoff` | rebuilds the base's layout and the ECO to GDS in clean build folders, runs the sign-off command and the project's own checks on both side by side; `SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` |
+| `make bench` | lock, design and the eleven bench runs of sign-off on the base |
 | `make synth`, `make place`, `make final` | synthesis, the layout through detailed placement, and the layout through routing, ECO and GDS, in `build/` |
 | `make scan-shift`, `make scan-shift-broken` | shifts every scan chain of the final netlist, and shows that a broken chain fails |
 | `make power-figures` | power of the load, idle and prach16 workloads on the final netlist, and their ratios; `POWER_SEEDS="1 2 3"` measures each start-value seed |
@@ -146,6 +172,8 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | `make four-state` | the four-state reset check of `tests/four_state/` |
 | `make equivalence` | proves the placed netlist, or `EQUIVALENCE_NETLIST`, equal to the RTL |
 | `make readme-picture` | the layout picture of this page |
+| `make eco-build` | the ECO: the patched copy in `build/eco/source`, its synthesis, the ECO on the base's routed database, and its GDS |
+| `make eco-views`, `make eco-views-check`, `make eco-equivalence`, `make eco-scan-shift`, `make eco-four-state`, `make eco-clock-report`, `make eco-power-data-sets` | the base's checks on the ECO, in `build/eco/` |
 
 `.ci/run` calls `make ci` from a clean checkout and prints a final `N passed, N failed` line.
 
@@ -162,6 +190,7 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
-| `views/` | the committed LEF and Liberty views of the signed-off layout, generated by `make views` |
+| `views/` | the committed LEF and Liberty views of the base, generated by `make views`, and of the ECO in `views/eco/`, generated by `make eco-views` |
+| `eco/` | the ECO of release 1.2: the patch of the sources and the script on the base's routed database |
 | `runs/` | the table of runs and their records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
