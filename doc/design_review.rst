@@ -539,6 +539,7 @@ E6 are its findings, and the rows after them came up while it was built. Runs
      - low
      - The bench runs took 42.5 s together on a loaded machine, over the
        40 s that sign-off asks for.
-     - None. The new cases add about 0.1 s; the figure on an idle machine is in
-       run 23.
-     - The bench check's note in runs 22 and 23.
+     - None. The new cases add about 0.1 s. The ECO's twelfth run adds about
+       1 s, and its bench took 40.6 s in run 23, with the base's sign-off
+       running beside it, against 37.5 s for the base.
+     - The bench check's figure and note in runs 22 and 23.

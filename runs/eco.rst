@@ -136,3 +136,83 @@ moved by 2 ps on a path through a rerouted net.
    * - Views against flat timing
      - within 0.7 ps
      - within 0.7 ps
+
+Power before and after
+----------------------
+
+Power is measured with ``make power-data-sets`` on each layout's routed netlist
+and sign-off's TT extraction, the ECO with its own patched bench and case
+generator. The ECO changes power by at most 0.001 mW in any workload, because
+its new logic switches only at CTRL writes and at results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 23, data set
+     - Load, base / ECO (mW)
+     - Idle
+     - prach16
+     - Strided prach16
+   * - 1
+     - 18.238 / 18.238
+     - 10.7%
+     - 36.1%
+     - 35.0%
+   * - 2
+     - 18.825 / 18.826
+     - 10.3%
+     - 35.2%
+     - 34.6%
+   * - 3
+     - 19.129 / 19.129
+     - 10.2%
+     - 34.8%
+     - 35.0%
+
+The load has no bound of its own, and its change from release 1.1 (run 20) is
+the same on each data set, +0.271, +0.271 and +0.269 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause, data set 1
+     - Release 1.1 (mW)
+     - Base of 1.2 (mW)
+     - Change (mW)
+   * - Free-running tree, share of the 38 spare clock gates
+     - 0
+     - 0.214
+     - +0.214
+   * - Free-running tree, the rest (a new build of the tree)
+     - 1.047
+     - 1.090
+     - +0.043
+   * - Spare cells' own dynamic power (the gates' clock pins)
+     - 0
+     - 0.014
+     - +0.014
+   * - Leakage (spare cells 0.9 µW of it, the rest from repair and SLVT cells)
+     - 0.122
+     - 0.136
+     - +0.013
+   * - Everything else
+     - 16.798
+     - 16.785
+     - −0.013
+   * - The ECO's logic (ECO against base)
+     -
+     -
+     - +0.000
+
+Data set 4, with 16 beams of the load's grid codebook in both PRACH runs, reads
+the same on the base and the ECO in run 23 (``power_data_sets_grid.csv`` and
+``power_data_sets_grid_eco.csv``): load 19.229 mW, idle 10.1%, prach16 38.8%
+and strided prach16 39.3% of the load. Both PRACH figures lie between the aim of
+38.5% and the requirements' bar of 40%, so they stand open in
+``signoff/pending``. On release 1.1's layout (run 21's netlist and sign-off's
+TT extraction, with the generator of ``91ab020``) the same data set read 37.9%
+and 38.4% against a load of 18.958 mW. The odd phases run the 181/256 scaling in the lanes again, which costs
+0.9 to 1.2 mW over data set 1's coarse beams (the multiples of five alone
+0.6 mW), and the 38 spare clock gates add 0.23 mW to every workload, 1.2 points
+of these ratios. A fix belongs in the lanes' RTL, which the base keeps as in
+release 1.1.

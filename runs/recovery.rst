@@ -70,7 +70,7 @@ Causes on release 1.0
 
 The breakdown of run 19 on data set 1 puts most of prach16 in the lanes, and
 gives the fixed part that every workload pays. ``power_causes_1.0.csv`` holds it
-for each data set, and ``power_causes.csv`` the same for run 20.
+for each data set, and ``power_causes_1.1.csv`` the same for run 20.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ Result
 
 Run 20 is ``make signoff`` with ``--record`` from a clean clone of ``8b3ba1c``,
 and its power step measures data sets 1 to 3 on sign-off's TT extraction
-(``power_data_sets.csv``).
+(``power_data_sets_1.1.csv``).
 
 Run 20 gave SIGNOFF PASS with 29 checks passed and nothing open, and every
 check of the project's own passed (10 of 10), in 49 minutes. Its power step

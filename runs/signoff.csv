@@ -3,16 +3,33 @@ sculptor_bse,bench_activity_end_ns,12141
 sculptor_bse,bench_activity_start_ns,6784
 sculptor_bse,bench_re_interval_cycles,11
 sculptor_bse,bench_steering_latency_cycles,87
-sculptor_bse,cell_area_um2,13368.8
+sculptor_bse,cell_area_um2,13437.3
 sculptor_bse,core_area_um2,27876.8
 sculptor_bse,die_area_um2,29378
 sculptor_bse,excepted_endpoints,11692
 sculptor_bse,exceptions,22
-sculptor_bse,hold_slack_ns,0.00555
+sculptor_bse,hold_slack_ns,0.005521
 sculptor_bse,max_delays_ns,16
 sculptor_bse,period_ns,1
-sculptor_bse,power_mw,39.9973
-sculptor_bse,setup_slack_ns,0.029256
+sculptor_bse,power_mw,40.1097
+sculptor_bse,setup_slack_ns,0.040262
 sculptor_bse,synth_cells,68562
-sculptor_bse,timed_endpoints,77801
-sculptor_bse,wire_length_um,489326
+sculptor_bse,timed_endpoints,77833
+sculptor_bse,wire_length_um,498980
+sculptor_bse_eco,bench_activity_end_ns,12141
+sculptor_bse_eco,bench_activity_start_ns,6784
+sculptor_bse_eco,bench_re_interval_cycles,11
+sculptor_bse_eco,bench_steering_latency_cycles,87
+sculptor_bse_eco,cell_area_um2,13437.3
+sculptor_bse_eco,core_area_um2,27876.8
+sculptor_bse_eco,die_area_um2,29378
+sculptor_bse_eco,excepted_endpoints,11700
+sculptor_bse_eco,exceptions,22
+sculptor_bse_eco,hold_slack_ns,0.005521
+sculptor_bse_eco,max_delays_ns,16
+sculptor_bse_eco,period_ns,1
+sculptor_bse_eco,power_mw,40.1098
+sculptor_bse_eco,setup_slack_ns,0.040262
+sculptor_bse_eco,synth_cells,68561
+sculptor_bse_eco,timed_endpoints,77841
+sculptor_bse_eco,wire_length_um,499183

@@ -481,3 +481,77 @@ ECO ended without an answer (``runs/eco.rst``).
 The base's power on data sets 1 to 4 in the same working tree (``make
 power-data-sets``) passed the aims on data sets 1 to 3 and read 38.8% and 39.3%
 for the two PRACH runs of data set 4.
+
+Run 23 (``18e5972``, release 1.2, recorded)
+-------------------------------------------
+
+``make signoff SIGNOFF_OPTIONS=--record`` ran on ``18e5972`` in a clean clone
+with an empty HOME. It rebuilt the base to GDS (188 s), built the ECO on it
+(79 s), and then ran the base's checks and the ECO's side by side. The sign-off
+command gave SIGNOFF PASS on both, with the record check left out while it
+wrote ``runs/signoff.csv``. Every figure equals run 22's, so the layouts
+rebuild exactly. The ECO's frozen check passed with no cell added, removed,
+resized or moved and 24 nets rerouted, and the views of both equalled the
+committed ones.
+
+.. code-block:: text
+
+   base: PASS  rebuilt      4 of 4 items passed, 2 s
+   base: PASS  slack        42 of 42 items passed, 793 s
+   base: PASS  drc          3 of 3 items passed, 1655 s
+   base: PASS  mutants      2 of 2 items passed, 2049 s
+   base: PASS  gatesim      22 of 22 items passed, 2182 s
+   base: SIGNOFF PASS sculptor_bse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   ECO:  PASS  frozen       8 of 8 items passed, 376 s
+   ECO:  PASS  slack        42 of 42 items passed, 349 s
+   ECO:  PASS  gatesim      24 of 24 items passed, 2071 s
+   ECO:  SIGNOFF PASS sculptor_bse_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The project's own checks passed on both but three. The ECO's own equivalence
+check ended INCONCLUSIVE, as in run 22, and data set 4 read over the aim on
+both; the three rows went into ``signoff/pending`` after ``18e5972`` and were
+read as open in run 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - Setup, func, SS / TT / FF
+     - +40.3 / +221.7 / +298.5 ps
+     - +40.3 / +221.7 / +296.5 ps
+   * - Hold, both modes, SS / TT / FF
+     - +14.6 / +10.8 / +5.5 ps
+     - the same
+   * - Static drop, VDD
+     - 0.51% (3.6 mV)
+     - the same
+   * - Clock slew at register pins, port registers from the mean
+     - 30.7 ps, 10.2 ps
+     - 30.7 ps, 10.1 ps
+   * - Largest slew in the clk tree at TT (clock report)
+     - 43.1 ps
+     - 43.1 ps
+   * - Placed cells, utilisation, SLVT share
+     - 80,153, 58.6%, 5.29%
+     - the same
+   * - Coverage, mutants
+     - 100% / 99.7%; 27 of 30, 19 of 20
+     - the same
+   * - Power, data sets 1 / 2 / 3: load
+     - 18.238 / 18.825 / 19.129 mW
+     - 18.238 / 18.826 / 19.129 mW
+   * - idle, prach16, strided prach16
+     - 10.7 / 10.3 / 10.2%; 36.1 / 35.2 / 34.8%; 35.0 / 34.6 / 35.0%
+     - the same
+   * - Data set 4: load, prach16, strided prach16
+     - 19.229 mW, 38.8%, 39.3% (open: over the aim of 38.5%, under the bar of 40%)
+     - the same
+
+.. code-block:: text
+
+   19 passed, 2 open, 1 failed
+   OPEN  power_ratios_grid, OPEN  eco_power_ratios_grid, FAIL  eco_equivalence (INCONCLUSIVE, exit 2)
+
+The whole pass took 75 minutes.

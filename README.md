@@ -72,7 +72,8 @@ every 11 cycles, which the revised goal holds.
 - Four mutants survive ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Three change no output in functional
   mode, and mutant 94 (lane 3's flags gate) delays an emission by at most five cycles in a way that the specification
   leaves to timing.
-- The bench runs took 34.7 s in run 22 and 42.5 s on a loaded machine, against the 40 s that sign-off asks for.
+- The bench runs took 37.5 s on the base and 40.6 s on the ECO in run 23, with both sign-offs running side by side,
+  against the 40 s that sign-off asks for (a note, not a failure).
 - The deck checks 62 of the die's 308 windows of 10 µm. Antennas are not judged, because the kit has no antenna rules.
   There are no ATPG patterns; the scan check shifts every chain only.
 
