@@ -93,7 +93,8 @@ Release 1.2 has two parts. The base is commit `18e5972`, recorded by run 23: the
 that catch mutant 30, a case folder option and power data set 4, and the layout rebuilt with 780 spare cells
 ([runs/spares.rst](runs/spares.rst)). The ECO on that base is `eco/steer_hold.patch` and `eco/steer_hold.tcl`, with its
 own sign-off configuration `signoff/sculptor_bse_eco.toml`, views in `views/eco/` and build folder `build/eco/`
-([runs/eco.rst](runs/eco.rst)). The release commit is the one that records run 24, the release run.
+([runs/eco.rst](runs/eco.rst)). The release commit is the one that records run 23 with its figures, and run 24, the
+release run, ran `make signoff` with `signoff run --release` on it ([runs/signoff.rst](runs/signoff.rst)).
 
 - Spare cells: 42 clusters over the core, the register file, selector and control unit, and the SRAM channel mouths,
   1.1% of the cells and 99.7 µm², with inputs tied low and outputs open. Each cluster's scan flops shift on the chains
