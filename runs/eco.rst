@@ -73,7 +73,7 @@ and the router and the full rule check of the script found no violation.
    pass layer/V8: 0 changes
    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=24
 
-In run 22a the frozen table also named M1 to M7 and V1 to V6, which are the
+In run 22 the frozen table also named M1 to M7 and V1 to V6, which are the
 layers the ECO is meant to change, and the check failed on 3 to 24 changes in
 each of them. The table now holds the layers that a metal-only ECO must not
 touch above the signal layers. The masks that change are M1 to M7 and V1 to V6.

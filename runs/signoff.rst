@@ -555,3 +555,38 @@ read as open in run 24.
    OPEN  power_ratios_grid, OPEN  eco_power_ratios_grid, FAIL  eco_equivalence (INCONCLUSIVE, exit 2)
 
 The whole pass took 75 minutes.
+
+Run 24 (``2695f8d``, release 1.2)
+---------------------------------
+
+The release commit adds records and documents to ``18e5972``. ``make signoff``
+ran on it in a clean clone with an empty HOME, with ``signoff run --release``.
+A first start of this pass was stopped five minutes into the sign-off command:
+CI ran beside it, the machine ran out of memory, and the kernel killed the
+ECO's sign-off. The pass was then started again alone, and its largest use of
+memory was 38.6 GB of 47 GB with both sign-offs side by side. It rebuilt both
+layouts as in run 23, and the sign-off command gave SIGNOFF PASS on the base
+and on the ECO with the record check passing against run 23's figures and
+nothing open in either.
+
+.. code-block:: text
+
+   base: PASS  rebuilt      4 of 4 items passed, 2 s
+   base: PASS  slack        42 of 42 items passed, 398 s
+   base: PASS  gatesim      22 of 22 items passed, 1985 s
+   base: PASS  record       19 of 19 items passed, 0 s
+   base: SIGNOFF PASS sculptor_bse: 30 passed; not applicable: frozen, antenna, levels, faults
+   ECO:  PASS  frozen       8 of 8 items passed, 325 s
+   ECO:  PASS  gatesim      24 of 24 items passed, 2056 s
+   ECO:  PASS  record       19 of 19 items passed, 0 s
+   ECO:  SIGNOFF PASS sculptor_bse_eco: 31 passed; not applicable: antenna, levels, faults
+
+The project's own checks gave the figures of run 23 on both layouts, data sets
+1 to 4 to the last digit. The three rows of ``signoff/pending`` were read as
+open, and nothing failed. The pass took 77 minutes.
+
+.. code-block:: text
+
+   OPEN  power_ratios_grid, OPEN  eco_power_ratios_grid (38.8% and 39.3%, aim 38.5%, bar 40%)
+   OPEN  eco_equivalence (the project's checker gives no answer; sign-off's equiv and rtl prove the ECO)
+   19 passed, 3 open, 0 failed

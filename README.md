@@ -17,6 +17,9 @@ and `--record`, the sign-off command gave **SIGNOFF PASS** on the base and on th
 passing with no cell added, removed, resized or moved. The project's own checks passed but three, which stand open in
 `signoff/pending`: data set 4's PRACH ratios on the base and the ECO (38.8% and 39.3%, between the aim of 38.5% and the
 bar of 40%) and the project's own equivalence check of the ECO, which gives no answer while sign-off's proves it.
+Release 1.2 is `2695f8d`, which adds records and documents to `18e5972`. On it, `make signoff` with `signoff run
+--release` (run 24) gave SIGNOFF PASS on the base (30 checks) and the ECO (31 checks), the record check among them,
+with the figures of run 23 and the same three items open, and CI passed.
 Release 1.1 (`fb25060`, run 21) and release 1.0 (`7b4e555`, run 19) stay buildable from their commits and are the
 references that the figures of 1.2 are compared with.
 
@@ -93,8 +96,8 @@ Release 1.2 has two parts. The base is commit `18e5972`, recorded by run 23: the
 that catch mutant 30, a case folder option and power data set 4, and the layout rebuilt with 780 spare cells
 ([runs/spares.rst](runs/spares.rst)). The ECO on that base is `eco/steer_hold.patch` and `eco/steer_hold.tcl`, with its
 own sign-off configuration `signoff/sculptor_bse_eco.toml`, views in `views/eco/` and build folder `build/eco/`
-([runs/eco.rst](runs/eco.rst)). The release commit is the one that records run 23 with its figures, and run 24, the
-release run, ran `make signoff` with `signoff run --release` on it ([runs/signoff.rst](runs/signoff.rst)).
+([runs/eco.rst](runs/eco.rst)). The release commit is `2695f8d`, on which run 24, the release run, passed
+([runs/signoff.rst](runs/signoff.rst)).
 
 - Spare cells: 42 clusters over the core, the register file, selector and control unit, and the SRAM channel mouths,
   1.1% of the cells and 99.7 µm², with inputs tied low and outputs open. Each cluster's scan flops shift on the chains
