@@ -50,7 +50,8 @@
       "+test=windows",
       "+test=resets",
       "+test=apb",
-      "+test=counters"
+      "+test=counters",
+      "+test=steer_hold"
     ]
   },
   "spec": "doc/specification.rst",

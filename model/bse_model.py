@@ -54,7 +54,8 @@ ADDRESS_RESULT_ENERGY = 0x064
 ADDRESS_CODEBOOK = 0x100
 ADDRESS_DONOR_MAP = 0x200
 
-ID_VALUE = 0x53420100 + LANES
+# ID[15:8] is the revision, 0x02 since CTRL.STEER_HOLD was added
+ID_VALUE = 0x53420200 + LANES
 
 # Staged scalar registers: address, field name, width mask
 STAGED_FIELDS = {
@@ -67,6 +68,9 @@ STAGED_FIELDS = {
     ADDRESS_SEQ_SCALE: ("seq_scale", 0xFFFFFF),
     ADDRESS_THRESHOLD: ("threshold", 0xFFFFFFFF),
 }
+
+CTRL_ENABLE = 1
+CTRL_STEER_HOLD = 2
 
 INT_RESULT = 1
 INT_OVERRUN = 2
@@ -286,6 +290,7 @@ class Occasion:
         self.pairs = []
         self.result_edge = None
         self.readback = False
+        self.held = False
 
     def timeout_edge(self):
         return self.open_edge + WINDOWS * self.window_length - 1
@@ -297,6 +302,7 @@ class Occasion:
         word |= int(self.timeout) << 250
         word |= int(self.sure_overrun) << 249
         word |= self.tag << 248
+        word |= int(self.held) << 247
         word |= len(self.pairs) << 240
         if self.pairs:
             word |= self.settings.donor[self.pairs[0][1]] << 192
@@ -352,6 +358,7 @@ class Model:
 
         # Registers
         self.enable = 0
+        self.steer_hold = 0
         self.commit_pending = 0
         self.int_status = 0
         self.int_status_unknown = 0
@@ -557,6 +564,7 @@ class Model:
 
     def produce(self, occasion):
         self.int_status |= INT_RESULT
+        occasion.held = bool(self.steer_hold)
         self.result_info = len(occasion.pairs) | occasion.sure_overrun << 4 | occasion.timeout << 5 | occasion.tag << 8
         self.result_pairs = [0] * 4
         self.result_energies = [0] * 4
@@ -603,7 +611,7 @@ class Model:
         if address == ADDRESS_ID:
             return ID_VALUE, known, 0
         if address == ADDRESS_CTRL:
-            return self.enable, known, 0
+            return self.enable | self.steer_hold << 1, known, 0
         if address == ADDRESS_COMMIT:
             return self.commit_pending, known, 0
         if address == ADDRESS_STATUS:
@@ -649,7 +657,8 @@ class Model:
         if ADDRESS_RESULT_PAIR <= address < ADDRESS_RESULT_PAIR + 32:
             return 0
         if address == ADDRESS_CTRL:
-            self.enable = data & 1
+            self.enable = data & CTRL_ENABLE
+            self.steer_hold = (data & CTRL_STEER_HOLD) >> 1
         elif address == ADDRESS_COMMIT:
             self.commit_pending |= data & 1
         elif address == ADDRESS_INT_STATUS:

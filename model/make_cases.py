@@ -22,6 +22,7 @@ from bse_model import (
     AmbiguousCase, Model, Sequence, Settings, Timing, beam_contributions, block_energy, check_case, derotate,
     encode_command, join_streams,
 )
+from bse_model import CTRL_ENABLE, CTRL_STEER_HOLD
 
 SEED = 20240611
 CASE_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -1502,6 +1503,90 @@ def case_resets_traffic():
     return builder
 
 
+# Case: steering hold and the ID revision
+
+def case_steer_hold():
+    builder = CaseBuilder("steer_hold", SEED + 11)
+    hold = CTRL_ENABLE | CTRL_STEER_HOLD
+
+    # Read the revision and CTRL from reset
+    builder.read(ADDRESS_ID)
+    builder.read(ADDRESS_CTRL)
+    settings = full_setup(builder, 571, 25, 8 * STEPS, 9000)
+    builder.read(ADDRESS_CTRL)
+
+    def single(beam, count=24, threshold=None):
+        if threshold is not None:
+            builder.stage(threshold=threshold)
+            builder.commit()
+        plan = builder.occasion(builder.later(50), DELAY, builder.staged.copy())
+        plan.scene = lambda window: [plan.source(beam, 600, 0.3), plan.source((beam + 29) % BEAMS, 200, 1.1)]
+        plan.burst(0, count)
+        builder.drain(readback=True)
+
+    # Steer one occasion
+    single(12)
+
+    # Hold an occasion with pairs, whose results still arrive
+    builder.write(ADDRESS_CTRL, hold)
+    builder.read(ADDRESS_CTRL)
+    builder.write(ADDRESS_INT_STATUS, 0xF)
+    single(45)
+    builder.read(ADDRESS_INT_STATUS)
+
+    # Hold an occasion with COUNT = 0
+    single(45, threshold=ENERGY_MAX)
+
+    # Hold two occasions back to back, with both results pending at once
+    # The second one's four REs close its block 44 cycles after the first one's last block, so no lane
+    # can overrun.
+    builder.stage(threshold=9000)
+    settings = builder.commit()
+    plan = builder.occasion(builder.later(50), DELAY, settings)
+    plan.scene = lambda window: [plan.source(20, 600, 0.3)]
+    last_time = plan.burst(0, 24)
+    second_open = last_time + 1
+    builder.strobe(second_open - DELAY - 1)
+    second = OccasionPlan(builder, second_open, settings)
+    second.scene = lambda window: [second.source(52, 1900, 0.3)]
+    second.burst(last_time + STEPS - second_open, SHORTEST_SAFE_BLOCK)
+    builder.drain(readback=True)
+
+    # Release the hold, which replays nothing
+    builder.write(ADDRESS_CTRL, CTRL_ENABLE)
+    builder.wait_until(builder.later(1000))
+    builder.read(ADDRESS_CTRL)
+    builder.read(ADDRESS_STATUS)
+
+    # Pass a released occasion with COUNT = 0, then steer the next one with pairs
+    single(33, threshold=ENERGY_MAX)
+    single(7, threshold=9000)
+
+    # Ignore a strobe while STEER_HOLD is set alone
+    builder.write(ADDRESS_CTRL, CTRL_STEER_HOLD)
+    builder.read(ADDRESS_CTRL)
+    builder.strobe(builder.later(10))
+    builder.wait_until(builder.later(100))
+    builder.read(ADDRESS_STATUS)
+    builder.read(ADDRESS_OVERLAP_COUNT)
+    builder.write(ADDRESS_CTRL, 0)
+    builder.read(ADDRESS_CTRL)
+    builder.read(ADDRESS_ID)
+    builder.finish()
+
+    expect_shape(builder, 7, counts={0: 4, 1: 4, 2: 0, 3: 4, 4: 4, 5: 0, 6: 4})
+
+    def check_steer_hold(model):
+        occasions = model.occasions
+        strongest = [occasion.pairs[0][1] if occasion.pairs else None for occasion in occasions]
+        require(strongest == [12, 45, None, 20, 52, None, 7], "steer_hold: strongest beams %s" % strongest)
+        held = [occasion.index for occasion in occasions if occasion.held]
+        require(held == [1, 2, 3, 4], "steer_hold: held occasions %s" % held)
+        require(occasions[4].open_edge == occasions[3].end_edge + 1, "steer_hold: the pair is not back to back")
+    builder.expect(check_steer_hold)
+    return builder
+
+
 CASES = {
     "workload": case_workload,
     "idle": case_idle,
@@ -1513,6 +1598,7 @@ CASES = {
     "windows": case_windows,
     "apb": case_apb,
     "resets_traffic": case_resets_traffic,
+    "steer_hold": case_steer_hold,
 }
 
 

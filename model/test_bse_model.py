@@ -12,7 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bse_model import (
     ADDRESS_BEAM_ENABLE_HI, ADDRESS_BEAM_ENABLE_LO, ADDRESS_CODEBOOK, ADDRESS_COMMIT, ADDRESS_CTRL,
-    ADDRESS_ID, ADDRESS_OCC_DELAY, ADDRESS_OVERLAP_COUNT, ADDRESS_DROPPED_RE, ADDRESS_THRESHOLD,
+    ADDRESS_ID, ADDRESS_INT_STATUS, ADDRESS_OCC_DELAY, ADDRESS_OVERLAP_COUNT, ADDRESS_DROPPED_RE,
+    ADDRESS_RESULT_INFO, ADDRESS_RESULT_PAIR, ADDRESS_THRESHOLD,
     ADDRESS_WIN_LEN, ALL_BITS, BEAMS, ENERGY_MAX, LANES, OPCODE_APB_READ, OPCODE_APB_WRITE, OPCODE_CYCLE,
     OPCODE_DRAIN, OPCODE_IDLE, SHORTEST_SAFE_BLOCK, STEPS, TIMINGS, TRIG_TABLE, AmbiguousCase, Model,
     Sequence, Settings, angle_index, beam_contributions, block_energy, cosine, decode_command, derotate,
@@ -133,6 +134,37 @@ class SelectorTest(unittest.TestCase):
 
 
 class ControlTest(unittest.TestCase):
+
+    def test_steer_hold_at_the_result(self):
+        model = configured_model(delay=0, window_length=1000)
+        model.write(ADDRESS_CTRL, 3)
+
+        # Hold an occasion with a pair, then release and steer the next
+        for start, hold in ((0, 1), (400, 0)):
+            step_to(model, start, strobe=1)
+            step_to(model, start + 1, valid=1, last=1, data=ONE_RE)
+            step_to(model, start + 300)
+            occasion = model.occasions[-1]
+            self.assertEqual(len(occasion.pairs), 1)
+            self.assertEqual(occasion.held, bool(hold))
+            self.assertEqual(occasion.expected_word() >> 247 & 1, hold)
+            self.assertEqual(model.read(ADDRESS_RESULT_INFO)[0] & 7, 1)
+            self.assertEqual(model.read(ADDRESS_RESULT_PAIR)[0], occasion.pairs[0][1] | occasion.pairs[0][2] << 8)
+            self.assertEqual(model.read(ADDRESS_INT_STATUS)[0] & 1, 1)
+            model.write(ADDRESS_INT_STATUS, 0xF)
+            model.write(ADDRESS_CTRL, 1)
+        self.assertEqual(model.read(ADDRESS_CTRL)[0], 1)
+
+    def test_steer_hold_keeps_enable(self):
+        model = configured_model(delay=0)
+        model.write(ADDRESS_CTRL, 2)
+        step_to(model, 10, strobe=1)
+        step_to(model, 20)
+        self.assertEqual(model.occasions, [])
+        model.write(ADDRESS_CTRL, 3)
+        step_to(model, 30, strobe=1)
+        step_to(model, 40)
+        self.assertEqual(len(model.occasions), 1)
 
     def test_open_after_delay(self):
         model = configured_model(delay=3)
@@ -279,8 +311,15 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(model.read(0x04C), (0, 0xFFFFFFFF, 1))
         self.assertEqual(model.read(ADDRESS_THRESHOLD), (0, 0xFFFFFFFF, 0))
 
-    def test_id_carries_lanes(self):
-        self.assertEqual(Model().read(ADDRESS_ID), (0x53420100 + LANES, ALL_BITS, 0))
+    def test_id_carries_revision_and_lanes(self):
+        self.assertEqual(Model().read(ADDRESS_ID), (0x53420200 + LANES, ALL_BITS, 0))
+
+    def test_ctrl_reads_both_bits(self):
+        model = Model()
+        for value, enable in ((0xFFFFFFFF, 1), (2, 0), (1, 1), (0, 0)):
+            model.write(ADDRESS_CTRL, value)
+            self.assertEqual(model.read(ADDRESS_CTRL)[0], value & 3)
+            self.assertEqual(model.enable, enable)
 
     def test_counters_clear_on_any_write(self):
         model = configured_model()
@@ -307,6 +346,7 @@ class CaseCodingTest(unittest.TestCase):
         word = occasion.expected_word()
         self.assertEqual(word >> 252, 1)
         self.assertEqual(word >> 248 & 0xF, 0)
+        self.assertEqual(word >> 247 & 1, 0)
         self.assertEqual(word >> 240 & 7, 1)
         self.assertEqual(word >> 192 & 0x3F, 0x2A)
         self.assertEqual((word >> 36 & 0x3F, word >> 32 & 0xF, word & 0xFFFFFFFF), (beam, window, energy))

@@ -13,6 +13,7 @@ module register_file #(
     output wire [31:0]  read_data,
     output wire         access_error,
     output wire         enable,
+    output wire         steer_hold,
     output wire         commit_pending,
     output wire [15:0]  occ_delay,
     output wire [15:0]  win_len,
@@ -45,7 +46,7 @@ module register_file #(
     output wire         irq_level
 );
 
-    localparam [31:0] IDENTITY = 32'h5342_0100 + LANES;
+    localparam [31:0] IDENTITY = 32'h5342_0200 + LANES;
 
     // Word addresses
     localparam [9:0] ADDRESS_ID = 10'h000;
@@ -75,6 +76,7 @@ module register_file #(
     wire       result_hit;
 
     reg        ctrl_enable;
+    reg        ctrl_steer_hold;
     reg        commit;
     reg [3:0]  int_status;
     reg [3:0]  int_enable;
@@ -194,8 +196,10 @@ module register_file #(
     always @(posedge ctrl_clk) begin
         if (rst) begin
             ctrl_enable <= 1'b0;
+            ctrl_steer_hold <= 1'b0;
         end else begin
             ctrl_enable <= access_wdata[0];
+            ctrl_steer_hold <= access_wdata[1];
         end
     end
 
@@ -567,7 +571,7 @@ module register_file #(
         end else begin
             case (access_word)
                 ADDRESS_ID: read_value = IDENTITY;
-                ADDRESS_CTRL: read_value = {31'd0, ctrl_enable};
+                ADDRESS_CTRL: read_value = {30'd0, ctrl_steer_hold, ctrl_enable};
                 ADDRESS_COMMIT: read_value = {31'd0, commit};
                 ADDRESS_STATUS: read_value = {27'd0, status_set_busy, status_tag, status_scheduled, status_open};
                 ADDRESS_INT_STATUS: read_value = {28'd0, int_status};
@@ -595,6 +599,7 @@ module register_file #(
     assign access_error = read_miss;
 
     assign enable = ctrl_enable;
+    assign steer_hold = ctrl_steer_hold;
     assign commit_pending = commit;
     assign occ_delay = occ_delay_stage;
     assign win_len = win_len_stage;

@@ -113,6 +113,7 @@ module sculptor_bse #(
 
     // Registers
     wire         enable;
+    wire         steer_hold;
     wire         commit_pending;
     wire [15:0]  occ_delay;
     wire [15:0]  win_len;
@@ -165,6 +166,7 @@ module sculptor_bse #(
         .read_data        (read_data),
         .access_error     (access_error),
         .enable           (enable),
+        .steer_hold       (steer_hold),
         .commit_pending   (commit_pending),
         .occ_delay        (occ_delay),
         .win_len          (win_len),
@@ -465,6 +467,7 @@ module sculptor_bse #(
         .open_commit       (open_commit),
         .threshold         (threshold),
         .donor_map         (donor_map),
+        .steer_hold        (steer_hold),
         .result_pulse      (result_pulse),
         .result_count      (result_count),
         .result_overrun    (result_overrun),

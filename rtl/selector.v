@@ -21,6 +21,7 @@ module selector (
     input  wire               open_commit,
     input  wire [31:0]        threshold,
     input  wire [64*6-1:0]    donor_map,
+    input  wire               steer_hold,
     output reg                result_pulse,
     output reg  [2:0]         result_count,
     output reg                result_overrun,
@@ -313,7 +314,7 @@ module selector (
     end
 
     // Result and steering pulses
-    wire steer_load = result_pulse & (result_count != 3'd0);
+    wire steer_load = result_pulse & (result_count != 3'd0) & ~steer_hold;
 
     always @(posedge clk) begin
         if (rst) begin

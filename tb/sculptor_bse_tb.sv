@@ -28,6 +28,10 @@ module sculptor_bse_tb;
   localparam logic [11:0] ADDRESS_CODEBOOK = 12'h100;
   localparam logic [11:0] ADDRESS_DONOR_MAP = 12'h200;
 
+  // CTRL fields
+  localparam logic [31:0] CTRL_ENABLE = 32'h1;
+  localparam logic [31:0] CTRL_STEER_HOLD = 32'h2;
+
   // Interrupt causes
   localparam logic [3:0] CAUSE_RESULT = 4'b0001;
   localparam logic [3:0] CAUSE_OVERRUN = 4'b0010;
@@ -164,8 +168,6 @@ module sculptor_bse_tb;
   bit disable_while_scheduled;
 
   // Figures
-  longint latency_max;
-  longint steered;
   int spacing_max;
   longint spacing_samples;
   realtime activity_start_ns;
@@ -260,8 +262,10 @@ module sculptor_bse_tb;
              $realtime, u_forward.checks, u_steering.pulses, u_apb.transfers, apb_retries);
     if (u_forward.checks < 100)
       report("forward bus checked fewer than 100 times");
-    if (steered > 0)
-      $display("FIGURE steering_latency_cycles %0d", latency_max);
+    if (u_steering.held > 0)
+      $display("[%t] %0d held occasions gave no steering", $realtime, u_steering.held);
+    if (u_steering.steered > 0)
+      $display("FIGURE steering_latency_cycles %0d", u_steering.latency_max);
     if (test_name == "workload" && failures == 0 && spacing_samples > 0)
       $display("FIGURE re_interval_cycles %0d", spacing_max);
     if ((test_name == "workload" || test_name == "idle" || test_name == "prach16"
@@ -366,7 +370,7 @@ module sculptor_bse_tb;
     if (word >= ADDRESS_DONOR_MAP && word <= 12'h23C)
       return 32'h3F3F_3F3F;
     case (word)
-      ADDRESS_CTRL: return 32'h0000_0001;
+      ADDRESS_CTRL: return 32'h0000_0003;
       ADDRESS_INT_ENABLE: return 32'h0000_000F;
       ADDRESS_OCC_DELAY: return 32'h0000_FFFF;
       ADDRESS_WIN_LEN: return 32'h0000_FFFF;
@@ -383,15 +387,15 @@ module sculptor_bse_tb;
   endfunction
 
   // Tell a valid ID
-  // Before the first read of ID any legal lane count is taken.
+  // Before the first read of ID any legal lane count is taken. ID[15:8] is revision 0x02.
   function automatic bit identity_valid(input logic [31:0] data);
-    return data[31:8] == 24'h53_4201 && data[7:0] >= 6 && data[7:0] <= 12 && (!lanes_known || data[7:0] == lanes);
+    return data[31:8] == 24'h53_4202 && data[7:0] >= 6 && data[7:0] <= 12 && (!lanes_known || data[7:0] == lanes);
   endfunction
 
   // Give a reset value
   function automatic logic [31:0] reset_value(input logic [11:0] address);
     if ({address[11:2], 2'b00} == ADDRESS_ID)
-      return 32'h5342_0100 + lanes;
+      return 32'h5342_0200 + lanes;
     return 32'h0;
   endfunction
 
@@ -941,7 +945,7 @@ module sculptor_bse_tb;
           report($sformatf("%s: pair %0d is out of order", label, k));
       end
     end
-    if (count > 0 && (steer_access_beam != pair[0][5:0] || steer_window != pair[0][11:8]))
+    if (count > 0 && !word[247] && (steer_access_beam != pair[0][5:0] || steer_window != pair[0][11:8]))
       report($sformatf("%s: steering beam %0d window %0d, result pair 0 is %h", label, steer_access_beam,
                        steer_window, pair[0]));
     $display("[%t] %s: result registers read back, COUNT %0d of the model's %0d, OVERRUN %0d", $realtime, label,
@@ -977,6 +981,29 @@ module sculptor_bse_tb;
   // Result checker
   // ------------------------------------------------------------------
 
+  // Count the pulses that occasions first to stop - 1 may give
+  // A bound-only occasion that is not held counts, since it may steer.
+  function automatic int later_pulses(input int first, input int stop);
+    int total;
+    total = 0;
+    for (int m = first; m < stop && m < expected_count; m++) begin
+      if (expected[m][247])
+        continue;
+      if ((expected[m][255:252] == KIND_EXACT && expected[m][242:240] != 0) || expected[m][255:252] == KIND_BOUND)
+        total++;
+    end
+    return total;
+  endfunction
+
+  // Check a held occasion of a case
+  // The caller waits until a DRAIN or the case end has seen its results written.
+  function automatic void check_case_held(input int index, input int stop);
+    string label;
+    label = $sformatf("case %s occasion %0d", case_name, index);
+    u_steering.check_held(label, later_pulses(index + 1, stop));
+    $display("[%t] %s: STEER_HOLD, COUNT %0d, no steering", $realtime, label, expected[index][242:240]);
+  endfunction
+
   // Match a bound-only pulse
   function automatic bit plausible(input logic [255:0] word, input logic [63:0] pulse);
     int count;
@@ -994,15 +1021,12 @@ module sculptor_bse_tb;
     string label;
     string note;
     at_edge = pulse[63:24];
-    latency = at_edge - occasion_close_edge[index];
+    latency = u_steering.count_latency(pulse, occasion_close_edge[index]);
     label = $sformatf("case %s occasion %0d", case_name, index);
-    steered++;
     activity_end_ns = $realtime;
     if (latency < 1 || latency > LATENCY_LIMIT)
       report($sformatf("%s: steering at edge %0d, %0d cycles after the close at edge %0d", label, at_edge,
                        latency, occasion_close_edge[index]));
-    if (latency > latency_max)
-      latency_max = latency;
 
     // Compare with the strongest pair
     if (word[255:252] == KIND_EXACT) begin
@@ -1037,6 +1061,13 @@ module sculptor_bse_tb;
         report($sformatf("case %s occasion %0d: never closed in the testbench's count", case_name, j));
         continue;
       end
+      if (word[247]) begin
+        if (word[255:252] == KIND_EXACT)
+          check_case_held(j, stop);
+        else
+          $display("[%t] case %s occasion %0d: bound only, STEER_HOLD, no steering", $realtime, case_name, j);
+        continue;
+      end
       if (word[255:252] == KIND_EXACT) begin
         if (word[242:240] == 0)
           $display("[%t] case %s occasion %0d: COUNT 0, no steering", $realtime, case_name, j);
@@ -1049,6 +1080,8 @@ module sculptor_bse_tb;
       remaining_exact = 0;
       remaining_bound = 0;
       for (int m = j + 1; m < stop && m < expected_count; m++) begin
+        if (expected[m][247])
+          continue;
         if (expected[m][255:252] == KIND_EXACT && expected[m][242:240] != 0)
           remaining_exact++;
         else if (expected[m][255:252] == KIND_BOUND)
@@ -1100,6 +1133,14 @@ module sculptor_bse_tb;
         return;
       if (!(track_count > index && occasion_closed[index])) begin
         report($sformatf("case %s occasion %0d: never closed in the testbench's count", case_name, index));
+      end else if (word[247]) begin
+
+        // Wait until its results are written
+        while (!case_abort && sync_count <= index)
+          @(negedge clk);
+        if (case_abort)
+          return;
+        check_case_held(index, sync_count);
       end else if (word[242:240] == 0) begin
         $display("[%t] case %s occasion %0d: COUNT 0, no steering", $realtime, case_name, index);
       end else begin
@@ -1493,6 +1534,7 @@ module sculptor_bse_tb;
   longint block_energy [0:WINDOWS-1][0:63];
   int block_window [0:WINDOWS-1];
   int result_count;
+  longint own_pulse_edge;
   int result_beam [0:3];
   int result_window [0:3];
   longint result_energy [0:3];
@@ -1904,15 +1946,17 @@ module sculptor_bse_tb;
   endtask
 
   // Check an own occasion
-  // Gives the time of the steering edge, or 0 without a pulse.
+  // Gives the time of the steering edge, or 0 without a pulse. A held occasion's results are read as
+  // usual, and it must leave the steering outputs alone.
   task automatic check_own_result(input int index, output realtime pulse_time, input string label,
-                                  input bit overrun = 0);
+                                  input bit overrun = 0, input bit held = 0);
     logic [63:0] pulse;
     longint deadline;
     longint latency;
     longint at_edge;
     pulse_time = 0;
-    if (result_count > 0) begin
+    own_pulse_edge = 0;
+    if (result_count > 0 && !held) begin
       deadline = occasion_close_edge[index] + LATENCY_LIMIT;
       while (u_steering.count() == 0 && edge_count <= deadline)
         @(negedge clk);
@@ -1921,11 +1965,9 @@ module sculptor_bse_tb;
       end else begin
         pulse = u_steering.pop();
         at_edge = pulse[63:24];
-        latency = at_edge - occasion_close_edge[index];
+        own_pulse_edge = at_edge;
+        latency = u_steering.count_latency(pulse, occasion_close_edge[index]);
         pulse_time = edge_time - real'(edge_count - at_edge) * clock_period_ns;
-        steered++;
-        if (latency > latency_max)
-          latency_max = latency;
         if (latency < 1 || latency > LATENCY_LIMIT)
           report($sformatf("%s: steering %0d cycles after the close", label, latency));
         if (pulse[21:16] != result_beam[0] || pulse[3:0] != result_window[0]
@@ -1938,7 +1980,10 @@ module sculptor_bse_tb;
 
     // Read the results
     wait_results();
-    if (u_steering.count() != 0) begin
+    if (held) begin
+      u_steering.check_held(label, 0);
+      u_steering.clear();
+    end else if (u_steering.count() != 0) begin
       report($sformatf("%s: steering without a pair above the threshold", label));
       u_steering.clear();
     end
@@ -2922,6 +2967,272 @@ module sculptor_bse_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Steering hold at the result edge
+  // ------------------------------------------------------------------
+
+  // A trial repeats a reference occasion from a strobe at the same step of the lane frames, so its results
+  // are written the same number of edges after the strobe. A CTRL write is placed at a chosen edge from
+  // there, and the value of STEER_HOLD before each result edge must decide.
+
+  localparam int HOLD_BLOCK_LENGTH = 12;
+  localparam int HOLD_PAIR_BEAM = 63;
+  localparam int HOLD_LEAD_EDGES = 20;
+
+  // Results of two occasions done together are written 17 edges apart, the 16 cycles of one merge and one
+  // to start the next, so a wider gap means the pair did not finish together.
+  localparam int HOLD_PAIR_GAP_LIMIT = 17;
+
+  longint hold_strobe_edge;
+  longint hold_result_offset;
+  longint hold_pair_offset;
+  longint hold_pair_gap;
+  logic [63:0] hold_first_enable;
+  logic [63:0] hold_second_enable;
+  int hold_first_beam;
+  int hold_first_window;
+  int hold_first_donor;
+  bit hold_second_staged;
+
+  // Send the plan from a strobe at an edge
+  // With pair set, a second occasion opens at the edge after the last RE and takes one RE in the first
+  // one's closing frame, a copy of the plan's first RE.
+  task automatic send_from(input longint strobe_edge, input bit pair, output int index);
+    longint open_edge;
+    longint second_open;
+    open_edge = strobe_edge + setting_delay + 1;
+    second_open = open_edge + plan_offset[plan_count - 1] + 1;
+    index = track_count;
+    drive_at(strobe_edge, 1, 0, 0, 0, 96'h0);
+    for (int n = 0; n < plan_count; n++) begin
+      if (pair && n == plan_count - 1)
+        drive_at(second_open - setting_delay - 1, 1, 0, 0, 0, 96'h0);
+      drive_at(open_edge + plan_offset[n], 0, 1, n == plan_count - 1, plan_first[n], plan_data[n]);
+    end
+    if (pair)
+      drive_at(second_open + steps - 1, 0, 1, 1, 1, plan_data[0]);
+    if (track_count != index + 1 + pair || occasion_open_edge[index] != open_edge
+        || (pair && occasion_open_edge[index + 1] != second_open))
+      report($sformatf("occasion %0d did not open at edge %0d", index, open_edge));
+    while (!occasion_closed[track_count - 1])
+      @(negedge clk);
+  endtask
+
+  // Stage beam enables and commit them
+  task automatic commit_enables(input logic [63:0] enables);
+    register_write(ADDRESS_BEAM_ENABLE_LO, enables[31:0]);
+    register_write(ADDRESS_BEAM_ENABLE_HI, enables[63:32]);
+    register_write(ADDRESS_COMMIT, 1);
+  endtask
+
+  // Send a pair that finishes together
+  // The first occasion leaves out every beam of the lane of HOLD_PAIR_BEAM, so that lane's buffer is free
+  // for the second occasion's block one frame later, and the second occasion enables that beam alone. It is
+  // the last candidate of its engine, so both occasions are done when the engines have drained the first.
+  // The caller commits the first occasion's enables.
+  task automatic send_pair(input longint strobe_edge, output int index);
+    fork
+      send_from(strobe_edge, 1, index);
+      begin
+        while (edge_count <= strobe_edge + setting_delay + 1)
+          @(negedge clk);
+        commit_enables(hold_second_enable);
+        hold_second_staged = 1;
+      end
+    join
+  endtask
+
+  // Give the next write start for a result edge
+  // The strobe must keep the reference's step of the lane frames and lie ahead of the current edge.
+  task automatic pick_hold_start(input longint result_offset, input int offset, output longint start,
+                                 output longint strobe_edge);
+    pick_write_start(start);
+    strobe_edge = start + access_offset - offset - result_offset;
+    while ((((strobe_edge - hold_strobe_edge) % steps) + steps) % steps != 0
+           || strobe_edge <= edge_count + HOLD_LEAD_EDGES) begin
+      start += pclk_edges;
+      strobe_edge += pclk_edges;
+    end
+  endtask
+
+  // Write CTRL at a result edge plus offset
+  task automatic hold_trial(input logic [31:0] old_value, input logic [31:0] new_value, input int offset);
+    longint start;
+    longint strobe_edge;
+    realtime pulse_time;
+    int index;
+    bit held;
+    string label;
+    register_write(ADDRESS_CTRL, old_value);
+    u_apb.lock();
+    pick_hold_start(hold_result_offset, offset, start, strobe_edge);
+    fork
+      write_from(start, ADDRESS_CTRL, new_value);
+      send_from(strobe_edge, 0, index);
+    join
+    u_apb.unlock();
+
+    // Check against the value before the result edge
+    held = offset < 0 ? new_value[1] : old_value[1];
+    label = $sformatf("STEER_HOLD %0d to %0d written at the result edge %0s%0d", old_value[1], new_value[1],
+                      offset < 0 ? "- " : "+ ", offset < 0 ? -offset : offset);
+    check_own_result(index, pulse_time, label, 0, held);
+    if (!held && own_pulse_edge != strobe_edge + hold_result_offset)
+      report($sformatf("%s: results written at edge %0d, the reference gives %0d", label, own_pulse_edge,
+                       strobe_edge + hold_result_offset));
+    register_check(ADDRESS_CTRL, new_value, 32'hFFFF_FFFF, label);
+    $display("[%t] %s: %0s", $realtime, label, held ? "held" : "steered");
+  endtask
+
+  // Check the first occasion of a pair by its pulse alone
+  // The second occasion's results replace the first one's before they can be read.
+  task automatic check_first_pulse(input int index, input bit held, input string label, output longint at_edge);
+    logic [63:0] pulse;
+    at_edge = 0;
+    while (!held && u_steering.count() == 0 && edge_count <= occasion_close_edge[index] + LATENCY_LIMIT)
+      @(negedge clk);
+    if (held) begin
+      $display("[%t] %s: first occasion held", $realtime, label);
+    end else if (u_steering.count() == 0) begin
+      report($sformatf("%s: no steering for the first occasion", label));
+    end else begin
+      pulse = u_steering.pop();
+      at_edge = pulse[63:24];
+      void'(u_steering.count_latency(pulse, occasion_close_edge[index]));
+      if (pulse[21:16] != hold_first_beam || pulse[3:0] != hold_first_window || pulse[13:8] != hold_first_donor)
+        report($sformatf("%s: first occasion steers beam %0d window %0d donor %0d, expected %0d %0d %0d", label,
+                         pulse[21:16], pulse[3:0], pulse[13:8], hold_first_beam, hold_first_window,
+                         hold_first_donor));
+    end
+  endtask
+
+  // Write CTRL at the first result edge of a pair
+  // STEER_HOLD then has its old value at the first result edge and its new value at the second.
+  task automatic hold_pair_trial(input logic [31:0] old_value, input logic [31:0] new_value);
+    longint start;
+    longint strobe_edge;
+    longint first_edge;
+    realtime pulse_time;
+    int index;
+    string label;
+    label = $sformatf("STEER_HOLD %0d to %0d written at the first of two result edges", old_value[1],
+                      new_value[1]);
+    register_write(ADDRESS_CTRL, old_value);
+    commit_enables(hold_first_enable);
+    pick_hold_start(hold_pair_offset, 0, start, strobe_edge);
+    hold_second_staged = 0;
+    fork
+      send_pair(strobe_edge, index);
+      begin
+        wait (hold_second_staged);
+        u_apb.lock();
+        write_from(start, ADDRESS_CTRL, new_value);
+        u_apb.unlock();
+      end
+    join
+    check_first_pulse(index, old_value[1], label, first_edge);
+    if (!old_value[1] && first_edge != strobe_edge + hold_pair_offset)
+      report($sformatf("%s: first results written at edge %0d, the reference gives %0d", label, first_edge,
+                       strobe_edge + hold_pair_offset));
+    check_own_result(index + 1, pulse_time, label, 0, new_value[1]);
+    if (!new_value[1] && own_pulse_edge - strobe_edge - hold_pair_offset != hold_pair_gap)
+      report($sformatf("%s: second results %0d edges after the first, the reference gives %0d", label,
+                       own_pulse_edge - strobe_edge - hold_pair_offset, hold_pair_gap));
+  endtask
+
+  // Steering hold run
+  task automatic run_steer_hold();
+    realtime pulse_time;
+    longint first_edge;
+    int index;
+    run_case("steer_hold", TRIGGER_NONE);
+    count_pclk_edges();
+
+    // Find the access edge of a CTRL write
+    register_write(ADDRESS_INT_ENABLE, 0);
+    draw_settings(1);
+    setting_delay = 150;
+    setting_window = 1;
+    setting_threshold = 32'hFFFF_FFFF;
+    write_settings();
+    register_write(ADDRESS_CTRL, CTRL_ENABLE);
+    send_strobe();
+    wait_results();
+    register_write(ADDRESS_CTRL, 0);
+    find_access_edge();
+
+    // Start again in step with the testbench's tracker
+    pulse_resets(1, 0, 0, "rst_n after the access edge search");
+
+    // Stage one block of twelve REs with every beam
+    draw_settings(1);
+    setting_delay = 4;
+    setting_window = 4000;
+    plan_count = HOLD_BLOCK_LENGTH;
+    plan_blocks = 1;
+    plan_last = 1;
+    for (int n = 0; n < plan_count; n++) begin
+      plan_offset[n] = n * steps;
+      plan_first[n] = n == 0;
+      plan_window[n] = 0;
+      plan_data[n] = {$urandom, $urandom, $urandom};
+    end
+    shape_plan();
+    plan_results();
+    write_settings();
+    register_write(ADDRESS_CTRL, CTRL_ENABLE);
+
+    // Measure the reference
+    hold_strobe_edge = edge_count + HOLD_LEAD_EDGES;
+    send_from(hold_strobe_edge, 0, index);
+    check_own_result(index, pulse_time, "reference occasion");
+    hold_result_offset = own_pulse_edge - hold_strobe_edge;
+
+    // Move the write across the result edge
+    for (int offset = -1; offset <= 1; offset++) begin
+      hold_trial(CTRL_ENABLE, CTRL_ENABLE | CTRL_STEER_HOLD, offset);
+      hold_trial(CTRL_ENABLE | CTRL_STEER_HOLD, CTRL_ENABLE, offset);
+    end
+
+    // Work out the pair
+    // The first occasion's REs come two frames apart, which leaves time to commit the second one's enables.
+    for (int n = 0; n < plan_count; n++)
+      plan_offset[n] = 2 * n * steps;
+    hold_first_enable = 0;
+    for (int b = 0; b < beam_total; b++)
+      hold_first_enable[b] = b % lanes != HOLD_PAIR_BEAM % lanes;
+    hold_second_enable = 64'h1 << HOLD_PAIR_BEAM;
+    setting_enable = hold_first_enable;
+    plan_results();
+    hold_first_beam = result_beam[0];
+    hold_first_window = result_window[0];
+    hold_first_donor = setting_donor[result_beam[0]];
+    setting_enable = hold_second_enable;
+    plan_count = 1;
+    plan_results();
+    plan_count = HOLD_BLOCK_LENGTH;
+    if (result_count != 1)
+      report($sformatf("the second occasion of the pair has %0d pairs, planned 1", result_count));
+
+    // Measure the pair
+    commit_enables(hold_first_enable);
+    hold_strobe_edge += steps * ((edge_count + HOLD_LEAD_EDGES - hold_strobe_edge) / steps + 1);
+    send_pair(hold_strobe_edge, index);
+    check_first_pulse(index, 0, "reference pair", first_edge);
+    hold_pair_offset = first_edge - hold_strobe_edge;
+    check_own_result(index + 1, pulse_time, "reference pair");
+    hold_pair_gap = own_pulse_edge - first_edge;
+    $display("[%t] reference pair: results written %0d and %0d edges after the strobe", $realtime,
+             hold_pair_offset, hold_pair_offset + hold_pair_gap);
+    if (hold_pair_gap > HOLD_PAIR_GAP_LIMIT)
+      report($sformatf("reference pair: results %0d edges apart, so its occasions did not finish together",
+                       hold_pair_gap));
+
+    // Write at the first result edge of the pair
+    hold_pair_trial(CTRL_ENABLE | CTRL_STEER_HOLD, CTRL_ENABLE);
+    hold_pair_trial(CTRL_ENABLE, CTRL_ENABLE | CTRL_STEER_HOLD);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------
 
@@ -2937,8 +3248,7 @@ module sculptor_bse_tb;
     lanes_known = 0;
     steps = 8;
     apb_retries = 0;
-    latency_max = 0;
-    steered = 0;
+    own_pulse_edge = 0;
     spacing_max = 0;
     spacing_samples = 0;
     activity_start_ns = 0;
@@ -3029,6 +3339,7 @@ module sculptor_bse_tb;
       "resets": run_resets();
       "apb": run_apb();
       "counters": run_counters();
+      "steer_hold": run_steer_hold();
       default: run_case(test_name, TRIGGER_NONE);
     endcase
     finish_run();

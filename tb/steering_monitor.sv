@@ -18,8 +18,12 @@ module steering_monitor (
 
   int errors;
   longint pulses;
+  longint steered;
+  longint latency_max;
+  longint held;
   logic [63:0] events [$];
   logic [15:0] previous;
+  logic [15:0] kept;
   bit previous_valid;
   bit reset_acted;
   int low_edges;
@@ -28,7 +32,11 @@ module steering_monitor (
   initial begin
     errors = 0;
     pulses = 0;
+    steered = 0;
+    latency_max = 0;
+    held = 0;
     previous = 0;
+    kept = 0;
     previous_valid = 0;
     reset_acted = 0;
     low_edges = 0;
@@ -64,6 +72,32 @@ module steering_monitor (
     events.delete();
   endfunction
 
+  // Count the latency of an occasion that steers
+  // Held occasions never come here, so the figure covers only occasions that steer.
+  function automatic longint count_latency(input logic [63:0] pulse, input longint close_edge);
+    longint latency;
+    latency = longint'(pulse[63:24]) - close_edge;
+    steered++;
+    if (latency > latency_max)
+      latency_max = latency;
+    return latency;
+  endfunction
+
+  // Check a held occasion after its results are written
+  // Every pulse still queued must belong to one of the later occasions that steer, and the outputs must
+  // still show the last pulse's values. A surplus pulse is dropped once reported.
+  function automatic void check_held(input string label, input int later_pulses);
+    logic [15:0] values;
+    values = {steer_access_beam, steer_donor_beam, steer_window};
+    held++;
+    while (events.size() > later_pulses) begin
+      report($sformatf("%s: held, but steer_valid rose at edge %0d", label, events[0][63:24]));
+      void'(events.pop_front());
+    end
+    if (values !== kept)
+      report($sformatf("%s: held, but the steering outputs read %h, the last pulse left %h", label, values, kept));
+  endfunction
+
   // Watch the outputs
   always @(negedge clk) begin
     logic [15:0] values;
@@ -78,8 +112,10 @@ module steering_monitor (
       if (high_edges < RELEASE_EDGES)
         high_edges++;
     end
-    if (low_edges >= RESET_EDGES)
+    if (low_edges >= RESET_EDGES) begin
       reset_acted = 1;
+      kept = 0;
+    end
 
     if (reset_acted) begin
 
@@ -94,6 +130,7 @@ module steering_monitor (
       // Record a pulse
       if (rst_n && steer_valid === 1'b1) begin
         pulses++;
+        kept = values;
         events.push_back(pack(edge_count));
         if (previous_valid)
           report("steer_valid high in two cycles in a row");
