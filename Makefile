@@ -54,7 +54,6 @@ include tools/scan_shift.mk
 include tools/views.mk
 include tools/clock_report.mk
 include tools/power.mk
-include tools/eco.mk
 
 # Stages
 synth: $(SYNTH_NETLIST)

@@ -12,7 +12,7 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
 # Bench and case generator
-# An ECO measures with the bench and generator of its own patched copy, named here by their paths. The
+# A patched copy of the sources measures with its own bench and generator, named here by their paths. The
 # simulation script takes the bench folder from the environment.
 export POWER_BENCH_DIR ?= tb
 POWER_CASE_GENERATOR ?= model/make_cases.py
