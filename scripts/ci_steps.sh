@@ -31,10 +31,6 @@ step() {
 # Testbench, design and mutants
 step function 35 make --no-print-directory function
 
-# Testbench, design and mutants of the ECO's patched copy
-step eco_function 35 bash -c "make --no-print-directory eco-source && signoff run signoff/sculptor_bse_eco.toml \
-    --only lock,design,bench,coverage,mutants --out build/signoff_eco_function -j 8"
-
 # Reference model
 step four_state 3 make --no-print-directory four-state
 step model_tests 3 make --no-print-directory model-tests

@@ -56,15 +56,11 @@ signoff_step() {
 # Rebuild the layout to GDS
 # Nothing later can run without it, so a failure here ends the run.
 results=$log_dir/results_layout.txt
-rm -rf build/synth build/layout build/place build/final build/equivalence build/eco
+rm -rf build/synth build/layout build/place build/final build/equivalence
 if ! step layout 120 make --no-print-directory final; then
     echo "the layout could not be built"
     exit 1
 fi
-
-# Build the steering hold ECO on the base's routed layout
-step eco_layout 60 make --no-print-directory eco-build
-eco_built=$?
 
 # Check the base
 # The views come first, because sign-off holds the committed views to them.
@@ -83,40 +79,12 @@ base_checks() {
         POWER_DIR=build/power_grid POWER_VIEWS_DIR=build/power_grid/activity
 }
 
-# Check the ECO in the same way, on its own folders
-eco_checks() {
-    results=$log_dir/results_eco.txt
-    step eco_views 30 make --no-print-directory eco-views
-    signoff_step eco_signoff signoff/sculptor_bse_eco.toml
-    step eco_equivalence 30 make --no-print-directory eco-equivalence
-    step eco_scan_shift 20 make --no-print-directory eco-scan-shift
-    step eco_four_state 10 make --no-print-directory eco-four-state
-    step eco_utilisation 5 make --no-print-directory eco-utilisation-check
-    step eco_slvt_share 5 make --no-print-directory eco-slvt-check
-    step eco_clock_report 20 make --no-print-directory eco-clock-report
-    step eco_power_ratios 60 make --no-print-directory eco-power-data-sets POWER_DATA_SEEDS="1 2 3" POWER_JOBS=3
-    step eco_power_ratios_grid 60 make --no-print-directory eco-power-data-sets POWER_DATA_SEEDS=4 \
-        ECO_POWER_DIR=build/eco/power_grid ECO_POWER_VIEWS_DIR=build/eco/power_grid/activity
-}
-
-# Run both groups side by side
-# They share no build folder, and each prints its own lines.
-base_checks > "$log_dir/base_checks.log" 2>&1 &
-base_group=$!
-if ((eco_built == 0)); then
-    eco_checks > "$log_dir/eco_checks.log" 2>&1 &
-    eco_group=$!
-    wait $eco_group
-fi
-wait $base_group
+base_checks > "$log_dir/base_checks.log" 2>&1
 cat "$log_dir/base_checks.log"
-if ((eco_built == 0)); then
-    cat "$log_dir/eco_checks.log"
-fi
 
 # Summary
 echo
-cat "$log_dir"/results_layout.txt "$log_dir"/results_base.txt "$log_dir"/results_eco.txt 2>/dev/null \
+cat "$log_dir"/results_layout.txt "$log_dir"/results_base.txt 2>/dev/null \
     | tee "$log_dir/summary.txt"
 passed=$(grep -c "^PASS" "$log_dir/summary.txt")
 open=$(grep -c "^OPEN" "$log_dir/summary.txt")
