@@ -36,9 +36,18 @@ NOISE = 120
 # timing of the power cases from a generator of its own, and leaves every other case as committed.
 # Data seeds 2 and 3 keep coarse PRACH beams. From GRID_DATA_SEED on, the PRACH cases enable beams of the
 # load's own codebook, so that odd phases take the 181/256 scaling as they do in the load.
+# Data seeds 5 and 6 enable the worst PRACH beams of a grid codebook, those with two odd phases: data seed 5
+# keeps data set 1's load, idle and ordered grid codebook, and data seed 6 draws a codebook order in which 16
+# contiguous beams and one stride-4 set all have two odd phases, with a load of its own.
 POWER_CASES = ("workload", "idle", "prach16", "prach16_strided")
 DATA_SEED_STRIDE = 1000
+# A worst-beam PRACH case whose drawn scene gives another strongest beam than planned, where neighbouring grid
+# beams are both enabled, draws its scene again from a generator this far on, at most SCENE_ATTEMPTS times.
+SCENE_ATTEMPT_STRIDE = 100000
+SCENE_ATTEMPTS = 8
 GRID_DATA_SEED = 4
+WORST_DATA_SEEDS = (5, 6)
+LOAD_DATA_SEED = {5: 1}
 
 # Typical pause of one APB access, for the cycle estimate only
 NOMINAL_TIMING = Timing("nominal", (70, 70), (80, 80), (100, 100))
@@ -153,10 +162,12 @@ class OccasionPlan:
 
 class CaseBuilder:
 
-    def __init__(self, name, seed, data_seed=1):
+    def __init__(self, name, seed, data_seed=1, draw_seed=None):
+        # The draw seed picks the data; a data set that keeps another's data draws with that one's seed
         self.name = name
         self.data_seed = data_seed
-        self.random = random.Random(seed + DATA_SEED_STRIDE * (data_seed - 1))
+        self.draw_seed = draw_seed or data_seed
+        self.random = random.Random(seed + DATA_SEED_STRIDE * (self.draw_seed - 1))
         self.commands = []
         self.events = {}
         self.now = 0
@@ -166,7 +177,7 @@ class CaseBuilder:
 
     @property
     def drawn(self):
-        return self.data_seed != 1
+        return self.draw_seed != 1
 
     def note(self, text):
         self.notes.append(text)
@@ -433,9 +444,57 @@ def draw_codebook(builder):
     return shuffled_codebook(seed)
 
 
+def odd_phases(entry):
+    # The four streams take the phases 0, horizontal, vertical and their sum, in eighths of a turn
+    horizontal, vertical = entry_direction(entry)
+    return sum(phase & 1 for phase in (horizontal, vertical, (horizontal + vertical) & 7))
+
+
+def draw_worst_codebook(builder):
+    # Place entries with two odd phases on 16 contiguous beams and on one stride-4 set, the rest at random
+    first = builder.random.randrange(BEAMS - 15)
+    offset = builder.random.randrange(4)
+    block = list(range(first, first + 16))
+    strided = [offset + 4 * index for index in range(16)]
+    entries = grid_codebook()
+    builder.random.shuffle(entries)
+    odd = [entry for entry in entries if odd_phases(entry) == 2]
+    even = [entry for entry in entries if odd_phases(entry) == 0]
+    wanted = sorted(set(block) | set(strided))
+    codebook = [None] * BEAMS
+    for beam in wanted:
+        codebook[beam] = odd.pop()
+    rest = odd + even
+    builder.random.shuffle(rest)
+    for beam in range(BEAMS):
+        if codebook[beam] is None:
+            codebook[beam] = rest.pop()
+    builder.note("codebook: the 64 grid entries drawn so that beams %d to %d and beams %d, %d, ..., %d all have "
+                 "two odd phases" % (block[0], block[-1], strided[0], strided[1], strided[-1]))
+    return codebook, block, strided
+
+
+def draw_load_codebook(builder):
+    if builder.data_seed in WORST_DATA_SEEDS and builder.drawn:
+        return draw_worst_codebook(builder)[0]
+    return draw_codebook(builder)
+
+
 def drawn_load_codebook(data_seed):
     # Repeat the first draw of the drawn workload, which orders its codebook
-    return draw_codebook(CaseBuilder("workload", SEED + 1, data_seed))
+    return draw_load_codebook(CaseBuilder("workload", SEED + 1, data_seed, LOAD_DATA_SEED.get(data_seed)))
+
+
+def worst_beams(data_seed):
+    # The load's codebook and the enabled beams of the contiguous and strided worst-beam cases
+    # Data seed 5 takes the 16 contiguous beams of the ordered grid with the most odd phases, the first such
+    # run, and the stride from beam 1, which has two odd phases on every beam.
+    if data_seed in LOAD_DATA_SEED:
+        codebook = grid_codebook()
+        counts = [sum(odd_phases(codebook[beam]) for beam in range(first, first + 16)) for first in range(BEAMS - 15)]
+        first = counts.index(max(counts))
+        return codebook, list(range(first, first + 16)), [1 + 4 * index for index in range(16)]
+    return draw_worst_codebook(CaseBuilder("workload", SEED + 1, data_seed))
 
 
 def draw_delay(builder, strobe_low, strobe_high):
@@ -453,7 +512,9 @@ def describe_source(kind, source):
 # Case: sustained load
 
 def case_workload(data_seed=1):
-    builder = CaseBuilder("workload", SEED + 1, data_seed)
+    builder = CaseBuilder("workload", SEED + 1, data_seed, LOAD_DATA_SEED.get(data_seed))
+    if data_seed in LOAD_DATA_SEED:
+        builder.note("the load of data set %d, with its ordered grid codebook" % LOAD_DATA_SEED[data_seed])
 
     # Place a background, a strong and a weak source in each occasion
     # A source is (beam, amplitude, phase, first window). The strong and weak ones last two windows.
@@ -470,7 +531,7 @@ def case_workload(data_seed=1):
     # inside the source's two windows. The background is placed opposite the strong direction in both axes,
     # so that at any phase the strong beam and its four nearest neighbours stay over the threshold.
     if builder.drawn:
-        codebook = draw_codebook(builder)
+        codebook = draw_load_codebook(builder)
         require(codebook == drawn_load_codebook(data_seed), "workload: the PRACH cases would take another codebook")
         strobe_time, delay = draw_delay(builder, 140, 290)
         gaps = [builder.random.randrange(STEPS) for _ in gaps]
@@ -533,7 +594,9 @@ def case_workload(data_seed=1):
 # Case: idle power
 
 def case_idle(data_seed=1):
-    builder = CaseBuilder("idle", SEED + 2, data_seed)
+    builder = CaseBuilder("idle", SEED + 2, data_seed, LOAD_DATA_SEED.get(data_seed))
+    if data_seed in LOAD_DATA_SEED:
+        builder.note("the idle case of data set %d" % LOAD_DATA_SEED[data_seed])
     codebook = None
     if builder.drawn:
         codebook = draw_codebook(builder)
@@ -550,8 +613,10 @@ def case_idle(data_seed=1):
 
 # Cases: PRACH power
 
-def prach_case(name, seed, data_seed, stride, strong, weak):
-    builder = CaseBuilder(name, seed, data_seed)
+def prach_case(name, seed, data_seed, stride, strong, weak, attempt=0):
+    builder = CaseBuilder(name, seed + SCENE_ATTEMPT_STRIDE * attempt, data_seed)
+    if attempt:
+        builder.note("draw %d: the earlier scenes did not give the planned strongest beam" % (attempt + 1))
     beams = [stride * index for index in range(16)]
     codebook = coarse_codebook(beams)
     strobe_time = 100
@@ -564,10 +629,18 @@ def prach_case(name, seed, data_seed, stride, strong, weak):
     # over the threshold at any phase. A grid data set takes the codebook of its own load, and the strong
     # beam is drawn among those that have such a partner.
     if builder.drawn:
-        first_beam = builder.random.randint(1, BEAMS - 16) if stride == 1 else 1 + (data_seed - 2) % (stride - 1)
-        beams = [first_beam + beam for beam in beams]
+        if data_seed in WORST_DATA_SEEDS:
+            codebook, block, strided = worst_beams(data_seed)
+            beams = block if stride == 1 else strided
+        else:
+            first_beam = builder.random.randint(1, BEAMS - 16) if stride == 1 else 1 + (data_seed - 2) % (stride - 1)
+            beams = [first_beam + beam for beam in beams]
         builder.note("enables: beams %s" % " ".join(map(str, beams)))
-        if data_seed >= GRID_DATA_SEED:
+        if data_seed in WORST_DATA_SEEDS:
+            odd = [beam for beam in beams if odd_phases(codebook[beam])]
+            builder.note("codebook: the load's grid order, two odd phases on %d of the 16 beams (%s), %d odd phases "
+                         "in all" % (len(odd), " ".join(map(str, odd)), sum(odd_phases(codebook[beam]) for beam in beams)))
+        elif data_seed >= GRID_DATA_SEED:
             codebook = drawn_load_codebook(data_seed)
             odd = [beam for beam in beams if any(phase & 1 for phase in entry_direction(codebook[beam]))]
             builder.note("codebook: the load's grid order, odd phases on %d of the 16 beams (%s)" % (
@@ -614,12 +687,12 @@ def prach_case(name, seed, data_seed, stride, strong, weak):
     return builder
 
 
-def case_prach16(data_seed=1):
-    return prach_case("prach16", SEED + 3, data_seed, 1, 5, 12)
+def case_prach16(data_seed=1, attempt=0):
+    return prach_case("prach16", SEED + 3, data_seed, 1, 5, 12, attempt)
 
 
-def case_prach16_strided(data_seed=1):
-    return prach_case("prach16_strided", SEED + 4, data_seed, 4, 20, 44)
+def case_prach16_strided(data_seed=1, attempt=0):
+    return prach_case("prach16_strided", SEED + 4, data_seed, 4, 20, 44, attempt)
 
 
 # Case: back-to-back occasions and refused opens
@@ -1613,11 +1686,24 @@ def generate(folder, data_seed=1, names=None):
               "the workload shapes, enabled beam counts, window lengths, thresholds, sequences and RE spacing stay; "
               "other cases are written as committed" % (data_seed, ", ".join(POWER_CASES)), flush=True)
     for name in names:
-        builder = CASES[name](data_seed) if name in POWER_CASES else CASES[name]()
-        for note in builder.notes:
-            print("case %s: data seed %d: %s" % (name, data_seed, note), flush=True)
-        print("case %s: solving %d words under %d timings" % (builder.name, len(builder.commands), len(TIMINGS) + 1), flush=True)
-        builder.reference, cycles = solve(builder)
+        attempt = 0
+        while True:
+            if name in POWER_CASES and attempt:
+                builder = CASES[name](data_seed, attempt)
+            else:
+                builder = CASES[name](data_seed) if name in POWER_CASES else CASES[name]()
+            for note in builder.notes:
+                print("case %s: data seed %d: %s" % (name, data_seed, note), flush=True)
+            print("case %s: solving %d words under %d timings" % (builder.name, len(builder.commands), len(TIMINGS) + 1), flush=True)
+            try:
+                builder.reference, cycles = solve(builder)
+                break
+            except AssertionError as error:
+                attempt += 1
+                if data_seed not in WORST_DATA_SEEDS or name not in ("prach16", "prach16_strided") or \
+                        attempt >= SCENE_ATTEMPTS or "strongest" not in str(error):
+                    raise
+                print("case %s: data seed %d: %s; drawing the scene again" % (name, data_seed, error), flush=True)
         write_case(builder, folder)
         occasions = builder.reference.occasions
         bound = sum(occasion.bound_only for occasion in occasions)
