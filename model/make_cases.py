@@ -481,8 +481,10 @@ def draw_load_codebook(builder):
 
 
 def drawn_load_codebook(data_seed):
-    # Repeat the first draw of the drawn workload, which orders its codebook
-    return draw_load_codebook(CaseBuilder("workload", SEED + 1, data_seed, LOAD_DATA_SEED.get(data_seed)))
+    # Repeat the first draw of the drawn workload, which orders its codebook; a load that is not drawn keeps
+    # the ordered grid
+    builder = CaseBuilder("workload", SEED + 1, data_seed, LOAD_DATA_SEED.get(data_seed))
+    return draw_load_codebook(builder) if builder.drawn else grid_codebook()
 
 
 def worst_beams(data_seed):

@@ -392,6 +392,29 @@ class DataSetTest(unittest.TestCase):
                     else:
                         self.assertEqual(same, [True, True], name + suffix)
 
+    def test_worst_beam_data_sets(self):
+        # Data seed 5 keeps data set 1's ordered grid: the first contiguous run with the most odd phases, 12 of
+        # 16 beams with two, and the stride from beam 1, all 16 with two
+        codebook, block, strided = make_cases.worst_beams(5)
+        self.assertEqual(codebook, make_cases.grid_codebook())
+        self.assertEqual(block, list(range(16)))
+        self.assertEqual(strided, list(range(1, 64, 4)))
+        self.assertEqual([make_cases.odd_phases(codebook[beam]) for beam in block].count(2), 12)
+        self.assertEqual({make_cases.odd_phases(codebook[beam]) for beam in strided}, {2})
+        self.assertEqual(make_cases.drawn_load_codebook(5), codebook)
+
+        # Data seed 6 draws an order with both sets all odd, and its load takes that order
+        codebook, block, strided = make_cases.worst_beams(6)
+        self.assertEqual(sorted(codebook), sorted(make_cases.grid_codebook()))
+        self.assertEqual({make_cases.odd_phases(codebook[beam]) for beam in block + strided}, {2})
+        self.assertEqual(block, list(range(block[0], block[0] + 16)))
+        self.assertEqual(make_cases.drawn_load_codebook(6), codebook)
+
+        # An entry has either no odd phase or two, and the grid holds 48 with two
+        counts = [make_cases.odd_phases(entry) for entry in make_cases.grid_codebook()]
+        self.assertEqual(sorted(set(counts)), [0, 2])
+        self.assertEqual(counts.count(2), 48)
+
 
 if __name__ == "__main__":
     unittest.main()
