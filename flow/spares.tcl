@@ -17,6 +17,9 @@ set spare_kinds {
   mouth {
     TIELOx1 1 HB1xp67 2 HB2xp67 1 HB4xp67 1 BUFx2 2
   }
+  root {
+    ICGx1 1 TIELOx1 1 OR2x2 1
+  }
 }
 set spare_units {u_register_file register_file u_selector selector u_control control}
 
@@ -37,7 +40,10 @@ foreach macro $spare_macros {
 }
 set band_margin [expr {2 * $spare_micron}]
 
-set spare_sites {}
+# The root cluster's gate clocks every other spare gate. It stands at the middle of the core, where the
+# clock tree's trunk passes.
+set spare_sites [list root root [expr {([$spare_core xMin] + [$spare_core xMax]) / 2.0}] \
+  [expr {([$spare_core yMin] + [$spare_core yMax]) / 2.0}]]
 set columns 9
 set rows 5
 for {set column 0} {$column < $columns} {incr column} {
@@ -87,6 +93,11 @@ if {$mouth == 0} {
 # chains and never clock in functional mode. The gate's enable is scan_en rather than a tie: both are 0
 # in functional mode, but with a tie the timer also finds no clock at the flops in shift, where it then
 # times the chain links behind them in no mode at all. Each flop's output gets a net for the stitch.
+# The cluster gates take their clock from the root cluster's gate, with the same enable and test input,
+# so that in functional mode the free-running tree reaches one spare gate and not one a cluster. A later
+# metal ECO that clocks a new register from a cluster's gate gives that gate the register's own enable,
+# and the root gate the OR of scan_en and that enable through the root cluster's spare OR2, so that the
+# spare branch runs only while the new register loads.
 set spare_db [ord::get_db]
 set clock_net [[$spare_block findBTerm clk] getNet]
 set scan_mode_net [[$spare_block findBTerm scan_mode] getNet]
@@ -130,7 +141,12 @@ foreach {site kind x y} $spare_sites {
         }
         ICG* {
           set gate_net [odb::dbNet_create $spare_block "${prefix}_clock"]
-          [$inst findITerm CLK] connect $clock_net
+          if {$kind eq "root"} {
+            [$inst findITerm CLK] connect $clock_net
+            set root_clock_net $gate_net
+          } else {
+            [$inst findITerm CLK] connect $root_clock_net
+          }
           [$inst findITerm ENA] connect $scan_enable_net
           [$inst findITerm SE] connect $scan_mode_net
           [$inst findITerm GCLK] connect $gate_net
