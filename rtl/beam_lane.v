@@ -214,12 +214,18 @@ module beam_lane #(
     // Lane copy of the RE
     // It loads one cycle after the frame flags, so that the rotation of the
     // last step still sees this frame's RE while the next frame's flags load.
+    // A lane with no beam enabled under the frame's tag keeps its last copy:
+    // no step of the frame picks it, and an emission that passes through the
+    // stages carries stream values that no accumulator takes. The enables
+    // under a tag hold while that tag's frames are in the lanes, as the
+    // phases do.
     wire         data_clk;
     reg [103:0]  data;
+    wire [STEPS-1:0] tag_enables;
 
     clock_gate u_data_gate (
         .clk       (clk),
-        .enable    (((step == 4'd0) & frame_re) | rst),
+        .enable    (((step == 4'd0) & frame_re & |tag_enables) | rst),
         .scan_mode (scan_mode),
         .gated_clk (data_clk)
     );
@@ -230,7 +236,6 @@ module beam_lane #(
 
     // Select the step's phases and enables
     wire [STEPS-1:0]    step_hot;
-    wire [STEPS-1:0]    tag_enables;
     wire [STEPS-1:0]    emit_enables;
     wire [12*STEPS-1:0] tag_phases;
     reg  [11:0]         pick_phases;
