@@ -120,6 +120,32 @@ report_slack "after hold repair"
 
 close_spare_gates $spare_gates
 
+# Repair the slew at the test pins of the clock gates
+# The spare gates' enables are off scan_en while the repairs above run, so no repair saw their load, and
+# the tree of scan_mode, a port under case analysis, is buffered only when asked. Sign-off's extraction
+# read these pins up to 9% slower than this stage's, so each is repaired to 85% of the 320 ps limit.
+set test_slew_limit 272
+# The test pins are every gate's SE, on the scan_mode tree, and the spare gates' ENA, on the scan_en tree.
+set test_pins {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set name [string map {[ \\[ ] \\]} [$inst getName]]
+  lappend test_pins [get_pins $name/SE]
+  if {[string match spare_* [$inst getName]]} {
+    lappend test_pins [get_pins $name/ENA]
+  }
+}
+set slow_pins [lmap pin $test_pins {
+  expr {[get_property $pin slew_max] > $test_slew_limit ? $pin : [continue]}
+}]
+puts "[llength $slow_pins] of [llength $test_pins] clock gate test pins over $test_slew_limit ps"
+if {[llength $slow_pins]} {
+  set_max_transition $test_slew_limit [current_design]
+  repair_design -case_ports
+  read_sdc $constraints
+  puts "[llength [lmap pin $test_pins { expr {[get_property $pin slew_max] > $test_slew_limit ? $pin : [continue]} }]] left"
+}
+
 # Legalise only new and resized cells
 # Every other cell is locked in its place, so that the routes around it stand.
 set locked {}
