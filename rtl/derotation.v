@@ -179,9 +179,16 @@ module derotation #(
         .gated_clk (trig_clk)
     );
 
+    // The multipliers read a copy of the RE that loads with the rotation
+    // The input register loads some cycles before the table's values, so the multipliers would work out
+    // each product twice per RE, once of the new RE with the old rotation. With the copy their inputs
+    // change once.
+    reg [95:0] multiplier_data;
+
     always @(posedge trig_clk) begin
         cosine <= table_cosine;
         sine <= table_sine;
+        multiplier_data <= input_data;
     end
 
     // Stage valid bits and the flush token beside them
@@ -214,15 +221,16 @@ module derotation #(
         .gated_clk (sum_clk)
     );
 
-    // The input register holds an RE for a whole frame, so the multipliers read it five cycles late
+    // The input register holds an RE for a whole frame, so its copy for the multipliers loads from it
+    // later, with the rotation
     genvar stream;
     generate
         for (stream = 0; stream < 4; stream = stream + 1) begin : g_stream
             complex_multiplier u_multiplier (
                 .product_clk (product_clk),
                 .sum_clk     (sum_clk),
-                .in_i        (input_data[24*stream+11:24*stream]),
-                .in_q        (input_data[24*stream+23:24*stream+12]),
+                .in_i        (multiplier_data[24*stream+11:24*stream]),
+                .in_q        (multiplier_data[24*stream+23:24*stream+12]),
                 .cosine      (cosine),
                 .sine        (sine),
                 .out_i       (derotated[26*stream+12:26*stream]),
