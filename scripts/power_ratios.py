@@ -870,17 +870,26 @@ def run_child(label, folder, command):
     return process.returncode
 
 
+GATHERED_TABLES = {
+    "power_causes.csv": "power by cause",
+    "power_tree_sinks.csv": "free-running clk tree shared out among its sinks by pin capacitance",
+    "power_branches.csv": "power by clock branch, with the logic that feeds each branch",
+}
+
+
 def gather_causes(power_dir, key, folders):
-    """Join the tables by cause of several folders into one, with the folder's key in front."""
-    causes = []
-    for value, folder in folders.items():
-        table = folder / "power_causes.csv"
-        if table.is_file():
-            causes += [{key: value, **row} for row in read_table(table)]
-    if causes:
-        output = power_dir / "power_causes.csv"
-        write_table(output, causes, list(causes[0]), f"power by cause of every {key.replace('_', ' ')}")
-        say(f"power by cause of every {key.replace('_', ' ')} written to {output}")
+    """Join the tables by cause, by tree sink and by clock branch of several folders into one each, with the
+    folder's key in front."""
+    for name, description in GATHERED_TABLES.items():
+        rows = []
+        for value, folder in folders.items():
+            table = folder / name
+            if table.is_file():
+                rows += [{key: value, **row} for row in read_table(table)]
+        if rows:
+            output = power_dir / name
+            write_table(output, rows, list(rows[0]), f"{description} of every {key.replace('_', ' ')}")
+            say(f"{description} of every {key.replace('_', ' ')} written to {output}")
 
 
 def run_seeds(arguments):
