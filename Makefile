@@ -44,7 +44,7 @@ endef
 # Keep stamps and trial netlists that pattern rules make
 .SECONDARY:
 
-.PHONY: FORCE synth floorplan place equivalence bench function early lanes slvt-check utilisation-check model-tests model-cases readme-picture four-state final-utilisation-check final-slvt-check ci signoff clean
+.PHONY: FORCE synth floorplan place equivalence bench function early lanes slvt-check utilisation-check model-tests model-cases readme-picture four-state final-utilisation-check final-slvt-check spare-clock-power ci signoff clean
 
 include tools/synth.mk
 include tools/equivalence.mk
@@ -107,6 +107,12 @@ readme-picture: $(FINAL_DEF)
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/placement_picture.tcl \
 		> build/pictures/layout.log 2>&1 || { tail -20 build/pictures/layout.log; exit 1; }
 	$(PYTHON) scripts/shrink_picture.py build/pictures/layout.png doc/images/layout.png --width 720
+
+# Clock power of the spare branch in a cycle in which a later ECO opens it
+SPARE_SPEF ?= build/signoff/$(TOP)/parasitics/TT.spef
+spare-clock-power: $(FINAL_DEF)
+	SPARE_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v SPARE_SPEF=$(SPARE_SPEF) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -exit scripts/spare_clock_power.tcl
 
 # Continuous integration
 ci:

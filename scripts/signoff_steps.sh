@@ -74,6 +74,7 @@ base_checks() {
     step utilisation 5 make --no-print-directory final-utilisation-check
     step slvt_share 5 make --no-print-directory final-slvt-check
     step clock_report 20 make --no-print-directory clock-report
+    step spare_clock_power 10 make --no-print-directory spare-clock-power
     step power_ratios 60 make --no-print-directory power-data-sets POWER_DATA_SEEDS="1 2 3" POWER_JOBS=3
     step power_ratios_grid 60 make --no-print-directory power-data-sets POWER_DATA_SEEDS="4 5 6" POWER_JOBS=3 \
         POWER_DIR=build/power_grid POWER_VIEWS_DIR=build/power_grid/activity
