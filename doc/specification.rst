@@ -231,8 +231,10 @@ window and first-RE flag. ``zc_phase`` keeps the sequence phase and step and
 gives each accepted RE its phase. The phase is multiplied by SEQ_SCALE to give
 an 8-bit angle, ``trig_table`` gives its cosine and sine from a quarter-wave
 table, and four ``complex_multiplier`` instances derotate the four streams in
-two pipeline stages. Five register stages, the input register included, take
-the RE from the pins to a holding register. The derotation reads the sequence settings
+two pipeline stages. The multipliers read a copy of the input register that
+loads with the cosine and sine, so that their inputs change once an RE. Five
+register stages, the input register included, take the RE from the pins to a
+holding register. The derotation reads the sequence settings
 from the settings copy of the RE's tag.
 
 The derotation also holds the free-running step counter of the lanes (see
@@ -472,9 +474,10 @@ map. The steering outputs hold their values until the next update. An occasion
 with COUNT = 0 gives no ``steer_valid`` and leaves the steering outputs
 unchanged.
 
-STEER_HOLD exists from revision 0x02 on, which the metal-only ECO of release 1.2
-makes (see `Spare cells and the ECO`_). It lets software keep the panel on its
-present beam while results go on. The selector samples it at the edge at which
+STEER_HOLD exists from revision 0x02 on. Release 1.2 added it by a metal-only
+ECO on its spare cells, and release 1.3 holds it in the RTL (see `Spare
+cells`_). It lets software keep the panel on its present beam while results go
+on. The selector samples it at the edge at which
 it writes an occasion's results, and while it is 1 the steering registers are
 not loaded and ``steer_valid`` stays 0. The results themselves do not depend on
 it. A held occasion's steering is never sent later, so after STEER_HOLD is
@@ -707,7 +710,11 @@ group has work, so the free-running tree reaches about 250 fewer gates.
    * - Gated flops
      - Enable, besides the reset
    * - Derotation input register and stages
-     - an accepted RE or a flush token at the input, or valid data in a stage
+     - an accepted RE or a flush token at the input, or valid data in a stage;
+       the multipliers' copy of the RE loads with the cosine and sine
+   * - Each lane's copy of the RE
+     - a frame with an RE in which the lane has a beam enabled under the
+       frame's tag
    * - Holding and broadcast registers
      - a load of a new RE or of new frame flags
    * - Each lane pipeline stage
@@ -781,11 +788,18 @@ lanes 4 and 5 two. The strided set gives lanes 0, 2 and 4 six, five and five
 steps and the odd lanes none. The two runs check that the power follows the
 enabled beam-steps wherever they fall.
 
-Each workload is also measured on data sets 2 and 3 of the case generator
+Each workload is also measured on data sets 2 to 6 of the case generator
 (``model/make_cases.py --data-seed``), which draw other RE values, codebook
-order, beam enables and timing for the same workload. Both PRACH runs aim at
-38.5% of the load of the same data set, 1.5 points inside their limit, because
-the clock tree of a later netlist can move the ratio by about 1.3 points.
+order, beam enables and timing for the same workload. Data sets 1 to 3 give
+the PRACH runs the coarse beams at multiples of 90 degrees. Data set 4 enables
+16 beams of the load's own grid codebook, data set 5 the worst ones of data
+set 1's ordered grid (beams 0 to 15, 12 of them with two odd phases, and the
+stride from beam 1, all 16 with two), and data set 6 a drawn codebook order in
+which 16 contiguous beams and one stride-4 set all have two odd phases. Both
+PRACH runs aim at 38.5% of the load of the same data set, 1.5 points inside
+their limit, because the clock tree of a later netlist can move the ratio by
+about 1.3 points. The figures of each release stand in the README and in the
+integration notes.
 
 Floorplan
 ---------
@@ -940,15 +954,17 @@ The sign-off limits hold a goal of an RE interval of at most 8 cycles, set for
 the eight lanes first planned. Six lanes give 11 cycles and do not meet it. The
 requirements accept 6 to 12 lanes chosen by trial synthesis, and this
 specification follows them, so the goal stays listed as open among the pending
-sign-off items. The ID register reports L in its low byte and the revision in
-bits 15:8: 0x01 in the base layers, so that ID reads 0x5342_0106, and 0x02 after
-the ECO of release 1.2, which reads 0x5342_0206.
+sign-off items. The ID register reports L in its low byte and the revision of
+the function in bits 15:8: 0x02, with STEER_HOLD, so that ID reads 0x5342_0206.
+Releases 1.0 and 1.1 and the base layers of release 1.2 read 0x5342_0106; the
+ECO of release 1.2 and release 1.3 read 0x5342_0206, since they have the same
+function. The revision names what software sees, not the layout.
 
-Spare cells and the ECO
------------------------
+Spare cells
+-----------
 
-The base layers of release 1.2 hold 780 spare cells in 42 clusters, so that a
-functional fix needs metal and via masks only. A plain cluster of 19 cells
+The base layers hold 783 spare cells in 43 clusters, so that a functional fix
+needs metal and via masks only. A plain cluster of 19 cells
 stands at each point of a 9 by 5 grid over the core outside the SRAM band, and
 a cluster of 29 at the middle of the register file, the selector and the control
 unit, where a change of function most often lands. Every placed cell lies within
@@ -961,13 +977,20 @@ Inputs are tied low, outputs are open, and the count is checked at every stage.
 
 The spare flops are on the scan chains. Their gate's test input is
 ``scan_mode`` and its enable is ``scan_en``, so the flops shift with the chains
-and never clock in functional mode. A fix that adds a register bit takes a
-spare flop and drives its cluster's gate enable with the write enable of the
-register that it extends, so the new bit is a gated register on a chain.
+and never clock in functional mode. Since release 1.3 the cluster gates take
+their clock from a root spare gate at the middle of the core, with the same
+enable and test input, beside a spare OR2 and a tie-low cell. In functional
+mode the free-running clock tree then reaches one spare gate, not one a
+cluster, which took 0.31 mW off the tree of the fold-in's layout in every
+workload. A fix that adds a register bit takes a spare flop, drives its
+cluster's gate enable with the write enable of the register that it extends,
+and gives the root gate the OR of ``scan_en`` and that write enable through the
+root's spare OR2. The new bit is then a gated register on a chain, and the
+spare branch of the clock runs only in the cycles in which it loads.
 
-The ECO of release 1.2 adds STEER_HOLD and the revision 0x02 in that way. It
-uses ten spare cells of the base and no new cell, and routes only the 24 nets
-that it touches while every other wire stays as it is.
+Release 1.2 added STEER_HOLD and the revision 0x02 in that way, with ten spare
+cells and no new cell. Release 1.3 holds both in the RTL and keeps a fresh
+spare set for the next fix.
 
 Integration notes
 -----------------
