@@ -44,7 +44,7 @@ endef
 # Keep stamps and trial netlists that pattern rules make
 .SECONDARY:
 
-.PHONY: FORCE synth floorplan place equivalence bench function early lanes slvt-check utilisation-check model-tests model-cases readme-picture four-state final-utilisation-check final-slvt-check spare-clock-power ci signoff clean
+.PHONY: FORCE synth floorplan place equivalence bench function early lanes slvt-check utilisation-check model-tests model-cases readme-picture four-state final-utilisation-check final-slvt-check spare-map spare-clock-power ci signoff clean
 
 include tools/synth.mk
 include tools/equivalence.mk
@@ -107,6 +107,13 @@ readme-picture: $(FINAL_DEF)
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/placement_picture.tcl \
 		> build/pictures/layout.log 2>&1 || { tail -20 build/pictures/layout.log; exit 1; }
 	$(PYTHON) scripts/shrink_picture.py build/pictures/layout.png doc/images/layout.png --width 720
+
+# Map of the spare cells on the final layout, with each cluster's place, cells and spread
+SPARE_LIBERTY := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_TT_nldm_*.lib*))
+SPARE_COUNT ?= 783
+spare-map: $(FINAL_DEF)
+	$(PYTHON) scripts/spare_map.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) --liberty $(SPARE_LIBERTY) \
+		--picture doc/images/spares.png --csv runs/spares.csv --expect $(SPARE_COUNT)
 
 # Clock power of the spare branch in a cycle in which a later ECO opens it
 SPARE_SPEF ?= build/signoff/$(TOP)/parasitics/TT.spef
