@@ -1,6 +1,11 @@
 Steering hold ECO
 =================
 
+This is the record of release 1.2's ECO. Its patch, script, configuration,
+build rules and views are in ``2695f8d``, the release commit of 1.2. Release
+1.3 took the patch into the sources (``574b51f``) and no longer builds the ECO
+(``runs/release_1.3.rst``).
+
 The ECO of release 1.2 adds CTRL.STEER_HOLD and the revision 0x02 in ID[15:8]
 (*Sculptor-BSE interface*, Steering output) to the routed base of release 1.2,
 in metal and vias alone. The base's RTL and scripts are unchanged.
@@ -205,7 +210,7 @@ the same on each data set, +0.271, +0.271 and +0.269 mW:
      - +0.000
 
 Data set 4, with 16 beams of the load's grid codebook in both PRACH runs, reads
-the same on the base and the ECO in run 23 (``power_data_sets_grid.csv`` and
+the same on the base and the ECO in run 23 (``power_data_sets_grid_1.2.csv`` and
 ``power_data_sets_grid_eco.csv``): load 19.229 mW, idle 10.1%, prach16 38.8%
 and strided prach16 39.3% of the load. Both PRACH figures lie between the aim of
 38.5% and the requirements' bar of 40%, so they stand open in

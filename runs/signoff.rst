@@ -590,3 +590,72 @@ open, and nothing failed. The pass took 77 minutes.
    OPEN  power_ratios_grid, OPEN  eco_power_ratios_grid (38.8% and 39.3%, aim 38.5%, bar 40%)
    OPEN  eco_equivalence (the project's checker gives no answer; sign-off's equiv and rtl prove the ECO)
    19 passed, 3 open, 0 failed
+
+Run 25 (``5664b99``, baseline of release 1.3)
+---------------------------------------------
+
+The fold-in's first layout, before any power change: ``make final`` on
+``5664b99`` in the working tree, then ``signoff run --only
+parasitics,slack,electrical`` and ``make power-data-sets`` on data sets 1 to 6
+with sign-off's TT extraction (``runs/release_1.3.rst``). Slack passed (setup
++37.2 ps at SS in ``func``, hold +15.7 / +10.9 / +5.3 ps at SS / TT / FF in
+both modes). The electrical check failed:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed
+        fail slew/func/SS: 17 pins over; worst spare_grid_8_0_ICGx1_0/ENA 0.3576 ns (at most 0.32)
+        fail slew/func/FF: 1 pins over; worst g_lane[4].u_lane.u_partial_gate.u_cell/SE 0.3201 ns (at most 0.32)
+
+The spare gates' enables are off ``scan_en`` while the flow repairs, and the
+``scan_mode`` tree is left alone as a port under case analysis, so no repair
+saw these pins; the ECO stage now repairs them (``3f254d6``, design review
+L1). Data set 5's strided prach16 read 43.2% of the load and data set 6's
+prach16 40.0%.
+
+Run 26 (``22f26b8``, release 1.3, recorded)
+-------------------------------------------
+
+``make signoff SIGNOFF_OPTIONS=--record`` ran on ``22f26b8`` in a clean clone
+with an empty HOME. It rebuilt the layout to GDS (171 s), and the sign-off
+command gave SIGNOFF PASS with the record check left out while it wrote
+``runs/signoff.csv``. The views rebuilt equal to the committed ones, and the
+bench passed all twelve runs of the locked bench, in 45 s (a note: sign-off
+asks for under 40 s).
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  electrical   13 of 13 items passed, 306 s
+   PASS  slack        42 of 42 items passed, 310 s
+   PASS  rtl          7 of 7 items passed, 774 s
+   PASS  ir           2 of 2 items passed, 934 s
+   PASS  bench        16 of 16 items passed, 948 s
+   PASS  drc          3 of 3 items passed, 1351 s
+   PASS  mutants      2 of 2 items passed, 1623 s
+   PASS  gatesim      24 of 24 items passed, 1672 s
+   SIGNOFF PASS sculptor_bse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 26
+   * - Setup, func, SS / TT / FF
+     - +42.4 / +224.2 / +305.6 ps (shift +878.7 ps at SS)
+   * - Hold, both modes, SS / TT / FF
+     - +10.4 / +8.2 / +6.5 ps; the FF path is a scan chain link between two
+       output slot flops of lane 5
+   * - Static drop
+     - 0.67% (4.66 mV) on VDD, 0.55% (3.85 mV) on VSS
+   * - Clock slew at register pins, port registers from the mean
+     - 29.5 ps, 12.4 ps
+   * - Synthesized cells, placed cells, utilisation, SLVT share
+     - 68,786, 79,766 (783 spares), 58.6%, 5.46%
+   * - Coverage, mutants
+     - 100% / 99.7%; 27 of 30, 19 of 20 (survivors 8, 20, 26, 94)
+   * - Steering latency, RE interval
+     - 61 to 93 cycles, 11 cycles
+   * - Spare branch, in a cycle in which an ECO opens it
+     - 0.123 mW (``make spare-clock-power``)
