@@ -543,3 +543,124 @@ E6 are its findings, and the rows after them came up while it was built. Runs
        1 s, and its bench took 40.6 s in run 23, with the base's sign-off
        running beside it, against 37.5 s for the base.
      - The bench check's figure and note in runs 22 and 23.
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3, the ECO of release 1.2 taken into the RTL and PRACH
+power brought down on the worst beams of the load's own codebook, was read
+against the requirements, the project as released in 1.2 and its power
+records. Rows K1 to K5 are its findings, and the rows after them came up while
+it was built. The baseline (run 25), the trials and the changes are in
+``runs/release_1.3.rst``, and the signed-off passes in ``runs/signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - K1
+     - high
+     - Data set 5 could not be measured on 1.2's layout as first planned: the
+       generator of 1.2 draws a milder set for seed 5, and the locked bench
+       rejects 1.2's base at its first ID read (0x5342_0106), so no power run
+       passes there.
+     - The baseline is the first layout of the fold-in, before any power
+       change. The worst-beam sets are named data sets of the generator,
+       whose notes give the odd-phase count of the enabled beams.
+     - Run 25: data sets 1 to 6 on the baseline layout, with data sets 1 to 4
+       beside 1.2's records.
+   * - K2
+     - high
+     - A change judged on whole builds can read as a load rise that is only
+       the tree builder's: the spare-gate change is smaller than the tree's
+       spread.
+     - Changes are judged on the load less the clock tree, with the tree's
+       spread over the builds of 1.3 beside each figure.
+     - ``runs/release_1.3.rst``: the load by cause and the tree of every
+       build measured (free-running 0.97 to 1.35 mW, whole tree 3.58 to
+       4.36 mW, the load less the tree 14.29 to 14.44 mW on data set 1).
+   * - K3
+     - medium
+     - A shared spare gate that a later ECO ties open gives the spare
+       branch's clock power back in every workload.
+     - The cluster gates hang behind a root spare gate. A later ECO gives the
+       root gate the OR of ``scan_en`` and the new register's enable through
+       the root's spare OR2, so the branch runs only while that register
+       loads.
+     - ``runs/spares.rst``: the spare branch in ``func`` (the workloads'
+       breakdown) and in a cycle in which it is open (``make
+       spare-clock-power``).
+   * - K4
+     - medium
+     - The worst ratio combines the worst PRACH beams with the lowest load:
+       an all-odd stride of data set 1's ordered grid was estimated at 42%
+       of that load.
+     - Data set 5 takes data set 1's load with that stride and its most odd
+       contiguous 16 beams; data set 6 draws an order in which a contiguous
+       16 and a stride are all odd.
+     - Data sets 5 and 6 on the baseline (43.2% and 40.0%, runs/release_1.3.rst)
+       and on the release layout.
+   * - K5
+     - medium
+     - Under the lock of 1.3 every older release fails its lock check (1.2's
+       bench files differ, and its base's ID is 0x5342_0106).
+     - The README says that an older release is signed off against the lock
+       of its time, with only the limits file in the lock beside its clone.
+     - The README of 1.3; no run.
+   * - L1
+     - high
+     - On the baseline, sign-off's electrical check found 17 pins over the
+       320 ps slew limit: the spare gates' enables (up to 358 ps), which are
+       off ``scan_en`` while the flow repairs, and lane gates' SE pins on
+       the ``scan_mode`` tree (up to 326 ps), which repair leaves alone as a
+       port under case analysis.
+     - The ECO stage repairs every clock gate's SE and every spare gate's ENA
+       to 272 ps, 85% of the limit, once the enables are back, on the scan
+       ports' trees too.
+     - Run 25 (electrical 9 of 13) against the release layouts (13 of 13).
+   * - L2
+     - medium
+     - Where enabled grid beams are neighbours, a drawn PRACH scene can make
+       a neighbour of the planned strong beam the strongest (beam 0 against
+       beam 7 of data set 5, 92% of its energy before noise).
+     - The generator draws such a scene again, at most eight times, and
+       notes it in the case.
+     - Data set 5's prach16 (second draw), and the model's check of the
+       strongest beam.
+   * - L3
+     - low
+     - ``drawn_load_codebook(5)`` returned a shuffled order that no case
+       used, since data set 5's load is not drawn.
+     - An undrawn load returns the ordered grid.
+     - ``test_worst_beam_data_sets``, which failed on the old function.
+   * - L4
+     - medium
+     - A gate for each lane, with the lane's gates behind it, took the idle
+       lanes of strided prach16 off the clock but drew 133 more tree buffers,
+       and the load less the free-running tree rose by 0.42 mW.
+     - Not kept.
+     - Trial 3 in ``runs/release_1.3.rst``.
+   * - L5
+     - low
+     - The derotation's multipliers worked out every product twice an RE,
+       since their data input loads some cycles before the rotation.
+     - A copy of the RE for the multipliers loads with the rotation.
+     - Trial 5: derotation logic -0.075 mW, its registers +0.015 mW, in every
+       workload with REs.
+   * - L6
+     - high
+     - Data set 5's strided prach16 reads over 40% of the load on the
+       baseline and on every trial: its 16 beams all carry two odd phases,
+       they fall into three lanes, and on the ordered grid each lane's next
+       beam turns stream 1 by half a circle, so the stages' bits flip on
+       every step.
+     - The fixed work that every PRACH occasion pays was cut (spare gates,
+       idle lanes' RE copies, the derotation's double work); the odd steps
+       themselves cost as much in the load, so cutting them raises the ratio.
+       The miss stands in ``signoff/pending`` and the README.
+     - Data set 5 in the release run.

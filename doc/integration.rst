@@ -10,34 +10,47 @@ feed its supplies and clocks, and time it from its views. The function of every
 port is given in *Sculptor-BSE interface*, and the design in *Sculptor-BSE
 specification*.
 
-The figures below come from run 20, the sign-off pass of the layout of release
-1.1 (*runs/recovery.rst*). The layouts of release 1.2 have the same outline, pins
-and supplies, and their clock, timing and power figures are in
-*runs/signoff.rst* (run 23). Their views are the ones committed in ``views/``
-(the base) and ``views/eco/`` (the ECO).
+The figures below come from run 26, the recorded sign-off pass of the layout of
+release 1.3 (*runs/release_1.3.rst*, *runs/signoff.rst*), unless a row names
+another run. Its views are the ones committed in ``views/``.
 
 Revisions
 ---------
 
-Release 1.2 has one set of base layers and two metal sets. The base is
-revision 0x01, with the function of release 1.1, and ID reads 0x5342_0106. The
-ECO of release 1.2 changes only metal and via masks of that base and makes
-revision 0x02, in which ID reads 0x5342_0206 and CTRL[1] is STEER_HOLD
-(*Sculptor-BSE interface*, Steering output). Software that writes CTRL[1] as 0
-sees no difference between the two, so read ID[15:8] before you use
-STEER_HOLD.
+ID[15:8] names the function that software sees. Releases 1.0 and 1.1 and the
+base layers of release 1.2 are revision 0x01 (ID 0x5342_0106). The metal-only
+ECO of release 1.2 and release 1.3 are revision 0x02 (ID 0x5342_0206), in
+which CTRL[1] is STEER_HOLD (*Sculptor-BSE interface*, Steering output).
+Software that writes CTRL[1] as 0 sees no difference between the revisions, so
+read ID[15:8] before you use STEER_HOLD.
 
-For the chip, the two revisions are the same block: outline, pins, supplies,
-clocks, port budgets and scan chains are equal, and the ECO adds no cell and
-moves none. You take ``views/eco/`` for a chip built with the ECO's masks. The
-masks that differ are M1 to M7 and the vias V1 to V6, on 24 nets (*runs/eco.rst*).
-M8, M9, V7, V8 and every base layer are unchanged, which sign-off's frozen check
-confirms. STEER_HOLD is one more register bit in the compute clock domain,
-written and read over APB like ENABLE, and it adds no port or clock.
+Release 1.2's ECO and release 1.3 have the same function, the same outline,
+pins, supplies, clocks and port budgets, and the same ID, but they are
+different layouts: release 1.3 is a new base in which every mask may change.
+Tell them apart by their views and GDS, not by a register. Take the views of
+the layout whose masks the chip uses: those of release 1.2's ECO are in
+``views/eco/`` of ``2695f8d``, and those of release 1.3 in ``views/`` of the
+release 1.3 commit. The scan chains differ in length and order between the
+two, so a test program is written for one of them.
 
-The base holds 780 spare cells in 42 clusters for later fixes of the same kind
-(*runs/spares.rst*). Their flops shift on the scan chains like every other flop,
-so the chain lengths in the Scan section include them.
+Release 1.3 holds 783 spare cells in 43 clusters for later fixes
+(*runs/spares.rst*). Their flops shift on the scan chains like every other
+flop, so the chain lengths in the Scan section include them. The cluster gates
+take their clock from a root spare gate that is shut in functional mode. A
+later metal ECO that clocks a new register from a spare flop:
+
+1. drives that cluster's gate enable with the register's write enable;
+2. drives the root gate's enable from the root cluster's spare OR2, whose
+   inputs are ``scan_en`` and the same write enable, in place of ``scan_en``;
+3. keeps the flop on its chain.
+
+The spare branch then draws its clock only in the cycles in which the new
+register loads: 0.123 mW in each such cycle (``make spare-clock-power``), so
+under 0.001 mW for a register written once an occasion, and the power figures
+and ratios below stay as they are after such an ECO. A register whose write
+enable were 1 in every cycle would add 0.123 mW to every workload: idle would
+rise by 0.7 points of the load and a PRACH ratio near 40% by 0.4 points. Wiring
+the root gate's enable to a constant 1 would do the same.
 
 Views
 -----
@@ -187,10 +200,10 @@ within what the block leaves.
      - Value
    * - Limit per rail
      - 2% (14.0 mV)
-   * - Block's own worst drop, run 20
-     - 0.55% (3.8 mV) on ``VDD``, 0.49% (3.5 mV) on ``VSS``
+   * - Block's own worst drop, run 26
+     - 0.67% (4.7 mV) on ``VDD``, 0.55% (3.9 mV) on ``VSS``
    * - Left for the chip's grid up to the M9 straps
-     - 1.45% (10.2 mV)
+     - 1.33% (9.3 mV)
 
 The block's drop takes each SRAM as 2 mW, because the SRAM model has no power
 data, so the figure is an estimate.
@@ -206,47 +219,65 @@ the traffic of the forward bus rather than the block's function.
 .. list-table::
    :header-rows: 1
 
-   * - Workload
-     - Data set 1
-     - Data set 2
-     - Data set 3
-   * - load, 64 beams sustained
-     - 17.967 mW
-     - 18.554 mW
-     - 18.860 mW
-   * - idle
-     - 1.654 mW (9.2%)
-     - 1.654 mW (8.9%)
-     - 1.654 mW (8.8%)
-   * - prach16, 16 beams
-     - 6.297 mW (35.0%)
-     - 6.348 mW (34.2%)
-     - 6.382 mW (33.8%)
-   * - prach16, every fourth beam
-     - 6.097 mW (33.9%)
-     - 6.238 mW (33.6%)
-     - 6.400 mW (33.9%)
-   * - forward pipe, in every workload
-     - 3.69 mW, apart
-     - 3.69 mW, apart
-     - 3.69 mW, apart
+   * - Data set
+     - load, 64 beams (mW)
+     - idle
+     - prach16, 16 contiguous beams
+     - prach16, every fourth beam
+   * - 1
+     - 17.759
+     - 1.671 mW (9.4%)
+     - 6.217 mW (35.0%)
+     - 5.869 mW (33.0%)
+   * - 2
+     - 18.347
+     - 9.1%
+     - 6.276 mW (34.2%)
+     - 6.024 mW (32.8%)
+   * - 3
+     - 18.645
+     - 9.0%
+     - 6.297 mW (33.8%)
+     - 6.205 mW (33.3%)
+   * - 4
+     - 18.756
+     - 8.9%
+     - 7.111 mW (37.9%)
+     - 7.075 mW (37.7%)
+   * - 5
+     - 17.759
+     - 9.4%
+     - 6.715 mW (37.8%)
+     - 7.345 mW (**41.4%**)
+   * - 6
+     - 18.785
+     - 8.9%
+     - 7.348 mW (39.1%)
+     - 7.009 mW (37.3%)
 
-The figures are of run 20, and each share is of the load of the same data set.
-Data set 1 is the bench's own cases. Data sets 2 and 3 come from data seeds 2
-and 3 of ``model/make_cases.py`` and draw other RE values, codebook order, beam
-enables and timing for the same workloads (*runs/recovery.rst*). The PRACH
-codebooks of all three hold coarse beams at multiples of 90 degrees, which need
-no 181 scaling. A PRACH codebook with odd phases costs more and was not
-measured. The SAIF behind the load, idle and prach16 figures of data set 1, its
-figures and the summary of the three data sets are in ``build/views/activity``
-after ``make signoff``.
+The forward pipe takes about 3.7 mW apart, in every workload. Each share is of
+the load of the same data set. Data set 1 is the bench's own cases, and data
+sets 2 to 6 come from data seeds 2 to 6 of ``model/make_cases.py``, which draw
+other RE values, codebook order, beam enables and timing for the same
+workloads. The PRACH runs of data sets 1 to 3 enable coarse beams at multiples
+of 90 degrees, which need no 181 scaling. Data set 4 enables 16 beams of the
+load's own grid codebook, and data sets 5 and 6 the worst ones: in data set 5,
+on data set 1's ordered grid, beams 0 to 15 (12 with two odd phases) and beams
+1, 5, ..., 61 (all 16 with two); in data set 6 a drawn order with 16 contiguous
+beams and a stride-4 set all with two. The block is not signed off for a PRACH
+occasion that enables an all-odd stride of the ordered grid, which reads 41.4%
+of the load against the bar of 40%; plan for about 7.35 mW in such an
+occasion. The clock tree of the block moved by up to 0.78 mW between builds of
+release 1.3, so the figures are those of this layout. The SAIF behind the load,
+idle and prach16 figures of data set 1, its figures and the summary of the
+data sets are in ``build/views/activity`` after ``make signoff``.
 
 Clocks and resets
 -----------------
 
 Balance your clock to the mean arrival at the block's registers, because the
 port budgets count from that mean. The figures below come from ``make
-clock-report`` on the layout of run 20, with each clock pin driven by
+clock-report`` on the layout of run 26, with each clock pin driven by
 ``BUFx4_ASAP7_75t_L`` as the constraints model your driver, and each arrival
 taken midway between its early and late derated values. The Liberty views give
 the latency from the clock pin alone, as a function of its slew, in the
@@ -261,25 +292,25 @@ the latency from the clock pin alone, as a function of its slew, in the
      - ``clk`` registers, latest (ps)
      - ``pclk`` registers, mean (ps)
    * - SS
-     - 263.3
-     - 274.5
-     - 307.6
-     - 82.9
+     - 269.3
+     - 285.6
+     - 299.0
+     - 117.9
    * - TT
-     - 193.4
-     - 202.3
-     - 224.3
-     - 60.1
+     - 195.3
+     - 209.6
+     - 217.7
+     - 86.1
    * - FF
-     - 152.6
-     - 161.0
-     - 176.2
-     - 47.3
+     - 153.0
+     - 166.4
+     - 172.9
+     - 68.2
 
 Sign-off leaves at least 5 ps of hold slack inside the block at SS, TT and FF,
-in both modes (*Sculptor-BSE specification*, section Timing margins). In run 20
-the least hold slack is +15.8 ps at SS, +10.9 ps at TT and +5.6 ps at FF, the
-last into an SRAM data pin. That margin
+in both modes (*Sculptor-BSE specification*, section Timing margins). In run 26
+the least hold slack is +10.4 ps at SS, +8.2 ps at TT and +6.5 ps at FF,
+the last on a scan chain link between two output slot flops of lane 5. That margin
 is meant for your flat timing, which reads hold inside a block of this size 4 to
 6 ps worse than the block's own timing. Views hide the paths inside the block,
 so time the chip flat at FF with ``sculptor_bse.v`` and its SPEF before you
@@ -330,7 +361,8 @@ clock pin, and an output's are its clock-to-output delays. Each figure is that
 of the worst port in its group, and the difference is the largest between the
 view and flat figures of any one port. ``make views-check`` writes this table
 to ``build/view_check/view_timing.txt`` and fails if a port differs by more than
-3 ps. The figures are of the layout of run 20.
+3 ps. The figures are of the layout of release 1.3 (``22f26b8``), which run 26
+built.
 
 .. list-table::
    :header-rows: 1
@@ -348,17 +380,17 @@ to ``build/view_check/view_timing.txt`` and fails if a port differs by more than
    * - RE input
      - ``clk``
      - setup
-     - 88.9
-     - 88.9
-     - −0.0
-     - 43.5
-     - 43.5
+     - 75.4
+     - 75.4
+     - +0.0
+     - 36.8
+     - 36.8
      - +0.0
    * - RE input
      - ``clk``
      - hold
-     - 212.3
-     - 212.3
+     - 207.7
+     - 207.7
      - +0.0
      - 126.0
      - 126.0
@@ -366,128 +398,128 @@ to ``build/view_check/view_timing.txt`` and fails if a port differs by more than
    * - ``fwd_in``
      - ``clk``
      - setup
-     - −84.0
-     - −84.0
+     - −113.4
+     - −113.4
+     - +0.0
+     - −79.0
+     - −79.0
+     - +0.0
+   * - ``fwd_in``
+     - ``clk``
+     - hold
+     - 205.4
+     - 205.4
      - −0.0
-     - −66.3
-     - −66.3
-     - +0.0
-   * - ``fwd_in``
-     - ``clk``
-     - hold
-     - 191.2
-     - 191.2
-     - +0.0
-     - 124.2
-     - 124.2
+     - 127.9
+     - 127.9
      - +0.0
    * - ``fwd_out``
      - ``clk``
      - clock to output, max
-     - 418.0
-     - 417.6
+     - 426.1
+     - 425.6
      - +0.5
-     - 235.1
-     - 234.9
-     - +0.4
-   * - ``fwd_out``
-     - ``clk``
-     - clock to output, min
-     - 339.7
-     - 339.7
-     - −0.1
-     - 194.7
-     - 194.8
-     - −0.1
-   * - ``slot_strobe``
-     - ``clk``
-     - setup
-     - 97.4
-     - 97.4
-     - +0.0
-     - 41.6
-     - 41.6
-     - +0.0
-   * - ``slot_strobe``
-     - ``clk``
-     - hold
-     - 205.4
-     - 205.4
-     - +0.0
-     - 125.0
-     - 125.0
-     - +0.0
-   * - steering
-     - ``clk``
-     - clock to output, max
-     - 488.1
-     - 487.9
+     - 239.5
+     - 239.2
      - +0.3
-     - 270.6
-     - 270.4
+   * - ``fwd_out``
+     - ``clk``
+     - clock to output, min
+     - 347.9
+     - 347.9
+     - −0.3
+     - 198.7
+     - 198.7
+     - −0.2
+   * - ``slot_strobe``
+     - ``clk``
+     - setup
+     - 34.6
+     - 34.6
+     - +0.0
+     - 19.8
+     - 19.8
+     - +0.0
+   * - ``slot_strobe``
+     - ``clk``
+     - hold
+     - 208.7
+     - 208.7
+     - +0.0
+     - 120.6
+     - 120.6
+     - +0.0
+   * - steering
+     - ``clk``
+     - clock to output, max
+     - 503.6
+     - 503.1
+     - +0.7
+     - 284.8
+     - 284.5
      - +0.4
    * - steering
      - ``clk``
      - clock to output, min
-     - 366.8
-     - 366.9
-     - −0.4
-     - 209.4
-     - 209.5
+     - 388.0
+     - 388.0
      - −0.2
+     - 223.3
+     - 223.4
+     - −0.1
    * - APB inputs
      - ``pclk``
      - setup
-     - 153.8
-     - 153.7
-     - +0.1
-     - 84.7
-     - 84.6
-     - +0.1
+     - 134.0
+     - 133.9
+     - +0.0
+     - 68.8
+     - 68.7
+     - +0.0
    * - APB inputs
      - ``pclk``
      - hold
-     - 20.5
-     - 20.5
+     - 48.2
+     - 48.2
      - +0.0
-     - 19.5
-     - 19.5
+     - 37.3
+     - 37.3
      - +0.0
    * - APB outputs
      - ``pclk``
      - clock to output, max
-     - 332.4
-     - 331.9
+     - 411.9
+     - 411.6
      - +0.5
-     - 186.2
-     - 186.1
-     - +0.1
+     - 234.8
+     - 234.7
+     - +0.2
    * - APB outputs
      - ``pclk``
      - clock to output, min
-     - 75.6
-     - 75.6
+     - 74.7
+     - 74.7
      - −0.1
-     - 44.6
-     - 44.6
+     - 44.3
+     - 44.3
      - −0.0
    * - ``irq``
      - ``pclk``
      - clock to output, max
-     - 200.3
-     - 200.2
+     - 241.6
+     - 241.5
      - +0.1
-     - 107.3
-     - 107.3
+     - 131.6
+     - 131.6
      - +0.1
    * - ``irq``
      - ``pclk``
      - clock to output, min
-     - 172.5
-     - 172.5
+     - 209.7
+     - 209.8
      - −0.0
-     - 93.8
-     - 93.8
+     - 115.2
+     - 115.2
      - −0.0
 
 The RE input takes ``re_valid``, ``re_sos``, ``re_last`` and ``re_data``, and
@@ -509,10 +541,10 @@ The six flops of the reset synchronisers are not scanned.
 
    * - Chains
      - Clock
-     - Flops in each, release 1.2 (release 1.1)
+     - Flops in each, release 1.3 (release 1.2 base)
    * - 0 to 14
      - ``clk``
-     - 1,261 or 1,262 (1,256 or 1,257)
+     - 1,268 or 1,269 (1,261 or 1,262)
    * - 15
      - ``pclk``
      - 83 (83)

@@ -273,8 +273,11 @@ Reset values are 0 unless stated. Bits not listed read 0, and writes to them are
 ignored.
 
 The revision in ID[15:8] tells software which register set it finds. It is 0x01
-in the base layers of every release, and 0x02 in a block that carries the
-metal-only ECO of release 1.2, which adds CTRL.STEER_HOLD. In revision 0x01,
+in releases 1.0 and 1.1 and in the base layers of release 1.2, and 0x02 in a
+block that carries the metal-only ECO of release 1.2 and in release 1.3, which
+holds the same function in its RTL: both add CTRL.STEER_HOLD. The revision
+names the function, not the layout, so 1.2's ECO and 1.3 read the same ID; the
+integration notes say how their layouts are told apart. In revision 0x01,
 CTRL[1] reads 0 and ignores writes.
 
 .. list-table::
@@ -583,7 +586,7 @@ Steering hold
 ~~~~~~~~~~~~~
 
 These requests meet only in revision 0x02. The third column names the check
-that covers each one in the ``+test=steer_hold`` run of the ECO's bench: its
+that covers each one in the ``+test=steer_hold`` run of the bench: its
 case ``steer_hold`` (occasions numbered from 0) or the run's own trials after
 the case.
 

@@ -6,77 +6,79 @@ energy of 64 codebook beams in 16 timing windows, keeps the four strongest beam-
 panel to the strongest. A 256-bit forward bus of the front end crosses the block through two register stages. The
 block is hardened flat in ASAP7 at 1.0 GHz with six beam lanes and eight 256x32 SRAMs, and is configured over APB3.
 
-![Routed layout of release 1.2's base, run 23: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/layout.png)
+![Routed layout of release 1.3, run 26: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/layout.png)
 
-Release 1.2 puts 780 spare cells into the base layers and makes one functional change as a metal-only ECO on them:
-CTRL.STEER_HOLD, which withholds steering while results go on, and the revision 0x02 in ID[15:8]. The base keeps the
-RTL of release 1.1 (freeze `e12b9d1`) and is built by `make`; the ECO is `eco/steer_hold.patch` on a copy of the
-sources and `eco/steer_hold.tcl` on the base's routed database, and changes only M1 to M7 and V1 to V6
-([runs/eco.rst](runs/eco.rst)). `make signoff` builds and judges both. In run 23, from a clean clone with an empty HOME
-and `--record`, the sign-off command gave **SIGNOFF PASS** on the base and on the ECO, the frozen check of the ECO
-passing with no cell added, removed, resized or moved. The project's own checks passed but three, which stand open in
-`signoff/pending`: data set 4's PRACH ratios on the base and the ECO (38.8% and 39.3%, between the aim of 38.5% and the
-bar of 40%) and the project's own equivalence check of the ECO, which gives no answer while sign-off's proves it.
-Release 1.2 is `2695f8d`, which adds records and documents to `18e5972`. On it, `make signoff` with `signoff run
---release` (run 24) gave SIGNOFF PASS on the base (30 checks) and the ECO (31 checks), the record check among them,
-with the figures of run 23 and the same three items open, and CI passed.
-Release 1.1 (`fb25060`, run 21) and release 1.0 (`7b4e555`, run 19) stay buildable from their commits and are the
-references that the figures of 1.2 are compared with.
+Release 1.3 is the next all-layer revision. It holds the function of release 1.2's ECO in the RTL (CTRL.STEER_HOLD,
+ID 0x5342_0206 at six lanes), measures PRACH power on the worst beams of the load's own grid codebook (data sets 5
+and 6 of the case generator) and cuts the fixed work that every PRACH occasion pays: the spare clock gates now hang
+behind a root spare gate of their own, a lane with no beam enabled keeps its copy of the RE, and the derotation's
+multipliers read a copy of the RE that loads with the rotation ([runs/release_1.3.rst](runs/release_1.3.rst)).
+`make signoff` builds and judges release 1.3 only. In run 26, from a clean clone with an empty HOME and `--record`,
+the sign-off command gave **SIGNOFF PASS**. The project's own checks passed but one, which stands open in
+`signoff/pending`: data sets 5 and 6's PRACH ratios. **Data set 5's strided prach16 reads 41.4% of the load, over the
+requirements' bar of 40%: the block is not signed off for PRACH occasions that enable an all-odd stride of the
+ordered grid codebook (beams 1, 5, ..., 61).** Data set 6's prach16 reads 39.1%, under the bar and over the aim of
+38.5%. The same stride read 43.2% on the fold-in's first layout, whose RTL differs from release 1.2's base only by
+STEER_HOLD, so it is a known limit of releases 1.0 to 1.2 as well.
+Release 1.2 (`2695f8d`, run 24), release 1.1 (`fb25060`, run 21) and release 1.0 (`7b4e555`, run 19) stay buildable
+from their commits and are the references that the figures of 1.3 are compared with.
 
 ## Targets and results
 
-Every figure below comes from run 23 ([runs/signoff.rst](runs/signoff.rst)) unless its row names another run. Timing
-is sign-off's, with extracted parasitics, 5% derates and the clock uncertainty of the limits. Power is at TT on
-sign-off's extraction, for the data sets of the case generator. Where the ECO's figure equals the base's, one figure
-stands for both.
+Every figure below comes from run 26 ([runs/signoff.rst](runs/signoff.rst)) on `22f26b8` unless its row names another
+run. Timing is sign-off's, with extracted parasitics, 5% derates and the clock uncertainty of the limits. Power is at
+TT on sign-off's extraction, for the data sets of the case generator.
 
-| Target | Limit | Base | ECO | Status |
-|---|---|---|---|---|
-| Setup, func, SS | 1.0 GHz, 30 ps uncertainty, at least +20 ps (Timing margins) | +40.3 ps (func), +869.7 ps (shift) | the same | met |
-| Hold, func and shift, SS / TT / FF | 8 ps uncertainty, at least +5 ps (Timing margins) | +14.6 / +10.8 / +5.5 ps, the same in both modes | the same | met |
-| Clock-pin slew at TT | at most 60 ps | 30.7 ps at register pins, 43.1 ps anywhere in the tree (`make clock-report`) | the same | met |
-| Port registers at every corner | within 30 ps of the mean arrival | 10.2 ps | 10.1 ps | met |
-| Frozen base layers | ECO: no cell added, removed, resized or moved; M8, M9, V7, V8 unchanged | - | 0 / 0 / 0 / 0 changes, 24 nets rerouted | met |
-| Router violations | none | 0 | 0 | met |
-| DRC | no class beyond a stock block's | 0 outside the stock classes, 62 of 308 windows | the same | met |
-| LVS | every pin on its net | clean (SRAMs as black boxes) | clean | met |
-| Static IR drop | 2% per rail, SRAMs at 2 mW | 0.51% (3.6 mV) on VDD | the same | met |
-| Power ratios, data sets 1 to 3 | idle at most 15%, prach16 and strided prach16 at most 38.5% of the load (bar 40%) | idle 10.7% / 10.3% / 10.2%; prach16 36.1% / 35.2% / 34.8%; strided 35.0% / 34.6% / 35.0% | see [runs/eco.rst](runs/eco.rst) | met |
-| Power ratios, data set 4 (PRACH on the grid codebook) | prach16 and strided prach16 at most 40% (aim 38.5%) | 38.8%, 39.3% | see [runs/eco.rst](runs/eco.rst) | open: under the bar, over the aim |
-| Load | no bound; its change from 1.1 is given by cause | 18.24 / 18.83 / 19.13 mW on data sets 1 to 3 (1.1: 17.97 / 18.55 / 18.86) | see [runs/eco.rst](runs/eco.rst) | reported |
-| Scan chains | 16 chains, shift every bit | 16 chains of up to 1,262 flops, spare flops included | the same chains | met |
-| Four-state reset check | no control output unknown after reset | passes, and fails on its bad input | passes on the patched RTL | met |
-| Equivalence | final netlist equal to the RTL | sign-off's equiv and rtl, and the project's checker | sign-off's equiv and rtl; the project's checker gives no answer | met by sign-off; own check open on the ECO |
-| Hand-off views | rebuilt equal to the committed ones, within 3 ps of flat timing | equal, within 0.7 ps (`make views-check`) | equal, within 0.7 ps (`make eco-views-check`) | met |
-| Cell count | about 52,000 (estimate), ceiling 104,000 | 68,562 after synthesis, 80,153 placed with 780 spares | 68,561 after synthesis of the patched RTL | within the ceiling |
-| Outline | die 29,370 to 29,390 µm², 1.6:1 | die 29,378 µm², 58.6% | the same | met |
-| SLVT share | at most 25% of cells | 5.29% | the same | met |
-| RE interval | at most 11 cycles | 11 | 11 | met |
-| Steering latency | at most 400 cycles after the last RE, on occasions that steer | 61 to 93 cycles | 61 to 93 cycles | met |
-| Coverage | 90% of lines and of branches | 100% / 99.7% | 100% / 99.7% | met |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | see [runs/eco.rst](runs/eco.rst) | met |
+| Target | Limit | Release 1.3 | Status |
+|---|---|---|---|
+| Setup, func, SS | 1.0 GHz, 30 ps uncertainty, at least +20 ps (Timing margins) | +42.4 ps (func), +878.7 ps (shift) | met |
+| Hold, func and shift, SS / TT / FF | 8 ps uncertainty, at least +5 ps (Timing margins) | +10.4 / +8.2 / +6.5 ps, the same in both modes | met |
+| Clock-pin slew at TT | at most 60 ps | 29.5 ps at register pins, 39.1 ps anywhere in the tree (`make clock-report`) | met |
+| Port registers at every corner | within 30 ps of the mean arrival | 12.4 ps | met |
+| Electrical (slew, load, fanout) | within the libraries' limits | passed, test pins of the clock gates repaired to 85% of the slew limit | met |
+| Router violations | none | 0 | met |
+| DRC | no class beyond a stock block's | 0 outside the stock classes, 62 of 308 windows | met |
+| LVS | every pin on its net | clean (SRAMs as black boxes) | met |
+| Static IR drop | 2% per rail, SRAMs at 2 mW | 0.67% (4.7 mV) on VDD, 0.55% (3.9 mV) on VSS | met |
+| Power ratios, data sets 1 to 4 | idle at most 15%, prach16 and strided prach16 at most 38.5% of the load (bar 40%) | idle 9.4 / 9.1 / 9.0 / 8.9%; prach16 35.0 / 34.2 / 33.8 / 37.9%; strided 33.0 / 32.8 / 33.3 / 37.7% | met |
+| Power ratios, data set 5 (data set 1's load, worst beams of its ordered grid) | as above | idle 9.4%; prach16 37.8%; **strided 41.4%** | **missed: over the bar of 40%** |
+| Power ratios, data set 6 (drawn grid order, worst beams) | as above | idle 8.9%; **prach16 39.1%**; strided 37.3% | open: under the bar, over the aim |
+| Load | no bound; its change from the baseline is given by cause | 17.76 / 18.35 / 18.65 / 18.76 / 17.76 / 18.79 mW on data sets 1 to 6, 0.55 mW under the baseline's, of which 0.05 mW outside the clock tree | reported |
+| Scan chains | 16 chains, shift every bit | 16 chains, spare flops included | met |
+| Four-state reset check | no control output unknown after reset | passes, and fails on its bad input | met |
+| Equivalence | final netlist equal to the RTL | sign-off's equiv and rtl, and the project's checker | met |
+| Hand-off views | rebuilt equal to the committed ones, within 3 ps of flat timing | equal (rebuilt 4 of 4), within 0.7 ps (`make views-check` on the same layout) | met |
+| Cell count | about 52,000 (estimate), ceiling 104,000 | 68,786 after synthesis, 79,766 placed with 783 spares | within the ceiling |
+| Outline | die 29,370 to 29,390 µm², 1.6:1 | die 29,378 µm², 58.6% | met |
+| SLVT share | at most 25% of cells | 5.46% | met |
+| RE interval | at most 11 cycles | 11 | met |
+| Steering latency | at most 400 cycles after the last RE, on occasions that steer | 61 to 93 cycles | met |
+| Coverage | 90% of lines and of branches | 100% / 99.7% | met |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | met |
 
 Six lanes were chosen by trial synthesis as the count nearest 52,000 cells (runs/lane_count.rst). They accept an RE
 every 11 cycles, which the revised goal holds.
 
 ### What is open or unchecked
 
-- Data set 4 enables 16 beams of the load's grid codebook for both PRACH runs. Their odd phases run the 181/256 scaling
-  again, and prach16 reads 38.8% and strided prach16 39.3% of the load on the base: under the requirements' bar of 40%,
-  over the aim of 38.5%. The 38 spare clock gates add 0.23 mW to every workload, about 1.2 points of these ratios. The
-  fix would change the lanes' RTL, which the base keeps as in release 1.1. One grid data set was measured; a strided set
-  with all 16 beams odd was not.
-- The project's own equivalence checker gives no answer on the ECO's netlist. Sign-off's equiv and rtl checks prove it
-  equal to the patched RTL.
-- Hold at FF is +5.5 ps into an SRAM data pin, on the SRAM's typical-only view derated by 10%, so every figure on an
-  SRAM path is an estimate. The ECO routes only its own nets, so it leaves that margin as it is.
-- The spare clock gates add 38 sinks to the free-running tree (0.21 mW) and raise idle from 9.2% to 10.7% of the load.
-  The tree builder's free-running part moved by up to 0.67 mW between builds in release 1.1.
+- Data set 5's strided prach16 reads 41.4% of its load, a miss of the requirements' bar of 40%. Its 16 beams all
+  have two odd phases and fall into three of the six lanes, and on the ordered grid each lane's next beam turns one
+  stream by half a circle, so the stage registers flip most of their bits on every step. The odd-phase steps cost about
+  as much a beam in the load, which holds 48 such beams, so cutting them would raise this ratio and data set 1's.
+  Three kinds of attempt cut the fixed work of an occasion (kept: 0.55 mW of load, 1.8 points of this ratio), gated
+  whole lanes (dropped: the load less the free-running tree rose by 0.42 mW) and reshaped the clock tree (no gain);
+  [runs/release_1.3.rst](runs/release_1.3.rst) gives each. The block is not signed off for PRACH occasions that enable
+  such a stride of the ordered grid codebook.
+- Data set 6's prach16 reads 39.1%, 0.6 points over the aim of 38.5% and under the bar.
+- The clock tree moved by up to 0.78 mW between the builds of 1.3 (3.58 to 4.36 mW in the load), about 2.5 points of a
+  PRACH ratio near 40%; the ratios above are those of the release layout's tree.
+- Hold at FF is +6.5 ps, on a scan chain link between two output slot flops of lane 5. The SRAM's timing view is
+  typical-only, derated by 10%, so every figure on an SRAM path is an estimate.
 - Four mutants survive ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Three change no output in functional
   mode, and mutant 94 (lane 3's flags gate) delays an emission by at most five cycles in a way that the specification
   leaves to timing.
-- The bench runs took 37.5 s on the base and 40.6 s on the ECO in run 23, with both sign-offs running side by side,
-  against the 40 s that sign-off asks for (a note, not a failure).
+- The bench runs took 45 s in run 26, against the 40 s that sign-off asks for (a note, not a failure); the
+  locked bench's twelfth run adds about 1 s.
 - The deck checks 62 of the die's 308 windows of 10 µm. Antennas are not judged, because the kit has no antenna rules.
   There are no ATPG patterns; the scan check shifts every chain only.
 
@@ -84,11 +86,47 @@ every 11 cycles, which the revised goal holds.
 
 The RTL was frozen at `fa507e2` after the first power changes, moved to `eccd6b6` for the SRAM clock gates and the
 overrun count fix (release 1.0, design review I7 and I9), and moved to `e12b9d1` for the lane power changes of release
-1.1 (design review I10 and I13). Those change internal register values only where nothing reads them: the multiples
-of five of an even-phase step, and the stage flags of an empty pipeline. The ports, the register map, the RE interval
-and every output stay as they were, and the locked bench passes unchanged. The outline stays the one frozen with
-`fa507e2`: 12,243.0 µm² of cells after the scan swap and 2,809.0 µm² of SRAMs at 54% and 1.6:1 give a core of
-211.140 x 132.030 µm (27,876.8 µm²) and, with 2.16 µm margins, a die of 215.460 x 136.350 µm (29,378 µm²).
+1.1 (design review I10 and I13). Release 1.3 moved it to `574b51f`, the fold-in, because the RTL gained STEER_HOLD and
+the revision 0x02 of release 1.2's ECO, then to `8cbdf3b` for the lanes' held RE copy and to `8dc9e33` for the
+derotation's copy of the RE ([runs/release_1.3.rst](runs/release_1.3.rst)). The power changes alter internal register
+values only where nothing reads them: the multiples of five of an even-phase step, the stage flags of an empty
+pipeline, and the RE copy of a lane with no beam enabled. The ports, the register map, the RE interval and every
+output stay as the locked bench checks. The outline stays the one frozen with `fa507e2`: 12,243.0 µm² of cells after
+the scan swap and 2,809.0 µm² of SRAMs at 54% and 1.6:1 give a core of 211.140 x 132.030 µm (27,876.8 µm²) and, with
+2.16 µm margins, a die of 215.460 x 136.350 µm (29,378 µm²).
+
+## Release 1.3
+
+Release 1.3 starts from the function of release 1.2's ECO and is a new base: every mask may change. Its record is
+[runs/release_1.3.rst](runs/release_1.3.rst), its recorded pass is run 26 and its release run is run 27
+([runs/signoff.rst](runs/signoff.rst)).
+
+- The ECO in the RTL: `eco/steer_hold.patch` applied to the RTL, the model, the case generator, the cases and the
+  bench, which is the locked bench. ID reads 0x5342_0206, as on 1.2's ECO, since the function that software sees is the
+  same; the two layouts differ in their GDS and views, not in a register (*Sculptor-BSE integration notes*).
+- Data sets 5 and 6 of the case generator enable the worst PRACH beams of a grid codebook, and `make signoff` measures
+  data sets 1 to 6. The baseline, the fold-in's first layout, read 43.2% for data set 5's stride and 40.0% for data set
+  6's prach16.
+- Spare cells: 783 in 43 clusters, the set of 1.2 and a root cluster whose gate clocks every cluster gate, so that the
+  free-running tree reaches one spare gate; a later ECO opens it only with its new register's enable
+  ([runs/spares.rst](runs/spares.rst)).
+- Power: a lane with no beam enabled in a frame keeps its RE copy, and the derotation's multipliers read a copy of the
+  RE that loads with the rotation. Idle fell to 9.4% of the load, and data sets 1 to 4 meet the aim in both PRACH runs.
+- The ECO stage repairs the slew at the clock gates' test pins, which the baseline missed at sign-off.
+- The views in `views/` are rebuilt from the new layout.
+
+Known limits of release 1.3 are those listed above under what is open.
+
+### Signing off an older release
+
+Each release was signed off against the lock of its time, and the lock of 1.3 holds the bench of 1.2's ECO, so an
+older release fails its lock check against it (its bench files differ, and releases 1.0 to 1.2's base read ID
+0x5342_0106). To sign off an older release, clone its commit where the lock that the sign-off command reads beside the
+clone (`signoff lock` names it) holds only the limits file (`signoff/sculptor_bse.limits.toml`, with no `tb/`), and
+run `make signoff` there.
+
+Release 1.2's base and its ECO both build from `2695f8d`: `make final` builds the base and `make eco-build` the ECO on
+the base's routed database, and `make signoff` builds and judges both, as run 24 did.
 
 ## Release 1.2
 
@@ -111,7 +149,9 @@ own sign-off configuration `signoff/sculptor_bse_eco.toml`, views in `views/eco/
 - Power on data sets 1 to 3 is within the aims on both. The load rose by 0.27 mW from 1.1 on each data set, mostly in
   the free-running tree, which carries the spare gates.
 
-Known limits of release 1.2 are those listed above under what is open.
+Known limits of release 1.2 were data set 4's PRACH ratios (38.8% and 39.3%, over the aim), the project's own
+equivalence check of the ECO, which gave no answer, and the spare gates on the free-running tree (idle 10.7%). Data set
+5's stride, measured first on 1.3's baseline, reads over 40% on the same RTL.
 
 ## Release 1.1
 
@@ -163,13 +203,13 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants of the base and of the ECO's patched copy, model checks, four-state check, flow through placement, floorplan, SLVT and utilisation checks, equivalence, the early sign-off run and the scan shift of the placed netlist |
-| `make signoff` | rebuilds the base's layout and the ECO to GDS in clean build folders, runs the sign-off command and the project's own checks on both side by side; `SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` |
-| `make bench` | lock, design and the eleven bench runs of sign-off on the base |
+| `make ci` | the test command: bench, coverage and mutants, model checks, four-state check, flow through placement, floorplan, SLVT and utilisation checks, equivalence, the early sign-off run and the scan shift of the placed netlist |
+| `make signoff` | rebuilds the layout to GDS in clean build folders, runs the sign-off command and the project's own checks, power on data sets 1 to 6 among them; `SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` |
+| `make bench` | lock, design and the twelve bench runs of sign-off |
 | `make synth`, `make place`, `make final` | synthesis, the layout through detailed placement, and the layout through routing, ECO and GDS, in `build/` |
 | `make scan-shift`, `make scan-shift-broken` | shifts every scan chain of the final netlist, and shows that a broken chain fails |
 | `make power-figures` | power of the load, idle and prach16 workloads on the final netlist, and their ratios; `POWER_SEEDS="1 2 3"` measures each start-value seed |
-| `make power-data-sets` | the same for each data set of `POWER_DATA_SEEDS` (default 1 2 3), each generated by `model/make_cases.py --data-seed`, with a summary in `power_data_sets.csv` |
+| `make power-data-sets` | the same for each data set of `POWER_DATA_SEEDS` (default 1 2 3; `make signoff` also measures 4 5 6), each generated by `model/make_cases.py --data-seed`, with a summary in `power_data_sets.csv` and the tables by cause, tree sink and clock branch |
 | `make clock-report` | skew, insertion delay and slew of the clock trees at SS, TT and FF |
 | `make views` | the hand-off views in `build/views/`: LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and GDS |
 | `make views-check` | compares each port group of the Liberty views with flat timing of the routed netlist at SS and FF |
@@ -177,8 +217,8 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | `make four-state` | the four-state reset check of `tests/four_state/` |
 | `make equivalence` | proves the placed netlist, or `EQUIVALENCE_NETLIST`, equal to the RTL |
 | `make readme-picture` | the layout picture of this page |
-| `make eco-build` | the ECO: the patched copy in `build/eco/source`, its synthesis, the ECO on the base's routed database, and its GDS |
-| `make eco-views`, `make eco-views-check`, `make eco-equivalence`, `make eco-scan-shift`, `make eco-four-state`, `make eco-clock-report`, `make eco-power-data-sets` | the base's checks on the ECO, in `build/eco/` |
+| `make spare-map` | the map and table of the spare cells on the final layout (`doc/images/spares.png`, `runs/spares.csv`) |
+| `make spare-clock-power` | the spare branch's clock power in a cycle in which a later ECO opens it |
 
 `.ci/run` calls `make ci` from a clean checkout and prints a final `N passed, N failed` line.
 
@@ -195,7 +235,6 @@ and their versions are listed in [tools/README.rst](tools/README.rst).
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
-| `views/` | the committed LEF and Liberty views of the base, generated by `make views`, and of the ECO in `views/eco/`, generated by `make eco-views` |
-| `eco/` | the ECO of release 1.2: the patch of the sources and the script on the base's routed database |
+| `views/` | the committed LEF and Liberty views, generated by `make views` |
 | `runs/` | the table of runs and their records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
