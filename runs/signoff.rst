@@ -659,3 +659,28 @@ asks for under 40 s).
      - 61 to 93 cycles, 11 cycles
    * - Spare branch, in a cycle in which an ECO opens it
      - 0.123 mW (``make spare-clock-power``)
+
+Run 27 (``deaa0f3``, release 1.3)
+---------------------------------
+
+The release commit adds records and documents to ``22f26b8``. ``make
+signoff`` ran on it in a clean clone with an empty HOME, with ``signoff run
+--release``. It rebuilt the layout as in run 26, and the sign-off command gave
+SIGNOFF PASS with the lock and record checks passing against run 26's figures.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  electrical   13 of 13 items passed, 324 s
+   PASS  slack        42 of 42 items passed, 326 s
+   PASS  bench        16 of 16 items passed, 541 s
+   PASS  gatesim      24 of 24 items passed, 1855 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sculptor_bse: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own checks gave run 26's figures, data sets 1 to 6 to the last
+digit: 11 passed, 1 open (``power_ratios_grid``: data set 5's strided prach16
+41.4%, a miss of the bar of 40%, and data set 6's prach16 39.1%), 0 failed, in
+70 minutes. CI (``.ci/run``) on ``deaa0f3`` in a clean clone with an empty
+HOME, beside the pass's power steps: 12 passed, 0 failed, in about 10 minutes.

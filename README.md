@@ -20,6 +20,9 @@ requirements' bar of 40%: the block is not signed off for PRACH occasions that e
 ordered grid codebook (beams 1, 5, ..., 61).** Data set 6's prach16 reads 39.1%, under the bar and over the aim of
 38.5%. The same stride read 43.2% on the fold-in's first layout, whose RTL differs from release 1.2's base only by
 STEER_HOLD, so it is a known limit of releases 1.0 to 1.2 as well.
+Release 1.3 is `deaa0f3`, which adds records and documents to `22f26b8`. On it, `make signoff` with `signoff run
+--release` (run 27) gave SIGNOFF PASS (30 checks), the lock and record checks among them, with the figures of run 26
+and the same item open, and CI passed (12 of 12).
 Release 1.2 (`2695f8d`, run 24), release 1.1 (`fb25060`, run 21) and release 1.0 (`7b4e555`, run 19) stay buildable
 from their commits and are the references that the figures of 1.3 are compared with.
 
@@ -98,8 +101,8 @@ the scan swap and 2,809.0 µm² of SRAMs at 54% and 1.6:1 give a core of 211.140
 ## Release 1.3
 
 Release 1.3 starts from the function of release 1.2's ECO and is a new base: every mask may change. Its record is
-[runs/release_1.3.rst](runs/release_1.3.rst), its recorded pass is run 26 and its release run is run 27
-([runs/signoff.rst](runs/signoff.rst)).
+[runs/release_1.3.rst](runs/release_1.3.rst), its recorded pass is run 26 on `22f26b8`, and its release run is run
+27 on `deaa0f3`, the release commit ([runs/signoff.rst](runs/signoff.rst)).
 
 - The ECO in the RTL: `eco/steer_hold.patch` applied to the RTL, the model, the case generator, the cases and the
   bench, which is the locked bench. ID reads 0x5342_0206, as on 1.2's ECO, since the function that software sees is the
