@@ -89,12 +89,21 @@ module accumulator_bank #(
     end
 
     // Engine stage flags
-    reg write_valid;
-    reg stored_valid;
-    reg update_valid;
-    reg insert_valid;
+    // The write decision and the insert tag below share their gate.
+    wire engine_clk;
+    reg  write_valid;
+    reg  stored_valid;
+    reg  update_valid;
+    reg  insert_valid;
 
-    always @(posedge clk) begin
+    clock_gate u_engine_gate (
+        .clk       (clk),
+        .enable    (take | request_valid | write_valid | stored_valid | update_valid | insert_valid | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (engine_clk)
+    );
+
+    always @(posedge engine_clk) begin
         if (rst) begin
             request_valid <= 1'b0;
             write_valid <= 1'b0;
@@ -164,7 +173,7 @@ module accumulator_bank #(
     assign request_here[1] = request_valid & request_tag;
 
     // Decide each set's write a cycle ahead
-    always @(posedge clk) begin
+    always @(posedge engine_clk) begin
         if (rst) begin
             write_add <= 2'b00;
             write_pass <= 2'b00;
@@ -267,7 +276,7 @@ module accumulator_bank #(
     // compare sees the list that this stage leaves.
     reg insert_tag;
 
-    always @(posedge clk) begin
+    always @(posedge engine_clk) begin
         if (update_valid) begin
             insert_tag <= update_tag;
         end

@@ -165,26 +165,14 @@ module beam_lane #(
         end
     end
 
-    // Frame flags
-    wire frame_start = (bc_step == 4'd0);
-    reg  frame_re;
-    reg  frame_emit;
-    reg  frame_end;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            frame_re <= 1'b0;
-            frame_emit <= 1'b0;
-            frame_end <= 1'b0;
-        end else if (frame_start) begin
-            frame_re <= bc_re;
-            frame_emit <= bc_emit;
-            frame_end <= bc_end;
-        end
-    end
-
-    // Frame tags and window
+    // Frame flags, tags and window
+    // They load at a frame start that brings a flag or clears one. The tags and window of a frame
+    // without flags are read by no step.
+    wire       frame_start = (bc_step == 4'd0);
     wire       frame_clk;
+    reg        frame_re;
+    reg        frame_emit;
+    reg        frame_end;
     reg        frame_tag;
     reg        frame_load;
     reg        frame_emit_tag;
@@ -192,10 +180,22 @@ module beam_lane #(
 
     clock_gate u_frame_gate (
         .clk       (clk),
-        .enable    ((frame_start & (bc_re | bc_emit | bc_end)) | rst),
+        .enable    ((frame_start & (bc_re | bc_emit | bc_end | frame_re | frame_emit | frame_end)) | rst),
         .scan_mode (scan_mode),
         .gated_clk (frame_clk)
     );
+
+    always @(posedge frame_clk) begin
+        if (rst) begin
+            frame_re <= 1'b0;
+            frame_emit <= 1'b0;
+            frame_end <= 1'b0;
+        end else begin
+            frame_re <= bc_re;
+            frame_emit <= bc_emit;
+            frame_end <= bc_end;
+        end
+    end
 
     always @(posedge frame_clk) begin
         if (rst) begin
@@ -240,6 +240,7 @@ module beam_lane #(
     wire [12*STEPS-1:0] tag_phases;
     reg  [11:0]         pick_phases;
     reg                 emitted;
+    wire                flags_clk;
 
     generate
         for (k = 0; k < STEPS; k = k + 1) begin : decode
@@ -271,7 +272,7 @@ module beam_lane #(
     wire pick_close = frame_end & (step == LAST_STEP);
 
     // Mark the frame's first emission
-    always @(posedge clk) begin
+    always @(posedge flags_clk) begin
         if (rst) begin
             emitted <= 1'b0;
         end else if (step == LAST_STEP) begin
@@ -320,9 +321,8 @@ module beam_lane #(
     reg partial_close;
     reg partial_close_tag;
 
-    // Clock the flags only while a step is in the pipe
+    // Clock the flags only while a step is in the pipe or the frame's emission mark is set
     // With every flag clear and no step picked, each flag would load a zero or a tag that nothing reads.
-    wire flags_clk;
     wire pipe_busy = pick_valid | pick_emit | pick_close
                    | selected_valid | selected_emit | selected_close
                    | rotated_valid | rotated_emit | rotated_close
@@ -335,7 +335,7 @@ module beam_lane #(
 
     clock_gate u_flags_gate (
         .clk       (clk),
-        .enable    (pipe_busy | rst),
+        .enable    (pipe_busy | emitted | rst),
         .scan_mode (scan_mode),
         .gated_clk (flags_clk)
     );
@@ -889,7 +889,7 @@ module beam_lane #(
 
     assign slot_write = {STEPS{slot_take}} & partial_hot & present;
 
-    always @(posedge clk) begin
+    always @(posedge flags_clk) begin
         if (rst) begin
             block_accept <= 1'b0;
         end else if (partial_emit & partial_first) begin
@@ -986,15 +986,23 @@ module beam_lane #(
     end
 
     // Overrun and end events
+    // The pulses stay on the free-running clock, so that they clear without the flags gate. Their tags
+    // load only at a pulse, while the partial stage holds that gate open.
     always @(posedge clk) begin
         if (rst) begin
             overrun_pulse <= 1'b0;
-            overrun_tag <= 1'b0;
             end_pulse <= 1'b0;
-            end_tag <= 1'b0;
         end else begin
             overrun_pulse <= block_drop;
             end_pulse <= partial_close;
+        end
+    end
+
+    always @(posedge flags_clk) begin
+        if (rst) begin
+            overrun_tag <= 1'b0;
+            end_tag <= 1'b0;
+        end else begin
             if (block_drop) begin
                 overrun_tag <= partial_tag;
             end

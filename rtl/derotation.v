@@ -43,6 +43,8 @@ module derotation #(
     wire trig_clk;
     wire product_clk;
     wire sum_clk;
+    wire stage_clk;
+    wire frame_clk;
     wire broadcast_clk;
 
     reg [95:0] input_data;
@@ -92,6 +94,7 @@ module derotation #(
     reg         broadcast_end;
 
     wire frame_start;
+    wire frame_work;
     wire older_tag;
     wire closing;
     wire first_of_block;
@@ -192,7 +195,16 @@ module derotation #(
     end
 
     // Stage valid bits and the flush token beside them
-    always @(posedge clk) begin
+    // The token's tag is read only where the token is, so the shift may stop while no valid bit or
+    // token is in it.
+    clock_gate u_stage_gate (
+        .clk       (clk),
+        .enable    (angle_valid | trig_valid | product_valid | in_flush | (flush_stage != 5'd0) | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
         if (rst) begin
             trig_valid <= 1'b0;
             product_valid <= 1'b0;
@@ -273,7 +285,19 @@ module derotation #(
     assign end_clear[0] = frame_start & closing & ~older_tag;
     assign end_clear[1] = frame_start & closing & older_tag;
 
-    always @(posedge clk) begin
+    // Clock the frame state at a frame start with work or a set flag, and at a token's arrival
+    // A skipped frame start leaves the broadcast tags and window as they were. The lanes read them
+    // only while a broadcast flag is set.
+    assign frame_work = hold_valid | closing | broadcast_re | broadcast_emit | broadcast_end;
+
+    clock_gate u_frame_gate (
+        .clk       (clk),
+        .enable    ((frame_start & frame_work) | flush_stage[4] | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (frame_clk)
+    );
+
+    always @(posedge frame_clk) begin
         if (rst) begin
             end_pending <= 2'b00;
             newest_end_tag <= 1'b0;
@@ -306,7 +330,7 @@ module derotation #(
     end
 
     // Follow the open block
-    always @(posedge clk) begin
+    always @(posedge frame_clk) begin
         if (rst) begin
             block_open <= 1'b0;
             block_tag <= 1'b0;
@@ -327,7 +351,7 @@ module derotation #(
     end
 
     // Load the broadcast register at each frame start
-    always @(posedge clk) begin
+    always @(posedge frame_clk) begin
         if (rst) begin
             broadcast_re <= 1'b0;
             broadcast_tag <= 1'b0;

@@ -152,10 +152,20 @@ module selector (
     endgenerate
 
     // Merge sequence
-    reg candidate_valid;
-    reg candidate_last;
+    // The count and the candidate stage share one gate, which opens at a start and stays open until
+    // the last candidate has left.
+    wire merge_clk;
+    reg  candidate_valid;
+    reg  candidate_last;
 
-    always @(posedge clk) begin
+    clock_gate u_merge_gate (
+        .clk       (clk),
+        .enable    (start | merge_active | candidate_valid | rst),
+        .scan_mode (scan_mode),
+        .gated_clk (merge_clk)
+    );
+
+    always @(posedge merge_clk) begin
         if (rst) begin
             expected_tag <= 1'b0;
             merge_active <= 1'b0;
@@ -203,7 +213,6 @@ module selector (
     end
 
     // Candidate and top four
-    wire        merge_clk;
     reg [31:0]  candidate_energy;
     reg [9:0]   candidate_place;
     reg         candidate_keep;
@@ -218,13 +227,6 @@ module selector (
     reg [31:0]  energy_above;
     reg [9:0]   place_above;
     reg         valid_above;
-
-    clock_gate u_merge_gate (
-        .clk       (clk),
-        .enable    (start | merge_active | candidate_valid | rst),
-        .scan_mode (scan_mode),
-        .gated_clk (merge_clk)
-    );
 
     // Keep only energies strictly above the threshold
     always @(posedge merge_clk) begin
