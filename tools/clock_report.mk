@@ -23,3 +23,19 @@ clock-report: $(CLOCK_REPORT_LAYOUT) $(CLOCK_REPORT_SPEF)
 		$(PYTHON) scripts/clock_report.py --tool "$(CLOCK_REPORT_TOOL)" --script scripts/clock_report.tcl \
 		--layout $(CLOCK_REPORT_LAYOUT) $(CLOCK_REPORT_SPEF_OPTION) --sdc $(CLOCK_REPORT_SDC) \
 		--out $(CLOCK_REPORT_DIR) --slew-limit $(CLOCK_SLEW_LIMIT) --port-window $(CLOCK_PORT_WINDOW) --jobs 3
+
+# Structure of the clk tree: free-running part, gated branches and gate distances
+# It reads a DEF alone on one thread, so the layout of any build can be given without its parasitics.
+CLOCK_STRUCTURE_LAYOUT ?= $(FINAL_DEF)
+CLOCK_STRUCTURE_DIR ?= build/clock_structure
+
+.PHONY: clock-structure
+clock-structure: $(CLOCK_STRUCTURE_LAYOUT)
+	@mkdir -p $(CLOCK_STRUCTURE_DIR)
+	@rm -f $(CLOCK_STRUCTURE_DIR)/clock_structure.txt $(CLOCK_STRUCTURE_DIR)/clock_structure_*.csv
+	CLOCK_STRUCTURE_LAYOUT=$(CLOCK_STRUCTURE_LAYOUT) CLOCK_STRUCTURE_DIR=$(CLOCK_STRUCTURE_DIR) FLOW_HOME=$(FLOW_HOME) \
+		/usr/bin/time -f "clock_structure %e s %M kB" -o $(CLOCK_STRUCTURE_DIR)/clock_structure.time \
+		$(CLOCK_REPORT_TOOL) scripts/clock_structure.tcl > $(CLOCK_STRUCTURE_DIR)/clock_structure.log 2>&1 \
+		|| { tail -20 $(CLOCK_STRUCTURE_DIR)/clock_structure.log; exit 1; }
+	@cat $(CLOCK_STRUCTURE_DIR)/clock_structure.txt
+	@cat $(CLOCK_STRUCTURE_DIR)/clock_structure.time
