@@ -44,7 +44,7 @@ endef
 # Keep stamps and trial netlists that pattern rules make
 .SECONDARY:
 
-.PHONY: FORCE synth floorplan place equivalence bench function early lanes slvt-check utilisation-check model-tests model-cases readme-picture four-state final-utilisation-check final-slvt-check spare-map spare-clock-power ci signoff clean
+.PHONY: FORCE synth floorplan place equivalence bench function early lanes slvt-check utilisation-check model-tests model-cases readme-picture four-state final-utilisation-check final-slvt-check spare-map clock-map spare-clock-power ci signoff clean
 
 include tools/synth.mk
 include tools/equivalence.mk
@@ -115,6 +115,13 @@ SPARE_COUNT ?= 783
 spare-map: $(FINAL_DEF)
 	$(PYTHON) scripts/spare_map.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) --liberty $(SPARE_LIBERTY) \
 		--picture doc/images/spares.png --csv runs/spares.csv --expect $(SPARE_COUNT)
+
+# Map of the clk trunk, its taps and the first clock gates, with a table of the taps
+# Give CLOCK_MAP_OPTIONS=--branches to shade the registers below each gate.
+CLOCK_MAP_DEF ?= $(FINAL_DEF)
+clock-map: $(CLOCK_MAP_DEF)
+	$(PYTHON) scripts/clock_map.py --def $(CLOCK_MAP_DEF) --lef $(CHECK_LEFS) \
+		--picture doc/images/clock_tree.png --csv runs/clock_taps.csv $(CLOCK_MAP_OPTIONS)
 
 # Clock power of the spare branch in a cycle in which a later ECO opens it
 SPARE_SPEF ?= build/signoff/$(TOP)/parasitics/TT.spef
