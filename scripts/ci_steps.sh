@@ -31,6 +31,10 @@ step() {
 # Testbench, design and mutants
 step function 35 make --no-print-directory function
 
+# Lockstep against release 1.3
+step lockstep 10 make --no-print-directory lockstep
+step lockstep_broken 10 make --no-print-directory lockstep-broken
+
 # Reference model
 step four_state 3 make --no-print-directory four-state
 step model_tests 3 make --no-print-directory model-tests
