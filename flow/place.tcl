@@ -110,6 +110,9 @@ unset_dont_touch [get_nets [$scan_enable getName]]
 # They join the scan chains and the scan_en tree below like every other flop.
 source [file join [file dirname [info script]] spares.tcl]
 
+# Place the clock gates at their taps and the trunk
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
 # Find an instance's clock pin
 proc clock_pin {inst} {
   foreach name {CLK clk} {
