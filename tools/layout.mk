@@ -37,7 +37,7 @@ $(LAYOUT_DIR)/pdn.sha: FORCE
 	$(call content_stamp,$@,flow/setup.tcl flow/pdn.tcl)
 
 $(LAYOUT_DIR)/place.sha: FORCE
-	$(call content_stamp,$@,flow/setup.tcl flow/place.tcl flow/spares.tcl $(LAYOUT_SDC))
+	$(call content_stamp,$@,flow/setup.tcl flow/place.tcl flow/spares.tcl flow/clock_trunk.tcl $(LAYOUT_SDC))
 
 $(LAYOUT_DIR)/cts.sha: FORCE
 	$(call content_stamp,$@,flow/setup.tcl flow/corners.tcl flow/cts.tcl $(LAYOUT_SDC) $(LAYOUT_TOOL_OPTIONS))
