@@ -226,8 +226,8 @@ proc pad_branch {driver master} {
 
 # Find the branches of a clock
 # A branch starts at a clock gate or at a tap's register buffer, and holds the registers that its
-# buffers reach and the gates nested below it. Spare branches are left out, as they clock in scan
-# shift only, and so are the SRAM gates, which hang on the tree later.
+# buffers reach and the gates nested below it. The spare branches count too, since their flops shift
+# with the chains. The SRAM gates are left out, as they hang on the tree later.
 proc clock_branches {port} {
   set branches {}
   set work [list [list [clock_net $port] "" 0]]
@@ -245,7 +245,7 @@ proc clock_branches {port} {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
-          if {[string match spare_* $name] || $name in $::sram_gate_names} continue
+          if {$name in $::sram_gate_names} continue
           lappend children $name
           lappend work [list [[$inst findITerm GCLK] getNet] $name [expr {$depth + 1}]]
         } elseif {[regexp {^clock_tap_.*_registers$} $name]} {
