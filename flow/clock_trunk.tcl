@@ -315,6 +315,11 @@ dict for {unit centre} $unit_centres {
   }
   lassign $nearest node_x distance node_net
   set gates [dict get $unit_gates $unit]
+  set registers {}
+  if {[dict exists $unit_registers $unit]} {
+    set registers [dict get $unit_registers $unit]
+  }
+  if {![llength $gates] && ![llength $registers]} continue
   if {$unit eq "u_forward_pipe"} {
     set leg [clock_leg "clock_leg_$label" $tap_master $centre_net $pin_x $spine_y $tap_x $tap_y]
     set tap_net $leg
@@ -327,9 +332,7 @@ dict for {unit centre} $unit_centres {
   foreach gate $gates {
     [$gate findITerm CLK] connect $tap_net
   }
-  set registers {}
-  if {[dict exists $unit_registers $unit]} {
-    set registers [dict get $unit_registers $unit]
+  if {[llength $registers]} {
     set register_net [clock_buffer "clock_tap_${label}_registers" $tap_master $tap_net $tap_x \
       [expr {$tap_y - $micron}]]
     foreach inst $registers {

@@ -350,6 +350,7 @@ proc balance_branches {port} {
       set padded 0
       dict for {name branch} $branches {
         if {[dict get $branch depth] != $level || $level == 0} continue
+        if {![llength [dict get $branch registers]] && ![llength [dict get $branch children]]} continue
         set latest_child -1e9
         foreach child [dict get $branch children] {
           set latest_child [expr {max($latest_child, [branch_latest $branches $child $arrivals])}]
@@ -452,12 +453,21 @@ dict for {bank members} $pairs {
 
   # Delay an early feed
   # The nearby tree nets run ahead of the registers, whose branches were delayed below their gates.
-  # Delay cells ahead of the pair's buffer bring the SRAMs back toward the mean.
+  # Delay cells ahead of the pair's buffer bring the SRAMs toward the mean, and stop 10 ps short of it,
+  # because the SRAM inputs need 50 ps of hold.
   set delays 0
-  while {$offset < -[dict get $pad_cells HB4xp67_ASAP7_75t_L] / 2 && $delays < 6} {
+  while {$delays < 6} {
+    set master ""
+    foreach {cell delay} $pad_cells {
+      if {$delay <= -$offset - 10} {
+        set master $cell
+        break
+      }
+    }
+    if {$master eq ""} break
     set delay_net [odb::dbNet_create $block "sram_clock_delay_${pair_index}_${delays}_net"]
     $delay_net setSigType CLOCK
-    set delay [odb::dbInst_create $block [$db findMaster HB4xp67_ASAP7_75t_L] "sram_clock_delay_${pair_index}_$delays"]
+    set delay [odb::dbInst_create $block [$db findMaster $master] "sram_clock_delay_${pair_index}_$delays"]
     [$delay findITerm A] connect [$buffer_input getNet]
     [$delay findITerm Y] connect $delay_net
     $buffer_input disconnect

@@ -89,11 +89,12 @@ if {[sta::worst_slack -max] < $setup_margin} {
 }
 
 # Repair hold
-# The HB delay cells are freed for hold alone, as in the clock tree stage. Endpoints under 8 ps are
+# The HB delay cells are freed for hold alone, as in the clock tree stage. Endpoints under 10 ps are
 # repaired: sign-off must leave 5 ps (specification, Timing margins), and its timing of the same wires
-# came out up to 2.8 ps worse than this stage's, at the SRAM data pins in the channels. The tool running
-# the layout may add options that aim each one further past the margin for the nets that are routed again.
-set hold_margin 8
+# came out up to 2.9 ps worse than this stage's, at the SRAM data pins in the channels, where the SRAM
+# clocks of the designed tree come through delay cells. The tool running the layout may add options
+# that aim each one further past the margin for the nets that are routed again.
+set hold_margin 10
 unset_dont_use {HB*xp67_ASAP7_75t_L}
 if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin {*}[tool_options eco_hold]

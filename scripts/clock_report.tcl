@@ -65,14 +65,33 @@ read_spef $spef
 # Until an ECO uses it, a spare gate's enable is scan_en, which functional mode holds at 0, so the timer
 # carries no clock below it, yet its branch clocks the spare flops in scan shift. The report takes each
 # such enable off scan_en, which leaves it unknown to the timer, and measures those branches apart from
-# the registers of functional mode. The layout is not saved.
+# the registers of functional mode. An enable counts as scan_en where buffers alone lead back to it,
+# as placement repairs buffer that tree. The layout is not saved.
+proc from_scan_enable {net} {
+  while {$net ne "NULL"} {
+    if {[$net getName] eq "scan_en"} {
+      return 1
+    }
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 set spare_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match spare_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
   set enable [$inst findITerm ENA]
   set enable_net [$enable getNet]
   if {$enable_net eq "NULL"} continue
-  if {[$enable_net getName] eq "scan_en" || [string match scan_enable_* [$enable_net getName]]} {
+  if {[from_scan_enable $enable_net]} {
     $enable disconnect
     dict set spare_gates [$inst getName] 1
   }
