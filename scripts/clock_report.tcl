@@ -65,12 +65,13 @@ read_spef $spef
 # Until an ECO uses it, a spare gate's enable is scan_en, which functional mode holds at 0, so the timer
 # carries no clock below it, yet its branch clocks the spare flops in scan shift. The report takes each
 # such enable off scan_en, which leaves it unknown to the timer, and measures those branches apart from
-# the registers of functional mode. An enable counts as scan_en where buffers alone lead back to it,
-# as placement repairs buffer that tree. The layout is not saved.
+# the registers of functional mode. An enable counts as scan_en where buffers, or inverters in pairs,
+# lead back to it, as the repairs buffer that tree. The layout is not saved.
 proc from_scan_enable {net} {
+  set inverted 0
   while {$net ne "NULL"} {
     if {[$net getName] eq "scan_en"} {
-      return 1
+      return [expr {!$inverted}]
     }
     set driver NULL
     foreach pin [$net getITerms] {
@@ -78,8 +79,11 @@ proc from_scan_enable {net} {
         set driver [$pin getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
       return 0
+    }
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
     }
     set net [[$driver findITerm A] getNet]
   }
