@@ -112,3 +112,25 @@ One weakness of the bench turned up in the earlier work on it. Each case armed
 a watchdog that was never cancelled, so a run far longer than the committed
 ones failed on an earlier case's watchdog (seen at 238 µs). The bench now
 cancels a case's watchdog when the case ends.
+
+Release 1.4
+-----------
+
+On the RTL of release 1.4 (freeze ``7ae0eeb``) the sign-off mutants check
+catches 26 of 30 mutants and 19 of 20 control mutants (run 28), on the locked
+testbench. Both bars are met, the first with no margin. The gating changes of
+1.4 changed the draw: mutants 8, 20 and 26 are the survivors of 1.3, and
+mutants 4 and 95 are new.
+
+- Mutant 4 inverts ``broadcast_emit`` in the derotation's frame-start branch,
+  now behind the new frame gate. The lockstep simulation of the mutated RTL
+  against release 1.3 (the 12 testbench runs and four random traffic runs)
+  found no difference at any output. The prover of the sign-off command did
+  not decide it, so it counts as a survivor.
+- Mutant 95 inverts ``summed_emit`` in a lane's ``pipe_busy``, the OR that
+  keeps the lane's flags gate open. It is of the kind of 1.3's mutant 94 on the
+  same gate's enable, read above. It was not simulated against release 1.3.
+
+A gate for each lane, tried for release 1.4 and not built, changed the draw
+again and left 25 of 30 caught (``runs/release_1.4.rst``). The testbench is
+locked, so no case was added for mutants 4 and 95.

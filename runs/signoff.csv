@@ -3,19 +3,19 @@ sculptor_bse,bench_activity_end_ns,12141
 sculptor_bse,bench_activity_start_ns,6784
 sculptor_bse,bench_re_interval_cycles,11
 sculptor_bse,bench_steering_latency_cycles,87
-sculptor_bse,cell_area_um2,13440.9
+sculptor_bse,cell_area_um2,13890
 sculptor_bse,core_area_um2,27876.8
 sculptor_bse,die_area_um2,29378
-sculptor_bse,excepted_endpoints,11696
+sculptor_bse,excepted_endpoints,11708
 sculptor_bse,exceptions,22
-sculptor_bse,hold_slack_ns,0.006511
+sculptor_bse,hold_slack_ns,0.007449
 sculptor_bse,max_delays_ns,16
 sculptor_bse,period_ns,1
-sculptor_bse,power_mw,39.4534
-sculptor_bse,setup_slack_ns,0.042427
-sculptor_bse,synth_cells,68786
-sculptor_bse,timed_endpoints,78220
-sculptor_bse,wire_length_um,496694
+sculptor_bse,power_mw,40.1697
+sculptor_bse,setup_slack_ns,0.026522
+sculptor_bse,synth_cells,68737
+sculptor_bse,timed_endpoints,78246
+sculptor_bse,wire_length_um,499988
 sculptor_bse_eco,bench_activity_end_ns,12141
 sculptor_bse_eco,bench_activity_start_ns,6784
 sculptor_bse_eco,bench_re_interval_cycles,11

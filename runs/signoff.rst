@@ -684,3 +684,59 @@ digit: 11 passed, 1 open (``power_ratios_grid``: data set 5's strided prach16
 41.4%, a miss of the bar of 40%, and data set 6's prach16 39.1%), 0 failed, in
 70 minutes. CI (``.ci/run``) on ``deaa0f3`` in a clean clone with an empty
 HOME, beside the pass's power steps: 12 passed, 0 failed, in about 10 minutes.
+
+Run 28 (``fcc57a2``, release 1.4, recorded)
+-------------------------------------------
+
+``make signoff SIGNOFF_OPTIONS=--record`` ran on ``fcc57a2`` in a clean clone
+with an empty HOME. It rebuilt the layout to GDS (146 s), and the sign-off
+command gave SIGNOFF PASS with the record check left out while it wrote
+``runs/signoff.csv``. The views rebuilt equal to the committed ones, and the
+bench passed all twelve runs of the locked bench with no note on their time.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  slack        42 of 42 items passed, 279 s
+   PASS  bench        16 of 16 items passed, 441 s
+   PASS  clocks       16 of 16 items passed, 1018 s
+   PASS  ir           2 of 2 items passed, 1241 s
+   PASS  mutants      2 of 2 items passed, 1530 s
+   PASS  gatesim      24 of 24 items passed, 1866 s
+   SIGNOFF PASS sculptor_bse: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 28
+   * - Setup, func, SS / TT / FF
+     - +26.5 / +214.7 / +282.1 ps (shift +869.1 ps at SS)
+   * - Hold, both modes, SS / TT / FF
+     - +17.5 / +13.7 / +7.4 ps; the FF path ends at an SRAM data pin of bank 0
+   * - Static drop
+     - 0.59% (4.13 mV) on VDD, 0.56% (3.91 mV) on VSS
+   * - Clock slew at register pins, port registers from the mean
+     - 29.8 ps, 14.5 ps
+   * - Synthesized cells, cells in the final layout, utilisation, SLVT share
+     - 68,737, 85,087 (783 spares), 60.2%, 6.21%
+   * - Coverage, mutants
+     - 100% / 99.7%; 26 of 30, 19 of 20 (survivors 4, 8, 20, 26, 95)
+   * - Steering latency, RE interval
+     - 87 cycles at most, 11 cycles
+   * - Load, data sets 1 to 6
+     - 18.16 / 18.75 / 19.06 / 19.17 / 18.16 / 19.19 mW
+   * - Idle, prach16, strided prach16, data sets 1 to 6
+     - idle 7.5 / 7.3 / 7.2 / 7.1 / 7.5 / 7.1%; prach16 33.8 / 33.1 / 32.7 /
+       36.7 / 36.6 / 38.0%; strided 31.6 / 31.8 / 31.7 / 36.6 / 40.3 / 35.7%
+   * - Spare branch, in a cycle in which an ECO opens it
+     - 0.134 mW (``make spare-clock-power``)
+
+The project's own checks gave 11 passed, 1 open (``power_ratios_grid``: data
+set 5's strided prach16 40.3% of its load and 41.2% of release 1.3's, a miss
+of the bar of 40%), 0 failed, in 66 minutes. Data set 6's prach16 reads 38.0%
+of its load and 38.8% of 1.3's. The load of every data set is 0.40 to 0.41 mW
+over 1.3's, a miss of the plan's allowance of 0.2 mW, which no own check
+judges (``runs/release_1.4.rst``). ``make views-check`` on the same layout read
+every port group within 0.5 ps of flat timing.
