@@ -664,3 +664,159 @@ it was built. The baseline (run 25), the trials and the changes are in
        themselves cost as much in the load, so cutting them raises the ratio.
        The miss stands in ``signoff/pending`` and the README.
      - Data set 5 in the release run.
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4, a clock distribution designed from the data flow so
+that every PRACH occasion pays less free-running clock, was read against the
+requirements, the project as released in 1.3 and its power and clock records.
+Rows M1 to M4 are its findings, and the rows after them came up while it was
+built. The clock as it was, the trials and the figures are in
+``runs/release_1.4.rst``, and the structure in ``runs/clock_tree.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - M1
+     - high
+     - With every tap at the same trunk arrival and all balance below the
+       gates, a gated register lands a gate and a buffer after its tap, so
+       the ungated port registers of the control unit would sit 47 to 87 ps
+       before the mean, the lanes' step counts would launch early into the
+       gated phase select at FF, and the forward pipe's 512 port registers
+       behind one gate across the core would land late.
+     - Ungated registers hang on a buffer of their tap and are balanced like
+       a gated branch; the forward pipe's gate takes its leg from the centre
+       node; every branch is delayed below its gate to the time of the latest
+       two percent; the taps and the ungated port registers are read on the
+       placed trunk before the builder runs (``5_cts_trunk.rpt``), and the
+       trunk's buffers count in the free-running part.
+     - ``5_cts_trunk.rpt`` and ``5_cts_tree.rpt`` of each build; ``make
+       clock-report`` at SS, TT and FF on sign-off's extraction, and hold at
+       FF in both modes in the release runs.
+   * - M2
+     - medium
+     - 1.3's figures are on sign-off's extraction and trials on the flow's,
+       which reads about 0.19 mW more; the tree builder alone moves the gated
+       branches by a third of the cut the stride needs.
+     - Trials are compared with 1.3's release layout on the flow's
+       extraction, and a change is kept only when the worst PRACH figure
+       falls by more than the tree's spread between builds and no other
+       PRACH figure rises by more; the release's load is compared with 1.3's
+       on sign-off's extraction.
+     - The trial table of ``runs/release_1.4.rst``, whose first row is 1.3's
+       release layout on the flow's extraction.
+   * - M3
+     - medium
+     - Taps fixed before global placement have no lane to aim at, and a
+       guessed tap pulls the lane's logic to it or leaves the branch long.
+     - Global placement first; each unit's register centre found by query;
+       gates and trunk fixed; incremental placement after. No fences.
+     - Gate distances and setup after placement of trials A to E
+       (``runs/release_1.4.rst``) and the tap map (``runs/clock_taps.csv``,
+       ``doc/images/clock_tree.png``).
+   * - M4
+     - medium
+     - The equivalence check compares the netlist with the RTL of the same
+       checkout, so it passes whatever a change to a gate enable does.
+     - A lockstep simulation of the RTL against 1.3's (``22f26b8``) compares
+       every output in every cycle over the testbench's runs and four random
+       traffic runs with resets of each domain.
+     - ``make lockstep`` in CI, and ``make lockstep-broken``, which drops the
+       flush token from the derotation's frame gate enable and must fail.
+   * - N1
+     - high
+     - Gates fixed in a block at their unit's tap (trial A) made each gate's
+       branch run from the tap to register groups up to 60 µm away: the
+       gated branches rose from 2.59 to 5.63 mW in the load.
+     - Each gate is fixed among its own registers; the tap stands at the
+       unit's centre and feeds its gates.
+     - Trial A and trial D in ``runs/release_1.4.rst``.
+   * - N2
+     - high
+     - Building each gate's branch as a tree of its own (``-clk_nets``) gave
+       2,007 buffers, most of them BUFx12f to BUFx24 at each branch's root,
+       and raised the load by 2.8 mW (trial B).
+     - The builder buffers on from the taps in one call and is told to leave
+       the delay behind the gates out, so it adds no balancing delay above
+       them; delay cells below the gates balance the branches.
+     - Trials B and D.
+   * - N3
+     - medium
+     - Step counts and pulses that the placer keeps by the unit they feed
+       pulled free-running branches from their own tap across the core.
+     - Ungated registers more than 60 µm from their unit's centre hang on
+       the nearest tap; gates whose registers stand that far off join the
+       nearest other tap.
+     - ``clock_taps.txt`` of the placement stage; the map of the taps.
+   * - N4
+     - medium
+     - The tree nets near the SRAM channel mouths run ahead of the delayed
+       branches, so an SRAM pair fed from them was clocked 120 to 185 ps
+       before the mean register arrival.
+     - Delay cells ahead of the pair's buffer bring the SRAMs to within
+       about 30 ps before the mean; a feed more than 10 ps after it is not
+       taken.
+     - The SRAM lines of ``5_cts.log`` and ``make clock-report``.
+   * - N5
+     - medium
+     - One deep branch (a bank's energy registers, 418 ps at SS) set the
+       time that every other branch was delayed to.
+     - The time is that of the latest two percent; a later branch takes its
+       clock one buffer higher, at most twice.
+     - ``5_cts.log`` of trial E; skew at SS in ``make clock-report``.
+   * - N6
+     - high
+     - The spare flops' branches were first left out of the balance, since
+       they clock in shift only; sign-off then failed hold in shift from the
+       spare flops into the chain by up to 52 ps.
+     - The spare branches are balanced like the others; their delay cells
+       sit behind the closed spare gates and cost nothing in ``func``.
+     - ``signoff run --only slack`` on trial E, and the release runs.
+   * - N7
+     - medium
+     - Chain links and short paths between branches balanced to within about
+       8 ps need more hold cells than 1.3's tree: 5,803 against 3,377 at the
+       clock tree stage. The SRAM data pins, whose clocks part from their
+       registers' at the taps, read 2.9 ps worse hold at sign-off than in the
+       ECO stage, and a first pass of trial F ended at +4.9 ps, under the 5 ps
+       margin.
+     - The ECO repairs hold below 10 ps in place of 8 (4,558 cells against
+       2,151); sign-off reads +7.4 ps at FF. Hold buffers take 0.25 mW of the
+       load against 0.11 mW in 1.3: a listed weakness of the balance below the
+       gates.
+     - Hold cells and hold buffer power in the trial table; hold at FF in run
+       28.
+   * - N8
+     - medium
+     - A gate for each lane in front of its gates would stop the idle lanes'
+       share of the free-running tree in strided PRACH, but it changes which
+       mutants sign-off draws, and the locked testbench then catches 25 of 30
+       against the bar of 26.
+     - Not built into 1.4; the testbench is locked and the design is not
+       reshaped to move the draw.
+     - ``runs/release_1.4.rst``, attempts.
+   * - N9
+     - medium
+     - The gated branches of builds with the same rules moved by 0.22 mW in
+       the load (E and F), more than the stride's gain against 1.3.
+     - Not fixed; the spread is given beside every figure, and the release's
+       load is over 1.3's by more than the 0.2 mW allowed (open).
+     - Trials C, E and F in ``runs/release_1.4.rst``.
+   * - N10
+     - low
+     - Timing repairs rebuffer the ``scan_en`` tree with pairs of inverters,
+       so 8 of 39 spare gates whose enables pass such a pair were not found;
+       the clock report stopped at their flops.
+     - The clock report follows buffers and inverter pairs back to
+       ``scan_en``. The ECO stage still opens only the gates found through
+       buffers (31 of 39 in run 28), so it repairs those 8 branches as
+       closed; sign-off's shift timing passes on them.
+     - ``make clock-report`` in run 28 (39 opened).

@@ -10,8 +10,8 @@ feed its supplies and clocks, and time it from its views. The function of every
 port is given in *Sculptor-BSE interface*, and the design in *Sculptor-BSE
 specification*.
 
-The figures below come from run 26, the recorded sign-off pass of the layout of
-release 1.3 (*runs/release_1.3.rst*, *runs/signoff.rst*), unless a row names
+The figures below come from run 28, the recorded sign-off pass of the layout of
+release 1.4 (*runs/release_1.4.rst*, *runs/signoff.rst*), unless a row names
 another run. Its views are the ones committed in ``views/``.
 
 Revisions
@@ -23,6 +23,11 @@ ECO of release 1.2 and release 1.3 are revision 0x02 (ID 0x5342_0206), in
 which CTRL[1] is STEER_HOLD (*Sculptor-BSE interface*, Steering output).
 Software that writes CTRL[1] as 0 sees no difference between the revisions, so
 read ID[15:8] before you use STEER_HOLD.
+
+Release 1.4 has release 1.3's function and ID. Its RTL puts 121 more
+registers behind clock gates without changing any value that is read, and a
+lockstep simulation against 1.3 finds no difference at any output in any
+cycle. Its layout, clock tree and views are new.
 
 Release 1.2's ECO and release 1.3 have the same function, the same outline,
 pins, supplies, clocks and port budgets, and the same ID, but they are
@@ -200,10 +205,10 @@ within what the block leaves.
      - Value
    * - Limit per rail
      - 2% (14.0 mV)
-   * - Block's own worst drop, run 26
-     - 0.67% (4.7 mV) on ``VDD``, 0.55% (3.9 mV) on ``VSS``
+   * - Block's own worst drop, run 28
+     - 0.59% (4.1 mV) on ``VDD``, 0.56% (3.9 mV) on ``VSS``
    * - Left for the chip's grid up to the M9 straps
-     - 1.33% (9.3 mV)
+     - 1.41% (9.9 mV)
 
 The block's drop takes each SRAM as 2 mW, because the SRAM model has no power
 data, so the figure is an estimate.
@@ -225,35 +230,35 @@ the traffic of the forward bus rather than the block's function.
      - prach16, 16 contiguous beams
      - prach16, every fourth beam
    * - 1
-     - 17.759
-     - 1.671 mW (9.4%)
-     - 6.217 mW (35.0%)
-     - 5.869 mW (33.0%)
+     - 18.159
+     - 1.365 mW (7.5%)
+     - 6.135 mW (33.8%)
+     - 5.730 mW (31.6%)
    * - 2
-     - 18.347
-     - 9.1%
-     - 6.276 mW (34.2%)
-     - 6.024 mW (32.8%)
+     - 18.751
+     - 7.3%
+     - 6.205 mW (33.1%)
+     - 5.959 mW (31.8%)
    * - 3
-     - 18.645
-     - 9.0%
-     - 6.297 mW (33.8%)
-     - 6.205 mW (33.3%)
+     - 19.060
+     - 7.2%
+     - 6.232 mW (32.7%)
+     - 6.047 mW (31.7%)
    * - 4
-     - 18.756
-     - 8.9%
-     - 7.111 mW (37.9%)
-     - 7.075 mW (37.7%)
+     - 19.166
+     - 7.1%
+     - 7.042 mW (36.7%)
+     - 7.013 mW (36.6%)
    * - 5
-     - 17.759
-     - 9.4%
-     - 6.715 mW (37.8%)
-     - 7.345 mW (**41.4%**)
+     - 18.159
+     - 7.5%
+     - 6.649 mW (36.6%)
+     - 7.314 mW (**40.3%**)
    * - 6
-     - 18.785
-     - 8.9%
-     - 7.348 mW (39.1%)
-     - 7.009 mW (37.3%)
+     - 19.189
+     - 7.1%
+     - 7.285 mW (38.0%)
+     - 6.857 mW (35.7%)
 
 The forward pipe takes about 3.7 mW apart, in every workload. Each share is of
 the load of the same data set. Data set 1 is the bench's own cases, and data
@@ -265,10 +270,11 @@ load's own grid codebook, and data sets 5 and 6 the worst ones: in data set 5,
 on data set 1's ordered grid, beams 0 to 15 (12 with two odd phases) and beams
 1, 5, ..., 61 (all 16 with two); in data set 6 a drawn order with 16 contiguous
 beams and a stride-4 set all with two. The block is not signed off for a PRACH
-occasion that enables an all-odd stride of the ordered grid, which reads 41.4%
-of the load against the bar of 40%; plan for about 7.35 mW in such an
-occasion. The clock tree of the block moved by up to 0.78 mW between builds of
-release 1.3, so the figures are those of this layout. The SAIF behind the load,
+occasion that enables an all-odd stride of the ordered grid, which reads 40.3%
+of the load (41.2% of release 1.3's load) against the bar of 40%; plan for
+about 7.31 mW in such an occasion. The clock tree moved by up to 0.78 mW
+between builds of release 1.3 and by 0.16 mW between builds of 1.4's rules, so
+the figures are those of this layout. The SAIF behind the load,
 idle and prach16 figures of data set 1, its figures and the summary of the
 data sets are in ``build/views/activity`` after ``make signoff``.
 
@@ -276,8 +282,13 @@ Clocks and resets
 -----------------
 
 Balance your clock to the mean arrival at the block's registers, because the
-port budgets count from that mean. The figures below come from ``make
-clock-report`` on the layout of run 26, with each clock pin driven by
+port budgets count from that mean. The block carries ``clk`` from its pin on
+a trunk of its own to a tap at the centre of each unit, and delays each gated
+branch below its gate to a common time (*Sculptor-BSE specification*, section
+Clock distribution; tap points in ``runs/clock_taps.csv``), so the insertion
+is longer than release 1.3's by about 75 ps at SS and the skew inside the
+block stays within 43 ps. The figures below come from ``make clock-report`` on
+the layout of run 28, with each clock pin driven by
 ``BUFx4_ASAP7_75t_L`` as the constraints model your driver, and each arrival
 taken midway between its early and late derated values. The Liberty views give
 the latency from the clock pin alone, as a function of its slew, in the
@@ -292,25 +303,25 @@ the latency from the clock pin alone, as a function of its slew, in the
      - ``clk`` registers, latest (ps)
      - ``pclk`` registers, mean (ps)
    * - SS
-     - 269.3
-     - 285.6
-     - 299.0
-     - 117.9
+     - 338.9
+     - 362.0
+     - 381.3
+     - 92.0
    * - TT
-     - 195.3
-     - 209.6
-     - 217.7
-     - 86.1
+     - 245.9
+     - 265.4
+     - 279.2
+     - 66.9
    * - FF
-     - 153.0
-     - 166.4
-     - 172.9
-     - 68.2
+     - 193.4
+     - 210.9
+     - 223.7
+     - 52.8
 
 Sign-off leaves at least 5 ps of hold slack inside the block at SS, TT and FF,
-in both modes (*Sculptor-BSE specification*, section Timing margins). In run 26
-the least hold slack is +10.4 ps at SS, +8.2 ps at TT and +6.5 ps at FF,
-the last on a scan chain link between two output slot flops of lane 5. That margin
+in both modes (*Sculptor-BSE specification*, section Timing margins). In run 28
+the least hold slack is +17.5 ps at SS, +13.7 ps at TT and +7.4 ps at FF,
+the last at an SRAM data pin of bank 0. That margin
 is meant for your flat timing, which reads hold inside a block of this size 4 to
 6 ps worse than the block's own timing. Views hide the paths inside the block,
 so time the chip flat at FF with ``sculptor_bse.v`` and its SPEF before you
@@ -361,7 +372,7 @@ clock pin, and an output's are its clock-to-output delays. Each figure is that
 of the worst port in its group, and the difference is the largest between the
 view and flat figures of any one port. ``make views-check`` writes this table
 to ``build/view_check/view_timing.txt`` and fails if a port differs by more than
-3 ps. The figures are of the layout of release 1.3 (``22f26b8``), which run 26
+3 ps. The figures are of the layout of release 1.4 (``fcc57a2``), which run 28
 built.
 
 .. list-table::
@@ -380,147 +391,147 @@ built.
    * - RE input
      - ``clk``
      - setup
-     - 75.4
-     - 75.4
-     - +0.0
-     - 36.8
-     - 36.8
+     - -29.5
+     - -29.5
+     - -0.0
+     - -28.8
+     - -28.8
      - +0.0
    * - RE input
      - ``clk``
      - hold
-     - 207.7
-     - 207.7
+     - 267.8
+     - 267.8
      - +0.0
-     - 126.0
-     - 126.0
+     - 162.6
+     - 162.6
      - +0.0
-   * - ``fwd_in``
+   * - forward bus in
      - ``clk``
      - setup
-     - −113.4
-     - −113.4
+     - -150.2
+     - -150.2
+     - -0.0
+     - -102.7
+     - -102.7
      - +0.0
-     - −79.0
-     - −79.0
-     - +0.0
-   * - ``fwd_in``
+   * - forward bus in
      - ``clk``
      - hold
-     - 205.4
-     - 205.4
-     - −0.0
-     - 127.9
-     - 127.9
+     - 278.9
+     - 278.9
      - +0.0
-   * - ``fwd_out``
+     - 165.9
+     - 165.9
+     - +0.0
+   * - forward bus out
      - ``clk``
      - clock to output, max
-     - 426.1
-     - 425.6
-     - +0.5
-     - 239.5
-     - 239.2
+     - 516.0
+     - 515.7
+     - +0.4
+     - 287.8
+     - 287.6
      - +0.3
-   * - ``fwd_out``
+   * - forward bus out
      - ``clk``
      - clock to output, min
-     - 347.9
-     - 347.9
-     - −0.3
-     - 198.7
-     - 198.7
-     - −0.2
-   * - ``slot_strobe``
+     - 428.3
+     - 428.5
+     - -0.3
+     - 242.3
+     - 242.3
+     - -0.1
+   * - slot strobe
      - ``clk``
      - setup
-     - 34.6
-     - 34.6
+     - 26.7
+     - 26.7
      - +0.0
-     - 19.8
-     - 19.8
+     - 9.1
+     - 9.1
      - +0.0
-   * - ``slot_strobe``
+   * - slot strobe
      - ``clk``
      - hold
-     - 208.7
-     - 208.7
+     - 302.5
+     - 302.5
      - +0.0
-     - 120.6
-     - 120.6
+     - 173.0
+     - 173.0
      - +0.0
    * - steering
      - ``clk``
      - clock to output, max
-     - 503.6
-     - 503.1
-     - +0.7
-     - 284.8
-     - 284.5
+     - 580.7
+     - 580.6
+     - +0.5
+     - 319.2
+     - 318.8
      - +0.4
    * - steering
      - ``clk``
      - clock to output, min
-     - 388.0
-     - 388.0
-     - −0.2
-     - 223.3
-     - 223.4
-     - −0.1
+     - 434.0
+     - 434.1
+     - -0.4
+     - 242.3
+     - 242.4
+     - -0.2
    * - APB inputs
      - ``pclk``
      - setup
-     - 134.0
-     - 133.9
+     - 144.7
+     - 144.7
      - +0.0
-     - 68.8
-     - 68.7
+     - 78.0
+     - 78.0
      - +0.0
    * - APB inputs
      - ``pclk``
      - hold
-     - 48.2
-     - 48.2
+     - 23.6
+     - 23.6
      - +0.0
-     - 37.3
-     - 37.3
+     - 22.7
+     - 22.7
      - +0.0
    * - APB outputs
      - ``pclk``
      - clock to output, max
-     - 411.9
-     - 411.6
+     - 382.6
+     - 382.1
      - +0.5
-     - 234.8
-     - 234.7
-     - +0.2
+     - 211.6
+     - 211.3
+     - +0.3
    * - APB outputs
      - ``pclk``
      - clock to output, min
-     - 74.7
-     - 74.7
-     - −0.1
-     - 44.3
-     - 44.3
-     - −0.0
-   * - ``irq``
+     - 82.5
+     - 82.6
+     - -0.0
+     - 48.9
+     - 49.0
+     - -0.0
+   * - interrupt
      - ``pclk``
      - clock to output, max
-     - 241.6
-     - 241.5
+     - 219.8
+     - 219.7
      - +0.1
-     - 131.6
-     - 131.6
-     - +0.1
-   * - ``irq``
+     - 119.3
+     - 119.2
+     - +0.2
+   * - interrupt
      - ``pclk``
      - clock to output, min
-     - 209.7
-     - 209.8
-     - −0.0
-     - 115.2
-     - 115.2
-     - −0.0
+     - 188.8
+     - 188.8
+     - -0.0
+     - 103.9
+     - 103.9
+     - -0.0
 
 The RE input takes ``re_valid``, ``re_sos``, ``re_last`` and ``re_data``, and
 the APB inputs and outputs take every APB port. ``paddr[1:0]`` reach no

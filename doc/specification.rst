@@ -63,6 +63,46 @@ synchronisers. They are held stable from before the request is
 raised until after the acknowledge is seen, so they are never sampled while
 they change.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk`` enters on the north edge and is carried by a trunk that the placement
+stage builds from the placed design (``flow/clock_trunk.tcl``). After global
+placement, the centre of each unit's registers is found by query: each lane,
+each bank engine, the derotation, its Zadoff-Chu generator, the selector, the
+register file, the control unit, the APB bridge, the forward pipe and the
+spares' root. A root buffer at the pin drives a drop to the median height of
+those centres, and a spine runs west and east from the drop with a node every
+55 µm. Each unit has a tap buffer at its centre, fed from the nearest node by a
+leg with a repeater every 55 µm. The forward pipe's gate takes its leg from the
+centre node, because its branch spans the core. Near taps share the spine up to
+their node.
+
+Each clock gate stands among its own registers, and the tap's net reaches it.
+A gate whose registers stand more than 60 µm from the rest of its unit, such
+as a lane's copies of the settings by the register file, hangs on the nearest tap
+of another unit, and so do ungated registers that stand that far from their
+unit. The ungated registers of a tap hang on a buffer of their own at the tap.
+The clock tree stage then buffers on from the taps in one call of the tree
+builder, which is told to leave out the delay behind the gates, so that it
+puts no balancing delay above them. Each branch is brought to a common time by
+delay cells right below its gate, where they run only while the gate is open:
+a buffer first, then HB1xp67 to HB4xp67 cells. The common time is that of the
+latest two percent of the branches at SS, and the latest branches take their
+clock one buffer higher. The spare branches are balanced like the others, as
+their flops shift with the chains. Each SRAM pair is fed from the nearby
+free-running net that brings it closest to the mean register arrival, with
+delay cells ahead of its buffer where that net is early. The taps and the
+port registers on the taps' register buffers are read at SS, TT and FF on the
+placed trunk before the builder runs (``5_cts_trunk.rpt``).
+
+On the layout of release 1.4 the ``clk`` registers see the clock a mean
+362 ps after the pin at SS, 265 ps at TT and 211 ps at FF, with 42, 33 and
+30 ps between the earliest and the latest, within the tree bound of 57 ps.
+The port registers stand within 15 ps of the mean. The tap points, the
+picture and the figures of each build are in ``runs/clock_tree.rst`` and the
+integration notes.
+
 Resets
 ------
 
@@ -670,8 +710,9 @@ Every clock gate's enable is the OR of its unit's work, of valid data still in
 its stages, and of its domain's reset. A gate can therefore never stop with work
 inside, and the synchronous reset reaches every flop behind it. The SRAM hold
 registers have no reset, so their gates open on a request alone. The test pin
-(SE) of every gate is ``scan_mode``. The step count, the frame flags and the
-control outputs sit on ungated flops. A lane's stage flags (valid, emit, first,
+(SE) of every gate is ``scan_mode``. The 76 flops of ``clk`` that no gate
+clocks are listed with their reasons in the table of ungated flops below. A
+lane's stage flags (valid, emit, first,
 close and close tag) sit behind a gate of their own that opens while a step is
 picked or any stage holds a valid, emit or close flag. With the pipeline empty,
 each of them would only load a zero or a tag that nothing reads. The slot flags
@@ -730,18 +771,81 @@ group has work, so the free-running tree reaches about 250 fewer gates.
      - an emission of an enabled beam, and a slot load
    * - Settings copies
      - an open of that tag
-   * - Bank engines
-     - a valid candidate or an update in flight
+   * - Derotation stage valid bits and flush token
+     - a valid bit in a stage, a flush in progress or a token in the shift
+   * - Derotation frame state (end tracking, open block, broadcast flags)
+     - a frame start with an RE, a close or a set broadcast flag, and a
+       token's arrival
+   * - Lane frame flags, emission state, overrun and end tags
+     - the lane's frame gate and flags gate
+   * - Bank engines and their stage flags
+     - a take, a valid candidate or an update in flight
    * - SRAM hold registers (address and write data)
      - a request to that SRAM, and a write for the write data
-   * - Selector lists and merge
-     - an engine write, an open or a merge in progress
+   * - Selector lists, merge sequence and candidate stage
+     - an engine write, an open, a start or a merge in progress
    * - Each register of the register file
      - its write or update enable
    * - APB bridge hold registers
      - a capture or a returning acknowledge
    * - Forward pipe
      - always (enable tied to 1)
+
+The flops below stay on the free-running clock. A gate's clock pin costs about
+as much as two or three flops' pins, so a group that would change in most
+cycles, or that holds only a few flops, is cheaper ungated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ungated flops of ``clk``
+     - Count
+     - Reason
+   * - Step counter of the derotation and each lane's copy
+     - 4 + 24
+     - they count in every cycle, so a gate would never close
+   * - Derotation holding flag (``hold_valid``)
+     - 1
+     - changes at every RE and at the frame start that empties it
+   * - Phase pipeline valid bits of the Zadoff-Chu generator
+     - 3
+     - busy in about a quarter of the cycles of the load and of PRACH; three
+       flops cost less than a gate
+   * - Occasion state of the control unit
+     - 9
+     - read by STATUS and the open; a gate would stay open for a whole
+       occasion
+   * - RE and strobe capture, stamps and one-cycle events of the control unit
+     - 13
+     - port registers of ``re_valid``, ``re_last`` and ``slot_strobe``,
+       sampled in every cycle, and one-cycle outputs to the derotation and the
+       register file
+   * - Lane overrun and end pulses
+     - 7
+     - one-cycle events that clear in the next cycle; their tags are gated
+   * - Overrun report flag of the top
+     - 1
+     - a single flop
+   * - Occasion flags of the selector (ended, overrun, timeout)
+     - 6
+     - change only at an occasion's events, and a gate would save the pins of
+       about three flops
+   * - Result and steering strobes of the selector
+     - 2
+     - control outputs; ``steer_valid`` is a port register
+   * - Interrupt level of the register file
+     - 1
+     - source flop of the interrupt synchroniser
+   * - APB request synchroniser and acknowledge
+     - 3
+     - synchroniser flops of the handshake
+   * - Reset synchroniser of ``rst_n``
+     - 2
+     - reset synchroniser with an asynchronous reset
+
+On ``pclk`` the APB handshake flops and the six synchroniser flops
+(acknowledge, interrupt and the two reset synchronisers) stay ungated for the
+same reasons.
 
 Lane activity therefore scales with the enabled beam-steps. The step count runs
 in every frame, so the phase select of a lane passes a step's phases only when
@@ -798,7 +902,8 @@ stride from beam 1, all 16 with two), and data set 6 a drawn codebook order in
 which 16 contiguous beams and one stride-4 set all have two odd phases. Both
 PRACH runs aim at 38.5% of the load of the same data set, 1.5 points inside
 their limit, because the clock tree of a later netlist can move the ratio by
-about 1.3 points. The figures of each release stand in the README and in the
+about 1.3 points. The figures of each release stand in *Sculptor-BSE releases*
+(``doc/releases.rst``) and in the
 integration notes.
 
 Floorplan
