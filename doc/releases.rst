@@ -17,7 +17,7 @@ after the scan swap and 2,809.0 µm² of SRAMs at 54% and 1.6:1 give a core of
 Release 1.4
 -----------
 
-Release 1.4 is the commit on which run 29 ran (``runs/signoff.rst``). It is
+Release 1.4 is commit ``d6e913f``. It is
 an all-layer revision with release 1.3's function and ID. Its record is
 *runs/release_1.4.rst*. Its recorded pass is run 28 on ``fcc57a2``, and its
 release run is run 29.

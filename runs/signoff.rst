@@ -740,3 +740,27 @@ of its load and 38.8% of 1.3's. The load of every data set is 0.40 to 0.41 mW
 over 1.3's, a miss of the plan's allowance of 0.2 mW, which no own check
 judges (``runs/release_1.4.rst``). ``make views-check`` on the same layout read
 every port group within 0.5 ps of flat timing.
+
+Run 29 (``d6e913f``, release 1.4)
+---------------------------------
+
+The release commit adds records and documents to ``fcc57a2``. ``make
+signoff`` ran on it in a clean clone with an empty HOME, with ``signoff run
+--release``. It rebuilt the layout as in run 28, and the sign-off command gave
+SIGNOFF PASS with the lock and record checks passing against run 28's figures.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  slack        42 of 42 items passed, 302 s
+   PASS  gatesim      24 of 24 items passed, 1885 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sculptor_bse: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own checks gave run 28's figures, data sets 1 to 6 to the last
+digit: 11 passed, 1 open (``power_ratios_grid``: data set 5's strided prach16
+40.3% of its load, 41.2% of release 1.3's, a miss of the bar of 40%), 0 failed,
+in 82 minutes. CI (``.ci/run``) on ``d6e913f`` in a clean clone with an empty
+HOME, beside the pass's power steps: 14 passed, 0 failed.
+

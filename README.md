@@ -12,7 +12,7 @@ ports and registers in [*Sculptor-BSE interface*](doc/interface.rst) and the use
 
 ![Routed layout of release 1.4, run 28: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/layout.png)
 
-The current release is 1.4, the commit on which run 29 ran ([runs/signoff.rst](runs/signoff.rst)). It keeps the function of release 1.3 and designs the clock distribution: a
+The current release is 1.4 (`d6e913f`). It keeps the function of release 1.3 and designs the clock distribution: a
 trunk from the `clk` pin to a tap at the centre of each unit, each clock gate among its own registers, and every gated
 branch delayed below its gate to a common time (*Sculptor-BSE specification*, section Clock distribution;
 [runs/clock_tree.rst](runs/clock_tree.rst)). In its release run (run 29) the sign-off command gave SIGNOFF PASS, and
@@ -115,7 +115,7 @@ pass alone on the machine, because a first start of run 24 ran out of memory wit
 
 | Release | Commit | Release run | Figures recorded by | Record |
 |---|---|---|---|---|
-| 1.4 | the commit of run 29 | run 29 | run 28 on `fcc57a2` | [runs/release_1.4.rst](runs/release_1.4.rst) |
+| 1.4 | `d6e913f` | run 29 | run 28 on `fcc57a2` | [runs/release_1.4.rst](runs/release_1.4.rst) |
 | 1.3 | `deaa0f3` | run 27 | run 26 on `22f26b8` | [runs/release_1.3.rst](runs/release_1.3.rst) |
 | 1.2 | `2695f8d` | run 24, base and ECO | run 23 on `18e5972` | [runs/eco.rst](runs/eco.rst), [runs/spares.rst](runs/spares.rst) |
 | 1.1 | `fb25060` | run 21 | run 20 on `8b3ba1c` | [runs/recovery.rst](runs/recovery.rst) |
