@@ -3,19 +3,44 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := place
 TOP := sculptor_bse
-CONFIG := signoff/$(TOP).toml
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON := python3
 
-# Sources
-RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# Level
+# sculptor_bse is the 1.0 GHz level and sculptor_bse_1200 the 1.2 GHz speed grade. Both build from one RTL, and
+# each has its own design file, functional constraints, sign-off configuration and build folder.
+LEVEL ?= sculptor_bse
+ifeq ($(LEVEL),sculptor_bse)
+DESIGN_FILE := design.json
+BUILD := build
+FUNC_SDC := constraints/func.sdc
+VIEWS_COMMITTED := views
+SUFFIX :=
+else ifeq ($(LEVEL),sculptor_bse_1200)
+DESIGN_FILE := design_1200.json
+BUILD := build/1200
+FUNC_SDC := constraints/func_1200.sdc
+VIEWS_COMMITTED := views/1200
+SUFFIX := _1200
+else
+$(error LEVEL must be sculptor_bse or sculptor_bse_1200, not '$(LEVEL)')
+endif
+CONFIG := signoff/$(LEVEL).toml
+MODE_SDC_func := $(FUNC_SDC)
+MODE_SDC_shift := constraints/shift.sdc
+SIGNOFF_DIR := build/signoff/$(LEVEL)
+
+# Sources and the level's defines
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
+CLOCK_TARGET_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_FILE)'))['clocks'][0]['target_ns'])")
+DEFINES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)')).get('defines') or []))")
 
 # Build folders
-SYNTH_DIR := build/synth
-LANES_DIR := build/lanes
-PLACE_DIR := build/place
-EQUIVALENCE_DIR := build/equivalence
+SYNTH_DIR := $(BUILD)/synth
+LANES_DIR := $(BUILD)/lanes
+PLACE_DIR := $(BUILD)/place
+EQUIVALENCE_DIR := $(BUILD)/equivalence
 CI_DIR := build/ci
 
 # Results of each stage
@@ -23,8 +48,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DEF := $(PLACE_DIR)/$(TOP)_floorplan.def
 PLACED_DEF := $(PLACE_DIR)/$(TOP).def
 PLACED_NETLIST := $(PLACE_DIR)/$(TOP).v
-FINAL_DEF := build/final/$(TOP).def
-FINAL_GDS := build/final/$(TOP).gds
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 # Views for the project's own checks
 CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -73,12 +98,12 @@ lanes: $(foreach lanes,$(LANE_COUNTS),$(LANES_DIR)/$(lanes)/$(TOP).v)
 
 # Testbench and design checks of sign-off
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench -j 8
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench -j 8
 
 # The same with coverage and mutants, as CI runs them
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
-	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff_function -j 8
+	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function -j 8
 
 # Reference model
 model-tests:
@@ -89,7 +114,7 @@ model-cases:
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff_early -j 8
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early -j 8
 
 # SLVT share of the placed design
 slvt-check: $(PLACED_DEF)
@@ -102,32 +127,58 @@ utilisation-check: $(PLACED_DEF)
 	$(PYTHON) scripts/utilisation.py --lef $(CHECK_LEFS) --def $(PLACED_DEF) --min 50 --max 60
 
 # Small picture of the final layout for the README
+README_PICTURE := doc/images/layout$(SUFFIX).png
 readme-picture: $(FINAL_DEF)
-	@mkdir -p build/pictures
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=build/pictures/layout.png PICTURE_WIDTH=1600 FLOW_HOME=$(FLOW_HOME) \
+	@mkdir -p $(BUILD)/pictures
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$(BUILD)/pictures/layout.png PICTURE_WIDTH=1600 FLOW_HOME=$(FLOW_HOME) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/placement_picture.tcl \
-		> build/pictures/layout.log 2>&1 || { tail -20 build/pictures/layout.log; exit 1; }
-	$(PYTHON) scripts/shrink_picture.py build/pictures/layout.png doc/images/layout.png --width 720
+		> $(BUILD)/pictures/layout.log 2>&1 || { tail -20 $(BUILD)/pictures/layout.log; exit 1; }
+	$(PYTHON) scripts/shrink_picture.py $(BUILD)/pictures/layout.png $(README_PICTURE) --width 720
 
 # Map of the spare cells on the final layout, with each cluster's place, cells and spread
 SPARE_LIBERTY := $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_TT_nldm_*.lib*))
 SPARE_COUNT ?= 783
 spare-map: $(FINAL_DEF)
 	$(PYTHON) scripts/spare_map.py --def $(FINAL_DEF) --lef $(CHECK_LEFS) --liberty $(SPARE_LIBERTY) \
-		--picture doc/images/spares.png --csv runs/spares.csv --expect $(SPARE_COUNT)
+		--picture doc/images/spares$(SUFFIX).png --csv runs/spares$(SUFFIX).csv --expect $(SPARE_COUNT)
 
 # Map of the clk trunk, its taps and the first clock gates, with a table of the taps
 # Give CLOCK_MAP_OPTIONS=--branches to shade the registers below each gate.
 CLOCK_MAP_DEF ?= $(FINAL_DEF)
 clock-map: $(CLOCK_MAP_DEF)
 	$(PYTHON) scripts/clock_map.py --def $(CLOCK_MAP_DEF) --lef $(CHECK_LEFS) \
-		--picture doc/images/clock_tree.png --csv runs/clock_taps.csv $(CLOCK_MAP_OPTIONS)
+		--picture doc/images/clock_tree$(SUFFIX).png --csv runs/clock_taps$(SUFFIX).csv $(CLOCK_MAP_OPTIONS)
 
 # Clock power of the spare branch in a cycle in which a later ECO opens it
-SPARE_SPEF ?= build/signoff/$(TOP)/parasitics/TT.spef
+SPARE_SPEF ?= $(SIGNOFF_DIR)/parasitics/TT.spef
 spare-clock-power: $(FINAL_DEF)
 	SPARE_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v SPARE_SPEF=$(SPARE_SPEF) FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -no_splash -exit scripts/spare_clock_power.tcl
+
+# Hold cells of the final layout by stage and by the kind of pin that each delays
+.PHONY: hold-cells
+hold-cells: $(FINAL_DEF)
+	$(PYTHON) scripts/hold_cells.py --def $(FINAL_DEF) --tree-def $(LAYOUT_DIR)/5_cts.def \
+		--tree-log $(LAYOUT_LOGS)/5_cts.log --lef $(CHECK_LEFS)
+
+# Setup paths at the slow corner by class
+# The defaults time the level's final layout on sign-off's extraction under its own constraints. Give another
+# layout, extraction and constraints to time, for example, an earlier release at this level's period.
+PATHS_LAYOUT ?= $(FINAL_DEF)
+PATHS_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+PATHS_SDC ?= $(FUNC_SDC)
+PATHS_DIR ?= $(BUILD)/paths
+PATHS_MARGIN ?= 20
+.PHONY: path-classes
+path-classes: $(PATHS_LAYOUT) $(PATHS_SPEF)
+	@mkdir -p $(PATHS_DIR)
+	PATHS_LAYOUT=$(PATHS_LAYOUT) PATHS_SPEF=$(PATHS_SPEF) PATHS_SDC=$(PATHS_SDC) PATHS_MARGIN=$(PATHS_MARGIN) \
+		PATHS_OUTPUT=$(PATHS_DIR)/endpoints.tsv PATHS_REPORT_COUNT=3000 FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -exit scripts/paths_at_period.tcl > $(PATHS_DIR)/paths.log 2>&1 \
+		|| { tail -20 $(PATHS_DIR)/paths.log; exit 1; }
+	@tail -1 $(PATHS_DIR)/paths.log
+	$(PYTHON) scripts/path_classes.py --endpoints $(PATHS_DIR)/endpoints.tsv --report $(PATHS_DIR)/endpoints.rpt \
+		--margin $(PATHS_MARGIN) --csv $(PATHS_DIR)/path_classes.csv
 
 # Continuous integration
 ci:
@@ -148,5 +199,5 @@ signoff:
 	@bash scripts/signoff_steps.sh
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LANES_DIR) build/layout $(PLACE_DIR) build/final $(EQUIVALENCE_DIR) $(CI_DIR) \
-		build/signoff_bench build/signoff_function build/signoff_early
+	rm -rf $(SYNTH_DIR) $(LANES_DIR) $(BUILD)/layout $(PLACE_DIR) $(BUILD)/final $(EQUIVALENCE_DIR) $(CI_DIR) \
+		$(BUILD)/signoff_bench $(BUILD)/signoff_function $(BUILD)/signoff_early

@@ -496,7 +496,11 @@ estimate_parasitics -placement
 report_slack "after the tree"
 
 # Repair setup
-repair_timing -setup
+if {$cts_setup_margin > 0} {
+  repair_timing -setup -setup_margin $cts_setup_margin {*}[tool_options cts_setup]
+} else {
+  repair_timing -setup {*}[tool_options cts_setup]
+}
 report_slack "after setup repair"
 
 # Repair hold

@@ -79,10 +79,11 @@ foreach net [$block getNets] {
 
 # Repair setup
 set spare_gates [open_spare_gates]
-# Endpoints under 25 ps at SS are repaired: sign-off must leave 20 ps (specification, Timing margins),
-# and the tree of a new netlist can take that much off the SRAM paths. Logic and pins are kept, so that
-# most routes stand. The tool running the layout may add options that keep the repair smaller still.
-set setup_margin 25
+# Endpoints under the level's margin at SS are repaired (25 ps at 1.0 GHz): sign-off must leave 20 ps
+# (specification, Timing margins), and the tree of a new netlist can take that much off the SRAM paths.
+# Logic and pins are kept, so that most routes stand. The tool running the layout may add options that
+# keep the repair smaller still.
+set setup_margin $eco_setup_margin
 if {[sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}[tool_options eco_setup]
   report_slack "after setup repair"

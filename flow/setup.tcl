@@ -14,6 +14,7 @@ set netlist [setting LAYOUT_NETLIST build/synth/sculptor_bse.v]
 set constraints [setting LAYOUT_SDC constraints/func.sdc]
 set input_database [setting LAYOUT_INPUT ""]
 file mkdir $layout_dir
+source [file join [file dirname [info script]] levels.tcl]
 
 # Read the layout tool's own options
 # LAYOUT_TOOL_OPTIONS may name a Tcl file that sets layout_tool_options, a dict from a step of these
@@ -53,6 +54,12 @@ if {$input_database ne ""} {
   link_design sculptor_bse
 }
 read_sdc $constraints
+
+# Steer sizing and buffering as the level and the tool running the layout ask
+set optimisation_options [tool_options opt_config]
+if {$optimisation_options ne ""} {
+  set_opt_config {*}$optimisation_options
+}
 
 # Set wire parasitics
 # The platform's clock wire is an average over layers, with 2.7 times M5's resistance.

@@ -18,7 +18,7 @@ set spef_in [setting VIEWS_SPEF_IN ""]
 set liberty_out [setting VIEWS_LIBERTY_OUT ""]
 set lef_out [setting VIEWS_LEF_OUT ""]
 set sdc_out [setting VIEWS_SDC_OUT ""]
-set constraints constraints/$mode.sdc
+set constraints [setting VIEWS_SDC constraints/$mode.sdc]
 
 # Check the request
 if {$layout eq "" || ![file isfile $layout]} {

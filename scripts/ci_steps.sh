@@ -52,6 +52,17 @@ step early 15 make --no-print-directory early
 step scan_shift 10 make --no-print-directory scan-shift FINAL_STAGE=4_place
 step scan_shift_broken 10 make --no-print-directory scan-shift-broken FINAL_STAGE=4_place
 
+# The 1.2 GHz level: testbench and mutants, flow through global placement, equivalence and early sign-off
+level=(make --no-print-directory LEVEL=sculptor_bse_1200)
+step function_1200 35 "${level[@]}" function
+step four_state_1200 3 "${level[@]}" four-state
+step place_1200 20 "${level[@]}" place
+step floorplan_check_1200 3 "${level[@]}" floorplan-check
+step slvt_share_1200 3 "${level[@]}" slvt-check
+step utilisation_1200 3 "${level[@]}" utilisation-check
+step equivalence_1200 20 "${level[@]}" equivalence
+step early_1200 15 "${level[@]}" early
+
 # Summary
 if ((failed)); then
     echo "failed steps: ${failures[*]}"

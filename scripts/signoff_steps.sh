@@ -53,40 +53,52 @@ signoff_step() {
     fi
 }
 
-# Rebuild the layout to GDS
-# Nothing later can run without it, so a failure here ends the run.
-results=$log_dir/results_layout.txt
-rm -rf build/synth build/layout build/place build/final build/equivalence
-if ! step layout 120 make --no-print-directory final; then
-    echo "the layout could not be built"
-    exit 1
-fi
-
-# Check the base
-# The views come first, because sign-off holds the committed views to them.
-base_checks() {
-    results=$log_dir/results_base.txt
-    step views 30 make --no-print-directory views
-    signoff_step signoff signoff/sculptor_bse.toml
-    step equivalence 30 make --no-print-directory equivalence EQUIVALENCE_NETLIST=build/layout/7_eco.v
-    step scan_shift 20 make --no-print-directory scan-shift
-    step four_state 10 make --no-print-directory four-state
-    step utilisation 5 make --no-print-directory final-utilisation-check
-    step slvt_share 5 make --no-print-directory final-slvt-check
-    step clock_report 20 make --no-print-directory clock-report
-    step spare_clock_power 10 make --no-print-directory spare-clock-power
-    step power_ratios 60 make --no-print-directory power-data-sets POWER_DATA_SEEDS="1 2 3" POWER_JOBS=3
-    step power_ratios_grid 60 make --no-print-directory power-data-sets POWER_DATA_SEEDS="4 5 6" POWER_JOBS=3 \
-        POWER_DIR=build/power_grid POWER_VIEWS_DIR=build/power_grid/activity
+# Check one level
+# The 1.0 GHz level keeps its step names, and each step of another level carries the level's suffix, so that
+# each has its own row in the pending list. The layout comes first, because nothing later can run without
+# it, and the views next, because sign-off holds the committed views to them.
+level_checks() {
+    local level=$1
+    local suffix=$2
+    local build=$3
+    local make_level=(make --no-print-directory LEVEL="$level")
+    results=$log_dir/results_$level.txt
+    rm -rf "$build/synth" "$build/layout" "$build/place" "$build/final" "$build/equivalence"
+    if ! step "layout$suffix" 120 "${make_level[@]}" final; then
+        echo "the layout of $level could not be built"
+        return 1
+    fi
+    step "views$suffix" 30 "${make_level[@]}" views
+    signoff_step "signoff$suffix" "signoff/$level.toml"
+    step "equivalence$suffix" 30 "${make_level[@]}" equivalence EQUIVALENCE_NETLIST="$build/layout/7_eco.v"
+    step "scan_shift$suffix" 20 "${make_level[@]}" scan-shift
+    step "four_state$suffix" 10 "${make_level[@]}" four-state
+    step "utilisation$suffix" 5 "${make_level[@]}" final-utilisation-check
+    step "slvt_share$suffix" 5 "${make_level[@]}" final-slvt-check
+    step "clock_report$suffix" 20 "${make_level[@]}" clock-report
+    step "spare_clock_power$suffix" 10 "${make_level[@]}" spare-clock-power
+    step "power_ratios$suffix" 60 "${make_level[@]}" power-data-sets POWER_DATA_SEEDS="1 2 3" POWER_JOBS=3
+    step "power_ratios_grid$suffix" 60 "${make_level[@]}" power-data-sets POWER_DATA_SEEDS="4 5 6" POWER_JOBS=3 \
+        POWER_DIR="$build/power_grid" POWER_VIEWS_DIR="$build/power_grid/activity"
 }
 
-base_checks > "$log_dir/base_checks.log" 2>&1
-cat "$log_dir/base_checks.log"
+# Check each level in turn
+# One sign-off at a time fits the machine. SIGNOFF_LEVELS can name a single level.
+levels=${SIGNOFF_LEVELS:-sculptor_bse sculptor_bse_1200}
+for level in $levels; do
+    case $level in
+        sculptor_bse) level_checks sculptor_bse "" build ;;
+        sculptor_bse_1200) level_checks sculptor_bse_1200 _1200 build/1200 ;;
+        *) echo "unknown level $level"; exit 1 ;;
+    esac > "$log_dir/checks_$level.log" 2>&1
+    cat "$log_dir/checks_$level.log"
+done
 
 # Summary
 echo
-cat "$log_dir"/results_layout.txt "$log_dir"/results_base.txt 2>/dev/null \
-    | tee "$log_dir/summary.txt"
+for level in $levels; do
+    cat "$log_dir/results_$level.txt" 2>/dev/null
+done | tee "$log_dir/summary.txt"
 passed=$(grep -c "^PASS" "$log_dir/summary.txt")
 open=$(grep -c "^OPEN" "$log_dir/summary.txt")
 failed=$(grep -c "^FAIL" "$log_dir/summary.txt")

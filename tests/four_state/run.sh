@@ -14,14 +14,18 @@ design=${FOUR_STATE_DESIGN:-design.json}
 mkdir -p "$work"
 cd "$root" || exit 1
 
-# List the sources
+# List the sources, after a file of the level's defines
 # Each kit cell that the RTL instantiates has a model of its own name here.
 python3 -c '
 import glob, json, sys
-files = json.load(open(sys.argv[1]))["files"] + ["tb/fakeram7_256x32.v"]
+design = json.load(open(sys.argv[1]))
+with open(sys.argv[2], "w") as defines:
+    for name in design.get("defines") or []:
+        defines.write(f"`define {name}\n")
+files = [sys.argv[2]] + design["files"] + ["tb/fakeram7_256x32.v"]
 files += sorted(glob.glob("tests/four_state/*_ASAP7_75t_L.v")) + ["tests/four_state/four_state_tb.sv"]
 print("\n".join(files))
-' "$design" > "$work/files.f" || exit 1
+' "$design" "$work/defines.v" > "$work/files.f" || exit 1
 
 failures=0
 

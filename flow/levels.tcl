@@ -1,0 +1,20 @@
+# Settings of each level
+
+# The 1.0 GHz level keeps the settings of release 1.4. The 1.2 GHz level repairs setup past the sign-off
+# margin in the clock tree stage, because hold repair there took up to 19 ps of setup back on the first
+# layouts at 833 ps (runs/release_1.5.rst).
+set level [setting LAYOUT_LEVEL sculptor_bse]
+switch -- $level {
+  sculptor_bse {
+    set cts_setup_margin 0
+    set eco_setup_margin 25
+  }
+  sculptor_bse_1200 {
+    set cts_setup_margin 40
+    set eco_setup_margin 40
+  }
+  default {
+    error "LAYOUT_LEVEL must be sculptor_bse or sculptor_bse_1200, not '$level'"
+  }
+}
+puts "layout settings of level $level"
