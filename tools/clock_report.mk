@@ -2,16 +2,16 @@
 
 # Place and route tool, one thread a corner with the three corners side by side
 CLOCK_REPORT_TOOL := laypnr -threads 1 -no_splash -exit
-CLOCK_REPORT_DIR ?= build/clock_report
+CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
 CLOCK_REPORT_LAYOUT ?= $(FINAL_DEF)
-CLOCK_REPORT_SDC ?= constraints/func.sdc
+CLOCK_REPORT_SDC ?= $(FUNC_SDC)
 CLOCK_SLEW_LIMIT ?= 60
 CLOCK_PORT_WINDOW ?= 30
 
 # Parasitics of each corner
 # The default is sign-off's extraction of the final layout. Give CLOCK_REPORT_SPEF_DIR empty to time
 # every corner on the flow's own extraction of the final stage instead.
-CLOCK_REPORT_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+CLOCK_REPORT_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 CLOCK_REPORT_SPEF = $(if $(CLOCK_REPORT_SPEF_DIR),$(foreach corner,SS TT FF,$(CLOCK_REPORT_SPEF_DIR)/$(corner).spef),$(LAYOUT_DIR)/$(FINAL_STAGE).spef)
 CLOCK_REPORT_SPEF_OPTION = $(if $(CLOCK_REPORT_SPEF_DIR),--spef-dir $(CLOCK_REPORT_SPEF_DIR),--spef $(LAYOUT_DIR)/$(FINAL_STAGE).spef)
 
@@ -27,7 +27,7 @@ clock-report: $(CLOCK_REPORT_LAYOUT) $(CLOCK_REPORT_SPEF)
 # Structure of the clk tree: free-running part, gated branches and gate distances
 # It reads a DEF alone on one thread, so the layout of any build can be given without its parasitics.
 CLOCK_STRUCTURE_LAYOUT ?= $(FINAL_DEF)
-CLOCK_STRUCTURE_DIR ?= build/clock_structure
+CLOCK_STRUCTURE_DIR ?= $(BUILD)/clock_structure
 
 .PHONY: clock-structure
 clock-structure: $(CLOCK_STRUCTURE_LAYOUT)

@@ -3,9 +3,9 @@
 # Place and route tool, pinned to eight threads so that runs repeat
 LAYOUT_TOOL := laypnr
 LAYOUT_THREADS := 8
-LAYOUT_DIR ?= build/layout
+LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
-LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SDC ?= $(FUNC_SDC)
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs
 
 # laypnr's options beyond OpenROAD's commands, handed to the layout scripts by step
@@ -18,7 +18,7 @@ define layout_stage
 	@mkdir -p $(LAYOUT_LOGS)
 	@echo "layout stage $(1) from $(if $(3),$(3),$(LAYOUT_NETLIST))"
 	@rm -f $(LAYOUT_DIR)/$(1).odb
-	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_INPUT=$(3) \
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_INPUT=$(3) LAYOUT_LEVEL=$(LEVEL) \
 		LAYOUT_TOOL_OPTIONS=$(LAYOUT_TOOL_OPTIONS) \
 		FLOW_HOME=$(FLOW_HOME) /usr/bin/time -f "$(1) %e s %M kB" -o $(LAYOUT_LOGS)/$(1).time \
 		$(LAYOUT_TOOL) -threads $(LAYOUT_THREADS) -no_splash -exit $(2) \
@@ -28,25 +28,25 @@ endef
 
 # Stamp each stage's scripts by content
 $(LAYOUT_DIR)/floorplan.sha: FORCE
-	$(call content_stamp,$@,flow/setup.tcl flow/floorplan.tcl)
+	$(call content_stamp,$@,flow/setup.tcl flow/levels.tcl flow/floorplan.tcl)
 
 $(LAYOUT_DIR)/scan_swap.sha: FORCE
-	$(call content_stamp,$@,flow/setup.tcl flow/scan_swap.tcl)
+	$(call content_stamp,$@,flow/setup.tcl flow/levels.tcl flow/scan_swap.tcl)
 
 $(LAYOUT_DIR)/pdn.sha: FORCE
-	$(call content_stamp,$@,flow/setup.tcl flow/pdn.tcl)
+	$(call content_stamp,$@,flow/setup.tcl flow/levels.tcl flow/pdn.tcl)
 
 $(LAYOUT_DIR)/place.sha: FORCE
-	$(call content_stamp,$@,flow/setup.tcl flow/place.tcl flow/spares.tcl flow/clock_trunk.tcl $(LAYOUT_SDC))
+	$(call content_stamp,$@,flow/setup.tcl flow/levels.tcl flow/place.tcl flow/spares.tcl flow/clock_trunk.tcl $(LAYOUT_SDC) $(LAYOUT_TOOL_OPTIONS))
 
 $(LAYOUT_DIR)/cts.sha: FORCE
-	$(call content_stamp,$@,flow/setup.tcl flow/corners.tcl flow/cts.tcl $(LAYOUT_SDC) $(LAYOUT_TOOL_OPTIONS))
+	$(call content_stamp,$@,flow/setup.tcl flow/levels.tcl flow/corners.tcl flow/scan_enable.tcl flow/cts.tcl $(LAYOUT_SDC) $(LAYOUT_TOOL_OPTIONS))
 
 $(LAYOUT_DIR)/route.sha: FORCE
-	$(call content_stamp,$@,flow/setup.tcl flow/corners.tcl flow/route.tcl $(LAYOUT_SDC))
+	$(call content_stamp,$@,flow/setup.tcl flow/levels.tcl flow/corners.tcl flow/scan_enable.tcl flow/route.tcl $(LAYOUT_SDC))
 
 $(LAYOUT_DIR)/eco.sha: FORCE
-	$(call content_stamp,$@,flow/setup.tcl flow/corners.tcl flow/eco.tcl $(LAYOUT_SDC) $(LAYOUT_TOOL_OPTIONS))
+	$(call content_stamp,$@,flow/setup.tcl flow/levels.tcl flow/corners.tcl flow/scan_enable.tcl flow/eco.tcl $(LAYOUT_SDC) $(LAYOUT_TOOL_OPTIONS))
 
 $(LAYOUT_DIR)/final.sha: FORCE
 	$(call content_stamp,$@,scripts/stream_gds.py scripts/design_files.py)

@@ -27,3 +27,10 @@ dict set layout_tool_options eco_setup {-few_cells -skip_cell_moves}
 # -hold_missed_only pads only endpoints below the margin. -hold_beyond 8 aims each repaired endpoint
 # 8 ps past the margin, for the nets that are routed again after the ECO.
 dict set layout_tool_options eco_hold {-hold_missed_only -hold_beyond 8}
+
+# Sizing and buffering at the 1.2 GHz level (set_opt_config in flow/setup.tcl)
+# Repair reported that 1% of the period was worth 2.9% of area on the first layout at 833 ps, with a
+# third of the core free, and named 10 to 30 as the price where area counts for little.
+if {[info exists ::env(LAYOUT_LEVEL)] && $::env(LAYOUT_LEVEL) eq "sculptor_bse_1200"} {
+  dict set layout_tool_options opt_config {-area_per_period 20}
+}

@@ -2,10 +2,11 @@
 
 # Inputs and build folder
 # The defaults are the final layout's netlist and sign-off's extraction of it at TT.
-POWER_DIR ?= build/power
+POWER_DIR ?= $(BUILD)/power
 POWER_NETLIST ?= $(LAYOUT_DIR)/$(FINAL_STAGE).v
-POWER_SPEF ?= build/signoff/$(TOP)/parasitics/TT.spef
-POWER_SDC ?= constraints/func.sdc
+POWER_SPEF ?= $(SIGNOFF_DIR)/parasitics/TT.spef
+POWER_SDC ?= $(FUNC_SDC)
+export POWER_PERIOD_NS ?= $(CLOCK_TARGET_NS)
 POWER_THREADS ?= 4
 POWER_OPTIONS ?=
 PYTHON ?= python3
@@ -26,7 +27,7 @@ POWER_JOBS ?= 1
 
 # Activity handed over with the views
 # The SAIF of the load, idle and prach16 windows of POWER_SEED, with the figures that name each window and seed.
-POWER_VIEWS_DIR ?= build/views/activity
+POWER_VIEWS_DIR ?= $(BUILD)/views/activity
 POWER_SEED_DIR = $(if $(strip $(POWER_SEEDS)),$(POWER_DIR)/seed_$(POWER_SEED),$(POWER_DIR))
 
 # Data sets
@@ -41,7 +42,7 @@ POWER_DATA_CASES := workload idle prach16 prach16_strided
 # Simulate the four workloads with Poppy and measure them
 power-figures:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/power_ratios.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
-		--sdc $(POWER_SDC) --power-dir $(POWER_DIR) --simulator tools/simulate_power.sh \
+		--sdc $(POWER_SDC) --clock-period $(POWER_PERIOD_NS) --power-dir $(POWER_DIR) --simulator tools/simulate_power.sh \
 		--threads $(POWER_THREADS) --snapshot --breakdown --seed $(POWER_SEED) \
 		$(if $(strip $(POWER_SEEDS)),--seeds $(POWER_SEEDS) --jobs $(POWER_JOBS)) $(POWER_OPTIONS)
 	@mkdir -p $(POWER_VIEWS_DIR)
@@ -56,7 +57,7 @@ power-data-sets:
 			--output $(POWER_DIR)/data_$$seed/cases || exit 1; \
 	done
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/power_ratios.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
-		--sdc $(POWER_SDC) --power-dir $(POWER_DIR) --simulator tools/simulate_power.sh \
+		--sdc $(POWER_SDC) --clock-period $(POWER_PERIOD_NS) --power-dir $(POWER_DIR) --simulator tools/simulate_power.sh \
 		--threads $(POWER_THREADS) --snapshot --breakdown --seed $(POWER_SEED) \
 		--data-seeds $(POWER_DATA_SEEDS) --jobs $(POWER_JOBS) $(POWER_OPTIONS)
 	@mkdir -p $(POWER_VIEWS_DIR)

@@ -2,7 +2,7 @@
 
 SCAN_NETLIST ?= $(LAYOUT_DIR)/$(FINAL_STAGE).v
 SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
-SCAN_DIR ?= build/scan_shift
+SCAN_DIR ?= $(BUILD)/scan_shift
 SCAN_BROKEN_CHAIN ?= 7
 SCAN_SIMULATOR := tools/simulate_scan_shift.sh
 SCAN_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell

@@ -2,7 +2,7 @@
 # Gate-level activity run with Poppy
 
 # Arguments: NETLIST TEST WORK_DIR THREADS SEED CASE_DIR
-# POWER_BENCH_DIR names the bench folder (default tb).
+# POWER_BENCH_DIR names the bench folder (default tb), POWER_PERIOD_NS the clk period (default the bench's own).
 set -euo pipefail
 root=$(pwd)
 bench_name=${POWER_BENCH_DIR:-tb}
@@ -85,4 +85,5 @@ echo "simulator $(poppy --version | head -1 | cut -d' ' -f2-) of tools/README.rs
 exec poppy sim -f "$work/simulation/files.f" --top sculptor_bse_tb --top activity_dump \
     --threads "$threads" --build-threads "$threads" -nospecify --timescale 1ns/1ps --seed "$seed" \
     --two-state=random:"$seed" --two-state-module sculptor_bse \
-    --cache "$work/simulation/cache" "+test=$test" "+seed=$seed" "+activity_vcd=$work/$test.vcd"
+    --cache "$work/simulation/cache" "+test=$test" "+seed=$seed" "+activity_vcd=$work/$test.vcd" \
+    ${POWER_PERIOD_NS:+"+period_ns=$POWER_PERIOD_NS"}

@@ -6,7 +6,7 @@ SLOW_LIBS := $(foreach flavour,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,
 	$(LIB_DIR)/fakeram7_256x32.lib
 
 SYNTHESIS := gatesyn
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+SYNTH_INPUTS := $(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
 
 # Stamp the inputs by content
 $(SYNTH_DIR)/inputs.sha: FORCE
@@ -16,7 +16,7 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synthesis of $(TOP) into $(SYNTH_DIR)"
 	@rm -rf $(SYNTH_DIR)/stages
-	FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS) tools/synth.tcl $(TOP) $(SYNTH_DIR) "" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_DEFINES="$(DEFINES)" FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS) tools/synth.tcl $(TOP) $(SYNTH_DIR) "" $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(SYNTH_DIR)/synth.log
 
@@ -27,6 +27,6 @@ $(LANES_DIR)/%/inputs.sha: FORCE
 $(LANES_DIR)/%/$(TOP).v: $(LANES_DIR)/%/inputs.sha
 	@echo "trial synthesis of $(TOP) with LANES = $*"
 	@rm -rf $(@D)/stages
-	FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS) tools/synth.tcl $(TOP) $(@D) $* $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_DEFINES="$(DEFINES)" FLOW_HOME=$(FLOW_HOME) $(SYNTHESIS) tools/synth.tcl $(TOP) $(@D) $* $(RTL_FILES) > $(@D)/synth.log 2>&1 \
 		|| { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack) " $(@D)/synth.log

@@ -1,8 +1,18 @@
 # Synthesis script
 
 # Arguments from tools/synth.mk
+# The level's constraints and defines come from SYNTH_SDC and SYNTH_DEFINES, which default to those of the
+# 1.0 GHz level.
 lassign $argv top out lanes
 set sources [lrange $argv 3 end]
+set sdc constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set sdc $::env(SYNTH_SDC)
+}
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    set defines $::env(SYNTH_DEFINES)
+}
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 set_thread_count 8
@@ -32,15 +42,18 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Source
-if {$lanes ne ""} {
-    read_rtl -top $top -parameter LANES=$lanes $sources
-} else {
-    read_rtl -top $top $sources
+# Source, with the level's defines
+set options {}
+foreach define $defines {
+    lappend options -define $define
 }
+if {$lanes ne ""} {
+    lappend options -parameter LANES=$lanes
+}
+read_rtl -top $top {*}$options $sources
 
 # Functional constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # Keep every clock gate, the forward bus gate among them, whose enable is tied high
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_L" *]

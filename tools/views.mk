@@ -2,7 +2,7 @@
 
 # Place and route tool, one thread a session
 VIEWS_TOOL := laypnr -threads 1 -no_splash -exit
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= $(BUILD)/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 VIEWS_LAYOUT ?= $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 VIEWS_NETLIST ?= $(LAYOUT_DIR)/$(FINAL_STAGE).v
@@ -42,16 +42,16 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_LAYOUT) flow/views.tcl
 	$(call views_session,lef,VIEWS_LEF_OUT=$@,$@)
 
 # Timing model and parasitics of each corner
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_LAYOUT) $(VIEWS_PARASITICS) constraints/func.sdc flow/views.tcl
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_LAYOUT) $(VIEWS_PARASITICS) $(FUNC_SDC) flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_PARASITICS) $(VIEWS_DIR)/$(TOP)_$*.spef
-	$(call views_session,$*,VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_LIBERTY_OUT=$(VIEWS_DIR)/$(TOP)_$*.lib \
+	$(call views_session,$*,VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SDC=$(FUNC_SDC) VIEWS_LIBERTY_OUT=$(VIEWS_DIR)/$(TOP)_$*.lib \
 		VIEWS_SPEF_IN=$(VIEWS_DIR)/$(TOP)_$*.spef,$(VIEWS_DIR)/$(TOP)_$*.lib $(VIEWS_DIR)/$(TOP)_$*.spef)
 
 # Constraints of each mode
 # They are written at TT, with the port delays' reference pins chosen on that corner's parasitics.
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_LAYOUT) constraints/%.sdc flow/views.tcl $(VIEWS_DIR)/$(TOP)_TT.spef
-	$(call views_session,$*,VIEWS_CORNER=TT VIEWS_MODE=$* VIEWS_SPEF_IN=$(VIEWS_DIR)/$(TOP)_TT.spef VIEWS_SDC_OUT=$@,$@)
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_LAYOUT) $(FUNC_SDC) constraints/shift.sdc flow/views.tcl $(VIEWS_DIR)/$(TOP)_TT.spef
+	$(call views_session,$*,VIEWS_CORNER=TT VIEWS_MODE=$* VIEWS_SDC=$(MODE_SDC_$*) VIEWS_SPEF_IN=$(VIEWS_DIR)/$(TOP)_TT.spef VIEWS_SDC_OUT=$@,$@)
 
 # Routed netlist and GDS
 $(VIEWS_DIR)/$(TOP).v: $(VIEWS_NETLIST)
@@ -71,11 +71,11 @@ views: $(VIEWS_FILES)
 
 # Time the Liberty views against the routed netlist
 # Each corner runs one flat and one view session side by side.
-VIEWS_CHECK_DIR ?= build/view_check
+VIEWS_CHECK_DIR ?= $(BUILD)/view_check
 VIEWS_CHECK_TOLERANCE ?= 3.0
 
 .PHONY: views-check
 views-check: $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_DIR)/$(TOP).v scripts/view_timing.tcl
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/view_timing.py --tool "$(VIEWS_TOOL)" --script scripts/view_timing.tcl \
-		--views $(VIEWS_DIR) --top $(TOP) --sdc constraints/func.sdc --corners SS FF \
+		--views $(VIEWS_DIR) --top $(TOP) --sdc $(FUNC_SDC) --corners SS FF \
 		--tolerance $(VIEWS_CHECK_TOLERANCE) --out $(VIEWS_CHECK_DIR) --jobs 4
