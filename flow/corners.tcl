@@ -81,34 +81,14 @@ proc check_spares {{folder ""}} {
 # and the tree builder and hold repair would leave its flops alone. Those flops shift with the chains, so
 # each such enable is taken off scan_en for these steps, which leaves it unknown to the timer, and put
 # back afterwards. Repairs may replace the scan_en net in between, so each enable goes back to the net of
-# the buffer that drove it, or to the port's net if that buffer is gone. An enable counts as scan_en
-# when buffers alone lead back to it, since placement repairs buffer that tree. A gate that an ECO has
-# given another enable stays as it is.
-proc from_scan_enable {net} {
-  while {$net ne "NULL"} {
-    if {[$net getName] eq "scan_en"} {
-      return 1
-    }
-    set driver NULL
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
+# the cell that drove it, or to the port's net if that cell is gone. The clock report finds the same
+# gates with the same query.
+source [file join [file dirname [info script]] scan_enable.tcl]
 proc open_spare_gates {} {
   set opened {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match spare_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach inst [spare_gates_on_scan_enable] {
     set enable [$inst findITerm ENA]
     set net [$enable getNet]
-    if {$net eq "NULL" || ![from_scan_enable $net]} continue
     set driver ""
     foreach pin [$net getITerms] {
       if {[$pin isOutputSignal]} {

@@ -3,6 +3,7 @@
 
 import argparse
 import colorsys
+import os
 import re
 import sys
 
@@ -36,6 +37,19 @@ REGISTER_COLOUR = (60, 60, 60)
 
 def fail(text):
     sys.exit(f"clock map: {text}")
+
+
+# Name a file as the committed outputs show it
+# A path inside the checkout is given from its root, and a file outside it by its name alone, so that no
+# folder of one machine lands in the picture.
+CHECKOUT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def checkout_name(path):
+    relative = os.path.relpath(os.path.abspath(path), CHECKOUT)
+    if relative == os.pardir or relative.startswith(os.pardir + os.sep):
+        return os.path.basename(path)
+    return relative
 
 
 def unescape(name):
@@ -591,7 +605,9 @@ def main():
     for index, (unit, colour) in enumerate(colours.items()):
         entry(index % 4, 2 + index // 4, f"gates of {unit}",
               lambda centre, colour=colour: dot(centre, 3.5, colour, (0, 0, 0)))
-    caption = f"Free-running part of {CLOCK_PORT} in {args.def_file}"
+    layout_name = checkout_name(args.def_file)
+    print(f"clock map: the caption names the layout {layout_name}")
+    caption = f"Free-running part of {CLOCK_PORT} in {layout_name}"
     if args.branches:
         caption += ", with each gate's registers shaded"
     draw.text((margin, height - 18), caption, fill=(90, 90, 90), font=font)

@@ -65,40 +65,13 @@ read_spef $spef
 # Until an ECO uses it, a spare gate's enable is scan_en, which functional mode holds at 0, so the timer
 # carries no clock below it, yet its branch clocks the spare flops in scan shift. The report takes each
 # such enable off scan_en, which leaves it unknown to the timer, and measures those branches apart from
-# the registers of functional mode. An enable counts as scan_en where buffers, or inverters in pairs,
-# lead back to it, as the repairs buffer that tree. The layout is not saved.
-proc from_scan_enable {net} {
-  set inverted 0
-  while {$net ne "NULL"} {
-    if {[$net getName] eq "scan_en"} {
-      return [expr {!$inverted}]
-    }
-    set driver NULL
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
-      return 0
-    }
-    if {[string match INV* [[$driver getMaster] getName]]} {
-      set inverted [expr {!$inverted}]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
+# the registers of functional mode. The gates are found by the same query as in the clock tree and ECO
+# stages. The layout is not saved.
+source [file join [file dirname [info script]] .. flow scan_enable.tcl]
 set spare_gates {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match spare_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
-  set enable [$inst findITerm ENA]
-  set enable_net [$enable getNet]
-  if {$enable_net eq "NULL"} continue
-  if {[from_scan_enable $enable_net]} {
-    $enable disconnect
-    dict set spare_gates [$inst getName] 1
-  }
+foreach inst [spare_gates_on_scan_enable] {
+  [$inst findITerm ENA] disconnect
+  dict set spare_gates [$inst getName] 1
 }
 puts "[dict size $spare_gates] spare clock gates opened for the measurement"
 
