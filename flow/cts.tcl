@@ -513,7 +513,7 @@ report_slack "after setup repair"
 set hold_margin 5
 set repaired_cells [cell_count]
 unset_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin $hold_margin {*}[tool_options cts_hold]
+repair_timing -hold -hold_margin $hold_margin {*}$hold_setup_floor {*}[tool_options cts_hold]
 set_dont_use {HB*xp67_ASAP7_75t_L}
 set hold_cells [expr {[cell_count] - $repaired_cells}]
 puts "hold repair: $hold_cells cells added"

@@ -98,7 +98,7 @@ if {[sta::worst_slack -max] < $setup_margin} {
 set hold_margin 10
 unset_dont_use {HB*xp67_ASAP7_75t_L}
 if {[sta::worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin {*}[tool_options eco_hold]
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_setup_floor {*}[tool_options eco_hold]
 }
 
 # Delay the hold endpoints that repair leaves

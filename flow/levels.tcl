@@ -2,16 +2,22 @@
 
 # The 1.0 GHz level keeps the settings of release 1.4. The 1.2 GHz level repairs setup past the sign-off
 # margin in the clock tree stage, because hold repair there took up to 19 ps of setup back on the first
-# layouts at 833 ps (runs/release_1.5.rst).
+# layouts at 833 ps, and orders each scan chain by clock branch to cut the hold cells on scan links
+# (runs/release_1.5.rst). Its hold repairs keep 25 ps of setup slack, because a hold cell at a register's
+# output or a data pin also delays the long path through it.
 set level [setting LAYOUT_LEVEL sculptor_bse]
 switch -- $level {
   sculptor_bse {
     set cts_setup_margin 0
     set eco_setup_margin 25
+    set scan_order_by_branch 0
+    set hold_setup_floor {}
   }
   sculptor_bse_1200 {
     set cts_setup_margin 40
     set eco_setup_margin 40
+    set scan_order_by_branch 1
+    set hold_setup_floor {-setup_margin 25}
   }
   default {
     error "LAYOUT_LEVEL must be sculptor_bse or sculptor_bse_1200, not '$level'"

@@ -231,7 +231,9 @@ foreach flop $flops {
     dict set taken [$member getName] 1
   }
   lassign [$flop getLocation] x y
-  dict lappend units [clock_port [$flop findITerm CLK]] [list [expr {double($x) / $micron}] [expr {double($y) / $micron}] $members]
+  set branch [[[$flop findITerm CLK] getNet] getName]
+  dict lappend units [clock_port [$flop findITerm CLK]] \
+    [list [expr {double($x) / $micron}] [expr {double($y) / $micron}] $members $branch]
 }
 puts "[llength $flops] scan flops, [dict size $receivers] receive a crossing"
 
@@ -246,6 +248,35 @@ proc snake {units downwards} {
     lappend keyed [list $band $along $unit]
   }
   lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# Gather the units of each clock branch along a snake
+# A scan link between two flops of one branch has little skew to pad for hold in shift, so with
+# scan_order_by_branch set (flow/levels.tcl) each half column takes its branches one after another,
+# in the order of their mean place along the snake, and each branch along the snake.
+proc branch_snake {units downwards} {
+  set ordered [snake $units $downwards]
+  if {!$::scan_order_by_branch} {
+    return $ordered
+  }
+  set places {}
+  set members {}
+  set index 0
+  foreach unit $ordered {
+    set branch [lindex $unit 3]
+    dict lappend places $branch $index
+    dict lappend members $branch $unit
+    incr index
+  }
+  set keyed {}
+  dict for {branch indexes} $places {
+    lappend keyed [list [expr {double([tcl::mathop::+ {*}$indexes]) / [llength $indexes]}] $branch]
+  }
+  set result {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend result {*}[dict get $members [lindex $entry 1]]
+  }
+  return $result
 }
 
 # Cut units into chains of equal length
@@ -266,7 +297,7 @@ proc column_chains {units count} {
     incr remaining -1
     if {$filled * $count >= $total * ([llength $chains] + 1) || $remaining == 0} {
       set half [expr {[llength $column] / 2}]
-      set chain [concat [snake [lrange $column 0 $half-1] 1] [snake [lrange $column $half end] 0]]
+      set chain [concat [branch_snake [lrange $column 0 $half-1] 1] [branch_snake [lrange $column $half end] 0]]
       lappend chains [concat {*}[lmap unit $chain { lindex $unit 2 }]]
       set column {}
     }
