@@ -75,6 +75,7 @@ include tools/synth.mk
 include tools/equivalence.mk
 include tools/four_state.mk
 include tools/lockstep.mk
+include tools/transactions.mk
 include tools/scan_shift.mk
 -include tools/layout.mk
 include tools/views.mk

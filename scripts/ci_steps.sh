@@ -63,6 +63,10 @@ step utilisation_1200 3 "${level[@]}" utilisation-check
 step equivalence_1200 20 "${level[@]}" equivalence
 step early_1200 15 "${level[@]}" early
 
+# Transactions of the 1.2 GHz setting against release 1.4
+step transactions_1200 10 "${level[@]}" transactions
+step transactions_broken_1200 10 "${level[@]}" transactions-broken
+
 # Summary
 if ((failed)); then
     echo "failed steps: ${failures[*]}"
