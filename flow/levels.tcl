@@ -12,12 +12,19 @@ switch -- $level {
     set eco_setup_margin 25
     set scan_order_by_branch 0
     set hold_setup_floor {}
+    set unit_regions {}
   }
   sculptor_bse_1200 {
     set cts_setup_margin 40
     set eco_setup_margin 40
     set scan_order_by_branch 1
     set hold_setup_floor {-setup_margin 25}
+    # A trial may name a file of unit regions (flow/trials). The level keeps none, because both trials
+    # cost timing and wire at placement (runs/release_1.5.rst).
+    set unit_regions {}
+    if {[info exists ::env(LAYOUT_TRIAL_REGIONS)]} {
+      source $::env(LAYOUT_TRIAL_REGIONS)
+    }
   }
   default {
     error "LAYOUT_LEVEL must be sculptor_bse or sculptor_bse_1200, not '$level'"

@@ -83,6 +83,28 @@ foreach {name pattern direction edge} {forward_west fwd_in* in west forward_east
   puts [format "%s: %d flops in a strip %.2f um wide" $name [llength $flops] [expr {double($width) / $micron}]]
 }
 
+# Keep units in the level's regions
+# Each region holds the named cells of one unit, its registers and clock gates, which pull their logic
+# after them. Other cells may stand in a region too. Names are matched without the escapes of their
+# brackets.
+foreach {name pattern left bottom right top} $unit_regions {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $micron)}] [expr {round($bottom * $micron)}] \
+    [expr {round($right * $micron)}] [expr {round($top * $micron)}]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]] && [$inst getRegion] eq "NULL"} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "region $name: no cell matches $pattern"
+  }
+  puts [format "%s: %d cells in %.1f to %.1f by %.1f to %.1f um" $name $members $left $right $bottom $top]
+}
+
 # Hold scan_en back from placement repairs
 # Its tree is built by location once the chains are stitched.
 set scan_enable [[$block findBTerm scan_en] getNet]
