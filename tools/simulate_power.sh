@@ -45,6 +45,9 @@ endmodule
 VERILOG
 
 # List the sources
+# The kit's models set a precision of 10 ps, which the files after them would keep, so the bench gets
+# 1 ps again: at 0.8333 ns its half period of 416.65 ps would otherwise round to 420 ps.
+echo '`timescale 1ns/1ps' > "$work/simulation/bench_timescale.v"
 cat > "$work/simulation/files.f" <<EOF
 $models/asap7sc7p5t_AO_RVT_TT_201020.v
 $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v
@@ -53,6 +56,7 @@ $models/asap7sc7p5t_SEQ_RVT_TT_220101.v
 $models/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 $bench_dir/fakeram7_256x32.v
 $sim_netlist
+$work/simulation/bench_timescale.v
 $bench_dir/apb_master.sv
 $bench_dir/forward_checker.sv
 $bench_dir/steering_monitor.sv
