@@ -153,7 +153,7 @@ clock-map: $(CLOCK_MAP_DEF)
 # Clock power of the spare branch in a cycle in which a later ECO opens it
 SPARE_SPEF ?= $(SIGNOFF_DIR)/parasitics/TT.spef
 spare-clock-power: $(FINAL_DEF)
-	SPARE_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v SPARE_SPEF=$(SPARE_SPEF) FLOW_HOME=$(FLOW_HOME) \
+	SPARE_NETLIST=$(LAYOUT_DIR)/$(FINAL_STAGE).v SPARE_SPEF=$(SPARE_SPEF) SPARE_SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -no_splash -exit scripts/spare_clock_power.tcl
 
 # Hold cells of the final layout by stage and by the kind of pin that each delays

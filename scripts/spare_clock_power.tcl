@@ -47,6 +47,7 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 # Find the spare branch: the root gate, the cells on its clock net and below, down to the cluster gates
+# The balance below the gates may put delay cells right after the root gate.
 set root [get_cells spare_root_ICGx1_0]
 if {[llength $root] != 1} {
   error "no root spare gate spare_root_ICGx1_0 in $netlist"
@@ -62,7 +63,7 @@ while {[llength $nets]} {
     set master [get_property $cell ref_name]
     if {[string match ICG* $master]} {
       lappend cluster_gates $cell
-    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
       lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
     }
   }

@@ -41,8 +41,9 @@ stage = "layout"
 reason = "scan flops and chains are added after the floorplan, so the synthesized netlist has neither"
 
 # Activity for power, over the sustained part of the workload run
+# The bench runs at 1.0 ns for its pclk counts, so the workload run gets the level's own period.
 [power]
-workload = "test=workload"
+workload = "+test=workload +period_ns=0.8333"
 from_ns = "activity_start_ns"
 to_ns = "activity_end_ns"
 
