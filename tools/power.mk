@@ -1,12 +1,14 @@
 # Power figure rules
 
 # Inputs and build folder
+# The period is the level's own and goes to the simulation on the command line, so that it never reaches
+# a make of the other level through the environment.
 # The defaults are the final layout's netlist and sign-off's extraction of it at TT.
 POWER_DIR ?= $(BUILD)/power
 POWER_NETLIST ?= $(LAYOUT_DIR)/$(FINAL_STAGE).v
 POWER_SPEF ?= $(SIGNOFF_DIR)/parasitics/TT.spef
 POWER_SDC ?= $(FUNC_SDC)
-export POWER_PERIOD_NS ?= $(CLOCK_TARGET_NS)
+POWER_PERIOD_NS := $(CLOCK_TARGET_NS)
 POWER_THREADS ?= 4
 POWER_OPTIONS ?=
 PYTHON ?= python3
@@ -41,7 +43,7 @@ POWER_DATA_CASES := workload idle prach16 prach16_strided
 
 # Simulate the four workloads with Poppy and measure them
 power-figures:
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/power_ratios.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
+	POWER_PERIOD_NS=$(POWER_PERIOD_NS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/power_ratios.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
 		--sdc $(POWER_SDC) --clock-period $(POWER_PERIOD_NS) --power-dir $(POWER_DIR) --simulator tools/simulate_power.sh \
 		--threads $(POWER_THREADS) --snapshot --breakdown --seed $(POWER_SEED) \
 		$(if $(strip $(POWER_SEEDS)),--seeds $(POWER_SEEDS) --jobs $(POWER_JOBS)) $(POWER_OPTIONS)
@@ -56,7 +58,7 @@ power-data-sets:
 		$(PYTHON) $(POWER_CASE_GENERATOR) --data-seed $$seed --cases $(POWER_DATA_CASES) \
 			--output $(POWER_DIR)/data_$$seed/cases || exit 1; \
 	done
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/power_ratios.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
+	POWER_PERIOD_NS=$(POWER_PERIOD_NS) FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/power_ratios.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
 		--sdc $(POWER_SDC) --clock-period $(POWER_PERIOD_NS) --power-dir $(POWER_DIR) --simulator tools/simulate_power.sh \
 		--threads $(POWER_THREADS) --snapshot --breakdown --seed $(POWER_SEED) \
 		--data-seeds $(POWER_DATA_SEEDS) --jobs $(POWER_JOBS) $(POWER_OPTIONS)
