@@ -820,3 +820,116 @@ built. The clock as it was, the trials and the figures are in
        buffers (31 of 39 in run 28), so it repairs those 8 branches as
        closed; sign-off's shift timing passes on them.
      - ``make clock-report`` in run 28 (39 opened).
+
+Release 1.5 review
+------------------
+
+The plan of release 1.5, a 1.2 GHz speed grade beside the 1.0 GHz level, was
+read against the requirements, the project as released in 1.4 and the SRAM's
+timing model. Rows P1 to P5 are its findings, O2 to O5 are findings on release
+1.4 that the release takes up, and the rows after them came up while it was
+built. The paths at 833 ps, the trials and the figures are in
+``runs/release_1.5.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - high
+     - A register after the selector's compare opens its loop: with the two
+       strongest pairs in one bank, both reach the head and steering names the
+       weaker beam. A per-bank list that compares in one cycle and inserts in
+       the next loses an entry the same way.
+     - A cut inside a loop forwards the entry being inserted or halves the
+       loop's rate. No loop is cut in 1.5, since no class needs a stage once
+       synthesis builds for 833 ps.
+     - Directed runs of ``make transactions`` (pairs in one bank, inserts into
+       one list); ``make transactions-broken`` with a list that compares
+       against the list before the last insert mismatches in 15 of 20 runs.
+   * - P2
+     - high
+     - Added latency fails a cycle-exact comparison, and resets, set-reusing
+       opens and status reads 20 to 200 cycles after an occasion's end differ
+       although both designs are right.
+     - The comparison with 1.4 works on transactions, and its random traffic
+       keeps the bench's rules and checks itself against them. Every result
+       still comes within 150 cycles of its occasion's end (1.5 adds no
+       latency).
+     - ``make transactions`` in CI; the steering latency of the 1.2 GHz
+       level's bench runs (87 cycles).
+   * - P3
+     - high
+     - Stages in one RTL for both levels add flops to the 1.0 GHz level, about
+       0.9 mW for a stage as wide as the lanes' scaled streams, and break its
+       lockstep with 1.3.
+     - A stage is switched by a define of the 1.2 GHz design file alone. None
+       is added, so both levels build the same RTL, and the 1.0 GHz level's
+       synthesized netlist is 1.4's byte for byte.
+     - ``make lockstep`` in CI; the 1.0 GHz level's sign-off against run 28's
+       record.
+   * - P4
+     - high
+     - The locked bench counts a ``pclk`` period as a whole number of ``clk``
+       periods, which 0.8333 ns is not.
+     - ``design_1200.json`` runs the bench at 1.0 ns with a target of
+       0.8333 ns; the power workloads run at 0.8333 ns. Behind the kit's cell
+       models the power bench ran at 0.840 ns until it got its own precision
+       of 1 ps (``4db8888``).
+     - Sign-off's bench, gatesim and mutants at the 1.2 GHz level; the SAIF
+       period of the power runs (0.8333 ns).
+   * - P5
+     - medium
+     - A write issued one cycle later falls into the next update's SRAM read,
+       and an update every three cycles overruns the 4-RE tails.
+     - A split read-modify-write would issue each write two cycles later. The
+       bank read-modify-write closes at 833 ps without a split (+28.3 ps on
+       the first layout), so the engine is 1.4's.
+     - The one-request assertion in every bench run; the bank class in
+       ``runs/release_1.5.rst``.
+   * - O2
+     - medium
+     - The lockstep takes release 1.3's RTL from the git history, and a
+       shallow clone has none.
+     - Both comparisons fail plainly where the history lacks their reference
+       commit, and the README says that they need the full history.
+     - ``make transactions`` with a commit that is not in the history, and in
+       a clone of depth 1: TRANSACTIONS FAIL with the reason.
+   * - O3
+     - medium
+     - 1.4 carries 10,411 hold cells, 7,471 of them on scan links, because the
+       chains run by location across clock branches.
+     - At the 1.2 GHz level each half column of a chain takes its clock
+       branches one after another.
+     - ``make hold-cells``: 850 on scan links and 4,121 in all on the 1.2 GHz
+       layout (trial T3).
+   * - O4
+     - low
+     - The ECO stage found spare gates through buffers only (31 of 39), the
+       clock report also through inverter pairs.
+     - ``flow/scan_enable.tcl`` holds one query for both.
+     - The ECO stage on 1.4's layout opens 39; its result is 1.4's byte for
+       byte, and ``make spare-clock-power`` reads 0.134 mW.
+   * - O5
+     - low
+     - The clock map printed its build folder's machine path in its footer.
+     - It names the layout relative to the checkout, or by its file name.
+     - ``make clock-map``.
+   * - Q1
+     - medium
+     - At 833 ps hold repair in the tree stage took setup from +42.3 to
+       +0.3 ps, through delay cells at register outputs whose chain links
+       needed hold and whose data paths were the worst.
+     - At the 1.2 GHz level both hold repairs keep 25 ps of setup slack.
+     - Trials T2 and T3.
+   * - Q2
+     - medium
+     - Fences for the bank engines above their SRAM pairs, or for the lanes
+       in columns, cost 180 to 220 ps at placement.
+     - The level keeps no region (design review M3).
+     - The region trials in ``runs/release_1.5.rst``.

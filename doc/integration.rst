@@ -57,6 +57,51 @@ enable were 1 in every cycle would add 0.123 mW to every workload: idle would
 rise by 0.7 points of the load and a PRACH ratio near 40% by 0.4 points. Wiring
 the root gate's enable to a constant 1 would do the same.
 
+The 1.2 GHz level
+-----------------
+
+``sculptor_bse_1200`` is the same block at a ``clk`` period of 0.8333 ns: same
+module name, pins, outline, supplies and register map, and the same latency in
+cycles. Take it where the front end sends more than 90.9 M REs/s a stream, up
+to 109.1 M REs/s. Its views are in ``views/1200`` and ``build/1200/views``
+(``make views LEVEL=sculptor_bse_1200``), and its constraints are
+``constraints/func_1200.sdc`` with ``constraints/shift.sdc``. The figures below
+are those of its recorded pass, run 30, on the layout of ``4db8888``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sculptor_bse``
+     - ``sculptor_bse_1200``
+   * - RE and ``slot_strobe`` input delay, forward bus in and out, steering out
+     - 450, 400, 500, 550 ps
+     - 375, 333.4, 416.7, 458.4 ps
+   * - Mean ``clk`` arrival at the registers, SS / TT / FF
+     - 362.0 / 265.4 / 210.9 ps
+     - 351.9 / 257.5 / 204.3 ps
+   * - Skew of the ``clk`` registers, SS / TT / FF
+     - 42.4 / 33.3 / 30.3 ps
+     - 70.0 / 53.4 / 43.2 ps
+   * - Port registers from the mean arrival, worst corner
+     - 14.5 ps
+     - 18.6 ps
+   * - Views against flat timing, worst port group
+     - 0.5 ps
+     - 0.7 ps
+   * - Power of the sign-off workload at TT, SRAMs included
+     - 40.17 mW
+     - 48.54 mW
+   * - Static drop, VDD
+     - 0.59%
+     - 0.72%
+
+The steering latency stays 61 to 93 cycles, 51 to 78 ns at 1.2 GHz. The port
+budgets keep the requirements' shares of the period, so a chip that moves to
+the 1.2 GHz level must meet 45% of 833 ps at the RE and strobe inputs, not
+450 ps. In the drop analysis each SRAM is taken as 2.4 mW, the requirements'
+2 mW scaled to the clock.
+
 Views
 -----
 

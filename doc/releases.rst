@@ -14,6 +14,97 @@ after the scan swap and 2,809.0 µm² of SRAMs at 54% and 1.6:1 give a core of
 211.140 x 132.030 µm (27,876.8 µm²) and, with 2.16 µm margins, a die of
 215.460 x 136.350 µm (29,378 µm²).
 
+Release 1.5
+-----------
+
+Release 1.5 adds the 1.2 GHz speed grade ``sculptor_bse_1200`` beside the
+1.0 GHz level ``sculptor_bse``. Both build from release 1.4's RTL, function,
+pins and outline; the 1.2 GHz level has its own design file, constraints,
+sign-off configuration, views and layout settings. Its record is
+*runs/release_1.5.rst*. The 1.2 GHz level's recorded pass is run 30 on
+``4db8888``, with its power and drop recorded on ``5b44a82``; the 1.0 GHz level
+keeps run 28's record. The release run, run 31, signs off both levels in turn
+(*runs/signoff.rst*).
+
+- Release 1.4's layout timed at 833 ps fails 1,996 endpoints by up to 140 ps,
+  in eight classes that the plan's rule gives to a pipeline stage. Synthesized
+  for 833 ps, the same RTL meets every class with 1.4's flow but for eight
+  lane-scaling endpoints at most 12 ps short, so no stage is added and the
+  latency in cycles is 1.4's.
+- The 1.2 GHz layout repairs setup to 40 ps, prices 1% of the period at 20% of
+  area, keeps 25 ps of setup slack in hold repair and orders each scan chain by
+  clock branch (4,121 hold cells, 850 of them on scan links, against 10,411 and
+  7,471 in 1.4). Fences for the bank engines and the lanes were tried and
+  dropped.
+- ``make transactions`` compares the 1.2 GHz setting with release 1.4's RTL as
+  transactions, in CI.
+- The ECO stage and the clock report find the spare gates with one query
+  (39 of 39), the clock map names its layout relative to the checkout, and
+  ``make hold-cells`` counts hold cells by class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, run 28
+     - 1.2 GHz, run 30
+   * - Setup, func, SS / TT / FF
+     - +26.5 / +214.7 / +282.1 ps
+     - +29.4 / +139.3 / +200.9 ps
+   * - Hold, func, SS / TT / FF
+     - +17.5 / +13.7 / +7.4 ps
+     - +18.9 / +14.4 / +6.9 ps
+   * - Hold, shift, SS / TT / FF
+     - +17.5 / +13.7 / +7.4 ps
+     - +12.2 / +11.8 / +6.9 ps
+   * - Mean clock arrival, skew at SS / TT / FF
+     - 362.0, 42.4 / 265.4, 33.3 / 210.9, 30.3 ps
+     - 351.9, 70.0 / 257.5, 53.4 / 204.3, 43.2 ps
+   * - Clock slew at TT, port registers from the mean
+     - 47.1 ps, 14.5 ps
+     - 44.6 ps, 18.6 ps
+   * - Static drop, VDD / VSS
+     - 0.59% / 0.56%
+     - 0.72% / 0.63%
+   * - Cells synthesized, placed, utilisation, SLVT share
+     - 68,737, 85,087, 60.2%, 6.21%
+     - 70,463, 82,658, 60.0%, 14.57%
+   * - Hold cells: scan links, SRAM pins, data paths
+     - 7,471, 170, 2,770 (10,411)
+     - 850, 95, 3,176 (4,121)
+   * - Spares, spare branch when opened
+     - 783, 0.134 mW
+     - 783, 0.151 mW
+   * - Load, data sets 1 / 5 / 6
+     - 18.16 / 18.16 / 19.19 mW
+     - 22.45 / 22.45 / 23.76 mW
+   * - Idle, prach16, strided prach16, data set 1
+     - 7.5%, 33.8%, 31.6%
+     - 7.4%, 33.6%, 31.6%
+   * - Idle, prach16, strided prach16, data set 5
+     - 7.5%, 36.6%, 40.3% (over the bar)
+     - 7.4%, 36.5%, 40.2% (over the bar)
+   * - Idle, prach16, strided prach16, data set 6
+     - 7.1%, 38.0%, 35.7%
+     - 7.0%, 37.8%, 35.9%
+   * - Coverage, mutants
+     - 100% / 99.7%, 26 of 30, 19 of 20
+     - 100% / 99.7%, 26 of 30, 19 of 20
+
+The 1.2 GHz power ratios are those of trial T3, the layout of run 30, on
+sign-off's extraction; run 30's own power runs ran at the wrong period and
+are void (*runs/signoff.rst*). Data sets 2 to 4 at 1.2 GHz are given by run
+31.
+
+Release 1.5 leaves these items open:
+
+- Data set 5's strided prach16 is over the bar of 40% at both levels, so
+  neither is signed off for that PRACH stride.
+- The 1.2 GHz skew of 70 ps at SS comes from one spread branch, and its hold at
+  FF is +6.9 ps; no stage exists for the transaction comparison to judge;
+  mutants survive at the bar; SRAM timing is typical-only; 62 of 308 DRC
+  windows; no antenna rules and no ATPG.
+
 Release 1.4
 -----------
 

@@ -8,7 +8,9 @@ sequence, forms the energy of 64 codebook beams in each of 16 timing windows and
 reports the four strongest beam-window pairs. The strongest pair also goes
 straight to the access panel's controller on the steering output. A 256-bit
 forward bus of the front end passes through the block in two register stages.
-The block is hardened flat in ASAP7 at 1.0 GHz as one level, ``sculptor_bse``.
+The block is hardened flat in ASAP7 in two speed grades from one RTL:
+``sculptor_bse`` at 1.0 GHz and ``sculptor_bse_1200`` at 1.2 GHz (`Speed
+grades`_).
 
 You configure the block over APB3. You write the settings of the next occasion
 into staging registers and set COMMIT. A one-cycle slot strobe then schedules an
@@ -31,6 +33,57 @@ on beam b = k·L + l in step k of those S cycles. Beams of 64 and above do not
 exist, and their steps are idle. At L = 6 the lanes have 66 steps for 64 beams,
 so lanes 0 to 3 have 11 beams, lanes 4 and 5 have 10, and step 10 of lanes 4
 and 5 is idle. The front end must send REs at least S cycles apart.
+
+Speed grades
+------------
+
+Both levels are the same RTL, pins and outline. They differ in the ``clk``
+period that their constraints set and that their layout closes, and so in the
+RE rate, the port budgets in time and the power. Take ``sculptor_bse`` for up
+to 90.9 M REs/s a stream and ``sculptor_bse_1200`` for up to 109.1 M REs/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sculptor_bse``
+     - ``sculptor_bse_1200``
+   * - ``clk`` period
+     - 1.0 ns
+     - 0.8333 ns
+   * - RE interval, RE rate a stream
+     - 11 cycles, 90.9 M REs/s
+     - 11 cycles, 109.1 M REs/s
+   * - Design file, functional constraints
+     - ``design.json``, ``constraints/func.sdc``
+     - ``design_1200.json``, ``constraints/func_1200.sdc``
+   * - REs and ``slot_strobe`` in, after the mean clock arrival
+     - 450 ps (45%)
+     - 375 ps (45%)
+   * - Forward bus in, out
+     - 400 ps (40%), 500 ps (50%)
+     - 333.4 ps (40%), 416.7 ps (50%)
+   * - Steering out
+     - 550 ps (55%)
+     - 458.4 ps (55%)
+   * - APB in and out
+     - 4.5 ns of ``pclk``
+     - 4.5 ns of ``pclk``
+   * - Steering latency
+     - 61 to 93 cycles, 61 to 93 ns
+     - 61 to 93 cycles, 51 to 78 ns
+   * - SRAM power in the drop analysis
+     - 2 mW each
+     - 2.4 mW each
+
+Latency in cycles, results, interrupts and register behaviour are the same at
+both levels. The 1.2 GHz level needs no added pipeline stage: synthesized for
+833 ps and laid out with its own settings, every path class meets the margin
+(``runs/release_1.5.rst``). Uncertainty stays 30 ps for setup and 8 ps for
+hold at both levels, because jitter does not scale with the period. The
+testbench counts a ``pclk`` period as a whole number of ``clk`` periods, so
+the 1.2 GHz design file runs it at 1.0 ns, and the power workloads at
+0.8333 ns.
 
 Clocks
 ------
@@ -99,6 +152,17 @@ placed trunk before the builder runs (``5_cts_trunk.rpt``).
 On the layout of release 1.4 the ``clk`` registers see the clock a mean
 362 ps after the pin at SS, 265 ps at TT and 211 ps at FF, with 42, 33 and
 30 ps between the earliest and the latest, within the tree bound of 57 ps.
+
+The 1.2 GHz level keeps this distribution. Its registers see the clock a mean
+352 ps after the pin at SS, 258 ps at TT and 204 ps at FF. Its skew bound is a
+tenth of the period at SS, 83 ps: a register clocked that much early takes
+that share of a path's budget, which is the share that sizing and SLVT can
+give back (``runs/release_1.5.rst``, Paths at 833 ps). The tree keeps 70, 53
+and 43 ps. One branch sets the top of that spread: bank 0's set B energy
+registers, which placement spreads over 110 µm on both sides of the SRAM row,
+come about 25 ps after the next branch at SS even when fed one buffer higher. The
+cost of the derates is 5% of each clock path below the last buffer that launch
+and capture share, about 10 ps on each side of a path between units.
 The port registers stand within 15 ps of the mean. The tap points, the
 picture and the figures of each build are in ``runs/clock_tree.rst`` and the
 integration notes.
@@ -201,7 +265,7 @@ Timing margins
 --------------
 
 Sign-off must leave at least 5 ps of hold slack at SS, TT and FF in both modes,
-and at least 20 ps of setup slack at SS in ``func``. A chip's flat timing reads
+and at least 20 ps of setup slack at SS in ``func``, at both levels. A chip's flat timing reads
 hold inside an ASAP7 block of this size 4 to 6 ps worse than the block's own
 timing (the sign-off tool's notes on closing, section "asap7, at 20,000 cells
 and more"), so the 5 ps are what the block hands to integration. The setup

@@ -764,3 +764,37 @@ digit: 11 passed, 1 open (``power_ratios_grid``: data set 5's strided prach16
 in 82 minutes. CI (``.ci/run``) on ``d6e913f`` in a clean clone with an empty
 HOME, beside the pass's power steps: 14 passed, 0 failed.
 
+
+Run 30 (``4db8888``, release 1.5, 1.2 GHz level recorded)
+----------------------------------------------------------
+
+``make signoff`` of the 1.2 GHz level alone (``SIGNOFF_LEVELS=sculptor_bse_1200``)
+ran in a clean clone with an empty HOME and ``--record``. The layout equals
+trial T3 of ``runs/release_1.5.rst`` (the same DEF). The sign-off command wrote
+16 figures of ``sculptor_bse_1200`` into ``runs/signoff.csv`` and failed two
+checks, both on one cause:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 308 s
+   FAIL  power        3 of 4 items passed, 1117 s
+   PASS  mutants      2 of 2 items passed, 1826 s
+   PASS  gatesim      24 of 24 items passed, 2069 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL sculptor_bse_1200 (not signed off): 27 passed; failed: power, ir
+
+``period/clk: the workload test=workload runs clk at 1 ns, and the mode func
+signs it off at 0.8333 ns; pass the bench that period in power.workload``. The
+bench runs at 1.0 ns for its ``pclk`` counts, so ``power.workload`` of the
+1.2 GHz configuration now adds ``+period_ns=0.8333`` (``5b44a82``). On the same
+layout, ``signoff run --only power,ir --record`` then passed both (48.54 mW,
+drop 0.72% on VDD and 0.63% on VSS) and recorded ``power_mw``.
+
+Of the project's own checks, the spare clock power failed because the 1.2 GHz
+spare branch starts with a delay cell that the script did not follow, fixed
+in ``5b44a82`` (0.151 mW). The power ratios ran at 1.0 ns, because ``make
+signoff`` passed the 1.0 GHz level's period on to the make of the 1.2 GHz level
+through the environment, fixed in ``dc43d1a``; their figures are void. The
+other nine own checks passed, among them the equivalence, the scan shift and
+the clock report (skew 70.0, 53.4 and 43.2 ps at SS, TT and FF, port registers
+within 18.6 ps).

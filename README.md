@@ -4,75 +4,75 @@ Sculptor-BSE is the uplink beam-selection engine of a network-controlled repeate
 elements of four antenna streams from the digital front end, removes the Zadoff-Chu sequence, forms the energy of 64
 codebook beams in 16 timing windows, keeps the four strongest beam-window pairs and steers the access panel to the
 strongest. A 256-bit forward bus of the front end crosses the block through two register stages. The block is hardened
-flat in ASAP7 at 1.0 GHz with six beam lanes and eight 256x32 SRAMs, and is configured over APB3. Six lanes were
+flat in ASAP7 with six beam lanes and eight 256x32 SRAMs, and is configured over APB3. Six lanes were
 chosen by trial synthesis as the count nearest 52,000 cells ([runs/lane_count.rst](runs/lane_count.rst)), and they
 accept an RE every 11 cycles. The design is given in the [*Sculptor-BSE specification*](doc/specification.rst), the
 ports and registers in [*Sculptor-BSE interface*](doc/interface.rst) and the use of the block in a chip in the
 [*Sculptor-BSE integration notes*](doc/integration.rst).
 
-![Routed layout of release 1.4, run 28: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/layout.png)
+The block comes in two speed grades from one RTL: `sculptor_bse` at 1.0 GHz and `sculptor_bse_1200` at 1.2 GHz, which
+takes 109.1 M REs/s a stream where the first takes 90.9 M (*Sculptor-BSE specification*, section Speed grades).
 
-The current release is 1.4 (`d6e913f`). It keeps the function of release 1.3 and designs the clock distribution: a
-trunk from the `clk` pin to a tap at the centre of each unit, each clock gate among its own registers, and every gated
-branch delayed below its gate to a common time (*Sculptor-BSE specification*, section Clock distribution;
-[runs/clock_tree.rst](runs/clock_tree.rst)). In its release run (run 29) the sign-off command gave SIGNOFF PASS, and
-the project's own checks passed but one, which stands open in `signoff/pending`. **Data set 5's strided prach16 reads 40.3% of its load and 41.2% of release 1.3's load, over the requirements' bar of 40%: the block is not signed off for PRACH occasions that enable an all-odd stride of the ordered grid codebook (beams 1, 5, ..., 61).**
+![Routed layout of the 1.2 GHz level, run 30: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/layout_1200.png)
+
+Release 1.5 adds the 1.2 GHz level. Timed at 833 ps, release 1.4's layout fails 1,996 endpoints by up to 140 ps, but
+the same RTL synthesized for 833 ps and laid out with the level's own settings meets every margin, so no pipeline stage
+was added and the 1.2 GHz level has 1.4's latency in cycles ([runs/release_1.5.rst](runs/release_1.5.rst)). Its layout
+repairs setup past the margin, keeps setup slack in hold repair and orders each scan chain by clock branch, which
+cuts its hold cells to 4,121 against 10,411 in 1.4. The 1.0 GHz level builds as in release 1.4. **At both levels data
+set 5's strided prach16 reads over the requirements' bar of 40% (40.3% at 1.0 GHz, 40.2% at 1.2 GHz): neither level is
+signed off for PRACH occasions that enable an all-odd stride of the ordered grid codebook (beams 1, 5, ..., 61).**
 
 ## Targets and results
 
-The results are those of release 1.4, from run 28 on `fcc57a2` ([runs/signoff.rst](runs/signoff.rst)), which run 29
-gave again on the release commit. Timing is sign-off's, with extracted parasitics, 5% derates and the clock
-uncertainty of the limits. Power is standard-cell power at TT on sign-off's extraction, as a share of the load of the
-same data set of the case generator and, after the slash, of release 1.3's load of that data set. Data sets 1 to 3
-enable coarse PRACH beams, data set 4 enables 16 beams of the load's own grid codebook, and data sets 5 and 6 enable
-the worst beams of such a grid (*Sculptor-BSE specification*, section Power). Figures over the bar are in bold and
-figures over the aim in italics.
+The 1.0 GHz figures are those of release 1.4's recorded pass, run 28 on `fcc57a2`, which run 29 gave again. The
+1.2 GHz figures are those of run 30 on `4db8888`, its recorded pass, and its power and drop of `5b44a82` on the same
+layout ([runs/signoff.rst](runs/signoff.rst)); its power ratios are of trial T3, the same layout, on sign-off's
+extraction. Timing is sign-off's, with extracted parasitics, 5% derates and the clock uncertainty of the limits. Power
+is standard-cell power at TT as a share of the load of the same data set, each level at its own period. Data sets 1 to
+3 enable coarse PRACH beams, data set 4 enables 16 beams of the load's own grid codebook, and data sets 5 and 6 enable
+the worst beams of such a grid (*Sculptor-BSE specification*, section Power). Figures over the bar are in bold.
 
-| Target | Limit | Result | Run |
+| Target | Limit | `sculptor_bse`, 1.0 GHz | `sculptor_bse_1200`, 1.2 GHz |
 |---|---|---|---|
-| Setup, func, SS | 1.0 GHz, 30 ps uncertainty, at least +20 ps (Timing margins) | +26.5 ps (func), +869.1 ps (shift) | 28 |
-| Hold, func and shift, SS / TT / FF | 8 ps uncertainty, at least +5 ps (Timing margins) | +17.5 / +13.7 / +7.4 ps, the same in both modes | 28 |
-| Skew at SS / TT / FF | within 1.3's tree bound of 57 ps | 42.4 / 33.3 / 30.3 ps (`make clock-report`) | 28 |
-| Clock-pin slew at TT | at most 60 ps | 29.8 ps at register pins, 47.1 ps anywhere in the tree | 28 |
-| Port registers at every corner | within 30 ps of the mean arrival | 14.5 ps | 28 |
-| Electrical (slew, load, fanout) | within the libraries' limits | passed | 28 |
-| Router violations | none | 0 | 28 |
-| DRC | no class beyond a stock block's | 0 outside the stock classes, 62 of 308 windows | 28 |
-| LVS | every pin on its net | clean (SRAMs as black boxes) | 28 |
-| Static IR drop | 2% per rail, SRAMs at 2 mW | 0.59% (4.1 mV) on VDD, 0.56% (3.9 mV) on VSS | 28 |
-| Idle, data sets 1 to 6 | at most 15% of the load | 7.5% / 7.3% / 7.2% / 7.1% / 7.5% / 7.1% | 28 |
-| prach16, data sets 1 to 6 | at most 38.5% of the load (aim), bar 40% | 33.8% (34.5%) / 33.1% (33.8%) / 32.7% (33.4%) / 36.7% (37.5%) / 36.6% (37.4%) / *38.0%* (38.8%) | 28 |
-| Strided prach16, data sets 1 to 6 | at most 38.5% of the load (aim), bar 40% | 31.6% (32.3%) / 31.8% (32.5%) / 31.7% (32.4%) / 36.6% (37.4%) / **40.3%** (41.2%) / 35.7% (36.5%) | 28 |
-| Load | at most 0.2 mW over release 1.3's on each data set | 18.16 / 18.75 / 19.06 / 19.17 / 18.16 / 19.19 mW on data sets 1 to 6, +0.40 / +0.40 / +0.41 / +0.41 / +0.40 / +0.40 mW against 1.3 | 28, 26 |
-| Scan chains | 16 chains, shift every bit | 16 chains, spare flops included | 28 |
-| Four-state reset check | no control output unknown after reset | passes, and fails on its bad input | 28 |
-| Equivalence | final netlist equal to the RTL | sign-off's equiv and rtl, and the project's checker | 28 |
-| Lockstep with release 1.3 | no output differs in any cycle | 16 of 16 runs, and fails on a wrong gate enable (`make lockstep`, CI) | CI |
-| Hand-off views | rebuilt equal to the committed ones, within 3 ps of flat timing | equal (rebuilt 4 of 4), within 0.5 ps (`make views-check` on the same layout) | 28 |
-| Cell count | about 52,000 (estimate), ceiling 104,000 | 68,737 after synthesis, 85,087 in the final layout with 783 spares | 28 |
-| Outline | die 29,370 to 29,390 µm², 1.6:1 | die 29,378 µm², 60.2% | 28 |
-| SLVT share | at most 25% of cells | 6.21% | 28 |
-| RE interval | at most 11 cycles | 11 | 28 |
-| Steering latency | at most 400 cycles after the last RE, on occasions that steer | at most 87 cycles (worst of the testbench) | 28 |
-| Coverage | 90% of lines and of branches | 100% / 99.7% | 28 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 28 |
+| Setup, func, SS | at least +20 ps, 30 ps uncertainty | +26.5 ps | +29.4 ps |
+| Hold, func, SS / TT / FF | at least +5 ps, 8 ps uncertainty | +17.5 / +13.7 / +7.4 ps | +18.9 / +14.4 / +6.9 ps |
+| Hold, shift, SS / TT / FF | at least +5 ps | +17.5 / +13.7 / +7.4 ps | +12.2 / +11.8 / +6.9 ps |
+| Skew of the registers at SS / TT / FF | 57 ps (1.0 GHz), 83 ps, a tenth of the period (1.2 GHz) | 42.4 / 33.3 / 30.3 ps | 70.0 / 53.4 / 43.2 ps |
+| Mean clock arrival at SS | none | 362.0 ps | 351.9 ps |
+| Clock-pin slew at TT | at most 60 ps | 47.1 ps anywhere in the tree | 44.6 ps anywhere in the tree |
+| Port registers at every corner | within 30 ps of the mean arrival | 14.5 ps | 18.6 ps (22.0 ps by sign-off's count) |
+| Router violations, DRC, LVS | none, no class beyond a stock block's, every pin on its net | 0, 0, clean | 0, 0, clean |
+| Static IR drop | 2% per rail, SRAMs at 2 mW and 2.4 mW | 0.59% VDD, 0.56% VSS | 0.72% VDD, 0.63% VSS |
+| Idle, data sets 1 / 5 / 6 | at most 15% of the load | 7.5% / 7.5% / 7.1% | 7.4% / 7.4% / 7.0% |
+| prach16, data sets 1 / 5 / 6 | at most 40% (bar), 38.5% (aim) | 33.8% / 36.6% / 38.0% | 33.6% / 36.5% / 37.8% |
+| Strided prach16, data sets 1 / 5 / 6 | at most 40% (bar), 38.5% (aim) | 31.6% / **40.3%** / 35.7% | 31.6% / **40.2%** / 35.9% |
+| Load, data sets 1 / 5 / 6 | none | 18.16 / 18.16 / 19.19 mW | 22.45 / 22.45 / 23.76 mW |
+| Hold cells (scan links, SRAM pins, data paths) | none | 10,411 (7,471, 170, 2,770) | 4,121 (850, 95, 3,176) |
+| Cell count | ceiling 104,000 | 68,737 synthesized, 85,087 placed | 70,463 synthesized, 82,658 placed |
+| Outline, utilisation | die 29,370 to 29,390 µm² at 1.6:1 | 29,378 µm², 60.2% | 29,378 µm², 60.0% |
+| SLVT share | at most 25% of cells | 6.21% | 14.57% |
+| RE interval, steering latency | 11 cycles, 400 cycles | 11, at most 87 | 11, at most 87 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% / 99.7%; 26 of 30, 19 of 20 | 100% / 99.7%; 26 of 30, 19 of 20 |
+| Equivalence | final netlist equal to the RTL | sign-off and the project's checker | sign-off and the project's checker |
+| Comparison with an earlier release | no output differs | lockstep with 1.3, every output in every cycle | transactions with 1.4, 20 runs, and fails on a wrong list compare |
+| Hand-off views | equal to the committed ones, within 3 ps of flat timing | within 0.5 ps | within 0.7 ps |
+
+Data sets 2 to 4 of both levels are in [doc/releases.rst](doc/releases.rst).
 
 ## What is open or unchecked
 
-- Data set 5's strided prach16 reads 40.3% of its load (7.314 of 18.159 mW) and 41.2% of release 1.3's load, a miss of the requirements' bar of 40%. Its 16 beams all have two odd phases and fall into three of the six lanes, and on the ordered grid each lane's next beam turns one stream by half a circle, so the stage registers flip most of their bits on every step. The designed clock took 0.14 mW of free-running tree and 0.16 mW of ungated registers out of every workload, but the delay cells below the gates and the hold cells gave 0.2 mW of it back in this run; 1.3's record shows that cutting beam-step work raises the ratio.
-- The load of every data set is over release 1.3's by more than the 0.2 mW allowed (+0.40 / +0.40 / +0.41 / +0.41 / +0.40 / +0.40 mW on sign-off's
-  extraction). The delay cells below the gates, 2,400 more hold cells than 1.3's and a spread of 0.22 mW in the
-  gated branches between builds of the same rules account for it ([runs/release_1.4.rst](runs/release_1.4.rst)).
-- The designed tree lowers data set 5's stride by less than the spread of the tree between builds of 1.4 (0.16 mW),
-  so it does not clear the keep rule of the plan on the worst figure; every idle and PRACH ratio falls.
-- A gate for each lane in front of its gates would stop the idle lanes' share of the free-running tree, but the
-  sign-off mutant draw on that RTL catches 25 of 30 on the locked testbench, under the bar of 26. It was not built.
-- Mutants 4, 8, 20, 26 and 95 survive ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)); the bar of 26 of
-  30 is met with no margin.
-- The SRAM's timing view is typical-only, derated by 10%, so every figure on an SRAM path is an estimate. The
-  least hold slack (+7.4 ps at FF) is at an SRAM data pin.
-- The ECO stage opens the spare gates whose enables lead back to `scan_en` through buffers (31 of 39); the 8
-  behind inverter pairs are repaired as closed, and sign-off's shift timing passes on them.
+- Data set 5's strided prach16 reads 40.3% of its load at 1.0 GHz and 40.2% at 1.2 GHz, a miss of the requirements' bar of 40% at both levels (`signoff/pending`: `power_ratios_grid`, `power_ratios_grid_1200`). Its 16 beams all have two odd phases and fall into three of the six lanes, and on the ordered grid each lane's next beam turns one stream by half a circle, so the stage registers flip most of their bits on every step. At 1.0 GHz the load is also over release 1.3's by 0.40 mW, more than the 0.2 mW allowed ([runs/release_1.4.rst](runs/release_1.4.rst)).
+- At 1.2 GHz one clock branch, bank 0's set B energy registers, which placement spreads over 110 µm on both sides of
+  the SRAM row, sets the skew of 70 ps at SS; it lies within the level's bound but above the 57 ps of the 1.0 GHz
+  tree. Hold at FF is +6.9 ps against the margin of 5 ps.
+- No pipeline stage was built, so the transaction comparison holds the 1.2 GHz level to release 1.4's transactions
+  but has no stage to judge yet, and its broken run breaks a list compare, since there is no forwarding path.
+- Both comparisons take their reference RTL from the git history (1.3's `22f26b8` and 1.4's `d6e913f`), so `make
+  lockstep` and `make transactions` fail plainly in a clone without the full history: clone without `--depth`.
+- Mutants 4, 8, 20, 26 and 95 survive at both levels ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)); the bar
+  of 26 of 30 is met with no margin.
+- The SRAM's timing view is typical-only, derated by 10%, so every figure on an SRAM path is an estimate.
 - The deck checks 62 of the die's 308 windows of 10 µm. Antennas are not judged, because the kit has no antenna rules.
   There are no ATPG patterns, and the scan check shifts every chain only.
 
@@ -85,8 +85,12 @@ layout, simulation and equivalence tools, their versions and the step that each 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the lockstep simulation, model checks, four-state check, flow through placement, floorplan, SLVT and utilisation checks, equivalence, the early sign-off run and the scan shift of the placed netlist |
-| `make signoff` | rebuilds the layout to GDS in clean build folders, runs the sign-off command and the project's own checks, power on data sets 1 to 6 among them |
+| `make ci` | the test command: bench, coverage and mutants, the lockstep simulation, model checks, four-state check, flow through placement, floorplan, SLVT and utilisation checks, equivalence, the early sign-off run and the scan shift of the placed netlist, and for the 1.2 GHz level the function checks, placement, equivalence, early sign-off and the transaction comparison |
+| `make signoff` | for each level in turn, rebuilds the layout to GDS in clean build folders, runs the sign-off command and the project's own checks, power on data sets 1 to 6 among them; `SIGNOFF_LEVELS` can name one level |
+| `make ... LEVEL=sculptor_bse_1200` | any target below at the 1.2 GHz level, in `build/1200` |
+| `make transactions`, `make transactions-broken` | with `LEVEL=sculptor_bse_1200`, compares the level's setting with release 1.4's RTL as transactions, and shows that a wrong list compare fails |
+| `make path-classes` | setup endpoints below the margin at SS by unit and path class |
+| `make hold-cells` | hold cells of the final layout by stage and by the pin they delay |
 | `make bench` | lock, design and the twelve bench runs of sign-off |
 | `make synth`, `make place`, `make final` | synthesis, the layout through detailed placement, and the layout through routing, ECO and GDS, in `build/` |
 | `make scan-shift`, `make scan-shift-broken` | shifts every scan chain of the final netlist, and shows that a broken chain fails |
@@ -115,6 +119,7 @@ pass alone on the machine, because a first start of run 24 ran out of memory wit
 
 | Release | Commit | Release run | Figures recorded by | Record |
 |---|---|---|---|---|
+| 1.5 | see [doc/releases.rst](doc/releases.rst) | run 31 | run 28 (1.0 GHz), run 30 on `4db8888` (1.2 GHz) | [runs/release_1.5.rst](runs/release_1.5.rst) |
 | 1.4 | `d6e913f` | run 29 | run 28 on `fcc57a2` | [runs/release_1.4.rst](runs/release_1.4.rst) |
 | 1.3 | `deaa0f3` | run 27 | run 26 on `22f26b8` | [runs/release_1.3.rst](runs/release_1.3.rst) |
 | 1.2 | `2695f8d` | run 24, base and ECO | run 23 on `18e5972` | [runs/eco.rst](runs/eco.rst), [runs/spares.rst](runs/spares.rst) |
@@ -133,11 +138,11 @@ older release is signed off from its own commit against the lock of its time, as
 | `tb/` | the self-checking testbench and the SRAM simulation model |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tests/` | generated bench cases, the four-state check and the scan shift check |
-| `constraints/` | the `func` and `shift` constraints |
+| `constraints/` | the `func` constraints of each level and the `shift` constraints |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO and view scripts |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and locked limits of each level, and the pending list |
 | `doc/` | specification, interface, integration notes, design review and releases |
-| `views/` | the committed LEF and Liberty views, generated by `make views` |
+| `views/` | the committed LEF and Liberty views of each level (`views/1200` for the 1.2 GHz level), generated by `make views` |
 | `runs/` | the table of runs and their records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
