@@ -17,7 +17,8 @@ after the scan swap and 2,809.0 µm² of SRAMs at 54% and 1.6:1 give a core of
 Release 1.5
 -----------
 
-Release 1.5 adds the 1.2 GHz speed grade ``sculptor_bse_1200`` beside the
+Release 1.5 is commit ``83e10ab``. It adds the 1.2 GHz speed grade
+``sculptor_bse_1200`` beside the
 1.0 GHz level ``sculptor_bse``. Both build from release 1.4's RTL, function,
 pins and outline; the 1.2 GHz level has its own design file, constraints,
 sign-off configuration, views and layout settings. Its record is
@@ -93,8 +94,10 @@ keeps run 28's record. The release run, run 31, signs off both levels in turn
 
 The 1.2 GHz power ratios are those of trial T3, the layout of run 30, on
 sign-off's extraction; run 30's own power runs ran at the wrong period and
-are void (*runs/signoff.rst*). Data sets 2 to 4 at 1.2 GHz are given by run
-31.
+are void (*runs/signoff.rst*). Run 31 gave the same figures at both levels,
+and data sets 2 to 4 at 1.2 GHz of 23.188 / 23.616 / 23.712 mW, idle 7.1 /
+7.0 / 7.0%, prach16 32.8 / 32.2 / 36.5% and strided prach16 31.5 / 31.8 /
+36.5%.
 
 Release 1.5 leaves these items open:
 

@@ -337,3 +337,87 @@ that each delays (``runs/hold_cells.rst``).
      - 95
      - 3,176
      - 4,121
+
+Figures
+-------
+
+Release 1.4 is run 28. The 1.0 GHz level of 1.5 is run 31, whose layout is
+1.4's byte for byte, and the 1.2 GHz level is run 30 with its power and drop
+of ``5b44a82``, which run 31 gave again. Power is at TT on sign-off's
+extraction, each level at its own period; the load is in mW and each ratio is
+over its own load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (run 28)
+     - 1.5, 1.0 GHz (run 31)
+     - 1.5, 1.2 GHz (runs 30, 31)
+   * - Setup, func, SS / TT / FF (ps)
+     - +26.5 / +214.7 / +282.1
+     - +26.5 / +214.7 / +282.1
+     - +29.4 / +139.3 / +200.9
+   * - Hold, func, SS / TT / FF (ps)
+     - +17.5 / +13.7 / +7.4
+     - +17.5 / +13.7 / +7.4
+     - +18.9 / +14.4 / +6.9
+   * - Hold, shift, SS / TT / FF (ps)
+     - +17.5 / +13.7 / +7.4
+     - +17.5 / +13.7 / +7.4
+     - +12.2 / +11.8 / +6.9
+   * - Cells synthesized, placed
+     - 68,737, 85,087
+     - 68,737, 85,087
+     - 70,463, 82,658
+   * - Hold cells: scan links, SRAM pins, data paths, all
+     - 7,471, 170, 2,770, 10,411
+     - 7,471, 170, 2,770, 10,411
+     - 850, 95, 3,176, 4,121
+   * - Spares, utilisation, SLVT share
+     - 783, 60.2%, 6.21%
+     - 783, 60.2%, 6.21%
+     - 783, 60.0%, 14.57%
+   * - Mean arrival at SS, skew at SS / TT / FF (ps)
+     - 362.0, 42.4 / 33.3 / 30.3
+     - 362.0, 42.4 / 33.3 / 30.3
+     - 351.9, 70.0 / 53.4 / 43.2
+   * - Clock slew at TT (ps)
+     - 47.1
+     - 47.1
+     - 44.6
+   * - Drop, VDD / VSS
+     - 0.59% / 0.56%
+     - 0.59% / 0.56%
+     - 0.72% / 0.63%
+   * - Data set 1: load, idle, prach16, strided
+     - 18.159, 7.5%, 33.8%, 31.6%
+     - 18.159, 7.5%, 33.8%, 31.6%
+     - 22.450, 7.4%, 33.6%, 31.6%
+   * - Data set 2
+     - 18.751, 7.3%, 33.1%, 31.8%
+     - 18.751, 7.3%, 33.1%, 31.8%
+     - 23.188, 7.1%, 32.8%, 31.5%
+   * - Data set 3
+     - 19.060, 7.2%, 32.7%, 31.7%
+     - 19.060, 7.2%, 32.7%, 31.7%
+     - 23.616, 7.0%, 32.2%, 31.8%
+   * - Data set 4
+     - 19.166, 7.1%, 36.7%, 36.6%
+     - 19.166, 7.1%, 36.7%, 36.6%
+     - 23.712, 7.0%, 36.5%, 36.5%
+   * - Data set 5
+     - 18.159, 7.5%, 36.6%, **40.3%**
+     - 18.159, 7.5%, 36.6%, **40.3%**
+     - 22.450, 7.4%, 36.5%, **40.2%**
+   * - Data set 6
+     - 19.189, 7.1%, 38.0%, 35.7%
+     - 19.189, 7.1%, 38.0%, 35.7%
+     - 23.759, 7.0%, 37.8%, 35.9%
+
+Data set 5's stride is over the requirements' bar at both levels, so neither
+level is signed off for that PRACH stride (``signoff/pending``). At 1.2 GHz
+data set 1's load rises by 23.6% against 20% for the clock alone: internal
+power by 23.0% and switching power by 24.3%, from the netlist synthesized for
+833 ps with faster adders and more SLVT cells, and leakage from 0.144 to
+0.203 mW.

@@ -19,7 +19,8 @@ Release 1.5 adds the 1.2 GHz level. Timed at 833 ps, release 1.4's layout fails 
 the same RTL synthesized for 833 ps and laid out with the level's own settings meets every margin, so no pipeline stage
 was added and the 1.2 GHz level has 1.4's latency in cycles ([runs/release_1.5.rst](runs/release_1.5.rst)). Its layout
 repairs setup past the margin, keeps setup slack in hold repair and orders each scan chain by clock branch, which
-cuts its hold cells to 4,121 against 10,411 in 1.4. The 1.0 GHz level builds as in release 1.4. **At both levels data
+cuts its hold cells to 4,121 against 10,411 in 1.4. The 1.0 GHz level builds as in release 1.4, byte for byte. In the release run (run 31, on `83e10ab`)
+the sign-off command gave SIGNOFF PASS at both levels, with the record and lock checks passing. **At both levels data
 set 5's strided prach16 reads over the requirements' bar of 40% (40.3% at 1.0 GHz, 40.2% at 1.2 GHz): neither level is
 signed off for PRACH occasions that enable an all-odd stride of the ordered grid codebook (beams 1, 5, ..., 61).**
 
@@ -119,7 +120,7 @@ pass alone on the machine, because a first start of run 24 ran out of memory wit
 
 | Release | Commit | Release run | Figures recorded by | Record |
 |---|---|---|---|---|
-| 1.5 | see [doc/releases.rst](doc/releases.rst) | run 31 | run 28 (1.0 GHz), run 30 on `4db8888` (1.2 GHz) | [runs/release_1.5.rst](runs/release_1.5.rst) |
+| 1.5 | `83e10ab` | run 31 | run 28 (1.0 GHz), run 30 on `4db8888` (1.2 GHz) | [runs/release_1.5.rst](runs/release_1.5.rst) |
 | 1.4 | `d6e913f` | run 29 | run 28 on `fcc57a2` | [runs/release_1.4.rst](runs/release_1.4.rst) |
 | 1.3 | `deaa0f3` | run 27 | run 26 on `22f26b8` | [runs/release_1.3.rst](runs/release_1.3.rst) |
 | 1.2 | `2695f8d` | run 24, base and ECO | run 23 on `18e5972` | [runs/eco.rst](runs/eco.rst), [runs/spares.rst](runs/spares.rst) |
