@@ -42,6 +42,7 @@ LANES_DIR := $(BUILD)/lanes
 PLACE_DIR := $(BUILD)/place
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 CI_DIR := build/ci
+HOLD_CELLS_DIR ?= $(BUILD)/hold_cells
 
 # Results of each stage
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -157,10 +158,18 @@ spare-clock-power: $(FINAL_DEF)
 		openroad -no_init -no_splash -exit scripts/spare_clock_power.tcl
 
 # Hold cells of the final layout by stage and by the kind of pin that each delays
-.PHONY: hold-cells
-hold-cells: $(FINAL_DEF)
+# The data-path cells are parted by the clock branches of their launch and capture registers, and those
+# between branches are counted by the branch that captures, for the clock report's list of spread branches.
+$(HOLD_CELLS_DIR)/branches.csv: $(FINAL_DEF)
+	@mkdir -p $(HOLD_CELLS_DIR)
+	@rm -f $@
 	$(PYTHON) scripts/hold_cells.py --def $(FINAL_DEF) --tree-def $(LAYOUT_DIR)/5_cts.def \
-		--tree-log $(LAYOUT_LOGS)/5_cts.log --lef $(CHECK_LEFS)
+		--tree-log $(LAYOUT_LOGS)/5_cts.log --lef $(CHECK_LEFS) --branches $@.new > $(HOLD_CELLS_DIR)/hold_cells.txt
+	@mv $@.new $@
+
+.PHONY: hold-cells
+hold-cells: $(HOLD_CELLS_DIR)/branches.csv
+	@cat $(HOLD_CELLS_DIR)/hold_cells.txt
 
 # Setup paths at the slow corner by class
 # The defaults time the level's final layout on sign-off's extraction under its own constraints. Give another

@@ -34,6 +34,10 @@ def parse_arguments():
     parser.add_argument("--port-window", type=float, default=30.0, help="ps from the mean for registers on port paths")
     parser.add_argument("--jobs", type=int, default=3, help="sessions side by side")
     parser.add_argument("--timeout", type=float, default=1800.0, help="seconds a session may take")
+    parser.add_argument("--spread", type=float, default=60.0, help="um of spread from which a gated branch is listed")
+    parser.add_argument("--spread-corner", default="SS", help="corner whose latest arrivals the list gives")
+    parser.add_argument("--hold-branches", help="hold cells by the branch they capture in (scripts/hold_cells.py "
+                        "--branches), of the same layout")
     return parser.parse_args()
 
 
@@ -47,7 +51,7 @@ def run_corner(arguments, corner):
     """Run one session and return its exit status and wall time."""
     output = Path(arguments.out)
     log = output / f"clock_{corner}.log"
-    for stale in (output / f"clock_{corner}.csv", output / f"clock_{corner}.txt"):
+    for stale in (output / f"clock_{corner}.csv", output / f"clock_{corner}.txt", output / f"clock_branches_{corner}.csv"):
         stale.unlink(missing_ok=True)
     environment = dict(os.environ)
     environment.update({
@@ -102,6 +106,49 @@ def read_rows(path, corner):
     return rows
 
 
+def spread_branches(arguments, output):
+    """List the gated branches whose sinks spread over the limit, with their latest arrival and hold cells."""
+    path = output / f"clock_branches_{arguments.spread_corner}.csv"
+    with open(path, newline="") as stream:
+        rows = list(csv.DictReader(stream))
+    if not rows:
+        raise ValueError(f"{path} lists no gated branch")
+    hold = None
+    if arguments.hold_branches:
+        with open(arguments.hold_branches, newline="") as stream:
+            reader = csv.DictReader(stream)
+            if reader.fieldnames != ["branch", "hold_cells_across_branches"]:
+                raise ValueError(f"{arguments.hold_branches} has the columns {reader.fieldnames}")
+            hold = {row["branch"]: int(row["hold_cells_across_branches"]) for row in reader}
+        unknown = sorted(set(hold) - {row["gate"] for row in rows} - {"free-running", "unclocked"})
+        if unknown:
+            raise ValueError(f"{arguments.hold_branches} names {len(unknown)} branches that the layout's tree lacks, "
+                             f"such as {unknown[0]}")
+    latest = max(float(row["latest_ps"]) for row in rows)
+    listed = sorted((row for row in rows if float(row["spread_um"]) > arguments.spread),
+                    key=lambda row: -float(row["latest_ps"]))
+    lines = [f"Gated branches whose sinks spread over {arguments.spread:g} um (width plus height), latest first",
+             f"{'clock':5s} {'gate':64s} {'sinks':>5s} {'spread um':>9s} {'latest ps':>9s} {'hold cells':>10s}"]
+    for row in listed:
+        cells = "-" if hold is None else str(hold.get(row["gate"], 0))
+        lines.append(f"{row['clock']:5s} {row['gate']:64s} {int(row['sinks']):5d} {float(row['spread_um']):9.1f} "
+                     f"{float(row['latest_ps']):9.1f} {cells:>10s}")
+    lines.append(f"{len(listed)} of {len(rows)} gated branches; latest arrival at {arguments.spread_corner} over all "
+                 f"branches {latest:.1f} ps")
+    if hold is None:
+        lines.append("hold cells: no table given, so the column is empty")
+    else:
+        lines.append("hold cells: data-path hold cells whose launch lies on another branch, counted against the "
+                     "branch that captures")
+    with open(output / "clock_spread_branches.csv", "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["clock", "gate", "sinks", "spread_um", "latest_ps", "hold_cells"])
+        for row in listed:
+            writer.writerow([row["clock"], row["gate"], row["sinks"], row["spread_um"], row["latest_ps"],
+                             "" if hold is None else hold.get(row["gate"], 0)])
+    return lines
+
+
 def main():
     arguments = parse_arguments()
     output = Path(arguments.out)
@@ -135,13 +182,22 @@ def main():
             failures = [line for line in text.read_text().splitlines() if line.startswith("FAIL ")]
             problems.append(f"{corner}: exit {status}" + (f", {len(failures)} targets missed" if failures else ""))
 
+    # List the spread branches
+    spread = []
+    if arguments.spread_corner in arguments.corners and not any(p.startswith(arguments.spread_corner + ":")
+                                                                   for p in problems):
+        try:
+            spread = spread_branches(arguments, output)
+        except (OSError, ValueError, KeyError) as error:
+            problems.append(f"spread branches: {error}")
+
     # Write the merged table and report
     with open(output / "clock_report.csv", "w", newline="") as stream:
         writer = csv.DictWriter(stream, fieldnames=COLUMNS)
         writer.writeheader()
         writer.writerows(rows)
     verdict = ["FAIL " + problem for problem in problems] or ["PASS at " + ", ".join(arguments.corners)]
-    report = "\n".join(texts) + "\n" + "\n".join(verdict) + "\n"
+    report = "\n".join(texts) + "\n" + "\n".join(spread) + ("\n\n" if spread else "") + "\n".join(verdict) + "\n"
     (output / "clock_report.txt").write_text(report)
     print(f"clock report: wrote {output / 'clock_report.txt'} and {output / 'clock_report.csv'}")
     for line in verdict:

@@ -110,21 +110,32 @@ proc timer_pin {iterm} {
   return $pins
 }
 
+# Find the place of a pin in um
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  list [expr {$x / $micron}] [expr {$y / $micron}]
+}
+
 # List the input pins of a clock's tree
 # The walk goes through buffers, inverters and clock gates and stops at registers and macros. Each pin
-# is tagged with its kind and with its branch, which turns to forward below the forward pipe's gate.
-# The nets walked are kept for the parasitics check.
+# is tagged with its kind, with its branch, which turns to forward below the forward pipe's gate, and
+# with the nearest clock gate above it (none on the free-running part). Sinks and gates carry their
+# place. The nets walked are kept for the parasitics check.
 proc clock_tree_pins {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     error "the layout has no net on port $port"
   }
-  set waiting [list [list [$bterm getNet] main]]
+  set waiting [list [list [$bterm getNet] main ""]]
   set ::tree_nets($port) {}
   set pins {}
   while {[llength $waiting]} {
     set waiting [lassign $waiting item]
-    lassign $item net branch
+    lassign $item net branch gate
     if {[dict exists $::tree_nets($port) [$net getName]]} continue
     dict set ::tree_nets($port) [$net getName] $net
     foreach iterm [$net getITerms] {
@@ -133,11 +144,11 @@ proc clock_tree_pins {port} {
       set pin [timer_pin $iterm]
       set cell [get_cells -of_objects $pin]
       if {[[$inst getMaster] isBlock]} {
-        lappend pins [list $pin sram $branch]
+        lappend pins [list $pin sram $branch $gate [pin_place $iterm]]
         continue
       }
       if {[is_register $cell]} {
-        lappend pins [list $pin [expr {$branch eq "spare" ? "spare_register" : "register"}] $branch]
+        lappend pins [list $pin [expr {$branch eq "spare" ? "spare_register" : "register"}] $branch $gate [pin_place $iterm]]
         continue
       }
       set outputs [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
@@ -146,8 +157,10 @@ proc clock_tree_pins {port} {
       }
       set output_net [[lindex $outputs 0] getNet]
       set output_branch $branch
+      set output_gate $gate
       if {[is_clock_gate $cell]} {
-        lappend pins [list $pin gate $branch]
+        lappend pins [list $pin gate $branch $gate [pin_place $iterm]]
+        set output_gate [string map {\\ ""} [$inst getName]]
         if {[$inst getName] eq $::forward_gate_name} {
           set output_branch forward
         }
@@ -155,10 +168,10 @@ proc clock_tree_pins {port} {
           set output_branch spare
         }
       } else {
-        lappend pins [list $pin buffer $branch]
+        lappend pins [list $pin buffer $branch $gate]
       }
       if {$output_net ne "NULL"} {
-        lappend waiting [list $output_net $output_branch]
+        lappend waiting [list $output_net $output_branch $output_gate]
       }
     }
   }
@@ -281,12 +294,15 @@ foreach clock $clocks {
   set parts {registers {} main_registers {} forward_registers {} spare_registers {} srams {} clock_gates {} tree {}
     forward_tree {}}
   foreach item $tree {
-    lassign $item pin kind branch
+    lassign $item pin kind branch gate place
     set name [get_full_name $pin]
     set slew [clock_slew $pin]
     set record [list $name $slew]
     if {$kind ne "buffer"} {
       lappend record [clock_arrival $pin $clock]
+    }
+    if {$kind in {register spare_register sram}} {
+      dict lappend branch_sinks($clock) [expr {$gate eq "" ? "-" : $gate}] [list [lindex $record 2] {*}$place]
     }
     dict lappend parts tree $record
     if {$branch eq "forward"} {
@@ -386,6 +402,29 @@ foreach clock $clocks {
   }
 }
 
+# Write the table of gated branches
+# Each gate's own registers and SRAMs count, not those of the gates below it. The spread is the width
+# plus the height of the box around their clock pins.
+set branch_file [file join $report_dir clock_branches_$corner.csv]
+set stream [open $branch_file w]
+puts $stream "corner,clock,gate,sinks,earliest_ps,mean_ps,latest_ps,span_x_um,span_y_um,spread_um"
+foreach clock $clocks {
+  dict for {gate records} $branch_sinks($clock) {
+    if {$gate eq "-"} continue
+    lassign [summary [lmap record $records { lindex $record 0 }]] earliest mean latest
+    set xs [lmap record $records { lindex $record 1 }]
+    set ys [lmap record $records { lindex $record 2 }]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[regexp {[,"]} $gate]} {
+      error "clock gate $gate holds a comma or quote"
+    }
+    puts $stream [join [list $corner $clock $gate [llength $records] [format %.1f $earliest] [format %.1f $mean] \
+      [format %.1f $latest] [format %.1f $span_x] [format %.1f $span_y] [format %.1f [expr {$span_x + $span_y}]]] ,]
+  }
+}
+close $stream
+
 # Check every SRAM is clocked
 set srams [llength [lmap inst [[ord::get_db_block] getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]]
 if {$clocked_srams != $srams} {
@@ -446,7 +485,7 @@ if {[llength $failures]} {
   puts $text "PASS at $corner"
 }
 close $text
-puts "wrote $csv_file and $text_file"
+puts "wrote $csv_file, $branch_file and $text_file"
 
 # Stop on a missed target
 if {[llength $failures]} {

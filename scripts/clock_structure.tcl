@@ -12,6 +12,7 @@ set layout [setting CLOCK_STRUCTURE_LAYOUT ""]
 set report_dir [setting CLOCK_STRUCTURE_DIR build/clock_structure]
 set clock_port [setting CLOCK_STRUCTURE_PORT clk]
 set corner [setting CLOCK_STRUCTURE_CORNER TT]
+set spread_limit [setting CLOCK_STRUCTURE_SPREAD 60]
 
 # Check the inputs
 if {$layout eq "" || ![file isfile $layout] || [file size $layout] == 0} {
@@ -19,6 +20,9 @@ if {$layout eq "" || ![file isfile $layout] || [file size $layout] == 0} {
 }
 if {$corner ni {SS TT FF}} {
   error "CLOCK_STRUCTURE_CORNER must be SS, TT or FF, not '$corner'"
+}
+if {![string is double -strict $spread_limit] || $spread_limit <= 0} {
+  error "CLOCK_STRUCTURE_SPREAD must be a positive number of um, not '$spread_limit'"
 }
 file mkdir $report_dir
 puts "clock structure of $clock_port in $layout"
@@ -364,7 +368,8 @@ proc pin_position {term} {
 
 # Measure each gate against its registers
 # The distance runs from the gate's centre to the centre of the clock pins of the registers and SRAMs
-# that its branch clocks, along x plus y.
+# that its branch clocks, along x plus y. The spread of a branch is the width plus the height of the box
+# around those clock pins.
 dict for {name record} $gates {
   set clocked [concat [dict get $record registers] [dict get $record srams]]
   dict set gates $name clocked [llength $clocked]
@@ -381,6 +386,11 @@ dict for {name record} $gates {
     lappend ys $load_y
     set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
   }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  dict set gates $name span_x $span_x
+  dict set gates $name span_y $span_y
+  dict set gates $name spread [expr {$span_x + $span_y}]
   set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   dict set gates $name centre_x $centre_x
@@ -463,10 +473,10 @@ close $stream
 # Write the gate table
 set gate_file [file join $report_dir clock_structure_gates.csv]
 set stream [open $gate_file w]
-puts $stream "name,master,kind,parent,level,x_um,y_um,registers,srams,gates_below,branch_buffers,branch_wire_um,centre_x_um,centre_y_um,distance_um,farthest_um,unit_distance_um"
+puts $stream "name,master,kind,parent,level,x_um,y_um,registers,srams,gates_below,branch_buffers,branch_wire_um,centre_x_um,centre_y_um,distance_um,farthest_um,unit_distance_um,span_x_um,span_y_um,spread_um"
 foreach name [lsort -dictionary [dict keys $gates]] {
   set record [dict get $gates $name]
-  set placed [lmap key {centre_x centre_y distance farthest unit_distance} {
+  set placed [lmap key {centre_x centre_y distance farthest unit_distance span_x span_y spread} {
     expr {[dict exists $record $key] ? [format %.2f [dict get $record $key]] : ""}
   }]
   puts $stream [join [list $name [dict get $record master] [dict get $record kind] [dict get $record parent] \
@@ -639,5 +649,22 @@ dict for {name record} $gates {
 foreach item [lrange [lsort -real -decreasing -index 1 $farthest] 0 19] {
   say [format "  %-56s %7.1f um, %4d clock pins" {*}$item]
 }
+# Report the branches whose sinks spread widely
+# A branch's own registers and SRAMs count, not those of the gates below it. Such a branch reaches its far
+# sinks late, which the timed clock report shows with its latest arrival.
+say ""
+say "Gated branches whose sinks spread over $spread_limit um, width plus height"
+set spread {}
+dict for {name record} $gates {
+  if {[dict exists $record spread] && [dict get $record spread] > $spread_limit} {
+    lappend spread [list $name [dict get $record clocked] [dict get $record spread] [dict get $record span_x] \
+      [dict get $record span_y]]
+  }
+}
+say [format "  %-56s %6s %9s %8s %8s" gate sinks "spread um" "x um" "y um"]
+foreach item [lsort -real -decreasing -index 2 $spread] {
+  say [format "  %-56s %6d %9.1f %8.1f %8.1f" {*}$item]
+}
+say "  [llength $spread] of [dict size $gates] gated branches"
 close $text
 puts "wrote $summary_file, $buffer_file and $gate_file"

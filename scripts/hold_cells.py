@@ -131,12 +131,169 @@ def read_connections(path, number, net, words):
     return connections
 
 
+# Sort a cell by what it does
+def cell_role(master):
+    if master == SRAM:
+        return "sram"
+    if master.startswith(("SDF", "DFF", "DHL", "DLL")):
+        return "register"
+    if master.startswith("ICG"):
+        return "gate"
+    return "logic"
+
+
+# Part the data-path hold cells by the clock branches of their launch and capture registers
+# A register's branch is the nearest clock gate above its clock pin, through buffers and inverters, or
+# the free-running part. The launch registers of a hold cell are those that reach its input through
+# logic, and its capture registers, SRAMs and gates are those that its output reaches. A cell whose
+# every launch and capture register hangs on one branch needs no skew to need it; any other comes with
+# the skew between branches, and counts against each branch that it captures in.
+def branch_table(data, components, nets, pins, drivers, loads, hold, ends_of, out):
+    roles = {name: cell_role(master) for name, master in components.items()}
+    inputs = {}
+    driver_of = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                continue
+            if pins[components[instance]][pin] == "OUTPUT":
+                driver_of[net] = instance
+            else:
+                inputs.setdefault(instance, []).append((pin, net))
+    for net, connections in nets.items():
+        if net not in driver_of and any(instance == "PIN" for instance, pin in connections):
+            driver_of[net] = "PIN"
+    clock_pins = {"register": "CLK", "gate": "CLK", "sram": "clk"}
+
+    def branch(instance):
+        net = dict(inputs.get(instance, [])).get(clock_pins[roles[instance]])
+        seen = 0
+        while net is not None and seen < 100:
+            source = driver_of.get(net)
+            if source is None:
+                return "unclocked"
+            if source == "PIN":
+                return "free-running"
+            if roles[source] == "gate":
+                return source.replace("\\", "")
+            found = [n for p, n in inputs.get(source, []) if p in ("A",)]
+            net = found[0] if found else None
+            seen += 1
+        fail(f"the clock of {instance} cannot be followed to a gate or a port")
+
+    launch_memo = {}
+
+    def launch(net):
+        if net in launch_memo:
+            return launch_memo[net]
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in launch_memo:
+                continue
+            source = driver_of.get(current)
+            if source is None:
+                launch_memo[current] = frozenset()
+                continue
+            if source == "PIN":
+                launch_memo[current] = frozenset(["port"])
+                continue
+            role = roles[source]
+            if role in ("register", "sram"):
+                launch_memo[current] = frozenset([branch(source)])
+                continue
+            if role == "gate":
+                launch_memo[current] = frozenset()
+                continue
+            sources = [n for p, n in inputs.get(source, [])]
+            if expanded:
+                launch_memo[current] = frozenset().union(*(launch_memo.get(n, frozenset()) for n in sources))
+                continue
+            stack.append((current, True))
+            stack.extend((n, False) for n in sources if n not in launch_memo)
+        return launch_memo[net]
+
+    capture_memo = {}
+
+    def capture_of_pin(instance, pin):
+        role = roles[instance]
+        if role in ("register", "sram", "gate"):
+            return frozenset([branch(instance)])
+        net = drivers.get(instance)
+        if net is None:
+            return frozenset()
+        return capture(net)
+
+    def capture(net):
+        if net in capture_memo:
+            return capture_memo[net]
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in capture_memo:
+                continue
+            result = set()
+            followers = []
+            if any(instance == "PIN" for instance, pin in nets[current]):
+                result.add("port")
+            for instance, pin in loads.get(current, []):
+                if roles[instance] in ("register", "sram", "gate"):
+                    result.add(branch(instance))
+                else:
+                    after = drivers.get(instance)
+                    if after is not None:
+                        followers.append(after)
+            if expanded:
+                for after in followers:
+                    result |= capture_memo.get(after, frozenset())
+                capture_memo[current] = frozenset(result)
+                continue
+            stack.append((current, True))
+            stack.extend((after, False) for after in followers if after not in capture_memo)
+        return capture_memo[net]
+
+    kinds = ("one branch", "across branches", "at a port")
+    counts = dict.fromkeys(kinds, 0)
+    into = {}
+    for name in data:
+        source_net = dict(inputs.get(name, [])).get("A")
+        if source_net is None:
+            fail(f"hold cell {name} has no input A")
+        starts = launch(source_net)
+        ends = frozenset().union(*(capture_of_pin(instance, pin) for instance, pin in ends_of(name)))
+        if not starts or not ends:
+            fail(f"hold cell {name} has no launch or no capture register")
+        if "port" in starts or "port" in ends:
+            kind = "at a port"
+        elif len(starts | ends) == 1:
+            kind = "one branch"
+        else:
+            kind = "across branches"
+            for end in ends:
+                into[end] = into.get(end, 0) + 1
+        counts[kind] += 1
+    print("data-path hold cells by the clock branches of launch and capture: " +
+          ", ".join(f"{kind} {counts[kind]}" for kind in kinds))
+    top = sorted(into.items(), key=lambda item: -item[1])[:10]
+    print("branches that capture the most cells across branches: " +
+          ", ".join(f"{gate} {count}" for gate, count in top))
+    if out:
+        with open(out, "w") as stream:
+            stream.write("branch,hold_cells_across_branches\n")
+            for gate, count in sorted(into.items()):
+                if "," in gate or '"' in gate:
+                    fail(f"branch {gate} holds a comma or quote")
+                stream.write(f"{gate},{count}\n")
+        print(f"hold cells: wrote {out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed layout")
     parser.add_argument("--tree-def", required=True, help="layout of the clock tree stage")
     parser.add_argument("--tree-log", help="log of the clock tree stage, to part its hold repair from its setup repair")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--branches", help="CSV to write with the data-path hold cells into each clock branch")
     args = parser.parse_args()
 
     # Read the views and both layouts
@@ -252,6 +409,10 @@ def main():
     print(f"{'all':32s} {totals[CLASSES[0]]:11d} {totals[CLASSES[1]]:11d} {totals[CLASSES[2]]:11d} "
           f"{sum(totals.values()):7d}")
     print(f"hold cells: {shared} cells reach both a scan or SRAM pin and a data pin, and count with the first")
+
+    # Part the data-path cells by clock branch
+    data = sorted(name for name in hold if class_of(ends_of(name)) == "data paths")
+    branch_table(data, components, nets, pins, drivers, loads, hold, ends_of, args.branches)
 
 
 if __name__ == "__main__":
