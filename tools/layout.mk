@@ -40,7 +40,7 @@ $(LAYOUT_DIR)/place.sha: FORCE
 	$(call content_stamp,$@,flow/setup.tcl flow/levels.tcl flow/place.tcl flow/spares.tcl flow/clock_trunk.tcl $(LAYOUT_SDC) $(LAYOUT_TOOL_OPTIONS))
 
 $(LAYOUT_DIR)/cts.sha: FORCE
-	$(call content_stamp,$@,flow/setup.tcl flow/levels.tcl flow/corners.tcl flow/scan_enable.tcl flow/cts.tcl $(LAYOUT_SDC) $(LAYOUT_TOOL_OPTIONS))
+	$(call content_stamp,$@,flow/setup.tcl flow/levels.tcl flow/corners.tcl flow/scan_enable.tcl flow/gate_clones.tcl flow/cts.tcl $(LAYOUT_SDC) $(LAYOUT_TOOL_OPTIONS))
 
 $(LAYOUT_DIR)/route.sha: FORCE
 	$(call content_stamp,$@,flow/setup.tcl flow/levels.tcl flow/corners.tcl flow/scan_enable.tcl flow/route.tcl $(LAYOUT_SDC))
