@@ -111,6 +111,24 @@ foreach scene {ss tt ff} {
 }
 close $trunk_report
 
+# Clone the gates of spread branches
+# The level's settings (flow/levels.tcl) give the link distance, the reach and the least cluster, or none.
+source [file join [file dirname [info script]] gate_clones.tcl]
+set clone_report [open [file join $report_dir 5_cts_gate_clones.txt] w]
+if {[llength $gate_clones]} {
+  lassign $gate_clones clone_link clone_reach clone_least
+  set clones [clone_spread_gates $clone_link $clone_reach $clone_least {u_forward_pipe.u_gate.u_cell}]
+  puts $clone_report "gate clones: link $clone_link um, reach $clone_reach um, at least $clone_least sinks"
+  foreach clone $clones {
+    puts $clone_report [format "%-60s %-70s %4d sinks %7.1f um from the gate" {*}$clone]
+  }
+  puts $clone_report "[llength $clones] clones"
+  puts "gate clones: [llength $clones] clones of [llength [lsort -unique [lmap clone $clones { lindex $clone 0 }]]] gates"
+} else {
+  puts $clone_report "gate clones: none at this level"
+}
+close $clone_report
+
 # Build the trees below the trunk
 # The trunk and the taps stand since placement, and the builder buffers on from the taps. It is told
 # to leave out the delay behind the gates, so it adds no balancing delay above them, where it would
@@ -323,7 +341,8 @@ proc balance_branches {port} {
 
   # Feed the latest branches earlier
   # A gate whose registers come later than the target takes its clock from one buffer higher up,
-  # at most twice, so that it needs no other branch to wait for it.
+  # at most twice, so that it needs no other branch to wait for it. A buffer left with no load goes.
+  set emptied 0
   for {set hop 1} {$hop <= 2} {incr hop} {
     set moved 0
     dict for {name branch} $branches {
@@ -338,11 +357,20 @@ proc balance_branches {port} {
       $input disconnect
       $input connect $upper
       incr moved
+
+      # Take out a buffer that drives nothing now
+      set left [$feed getNet]
+      if {![llength [lmap pin [$left getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]]} {
+        odb::dbInst_destroy [$feed getInst]
+        odb::dbNet_destroy $left
+        incr emptied
+      }
     }
     if {$moved == 0} break
     set arrivals [measure_branches $branches]
     puts [format "%s: %d late branches fed one buffer higher" $port $moved]
   }
+  puts "$port: $emptied buffers left without a load taken out"
   set depths [lsort -integer -unique [lmap {name branch} $branches { dict get $branch depth }]]
   set pads_of {}
   foreach level $depths {
