@@ -358,9 +358,10 @@ proc balance_branches {port} {
       $input connect $upper
       incr moved
 
-      # Take out a buffer that drives nothing now
+      # Take out a buffer that drives nothing now, unless it starts a branch of its own
       set left [$feed getNet]
-      if {![llength [lmap pin [$left getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]]} {
+      if {![dict exists $branches [[$feed getInst] getName]] &&
+          ![llength [lmap pin [$left getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]]} {
         odb::dbInst_destroy [$feed getInst]
         odb::dbNet_destroy $left
         incr emptied
