@@ -352,16 +352,17 @@ proc balance_branches {port} {
       set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
       set feed [driver_pin [$input getNet]]
       if {$feed eq "NULL" || [regexp {^clock_(trunk|leg|tap)_} [[$feed getInst] getName]]} continue
+      if {![string match BUF* [[[$feed getInst] getMaster] getName]]} continue
       set upper [[[$feed getInst] findITerm A] getNet]
-      if {$upper eq "NULL" || ![string match BUF* [[[$feed getInst] getMaster] getName]]} continue
+      if {$upper eq "NULL"} continue
       $input disconnect
       $input connect $upper
       incr moved
 
       # Take out a buffer that drives nothing now, unless it starts a branch of its own
       set left [$feed getNet]
-      if {![dict exists $branches [[$feed getInst] getName]] &&
-          ![llength [lmap pin [$left getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]]} {
+      if {![dict exists $branches [[$feed getInst] getName]] && [llength [$left getITerms]] == 1 &&
+          ![llength [$left getBTerms]]} {
         odb::dbInst_destroy [$feed getInst]
         odb::dbNet_destroy $left
         incr emptied
