@@ -11,8 +11,17 @@
 # 30 ps of the mean arrival, as the port budgets assume and sign-off checks; on the layouts of the
 # power recovery they stayed within 12 ps (runs/recovery.rst).
 # -no_gate_clones keeps each clock gate whole, so the forward pipe keeps its one always-enabled gate
-# and a branch of its own.
+# and a branch of its own; the 1.2 GHz level clones the gates of spread branches itself
+# (flow/gate_clones.tcl).
+# At the 1.0 GHz level the leaves aim at a slew of 45 ps at the registers, where laypnr picked 32.3 ps
+# from the libraries: 253 of its leaf buffers in gated branches were BUFx12f, which took 0.50 mW of
+# internal power in data set 1's load. At 45 ps the load fell by 0.39 mW, skew at SS from 42.4 to
+# 34.2 ps, and the largest clock slew at TT stayed at 49.8 ps against the limit of 60 ps; at 40 ps,
+# hold at FF fell to +4.9 ps (runs/release_1.6.rst, trials F and G).
 dict set layout_tool_options cts_tree {-max_skew 57 -no_gate_clones}
+if {![info exists ::env(LAYOUT_LEVEL)] || $::env(LAYOUT_LEVEL) eq "sculptor_bse"} {
+  dict set layout_tool_options cts_tree {-max_skew 57 -no_gate_clones -max_slew 45}
+}
 
 # Hold repair after the tree (flow/cts.tcl, repair_timing -hold)
 # -hold_missed_only pads only endpoints below the margin, and leaves those that meet it alone.
