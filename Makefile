@@ -99,13 +99,15 @@ lanes: $(foreach lanes,$(LANE_COUNTS),$(LANES_DIR)/$(lanes)/$(TOP).v)
 		--output runs/lanes_trials.csv
 
 # Testbench and design checks of sign-off
+# SIGNOFF_JOBS is the cores a sign-off run may take; CI runs the two levels side by side on 7 each.
+SIGNOFF_JOBS ?= 8
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench -j 8
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench -j $(SIGNOFF_JOBS)
 
 # The same with coverage and mutants, as CI runs them
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function:
-	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function -j 8
+	signoff run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff_function -j $(SIGNOFF_JOBS)
 
 # Reference model
 model-tests:
@@ -116,7 +118,7 @@ model-cases:
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early -j 8
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff_early -j $(SIGNOFF_JOBS)
 
 # SLVT share of the placed design
 slvt-check: $(PLACED_DEF)
