@@ -301,7 +301,7 @@ foreach clock $clocks {
     if {$kind ne "buffer"} {
       lappend record [clock_arrival $pin $clock]
     }
-    if {$kind in {register spare_register sram}} {
+    if {$kind in {register spare_register sram gate}} {
       dict lappend branch_sinks($clock) [expr {$gate eq "" ? "-" : $gate}] [list [lindex $record 2] {*}$place]
     }
     dict lappend parts tree $record
@@ -403,8 +403,8 @@ foreach clock $clocks {
 }
 
 # Write the table of gated branches
-# Each gate's own registers and SRAMs count, not those of the gates below it. The spread is the width
-# plus the height of the box around their clock pins.
+# Each gate's own registers, SRAMs and nested gates count, not the registers below those gates. The
+# spread is the width plus the height of the box around their clock pins.
 set branch_file [file join $report_dir clock_branches_$corner.csv]
 set stream [open $branch_file w]
 puts $stream "corner,clock,gate,sinks,earliest_ps,mean_ps,latest_ps,span_x_um,span_y_um,spread_um"
