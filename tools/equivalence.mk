@@ -32,3 +32,32 @@ $(EQUIVALENCE_DIR)/passed: $(EQUIVALENCE_DIR)/inputs.sha
 	cd $$(readlink -f $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml > out/console.log 2>&1; \
 		status=$$?; tail -3 out/console.log; exit $$status
 	@touch $@
+
+# Prove the final netlist equal to the RTL in two steps
+# eqcheck proves the layout's placed netlist equal to the RTL as above, then the final netlist equal to the
+# placed one register by register, where the clones that the clock tree stage makes of a clock gate
+# (flow/gate_clones.tcl) may stand for their gate. Against the RTL alone, with registers free, eqcheck left
+# the 1.2 GHz level's final netlist undecided, since the clones have no partner there.
+EQUIVALENCE_STEP_DIR := $(BUILD)/equivalence_step
+EQUIVALENCE_STEP_FROM ?= $(BUILD)/layout/4_place.v
+EQUIVALENCE_STEP_TO ?= $(BUILD)/layout/7_eco.v
+EQCHECK_STEP_INPUTS := $(EQUIVALENCE_STEP_FROM) $(EQUIVALENCE_STEP_TO) tools/eqcheck_step.yaml tools/equivalence.mk tools/remove_ports.py
+
+$(EQUIVALENCE_STEP_DIR)/inputs.sha: $(EQUIVALENCE_STEP_FROM) $(EQUIVALENCE_STEP_TO) FORCE
+	$(call content_stamp,$@,$(EQCHECK_STEP_INPUTS))
+
+$(EQUIVALENCE_STEP_DIR)/passed: $(EQUIVALENCE_STEP_DIR)/inputs.sha
+	@rm -rf $(EQUIVALENCE_STEP_DIR)/passed $(EQUIVALENCE_STEP_DIR)/gold $(EQUIVALENCE_STEP_DIR)/net $(EQUIVALENCE_STEP_DIR)/out
+	@mkdir -p $(EQUIVALENCE_STEP_DIR)/gold $(EQUIVALENCE_STEP_DIR)/net $(EQUIVALENCE_STEP_DIR)/out
+	$(PYTHON) tools/remove_ports.py --top $(TOP) --port scan_out $(EQUIVALENCE_STEP_FROM) $(EQUIVALENCE_STEP_DIR)/gold/gold.v
+	$(PYTHON) tools/remove_ports.py --top $(TOP) --port scan_out $(EQUIVALENCE_STEP_TO) $(EQUIVALENCE_STEP_DIR)/net/net.v
+	sed "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/eqcheck_step.yaml > $(EQUIVALENCE_STEP_DIR)/job.yaml
+	@echo "equivalence of $(EQUIVALENCE_STEP_TO) and $(EQUIVALENCE_STEP_FROM), register by register"
+	cd $$(readlink -f $(EQUIVALENCE_STEP_DIR)) && $(EQUIVALENCE) --config job.yaml > out/console.log 2>&1; \
+		status=$$?; tail -3 out/console.log; exit $$status
+	@touch $@
+
+.PHONY: equivalence-final
+equivalence-final:
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(EQUIVALENCE_STEP_FROM)
+	$(MAKE) --no-print-directory $(EQUIVALENCE_STEP_DIR)/passed
