@@ -63,14 +63,14 @@ level_checks() {
     local build=$3
     local make_level=(make --no-print-directory LEVEL="$level")
     results=$log_dir/results_$level.txt
-    rm -rf "$build/synth" "$build/layout" "$build/place" "$build/final" "$build/equivalence"
+    rm -rf "$build/synth" "$build/layout" "$build/place" "$build/final" "$build/equivalence" "$build/equivalence_step"
     if ! step "layout$suffix" 120 "${make_level[@]}" final; then
         echo "the layout of $level could not be built"
         return 1
     fi
     step "views$suffix" 30 "${make_level[@]}" views
     signoff_step "signoff$suffix" "signoff/$level.toml"
-    step "equivalence$suffix" 30 "${make_level[@]}" equivalence EQUIVALENCE_NETLIST="$build/layout/7_eco.v"
+    step "equivalence$suffix" 30 "${make_level[@]}" equivalence-final
     step "scan_shift$suffix" 20 "${make_level[@]}" scan-shift
     step "four_state$suffix" 10 "${make_level[@]}" four-state
     step "utilisation$suffix" 5 "${make_level[@]}" final-utilisation-check
