@@ -933,3 +933,97 @@ built. The paths at 833 ps, the trials and the figures are in
        in columns, cost 180 to 220 ps at placement.
      - The level keeps no region (design review M3).
      - The region trials in ``runs/release_1.5.rst``.
+
+Release 1.6 review
+------------------
+
+The findings U1 to U4 were raised on release 1.5 as released (``83e10ab``,
+run 31). The rows after them came up while release 1.6 was built. The
+trials and figures are in ``runs/release_1.6.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - high
+     - The 1.0 GHz level carries 7,471 scan-link hold cells, 72% of its
+       10,411, although the 1.2 GHz level showed the fix, and it is the grade
+       of the requirements.
+     - The 1.0 GHz level orders each chain by clock branch and its hold
+       repairs keep 25 ps of setup slack (``flow/levels.tcl``): links between
+       branches 10,150 -> 1,418 of 19,093, hold cells 10,411 -> 3,777 (791 on
+       scan links).
+     - ``make hold-cells``; trials A, B and F and run 32.
+   * - U2
+     - medium
+     - At 1.2 GHz one gated branch spread over 110 µm sets a skew of 70 ps,
+       while data-path hold cells rose by 406 and hold at FF is +6.9 ps.
+     - After placement, the gate of each cluster of sinks over 40 µm from its
+       gate is cloned at the cluster (``flow/gate_clones.tcl``): 56 clones of
+       48 gates, skew at SS 70.0 -> 37.5 ps, data-path hold cells 3,176 ->
+       2,856, of which those between branches 2,263 -> 1,859.
+     - The clock report's list of spread branches and ``make hold-cells`` on
+       both layouts; trials C and D and run 32.
+   * - U3
+     - medium
+     - The 1.2 GHz record of 1.5 joins a failed full pass (run 30) and a
+       later ``--only power,ir`` pass on another commit.
+     - ``runs/signoff.csv`` is renewed for both levels by one ``make signoff``
+       with ``--record`` on one commit.
+     - Run 32 on ``29116ed``.
+   * - U4
+     - low
+     - The CI time is not recorded since CI grew from 14 to 24 steps, against
+       an aim of 20 minutes.
+     - The two levels' steps run side by side, each sign-off run on 7 cores.
+     - ``runs/signoff.rst``, CI time: 1,403 s of steps in a row on ``bcf297e``,
+       806 s side by side on ``29116ed``.
+   * - V1
+     - medium
+     - Ordering the chains by branch removed 0.14 mW of hold cells from data
+       set 1's load, but the load stayed 0.36 mW over release 1.3's: the
+       gated branches of the 1.4 tree take 0.61 mW more than 1.3's, 0.50 mW
+       of it in 253 BUFx12f leaf buffers sized for a slew of 32.3 ps.
+     - The 1.0 GHz level's leaves aim at 45 ps (``tools/layout_options.tcl``).
+     - Trials A, F and G; the load by cause in ``runs/release_1.6.rst``.
+   * - V2
+     - medium
+     - With clones, the balancing step fed a late gate one buffer higher and
+       left three buffers driving nothing, which the clock report refused; at
+       a 40 ps aim a gate fed higher twice stood on another gate's output and
+       the stage stopped.
+     - The step feeds a gate higher only through a buffer, and takes out a
+       buffer whose net keeps no pin but its own output, unless it starts a
+       branch of its own.
+     - Trials C and G; the clock report's walk of every tree net.
+   * - V3
+     - low
+     - Clones at the 1.0 GHz level brought skew from 42.6 to 35.0 ps, but
+       392 more hold cells than trial A, most of them at ports.
+     - The 1.0 GHz level keeps its gates whole.
+     - Trial E.
+   * - V4
+     - medium
+     - Against the RTL with registers free, eqcheck left the 1.2 GHz level's
+       final netlist without an answer (run 32), since its gate clones have
+       no partner in the reference.
+     - ``make equivalence-final`` proves the placed netlist equal to the RTL
+       and the final netlist equal to the placed one register by register,
+       with clones allowed.
+     - Both levels' final netlists of run 32 pass; a final netlist with one
+       inverter made a buffer fails.
+   * - V5
+     - medium
+     - The 1.2 GHz level's gate clones hang on the free-running tree, which
+       took 0.33 mW more in every workload, and its lane logic took 0.26 mW
+       more at an SLVT share of 21.4%: idle rose from 7.4% to 9.1% of data set
+       1's load and data set 6's prach16 from 37.8% to 39.0%, over the aim.
+     - Open: fewer clones (trial D, a reach of 100 µm) are measured on data
+       sets 1, 5 and 6; the level's pending row gives the figures.
+     - Run 32; ``signoff/pending``, ``power_ratios_grid_1200``.

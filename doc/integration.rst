@@ -10,9 +10,9 @@ feed its supplies and clocks, and time it from its views. The function of every
 port is given in *Sculptor-BSE interface*, and the design in *Sculptor-BSE
 specification*.
 
-The figures below come from run 28, the recorded sign-off pass of the layout of
-release 1.4 (*runs/release_1.4.rst*, *runs/signoff.rst*), unless a row names
-another run. Its views are the ones committed in ``views/``.
+The figures below come from run 32, the recorded sign-off pass of the layouts of
+release 1.6 on ``29116ed`` (*runs/release_1.6.rst*, *runs/signoff.rst*), unless
+a row names another run. Its views are the ones committed in ``views/``.
 
 Revisions
 ---------
@@ -28,6 +28,13 @@ Release 1.4 has release 1.3's function and ID. Its RTL puts 121 more
 registers behind clock gates without changing any value that is read, and a
 lockstep simulation against 1.3 finds no difference at any output in any
 cycle. Its layout, clock tree and views are new.
+
+Releases 1.5 and 1.6 keep release 1.4's RTL, function, ID, outline, pins and
+port budgets. Release 1.6 changes the layouts of both levels: the 1.0 GHz
+level's scan chains now take their flops in another order (ordered by clock
+branch, with the same count and lengths), its clock tree is new, and the
+1.2 GHz level clones some clock gates. Take the views and a test program of
+the release whose layout the chip uses.
 
 Release 1.2's ECO and release 1.3 have the same function, the same outline,
 pins, supplies, clocks and port budgets, and the same ID, but they are
@@ -66,7 +73,8 @@ cycles. Take it where the front end sends more than 90.9 M REs/s a stream, up
 to 109.1 M REs/s. Its views are in ``views/1200`` and ``build/1200/views``
 (``make views LEVEL=sculptor_bse_1200``), and its constraints are
 ``constraints/func_1200.sdc`` with ``constraints/shift.sdc``. The figures below
-are those of its recorded pass, run 30, on the layout of ``4db8888``.
+are those of the recorded pass of both levels, run 32, on the layouts of
+``29116ed``.
 
 .. list-table::
    :header-rows: 1
@@ -78,23 +86,23 @@ are those of its recorded pass, run 30, on the layout of ``4db8888``.
      - 450, 400, 500, 550 ps
      - 375, 333.4, 416.7, 458.4 ps
    * - Mean ``clk`` arrival at the registers, SS / TT / FF
-     - 362.0 / 265.4 / 210.9 ps
-     - 351.9 / 257.5 / 204.3 ps
+     - 354.6 / 261.2 / 208.7 ps
+     - 362.1 / 265.1 / 210.6 ps
    * - Skew of the ``clk`` registers, SS / TT / FF
-     - 42.4 / 33.3 / 30.3 ps
-     - 70.0 / 53.4 / 43.2 ps
+     - 34.2 / 25.0 / 22.1 ps
+     - 37.5 / 25.0 / 22.7 ps
    * - Port registers from the mean arrival, worst corner
-     - 14.5 ps
-     - 18.6 ps
+     - 15.4 ps
+     - 20.3 ps
    * - Views against flat timing, worst port group
      - 0.5 ps
      - 0.7 ps
    * - Power of the sign-off workload at TT, SRAMs included
-     - 40.17 mW
-     - 48.54 mW
-   * - Static drop, VDD
-     - 0.59%
-     - 0.72%
+     - 39.73 mW
+     - 49.05 mW
+   * - Static drop, VDD / VSS
+     - 0.55% / 0.57%
+     - 0.74% / 0.65%
 
 The steering latency stays 61 to 93 cycles, 51 to 78 ns at 1.2 GHz. The port
 budgets keep the requirements' shares of the period, so a chip that moves to
@@ -250,10 +258,10 @@ within what the block leaves.
      - Value
    * - Limit per rail
      - 2% (14.0 mV)
-   * - Block's own worst drop, run 28
-     - 0.59% (4.1 mV) on ``VDD``, 0.56% (3.9 mV) on ``VSS``
+   * - Block's own worst drop, run 32
+     - 0.55% (3.8 mV) on ``VDD``, 0.57% (4.0 mV) on ``VSS``
    * - Left for the chip's grid up to the M9 straps
-     - 1.41% (9.9 mV)
+     - 1.43% (10.0 mV)
 
 The block's drop takes each SRAM as 2 mW, because the SRAM model has no power
 data, so the figure is an estimate.
@@ -275,37 +283,37 @@ the traffic of the forward bus rather than the block's function.
      - prach16, 16 contiguous beams
      - prach16, every fourth beam
    * - 1
-     - 18.159
-     - 1.365 mW (7.5%)
-     - 6.135 mW (33.8%)
-     - 5.730 mW (31.6%)
+     - 17.735
+     - 1.313 mW (7.4%)
+     - 5.992 mW (33.8%)
+     - 5.594 mW (31.5%)
    * - 2
-     - 18.751
-     - 7.3%
-     - 6.205 mW (33.1%)
-     - 5.959 mW (31.8%)
-   * - 3
-     - 19.060
+     - 18.323
      - 7.2%
-     - 6.232 mW (32.7%)
-     - 6.047 mW (31.7%)
+     - 6.058 mW (33.1%)
+     - 5.816 mW (31.7%)
+   * - 3
+     - 18.631
+     - 7.0%
+     - 6.085 mW (32.7%)
+     - 5.905 mW (31.7%)
    * - 4
-     - 19.166
-     - 7.1%
-     - 7.042 mW (36.7%)
-     - 7.013 mW (36.6%)
+     - 18.727
+     - 7.0%
+     - 6.879 mW (36.7%)
+     - 6.852 mW (36.6%)
    * - 5
-     - 18.159
-     - 7.5%
-     - 6.649 mW (36.6%)
-     - 7.314 mW (**40.3%**)
+     - 17.735
+     - 7.4%
+     - 6.495 mW (36.6%)
+     - 7.144 mW (**40.3%**)
    * - 6
-     - 19.189
-     - 7.1%
-     - 7.285 mW (38.0%)
-     - 6.857 mW (35.7%)
+     - 18.758
+     - 7.0%
+     - 7.119 mW (38.0%)
+     - 6.704 mW (35.7%)
 
-The forward pipe takes about 3.7 mW apart, in every workload. Each share is of
+The forward pipe takes about 3.65 mW apart, in every workload. Each share is of
 the load of the same data set. Data set 1 is the bench's own cases, and data
 sets 2 to 6 come from data seeds 2 to 6 of ``model/make_cases.py``, which draw
 other RE values, codebook order, beam enables and timing for the same
@@ -316,8 +324,8 @@ on data set 1's ordered grid, beams 0 to 15 (12 with two odd phases) and beams
 1, 5, ..., 61 (all 16 with two); in data set 6 a drawn order with 16 contiguous
 beams and a stride-4 set all with two. The block is not signed off for a PRACH
 occasion that enables an all-odd stride of the ordered grid, which reads 40.3%
-of the load (41.2% of release 1.3's load) against the bar of 40%; plan for
-about 7.31 mW in such an occasion. The clock tree moved by up to 0.78 mW
+of the load (40.2% of release 1.3's load) against the bar of 40%; plan for
+about 7.14 mW in such an occasion. The clock tree moved by up to 0.78 mW
 between builds of release 1.3 and by 0.16 mW between builds of 1.4's rules, so
 the figures are those of this layout. The SAIF behind the load,
 idle and prach16 figures of data set 1, its figures and the summary of the
@@ -331,9 +339,9 @@ port budgets count from that mean. The block carries ``clk`` from its pin on
 a trunk of its own to a tap at the centre of each unit, and delays each gated
 branch below its gate to a common time (*Sculptor-BSE specification*, section
 Clock distribution; tap points in ``runs/clock_taps.csv``), so the insertion
-is longer than release 1.3's by about 75 ps at SS and the skew inside the
-block stays within 43 ps. The figures below come from ``make clock-report`` on
-the layout of run 28, with each clock pin driven by
+is longer than release 1.3's by about 69 ps at SS and the skew inside the
+block stays within 35 ps. The figures below come from ``make clock-report`` on
+the layout of run 32, with each clock pin driven by
 ``BUFx4_ASAP7_75t_L`` as the constraints model your driver, and each arrival
 taken midway between its early and late derated values. The Liberty views give
 the latency from the clock pin alone, as a function of its slew, in the
@@ -348,25 +356,25 @@ the latency from the clock pin alone, as a function of its slew, in the
      - ``clk`` registers, latest (ps)
      - ``pclk`` registers, mean (ps)
    * - SS
-     - 338.9
-     - 362.0
-     - 381.3
-     - 92.0
+     - 336.0
+     - 354.6
+     - 370.2
+     - 91.5
    * - TT
-     - 245.9
-     - 265.4
-     - 279.2
-     - 66.9
+     - 247.5
+     - 261.2
+     - 272.5
+     - 66.5
    * - FF
-     - 193.4
-     - 210.9
-     - 223.7
-     - 52.8
+     - 197.6
+     - 208.7
+     - 219.7
+     - 52.5
 
 Sign-off leaves at least 5 ps of hold slack inside the block at SS, TT and FF,
-in both modes (*Sculptor-BSE specification*, section Timing margins). In run 28
-the least hold slack is +17.5 ps at SS, +13.7 ps at TT and +7.4 ps at FF,
-the last at an SRAM data pin of bank 0. That margin
+in both modes (*Sculptor-BSE specification*, section Timing margins). In run 32
+the least hold slack is +15.9 ps at SS, +12.6 ps at TT and +7.9 ps at FF,
+the last between two stage registers of lane 1. That margin
 is meant for your flat timing, which reads hold inside a block of this size 4 to
 6 ps worse than the block's own timing. Views hide the paths inside the block,
 so time the chip flat at FF with ``sculptor_bse.v`` and its SPEF before you
@@ -417,7 +425,7 @@ clock pin, and an output's are its clock-to-output delays. Each figure is that
 of the worst port in its group, and the difference is the largest between the
 view and flat figures of any one port. ``make views-check`` writes this table
 to ``build/view_check/view_timing.txt`` and fails if a port differs by more than
-3 ps. The figures are of the layout of release 1.4 (``fcc57a2``), which run 28
+3 ps. The figures are of the layout of release 1.6 (``29116ed``), which run 32
 built.
 
 .. list-table::
@@ -436,146 +444,146 @@ built.
    * - RE input
      - ``clk``
      - setup
-     - -29.5
-     - -29.5
-     - -0.0
-     - -28.8
-     - -28.8
+     - -31.2
+     - -31.2
      - +0.0
+     - -27.2
+     - -27.2
+     - -0.0
    * - RE input
      - ``clk``
      - hold
-     - 267.8
-     - 267.8
+     - 259.5
+     - 259.5
      - +0.0
-     - 162.6
-     - 162.6
+     - 164.8
+     - 164.8
      - +0.0
    * - forward bus in
      - ``clk``
      - setup
-     - -150.2
-     - -150.2
-     - -0.0
-     - -102.7
-     - -102.7
+     - -155.0
+     - -155.0
+     - +0.0
+     - -102.2
+     - -102.2
      - +0.0
    * - forward bus in
      - ``clk``
      - hold
-     - 278.9
-     - 278.9
+     - 275.8
+     - 275.8
      - +0.0
-     - 165.9
-     - 165.9
+     - 163.3
+     - 163.3
      - +0.0
    * - forward bus out
      - ``clk``
      - clock to output, max
-     - 516.0
-     - 515.7
+     - 518.6
+     - 518.3
      - +0.4
-     - 287.8
-     - 287.6
+     - 287.4
+     - 287.2
      - +0.3
    * - forward bus out
      - ``clk``
      - clock to output, min
-     - 428.3
-     - 428.5
+     - 427.4
+     - 427.7
      - -0.3
-     - 242.3
-     - 242.3
+     - 241.3
+     - 241.3
      - -0.1
    * - slot strobe
      - ``clk``
      - setup
-     - 26.7
-     - 26.7
+     - 104.2
+     - 104.2
      - +0.0
-     - 9.1
-     - 9.1
+     - 44.8
+     - 44.8
      - +0.0
    * - slot strobe
      - ``clk``
      - hold
-     - 302.5
-     - 302.5
+     - 260.5
+     - 260.5
      - +0.0
-     - 173.0
-     - 173.0
+     - 154.7
+     - 154.7
      - +0.0
    * - steering
      - ``clk``
      - clock to output, max
-     - 580.7
-     - 580.6
+     - 568.8
+     - 568.6
      - +0.5
-     - 319.2
-     - 318.8
-     - +0.4
+     - 314.2
+     - 313.9
+     - +0.3
    * - steering
      - ``clk``
      - clock to output, min
-     - 434.0
-     - 434.1
+     - 435.1
+     - 435.1
      - -0.4
-     - 242.3
-     - 242.4
+     - 244.8
+     - 244.8
      - -0.2
    * - APB inputs
      - ``pclk``
      - setup
-     - 144.7
-     - 144.7
+     - 140.4
+     - 140.4
      - +0.0
-     - 78.0
-     - 78.0
-     - +0.0
+     - 75.8
+     - 75.7
+     - +0.1
    * - APB inputs
      - ``pclk``
      - hold
-     - 23.6
-     - 23.6
+     - 22.4
+     - 22.4
      - +0.0
-     - 22.7
-     - 22.7
+     - 21.6
+     - 21.6
      - +0.0
    * - APB outputs
      - ``pclk``
      - clock to output, max
-     - 382.6
-     - 382.1
+     - 378.7
+     - 378.3
      - +0.5
-     - 211.6
-     - 211.3
+     - 209.0
+     - 208.7
      - +0.3
    * - APB outputs
      - ``pclk``
      - clock to output, min
-     - 82.5
-     - 82.6
+     - 76.1
+     - 76.2
      - -0.0
-     - 48.9
-     - 49.0
+     - 45.4
+     - 45.5
      - -0.0
    * - interrupt
      - ``pclk``
      - clock to output, max
-     - 219.8
-     - 219.7
+     - 215.8
+     - 215.7
      - +0.1
-     - 119.3
-     - 119.2
-     - +0.2
+     - 117.3
+     - 117.3
+     - +0.0
    * - interrupt
      - ``pclk``
      - clock to output, min
-     - 188.8
-     - 188.8
+     - 185.0
+     - 185.1
      - -0.0
-     - 103.9
-     - 103.9
+     - 102.1
+     - 102.2
      - -0.0
 
 The RE input takes ``re_valid``, ``re_sos``, ``re_last`` and ``re_data``, and
@@ -597,7 +605,7 @@ The six flops of the reset synchronisers are not scanned.
 
    * - Chains
      - Clock
-     - Flops in each, release 1.3 (release 1.2 base)
+     - Flops in each, releases 1.3 to 1.6 (release 1.2 base)
    * - 0 to 14
      - ``clk``
      - 1,268 or 1,269 (1,261 or 1,262)
@@ -610,8 +618,12 @@ To shift, set ``scan_mode`` and ``scan_en`` to 1, run both clocks at 10 ns, hold
 ``scan_mode`` every clock gate is open and each reset synchroniser's output
 follows its pin. In ``func`` both ``scan_mode`` and ``scan_en`` are 0.
 
-The chains are stitched by location after placement, and the placement stage
-writes the order of every chain to ``build/layout/scan_chains.txt``. The scan
+The chains are stitched after placement, each along a column of the core with
+the flops of each clock branch one after another (from release 1.6 at both
+levels; the 1.0 GHz level of 1.5 and earlier took them by location alone), and
+the placement stage writes the order of every chain to
+``build/layout/scan_chains.txt``. The order differs between releases, so a
+test program is written for one layout. The scan
 flops have an inverted output only, so a bit can change polarity from one flop
 to the next. ``make scan-shift`` shifts a pattern through every chain of the
 final netlist and checks each flop.

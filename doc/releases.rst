@@ -14,6 +14,91 @@ after the scan swap and 2,809.0 µm² of SRAMs at 54% and 1.6:1 give a core of
 211.140 x 132.030 µm (27,876.8 µm²) and, with 2.16 µm margins, a die of
 215.460 x 136.350 µm (29,378 µm²).
 
+Release 1.6
+-----------
+
+Release 1.6 is not released yet: its recorded pass, run 32 on ``29116ed``,
+gave SIGNOFF PASS at both levels in one ``make signoff`` with ``--record``,
+and its release run has not been made. It recovers area and power at both
+levels from the layout alone; the RTL stays at its freeze (``7ae0eeb``) and
+the constraints, pins, outline, SRAM row, spares and function are 1.5's. Its
+record is *runs/release_1.6.rst*.
+
+- The 1.0 GHz level orders each scan chain by clock branch and its hold
+  repairs keep 25 ps of setup slack, as the 1.2 GHz level did: links between
+  branches 10,150 -> 1,418 of 19,093, hold cells 10,411 -> 3,777 (scan links
+  7,471 -> 791).
+- The 1.0 GHz level's clock tree aims its leaves at a slew of 45 ps, where the
+  libraries gave 32.3 ps: its gated branches took 0.30 mW less of each load,
+  and data set 1's load is 17.735 mW, under release 1.3's 17.759 mW.
+- The 1.2 GHz level clones the gate of each cluster of sinks over 40 µm from
+  its gate after placement (``flow/gate_clones.tcl``, 56 clones of 48 gates):
+  skew at SS 70.0 -> 37.5 ps, data-path hold cells 3,176 -> 2,856.
+- ``make hold-cells`` parts the data-path hold cells by the clock branches of
+  launch and capture, and the clock report and ``make clock-structure`` list
+  the gated branches whose sinks spread over 60 µm.
+- CI runs the two levels' steps side by side: 806 s against 1,403 s.
+- The balancing step of the clock tree takes out a buffer that it leaves
+  driving nothing, and feeds a gate higher only through a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, run 32
+     - 1.2 GHz, run 32
+   * - Setup, func, SS / TT / FF
+     - +30.6 / +173.8 / +252.1 ps
+     - +37.7 / +172.0 / +226.9 ps
+   * - Hold, func, SS / TT / FF
+     - +15.9 / +12.6 / +7.9 ps
+     - +14.4 / +12.8 / +8.0 ps
+   * - Hold, shift, SS / TT / FF
+     - +15.9 / +11.9 / +7.9 ps
+     - +14.4 / +13.9 / +8.0 ps
+   * - Mean clock arrival, skew at SS / TT / FF
+     - 354.6, 34.2 / 261.2, 25.0 / 208.7, 22.1 ps
+     - 362.1, 37.5 / 265.1, 25.0 / 210.6, 22.7 ps
+   * - Clock slew at TT, port registers from the mean
+     - 49.8 ps, 15.4 ps
+     - 43.0 ps, 20.3 ps
+   * - Static drop, VDD / VSS
+     - 0.55% / 0.57%
+     - 0.74% / 0.65%
+   * - Cells synthesized, placed, utilisation, SLVT share
+     - 68,737, 78,370, 58.4%, 6.28%
+     - 70,463, 82,611, 60.2%, 21.38%
+   * - Hold cells: scan links, SRAM pins, data paths
+     - 791, 182, 2,804 (3,777)
+     - 870, 145, 2,856 (3,871)
+   * - Spares, spare branch when opened
+     - 783, 0.134 mW
+     - 783, 0.157 mW
+   * - Load, data sets 1 / 2 / 3 / 4 / 5 / 6
+     - 17.735 / 18.323 / 18.631 / 18.727 / 17.735 / 18.758 mW
+     - 22.873 / 23.624 / 24.048 / 24.147 / 22.873 / 24.197 mW
+   * - Idle, data sets 1 to 6
+     - 7.4 / 7.2 / 7.0 / 7.0 / 7.4 / 7.0%
+     - 9.1 / 8.8 / 8.7 / 8.6 / 9.1 / 8.6%
+   * - prach16, data sets 1 to 6
+     - 33.8 / 33.1 / 32.7 / 36.7 / 36.6 / 38.0%
+     - 34.9 / 34.0 / 33.5 / 37.7 / 37.8 / 39.0 (over the aim)%
+   * - Strided prach16, data sets 1 to 6
+     - 31.5 / 31.7 / 31.7 / 36.6 / 40.3 (over the bar) / 35.7%
+     - 33.0 / 32.9 / 33.1 / 37.8 / 41.6 (over the bar) / 37.1%
+   * - Coverage, mutants
+     - 100% / 99.7%, 26 of 30, 19 of 20
+     - 100% / 99.7%, 26 of 30, 19 of 20
+
+Release 1.6 leaves these items open:
+
+- Its release run.
+- Data set 5's strided prach16 is over the bar of 40% at both levels, so
+  neither is signed off for that PRACH stride.
+- No stage exists for the transaction comparison to judge; mutants survive at
+  the bar; SRAM timing is typical-only; 62 of 308 DRC windows; no antenna
+  rules and no ATPG.
+
 Release 1.5
 -----------
 

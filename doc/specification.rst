@@ -149,21 +149,39 @@ delay cells ahead of its buffer where that net is early. The taps and the
 port registers on the taps' register buffers are read at SS, TT and FF on the
 placed trunk before the builder runs (``5_cts_trunk.rpt``).
 
-On the layout of release 1.4 the ``clk`` registers see the clock a mean
-362 ps after the pin at SS, 265 ps at TT and 211 ps at FF, with 42, 33 and
-30 ps between the earliest and the latest, within the tree bound of 57 ps.
+The tree builder aims the leaves at a slew of 45 ps at the registers at the
+1.0 GHz level, where it would pick 32.3 ps from the libraries: at that aim 253
+leaf buffers in the gated branches were BUFx12f, and the gated branches took
+0.29 mW more of data set 1's load (``runs/release_1.6.rst``). On the layout
+of release 1.6 the ``clk`` registers see the clock a mean 355 ps after the pin
+at SS, 261 ps at TT and 209 ps at FF, with 34, 25 and 22 ps between the
+earliest and the latest, within the tree bound of 57 ps; the largest slew at a
+clock pin is 50 ps at TT, against the limit of 60 ps.
 
-The 1.2 GHz level keeps this distribution. Its registers see the clock a mean
-352 ps after the pin at SS, 258 ps at TT and 204 ps at FF. Its skew bound is a
-tenth of the period at SS, 83 ps: a register clocked that much early takes
-that share of a path's budget, which is the share that sizing and SLVT can
-give back (``runs/release_1.5.rst``, Paths at 833 ps). The tree keeps 70, 53
-and 43 ps. One branch sets the top of that spread: bank 0's set B energy
-registers, which placement spreads over 110 µm on both sides of the SRAM row,
-come about 25 ps after the next branch at SS even when fed one buffer higher. The
-cost of the derates is 5% of each clock path below the last buffer that launch
-and capture share, about 10 ps on each side of a path between units.
-The port registers stand within 15 ps of the mean. The tap points, the
+The 1.2 GHz level keeps this distribution with the libraries' slew aim, and
+clones the gates of spread branches. After placement, each gate's clock sinks
+are parted into clusters in which each sink lies within 20 µm of another
+(x plus y); each cluster of two or more sinks whose centre lies more than
+40 µm from the gate gets a clone of the gate at its centre, with the same
+clock, enable and test enable (``flow/gate_clones.tcl``). The forward pipe's
+gate and the spare and SRAM gates are left whole. On the layout of release
+1.6 this gives 56 clones of 48 gates, bank 0's set B energy gate among them,
+whose registers placement spreads over 154 µm at both ends of the SRAM row.
+Its registers see the clock a mean 362 ps after the pin at SS, 265 ps at TT
+and 211 ps at FF, with 38, 25 and 23 ps of skew. Its skew bound is a tenth of
+the period at SS, 83 ps: a register clocked that much early takes that share
+of a path's budget, which is the share that sizing and SLVT can give back
+(``runs/release_1.5.rst``, Paths at 833 ps); release 1.6 keeps it within the
+1.0 GHz tree's 57 ps. The 1.0 GHz level keeps its gates whole, since clones
+there gave 392 more hold cells. The cost of the derates is 5% of each clock
+path below the last buffer that launch and capture share, about 10 ps on each
+side of a path between units. The port registers stand within 21 ps of the
+mean at 1.2 GHz and 16 ps at 1.0 GHz.
+
+The clock report lists every gated branch whose own sinks spread over 60 µm,
+with its sinks, spread, latest arrival at SS and the data-path hold cells that
+it captures from other branches, and ``make clock-structure`` lists the
+spread on any layout. The tap points, the
 picture and the figures of each build are in ``runs/clock_tree.rst`` and the
 integration notes.
 
@@ -1078,9 +1096,20 @@ are swapped for scan flops after the floorplan, and the chains are stitched by
 location after global placement, so the RTL leaves ``scan_in`` and ``scan_en``
 unread and ties ``scan_out`` to 0. The three reset synchronisers' flops are not
 scanned. In ``scan_mode`` the clock gates open through their test pin and each
-reset synchroniser's output follows its pin, as described in `Modes`_. At L = 6
-the swap makes 18,930 scan flops. The ``pclk`` chain takes 83 of them, and each
-``clk`` chain holds 1,256 or 1,257.
+reset synchroniser's output follows its pin, as described in `Modes`_.
+
+Each ``clk`` chain takes a column of the core: it runs down the west half of
+the column and back up the east half to its pins, and each half takes its
+clock branches one after another, in the order of their mean place along the
+snake, and each branch along the snake (``flow/place.tcl``). A link inside a
+branch needs little hold padding in shift, since launch and capture share the
+branch's tree; a link from one branch to a later one needs it wherever the
+second branch comes later. Both levels order their chains so from release 1.6
+on (1.2 GHz from 1.5): of the 19,093 links, 1,418 join two branches at 1.0 GHz
+and 1,449 at 1.2 GHz, against 10,150 in the chains by location of release 1.5's
+1.0 GHz level, and the scan links carry 791 and 870 hold cells, against 7,471.
+On the layouts of release 1.6 the chains hold 19,109 flops, spare flops
+included: 83 on the ``pclk`` chain and 1,268 or 1,269 on each ``clk`` chain.
 
 Lane count
 ----------

@@ -73,3 +73,53 @@ The script stops with an error on a missing file, a DEF that is cut off, has
 no END DESIGN, holds fewer statements than a section declares or has a
 connection it cannot read, a component whose master no LEF holds, or a
 clock tree stage log without exactly one count of the hold repair.
+
+Data-path cells by clock branch
+-------------------------------
+
+From release 1.6 on, ``make hold-cells`` also parts the data-path cells by the
+clock branches of the registers that launch and capture through them, and
+writes the cells between branches by the branch that captures to
+``build/hold_cells/branches.csv``, which the clock report joins to its list of
+spread branches. A register's branch is the nearest clock gate above its clock
+pin, followed through buffers and inverters, or the free-running part. A hold
+cell's launch registers are those that reach its input through logic, and its
+capture registers, SRAMs and gates are those that its output reaches. A cell
+is at a port when a port launches or captures through it, in one branch when
+every launch and capture register hangs on the same branch, and between
+branches otherwise; only the last class needs skew to exist.
+
+.. list-table:: Data-path hold cells by branch class
+   :header-rows: 1
+
+   * - Layout
+     - One branch
+     - Between branches
+     - At a port
+     - Data paths
+   * - 1.0 GHz, release 1.5 (run 31)
+     - 0
+     - 1,965
+     - 805
+     - 2,770
+   * - 1.0 GHz, release 1.6 (trial F, run 32)
+     - 0
+     - 1,918
+     - 886
+     - 2,804
+   * - 1.2 GHz, release 1.5 (run 31)
+     - 0
+     - 2,263
+     - 913
+     - 3,176
+   * - 1.2 GHz, release 1.6 (trial C, run 32)
+     - 0
+     - 1,859
+     - 997
+     - 2,856
+
+None of these layouts has a data-path cell inside one branch, where launch
+and capture share the tree down to their last buffers.
+The stage tables of release 1.6 are in ``runs/release_1.6.rst``. Besides the
+errors above, the script stops on a hold cell without an input A, or without
+a launch or a capture register.

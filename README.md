@@ -13,60 +13,83 @@ ports and registers in [*Sculptor-BSE interface*](doc/interface.rst) and the use
 The block comes in two speed grades from one RTL: `sculptor_bse` at 1.0 GHz and `sculptor_bse_1200` at 1.2 GHz, which
 takes 109.1 M REs/s a stream where the first takes 90.9 M (*Sculptor-BSE specification*, section Speed grades).
 
-![Routed layout of the 1.2 GHz level, run 30: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/layout_1200.png)
+![Routed layout of the 1.0 GHz level, run 32: SRAM pairs on the south edge, RE and forward bus pins on the west, APB and steering on the north](doc/images/layout.png)
 
-Release 1.5 adds the 1.2 GHz level. Timed at 833 ps, release 1.4's layout fails 1,996 endpoints by up to 140 ps, but
-the same RTL synthesized for 833 ps and laid out with the level's own settings meets every margin, so no pipeline stage
-was added and the 1.2 GHz level has 1.4's latency in cycles ([runs/release_1.5.rst](runs/release_1.5.rst)). Its layout
-repairs setup past the margin, keeps setup slack in hold repair and orders each scan chain by clock branch, which
-cuts its hold cells to 4,121 against 10,411 in 1.4. The 1.0 GHz level builds as in release 1.4, byte for byte. In the release run (run 31, on `83e10ab`)
-the sign-off command gave SIGNOFF PASS at both levels, with the record and lock checks passing. **At both levels data
-set 5's strided prach16 reads over the requirements' bar of 40% (40.3% at 1.0 GHz, 40.2% at 1.2 GHz): neither level is
-signed off for PRACH occasions that enable an all-odd stride of the ordered grid codebook (beams 1, 5, ..., 61).**
+Release 1.6 recovers area and power at both levels from the layout alone; the RTL, constraints, pins, outline, SRAM
+row, spares and function are release 1.5's ([runs/release_1.6.rst](runs/release_1.6.rst)). The 1.0 GHz level orders
+each scan chain by clock branch, lets its hold repairs keep 25 ps of setup slack and aims its clock tree's leaves at a
+slew of 45 ps: its hold cells fall from 10,411 to 3,777, its placed cells from 85,079 (run 31) to 78,370 and data set 1's load
+from 18.159 to 17.735 mW, under release 1.3's 17.759 mW. The 1.2 GHz level clones the clock gates of spread branches
+after placement, which takes its skew at SS from 70.0 to 37.5 ps and its data-path hold cells from 3,176 to 2,856,
+but raises every power ratio by 1.2 to 1.7 points (below).
+Run 32, `make signoff` with `--record` on `29116ed`, gave SIGNOFF PASS at both levels and renewed `runs/signoff.csv`
+for both in one pass; of the project's own checks 21 passed, 2 were open (data sets 4 to 6 at each level, below) and one failed (the
+1.2 GHz level's own equivalence, since mended). **The release run of 1.6 (`signoff run --release` on the release commit) has not been made yet,
+so release 1.6 is not released; release 1.5 (`83e10ab`) is the last release.** **At both levels data set 5's strided
+prach16 reads over the requirements' bar of 40% (40.3% at 1.0 GHz, 41.6% at 1.2 GHz): neither level is signed
+off for PRACH occasions that enable an all-odd stride of the ordered grid codebook (beams 1, 5, ..., 61).**
 
 ## Targets and results
 
-The 1.0 GHz figures are those of release 1.4's recorded pass, run 28 on `fcc57a2`, which run 29 gave again. The
-1.2 GHz figures are those of run 30 on `4db8888`, its recorded pass, and its power and drop of `5b44a82` on the same
-layout ([runs/signoff.rst](runs/signoff.rst)); its power ratios are of trial T3, the same layout, on sign-off's
-extraction. Timing is sign-off's, with extracted parasitics, 5% derates and the clock uncertainty of the limits. Power
-is standard-cell power at TT as a share of the load of the same data set, each level at its own period. Data sets 1 to
-3 enable coarse PRACH beams, data set 4 enables 16 beams of the load's own grid codebook, and data sets 5 and 6 enable
-the worst beams of such a grid (*Sculptor-BSE specification*, section Power). Figures over the bar are in bold.
+The figures of both levels are those of run 32, `make signoff` with `--record` on `29116ed`, in a clean clone with an
+empty HOME, both levels in turn ([runs/signoff.rst](runs/signoff.rst)). Timing is sign-off's, with extracted
+parasitics, 5% derates and the clock uncertainty of the limits. Power is standard-cell power at TT as a share of the
+load of the same data set, each level at its own period. Data sets 1 to 3 enable coarse PRACH beams, data set 4
+enables 16 beams of the load's own grid codebook, and data sets 5 and 6 enable the worst beams of such a grid
+(*Sculptor-BSE specification*, section Power). Figures over the bar are in bold.
 
 | Target | Limit | `sculptor_bse`, 1.0 GHz | `sculptor_bse_1200`, 1.2 GHz |
 |---|---|---|---|
-| Setup, func, SS | at least +20 ps, 30 ps uncertainty | +26.5 ps | +29.4 ps |
-| Hold, func, SS / TT / FF | at least +5 ps, 8 ps uncertainty | +17.5 / +13.7 / +7.4 ps | +18.9 / +14.4 / +6.9 ps |
-| Hold, shift, SS / TT / FF | at least +5 ps | +17.5 / +13.7 / +7.4 ps | +12.2 / +11.8 / +6.9 ps |
-| Skew of the registers at SS / TT / FF | 57 ps (1.0 GHz), 83 ps, a tenth of the period (1.2 GHz) | 42.4 / 33.3 / 30.3 ps | 70.0 / 53.4 / 43.2 ps |
-| Mean clock arrival at SS | none | 362.0 ps | 351.9 ps |
-| Clock-pin slew at TT | at most 60 ps | 47.1 ps anywhere in the tree | 44.6 ps anywhere in the tree |
-| Port registers at every corner | within 30 ps of the mean arrival | 14.5 ps | 18.6 ps (22.0 ps by sign-off's count) |
+| Setup, func, SS | at least +20 ps, 30 ps uncertainty | +30.6 ps | +37.7 ps |
+| Hold, func, SS / TT / FF | at least +5 ps, 8 ps uncertainty | +15.9 / +12.6 / +7.9 ps | +14.4 / +12.8 / +8.0 ps |
+| Hold, shift, SS / TT / FF | at least +5 ps | +15.9 / +11.9 / +7.9 ps | +14.4 / +13.9 / +8.0 ps |
+| Skew of the `clk` registers at SS / TT / FF | 57 ps (1.0 GHz), 83 ps, a tenth of the period (1.2 GHz) | 34.2 / 25.0 / 22.1 ps | 37.5 / 25.0 / 22.7 ps |
+| Mean clock arrival at SS | none | 354.6 ps | 362.1 ps |
+| Clock-pin slew at TT | at most 60 ps | 49.8 ps anywhere in the tree | 43.0 ps anywhere in the tree |
+| Port registers at every corner | within 30 ps of the mean arrival | 15.4 ps | 20.3 ps (22.5 ps by sign-off's count, at a `pclk` register) |
 | Router violations, DRC, LVS | none, no class beyond a stock block's, every pin on its net | 0, 0, clean | 0, 0, clean |
-| Static IR drop | 2% per rail, SRAMs at 2 mW and 2.4 mW | 0.59% VDD, 0.56% VSS | 0.72% VDD, 0.63% VSS |
-| Idle, data sets 1 / 5 / 6 | at most 15% of the load | 7.5% / 7.5% / 7.1% | 7.4% / 7.4% / 7.0% |
-| prach16, data sets 1 / 5 / 6 | at most 40% (bar), 38.5% (aim) | 33.8% / 36.6% / 38.0% | 33.6% / 36.5% / 37.8% |
-| Strided prach16, data sets 1 / 5 / 6 | at most 40% (bar), 38.5% (aim) | 31.6% / **40.3%** / 35.7% | 31.6% / **40.2%** / 35.9% |
-| Load, data sets 1 / 5 / 6 | none | 18.16 / 18.16 / 19.19 mW | 22.45 / 22.45 / 23.76 mW |
-| Hold cells (scan links, SRAM pins, data paths) | none | 10,411 (7,471, 170, 2,770) | 4,121 (850, 95, 3,176) |
-| Cell count | ceiling 104,000 | 68,737 synthesized, 85,087 placed | 70,463 synthesized, 82,658 placed |
-| Outline, utilisation | die 29,370 to 29,390 µm² at 1.6:1 | 29,378 µm², 60.2% | 29,378 µm², 60.0% |
-| SLVT share | at most 25% of cells | 6.21% | 14.57% |
-| RE interval, steering latency | 11 cycles, 400 cycles | 11, at most 87 | 11, at most 87 |
+| Static IR drop | 2% per rail, SRAMs at 2 mW and 2.4 mW | 0.55% VDD, 0.57% VSS | 0.74% VDD, 0.65% VSS |
+| Idle, data sets 1 / 5 / 6 | at most 15% of the load | 7.4% / 7.4% / 7.0% | 9.1% / 9.1% / 8.6% |
+| prach16, data sets 1 / 5 / 6 | at most 40% (bar), 38.5% (aim) | 33.8% / 36.6% / 38.0% | 34.9% / 37.8% / **39.0%** (over the aim) |
+| Strided prach16, data sets 1 / 5 / 6 | at most 40% (bar), 38.5% (aim) | 31.5% / **40.3%** / 35.7% | 33.0% / **41.6%** / 37.1% |
+| Load, data sets 1 / 5 / 6 | at most 17.759 mW on data set 1 at 1.0 GHz (release 1.3's) | 17.735 / 17.735 / 18.758 mW | 22.87 / 22.87 / 24.20 mW |
+| Hold cells (scan links, SRAM pins, data paths) | at most 1,000 on scan links and 4,500 in all at 1.0 GHz; under 3,176 on data paths at 1.2 GHz | 3,777 (791, 182, 2,804) | 3,871 (870, 145, 2,856) |
+| Cell count | at most 80,000 placed at 1.0 GHz, ceiling 104,000 | 68,737 synthesized, 78,370 placed | 70,463 synthesized, 82,611 placed |
+| Outline, utilisation | die 29,370 to 29,390 µm² at 1.6:1 | 29,378 µm², 58.4% | 29,378 µm², 60.2% |
+| SLVT share | at most 25% of cells | 6.28% | 21.38% |
+| RE interval, steering latency | 11 cycles, 400 cycles | 11, 61 to 93 | 11, 61 to 93 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 100% / 99.7%; 26 of 30, 19 of 20 | 100% / 99.7%; 26 of 30, 19 of 20 |
 | Equivalence | final netlist equal to the RTL | sign-off and the project's checker | sign-off and the project's checker |
 | Comparison with an earlier release | no output differs | lockstep with 1.3, every output in every cycle | transactions with 1.4, 20 runs, and fails on a wrong list compare |
 | Hand-off views | equal to the committed ones, within 3 ps of flat timing | within 0.5 ps | within 0.7 ps |
+| CI | within 180 minutes, aim 20 | 806 s for both levels side by side on `29116ed` | |
 
-Data sets 2 to 4 of both levels are in [doc/releases.rst](doc/releases.rst).
+Data sets 2 to 4 of both levels are in [doc/releases.rst](doc/releases.rst), and release 1.5's figures beside 1.6's
+in [runs/release_1.6.rst](runs/release_1.6.rst).
 
 ## What is open or unchecked
 
-- Data set 5's strided prach16 reads 40.3% of its load at 1.0 GHz and 40.2% at 1.2 GHz, a miss of the requirements' bar of 40% at both levels (`signoff/pending`: `power_ratios_grid`, `power_ratios_grid_1200`). Its 16 beams all have two odd phases and fall into three of the six lanes, and on the ordered grid each lane's next beam turns one stream by half a circle, so the stage registers flip most of their bits on every step. At 1.0 GHz the load is also over release 1.3's by 0.40 mW, more than the 0.2 mW allowed ([runs/release_1.4.rst](runs/release_1.4.rst)).
-- At 1.2 GHz one clock branch, bank 0's set B energy registers, which placement spreads over 110 µm on both sides of
-  the SRAM row, sets the skew of 70 ps at SS; it lies within the level's bound but above the 57 ps of the 1.0 GHz
-  tree. Hold at FF is +6.9 ps against the margin of 5 ps.
+- The release run of 1.6 has not been made: run 32 is the recorded pass of both levels on `29116ed`, and release 1.6
+  is released only once `make signoff SIGNOFF_OPTIONS=--release` on its release commit gives SIGNOFF PASS at both
+  levels with the record and lock checks passing.
+- Data set 5's strided prach16 reads 40.3% of its load at 1.0 GHz and 41.6% at 1.2 GHz, a miss of the requirements'
+  bar of 40% at both levels (`signoff/pending`: `power_ratios_grid`, `power_ratios_grid_1200`). Its 16 beams all have
+  two odd phases and fall into three of the six lanes, and on the ordered grid each lane's next beam turns one stream
+  by half a circle, so the stage registers flip most of their bits on every step. At 1.0 GHz release 1.6 lowered the
+  load and this workload in proportion, so the ratio stayed.
+- The 1.2 GHz level's gate clones took its skew from 70.0 to 37.5 ps but raised its power ratios: their clock pins
+  hang on the free-running tree, which took 0.33 mW more in every workload, and the lane logic took 0.26 mW more at
+  an SLVT share of 21.4% against 14.6%. Idle rose from 7.4% to 9.1% of data set 1's load, data set 5's stride from
+  40.2% to 41.6% and data set 6's prach16 from 37.8% to 39.0%, over the aim of 38.5% (`power_ratios_grid_1200`).
+  Trials with fewer clones are under way ([runs/release_1.6.rst](runs/release_1.6.rst)).
+- Run 32's own equivalence check of the 1.2 GHz level's final netlist against the RTL ended without an answer on the
+  gate clones (a failed step of that run). From `df9736e` on, `make signoff` proves the final netlist through the
+  layout's placed netlist (`make equivalence-final`), which passes at both levels on run 32's layouts; no full pass
+  has run it yet.
+- With its gate clones the 1.2 GHz level's SLVT share rose from 14.57% to 21.38%, within the limit of 25%; which
+  repair took the cells was not analysed. Ordering the 1.0 GHz chains by branch lengthened the routed wire from 500 to
+  522 mm. Sign-off's skew figure of the 1.2 GHz level, 44.1 ps, is that of the `pclk` tree; the `clk` registers
+  spread over 37.5 ps.
 - No pipeline stage was built, so the transaction comparison holds the 1.2 GHz level to release 1.4's transactions
   but has no stage to judge yet, and its broken run breaks a list compare, since there is no forwarding path.
 - Both comparisons take their reference RTL from the git history (1.3's `22f26b8` and 1.4's `d6e913f`), so `make
@@ -86,19 +109,19 @@ layout, simulation and equivalence tools, their versions and the step that each 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the lockstep simulation, model checks, four-state check, flow through placement, floorplan, SLVT and utilisation checks, equivalence, the early sign-off run and the scan shift of the placed netlist, and for the 1.2 GHz level the function checks, placement, equivalence, early sign-off and the transaction comparison |
+| `make ci` | the test command: bench, coverage and mutants, the lockstep simulation, model checks, four-state check, flow through placement, floorplan, SLVT and utilisation checks, equivalence, the early sign-off run and the scan shift of the placed netlist, and for the 1.2 GHz level the function checks, placement, equivalence, early sign-off and the transaction comparison; the two levels' steps run side by side, each sign-off run on 7 cores |
 | `make signoff` | for each level in turn, rebuilds the layout to GDS in clean build folders, runs the sign-off command and the project's own checks, power on data sets 1 to 6 among them; `SIGNOFF_LEVELS` can name one level |
 | `make ... LEVEL=sculptor_bse_1200` | any target below at the 1.2 GHz level, in `build/1200` |
 | `make transactions`, `make transactions-broken` | with `LEVEL=sculptor_bse_1200`, compares the level's setting with release 1.4's RTL as transactions, and shows that a wrong list compare fails |
 | `make path-classes` | setup endpoints below the margin at SS by unit and path class |
-| `make hold-cells` | hold cells of the final layout by stage and by the pin they delay |
+| `make hold-cells` | hold cells of the final layout by stage and by the pin they delay, and the data-path cells by the clock branches of their launch and capture registers |
 | `make bench` | lock, design and the twelve bench runs of sign-off |
 | `make synth`, `make place`, `make final` | synthesis, the layout through detailed placement, and the layout through routing, ECO and GDS, in `build/` |
 | `make scan-shift`, `make scan-shift-broken` | shifts every scan chain of the final netlist, and shows that a broken chain fails |
 | `make power-figures` | power of the load, idle and prach16 workloads on the final netlist, and their ratios, and with `POWER_SEEDS="1 2 3"` those of each start-value seed |
 | `make power-data-sets` | the same for each data set of `POWER_DATA_SEEDS` (default 1 2 3, and `make signoff` also measures 4 5 6), each generated by `model/make_cases.py --data-seed`, with a summary in `build/power/power_data_sets.csv` and the tables by cause, tree sink and clock branch |
-| `make clock-report` | skew, insertion delay and slew of the clock trees at SS, TT and FF |
-| `make clock-structure` | the free-running part of `clk` by level and cell, its sinks and the gated branches, on any build's layout |
+| `make clock-report` | skew, insertion delay and slew of the clock trees at SS, TT and FF, and the gated branches whose sinks spread over 60 µm with their latest arrival and hold cells |
+| `make clock-structure` | the free-running part of `clk` by level and cell, its sinks and the gated branches with their spread, on any build's layout |
 | `make clock-map` | the picture of the trunk, taps and gates (`doc/images/clock_tree.png`) and the table of taps (`runs/clock_taps.csv`) |
 | `make lockstep`, `make lockstep-broken` | the lockstep simulation against release 1.3 at every output in every cycle, and its run that must fail on a wrong gate enable |
 | `make views` | the hand-off views in `build/views/`: LEF, Liberty for each corner, netlist, SPEF, SDC for each mode and GDS |
@@ -106,6 +129,7 @@ layout, simulation and equivalence tools, their versions and the step that each 
 | `make lanes` | trial synthesis at 6, 7, 8, 10 and 11 lanes |
 | `make four-state` | the four-state reset check of `tests/four_state/` |
 | `make equivalence` | proves the placed netlist, or `EQUIVALENCE_NETLIST`, equal to the RTL |
+| `make equivalence-final` | proves the final netlist equal to the RTL through the layout's placed netlist, with clock gate clones standing for their gate |
 | `make readme-picture` | the layout picture of this page |
 | `make spare-map` | the map and table of the spare cells on the final layout (`doc/images/spares.png`, `runs/spares.csv`) |
 | `make spare-clock-power` | the spare branch's clock power in a cycle in which a later ECO opens it |
@@ -120,6 +144,7 @@ pass alone on the machine, because a first start of run 24 ran out of memory wit
 
 | Release | Commit | Release run | Figures recorded by | Record |
 |---|---|---|---|---|
+| 1.6 | not yet released | not yet made | run 32 on `29116ed` (both levels) | [runs/release_1.6.rst](runs/release_1.6.rst) |
 | 1.5 | `83e10ab` | run 31 | run 28 (1.0 GHz), run 30 on `4db8888` (1.2 GHz) | [runs/release_1.5.rst](runs/release_1.5.rst) |
 | 1.4 | `d6e913f` | run 29 | run 28 on `fcc57a2` | [runs/release_1.4.rst](runs/release_1.4.rst) |
 | 1.3 | `deaa0f3` | run 27 | run 26 on `22f26b8` | [runs/release_1.3.rst](runs/release_1.3.rst) |
