@@ -1024,6 +1024,8 @@ trials and figures are in ``runs/release_1.6.rst``.
        took 0.33 mW more in every workload, and its lane logic took 0.26 mW
        more at an SLVT share of 21.4%: idle rose from 7.4% to 9.1% of data set
        1's load and data set 6's prach16 from 37.8% to 39.0%, over the aim.
-     - Open: fewer clones (trial D, a reach of 100 µm) are measured on data
-       sets 1, 5 and 6; the level's pending row gives the figures.
+     - Open. With 17 or 6 clones (trials D and H) data set 6's prach16 is
+       under the aim again (38.2%, 38.1%) and the SLVT share near 14%, but
+       idle stays 0.15 mW over 1.5's; the level keeps run 32's settings until
+       a new recorded pass.
      - Run 32; ``signoff/pending``, ``power_ratios_grid_1200``.

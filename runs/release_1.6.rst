@@ -380,9 +380,69 @@ rose by 0.42 mW, from 7.4% to 9.1% of data set 1's load, and every PRACH
 ratio by 1.2 to 1.4 points: data set 5's stride from 40.2% to 41.6%, over
 the bar as before, and data set 6's prach16 from 37.8% to 39.0%, over the aim
 of 38.5% (``signoff/pending``, ``power_ratios_grid_1200``). Which repair took
-the SLVT cells was not analysed. Trial D (17 clones) and a trial with a reach
-of 100 µm (6 clones, bank 0's set B energy gate among them) are measured on
-data sets 1, 5 and 6 to find fewer clones that keep the skew within 57 ps.
+the SLVT cells was not analysed.
+
+After run 32, trial D (reach 80 µm, 17 clones) and trial H (reach 100 µm,
+6 clones: bank 0's set B energy gate, lane 2's and lane 4's product gates,
+lane 4's square gate and two derotation gates) were measured on data sets 1,
+5 and 6 on sign-off's extraction:
+
+.. list-table:: Gate clones and power at 1.2 GHz (idle / prach16 / strided prach16 of the load)
+   :header-rows: 1
+
+   * - Layout
+     - Clones
+     - Skew SS (ps)
+     - SLVT
+     - Hold cells (data paths)
+     - Data set 1: load, ratios
+     - Data set 5
+     - Data set 6
+   * - 1.5 (run 31)
+     - 0
+     - 70.0
+     - 14.57%
+     - 4,121 (3,176)
+     - 22.450 mW, 7.4 / 33.6 / 31.6%
+     - 7.4 / 36.5 / **40.2**%
+     - 7.0 / 37.8 / 35.9%
+   * - C (run 32)
+     - 56
+     - 37.5
+     - 21.38%
+     - 3,871 (2,856)
+     - 22.873 mW, 9.1 / 34.9 / 33.0%
+     - 9.1 / 37.8 / **41.6**%
+     - 8.6 / 39.0 / 37.1%
+   * - D
+     - 17
+     - 39.7
+     - 14.92%
+     - 4,221 (3,178)
+     - 22.595 mW, 8.1 / 34.1 / 32.1%
+     - 8.1 / 37.0 / **40.8**%
+     - 7.7 / 38.2 / 36.3%
+   * - H
+     - 6
+     - 38.2
+     - 14.11%
+     - 4,114 (3,116)
+     - 22.625 mW, 8.0 / 33.9 / 31.9%
+     - 8.0 / 36.8 / **40.6**%
+     - 7.6 / 38.1 / 36.1%
+
+Trial H met setup by +36.6 ps and hold by +14.7 / +12.1 / +6.9 ps at SS / TT
+/ FF, with a largest clock slew of 44.3 ps at TT (65.7 ps at SS, where no
+limit applies). With fewer clones the SLVT share is back near 1.5's and data
+set 6's prach16 under the aim, but idle stays 0.15 to 0.17 mW over 1.5's and
+data set 5's stride over the bar; 6 clones cost about as much idle power as
+17, so the cost is not in the clones' own pins alone, and the tree's spread
+between builds (0.16 mW at 1.4's rules) is of the same size. Of the targets that
+the trial measured (timing, skew, slew, hold cells, SLVT and the ratios of data
+sets 1, 5 and 6), trial H misses only data set 5's stride, with 60 fewer
+data-path hold cells than 1.5; drop, DRC, LVS and the other data sets were not
+run on it. Its layout is not yet the level's, since a change of the
+level's settings needs a new recorded pass, and that choice is left open.
 
 ``make hold-cells`` now parts the data-path hold cells by the clock branches
 of their launch and capture registers. None of them lies inside one branch;

@@ -81,7 +81,9 @@ in [runs/release_1.6.rst](runs/release_1.6.rst).
   hang on the free-running tree, which took 0.33 mW more in every workload, and the lane logic took 0.26 mW more at
   an SLVT share of 21.4% against 14.6%. Idle rose from 7.4% to 9.1% of data set 1's load, data set 5's stride from
   40.2% to 41.6% and data set 6's prach16 from 37.8% to 39.0%, over the aim of 38.5% (`power_ratios_grid_1200`).
-  Trials with fewer clones are under way ([runs/release_1.6.rst](runs/release_1.6.rst)).
+  With 17 clones (trial D) or 6 (trial H) the skew stays at 39.7 or 38.2 ps, the SLVT share near 14% and data set
+  6's prach16 under the aim (38.2%, 38.1%), but idle stays at 8.0 to 8.1% and data set 5's stride at 40.6 to 40.8%
+  ([runs/release_1.6.rst](runs/release_1.6.rst)); the level keeps trial C's settings until a new recorded pass.
 - Run 32's own equivalence check of the 1.2 GHz level's final netlist against the RTL ended without an answer on the
   gate clones (a failed step of that run). From `df9736e` on, `make signoff` proves the final netlist through the
   layout's placed netlist (`make equivalence-final`), which passes at both levels on run 32's layouts; no full pass
