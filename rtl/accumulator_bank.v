@@ -11,6 +11,7 @@ module accumulator_bank #(
     input  wire [16*4-1:0]    cand_window,
     input  wire [15:0]        cand_tag,
     input  wire [15:0]        cand_first,
+    input  wire               oldest_tag,
     output wire [15:0]        cand_ack,
     input  wire               list_clear,
     input  wire               list_clear_tag,
@@ -49,8 +50,12 @@ module accumulator_bank #(
         end
     endfunction
 
-    // Pick the lowest valid candidate
+    // Pick the lowest valid candidate of the oldest occasion
+    // A newer occasion's energies would otherwise hold back the older one's results, because the
+    // selector merges occasions in order.
     reg         request_valid;
+    wire [15:0] oldest = cand_valid & ~(cand_tag ^ {16{oldest_tag}});
+    wire [15:0] eligible = (oldest != 16'd0) ? oldest : cand_valid;
     wire [15:0] lowest;
     wire        take = ~request_valid & |cand_valid;
     reg [23:0]  take_energy;
@@ -62,9 +67,9 @@ module accumulator_bank #(
     generate
         for (k = 0; k < 16; k = k + 1) begin : priority_mask
             if (k == 0) begin : head
-                assign lowest[k] = cand_valid[k];
+                assign lowest[k] = eligible[k];
             end else begin : rest
-                assign lowest[k] = cand_valid[k] & ~|cand_valid[k-1:0];
+                assign lowest[k] = eligible[k] & ~|eligible[k-1:0];
             end
         end
     endgenerate

@@ -374,6 +374,7 @@ module sculptor_bse #(
     wire [4*32-1:0]     list_window;
     wire [4*8-1:0]      list_valid;
     wire [4*2-1:0]      bank_busy;
+    wire                oldest_tag;
 
     // Take beam b from lane b mod LANES, slot b / LANES
     genvar beam;
@@ -433,6 +434,7 @@ module sculptor_bse #(
                 .cand_window    (bank_window),
                 .cand_tag       (bank_tag),
                 .cand_first     (bank_first),
+                .oldest_tag     (oldest_tag),
                 .cand_ack       (bank_ack),
                 .list_clear     (open_pulse),
                 .list_clear_tag (open_tag),
@@ -481,7 +483,8 @@ module sculptor_bse #(
         .steer_donor_beam  (steer_donor_beam),
         .steer_window      (steer_window),
         .set_done_pulse    (set_done_pulse),
-        .set_done_tag      (set_done_tag)
+        .set_done_tag      (set_done_tag),
+        .oldest_tag        (oldest_tag)
     );
 
     // Lanes close blocks in lockstep, so lane 0 speaks for all

@@ -35,7 +35,8 @@ module selector (
     output reg  [5:0]         steer_donor_beam,
     output reg  [3:0]         steer_window,
     output wire               set_done_pulse,
-    output wire               set_done_tag
+    output wire               set_done_tag,
+    output wire               oldest_tag
 );
 
     genvar t;
@@ -121,6 +122,8 @@ module selector (
     assign bank_idle[1] = ~|{bank_busy[7], bank_busy[5], bank_busy[3], bank_busy[1]};
 
     // Results go out in occasion order, and tags alternate from 0
+    assign oldest_tag = expected_tag;
+
     wire start = ~merge_active & ended[expected_tag] & ~buffer_holds[expected_tag] & bank_idle[expected_tag];
 
     generate
