@@ -42,6 +42,8 @@ module apb_bridge (
     reg [31:0] result_data;
     reg        result_error;
 
+    reg  bus_reset_seen;
+    reg  compute_reset_seen;
     wire ack_seen;
     wire request_seen;
     wire interrupt_seen;
@@ -50,18 +52,28 @@ module apb_bridge (
     wire finish;
     wire refuse;
 
+    // Take both resets at pclk edges
+    // Both reset synchronisers assert as soon as their pin falls. The bridge sees them only through
+    // these flops, so that a reset reaches the APB outputs, the hold gate and the request at a pclk
+    // edge, and all of them at the same edge. A flop that the fall leaves metastable has most of a
+    // pclk period to settle before anything samples it.
+    always @(posedge pclk) begin
+        bus_reset_seen <= apb_reset;
+        compute_reset_seen <= compute_reset;
+    end
+
     // APB clock side
     assign access_phase = psel & penable;
-    assign start = access_phase & ~request & ~complete & ~ack_seen & ~compute_reset;
+    assign start = access_phase & ~request & ~complete & ~ack_seen & ~compute_reset_seen & ~bus_reset_seen;
     assign finish = request & ack_seen;
 
     // Complete at once while the compute clock domain is in reset
-    assign refuse = compute_reset & access_phase & ~apb_reset;
+    assign refuse = compute_reset_seen & access_phase & ~bus_reset_seen;
 
     // The hold registers have no reset, so that a request already seen by the compute side reads them unchanged
     clock_gate u_hold_gate (
         .clk       (pclk),
-        .enable    (start & ~apb_reset),
+        .enable    (start),
         .scan_mode (scan_mode),
         .gated_clk (hold_clk)
     );
@@ -74,7 +86,7 @@ module apb_bridge (
 
     // Request and completion
     always @(posedge pclk) begin
-        if (apb_reset | compute_reset) begin
+        if (bus_reset_seen | compute_reset_seen) begin
             request <= 1'b0;
             complete <= 1'b0;
         end else begin
@@ -86,13 +98,13 @@ module apb_bridge (
     // Take the answer once the acknowledge arrives
     clock_gate u_answer_gate (
         .clk       (pclk),
-        .enable    (finish | apb_reset),
+        .enable    (finish | bus_reset_seen),
         .scan_mode (scan_mode),
         .gated_clk (answer_clk)
     );
 
     always @(posedge answer_clk) begin
-        if (apb_reset) begin
+        if (bus_reset_seen) begin
             answer_data <= 32'd0;
             answer_error <= 1'b0;
         end else begin
@@ -112,7 +124,7 @@ module apb_bridge (
     assign pready = complete | refuse;
     assign pslverr = refuse | (complete & answer_error);
     // Keep the APB inputs off the read data path
-    assign prdata = (complete & ~compute_reset) ? answer_data : 32'd0;
+    assign prdata = (complete & ~compute_reset_seen) ? answer_data : 32'd0;
 
     // Interrupt into the APB clock
     synchroniser #(
@@ -124,7 +136,7 @@ module apb_bridge (
     );
 
     always @(posedge pclk) begin
-        if (apb_reset) begin
+        if (bus_reset_seen) begin
             irq_flop <= 1'b0;
         end else begin
             irq_flop <= interrupt_seen;
