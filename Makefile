@@ -70,7 +70,7 @@ endef
 # Keep stamps and trial netlists that pattern rules make
 .SECONDARY:
 
-.PHONY: FORCE synth floorplan place equivalence bench function early lanes slvt-check utilisation-check model-tests model-cases readme-picture four-state final-utilisation-check final-slvt-check spare-map clock-map spare-clock-power ci signoff clean
+.PHONY: FORCE synth floorplan place equivalence bench function early lanes slvt-check utilisation-check model-tests model-cases bridge-resets bridge-resets-broken readme-picture four-state final-utilisation-check final-slvt-check spare-map clock-map spare-clock-power ci signoff clean
 
 include tools/synth.mk
 include tools/equivalence.mk
@@ -115,6 +115,18 @@ model-tests:
 
 model-cases:
 	$(PYTHON) model/make_cases.py --check
+
+# Reset inputs of the APB bridge, which may reach nothing but a pclk flop
+# The broken run takes release 1.6's bridge from the git history, whose resets reach the outputs
+# through gates.
+BRIDGE_BROKEN_COMMIT := 7ae0eeb
+bridge-resets:
+	$(PYTHON) scripts/bridge_resets.py --bridge rtl/apb_bridge.v
+
+bridge-resets-broken:
+	@mkdir -p $(BUILD)/bridge_resets
+	git show $(BRIDGE_BROKEN_COMMIT):rtl/apb_bridge.v > $(BUILD)/bridge_resets/apb_bridge.v
+	$(PYTHON) scripts/bridge_resets.py --bridge $(BUILD)/bridge_resets/apb_bridge.v --expect fail
 
 # Constraints and taps on the placed design
 early: $(PLACED_DEF)

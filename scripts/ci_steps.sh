@@ -38,6 +38,8 @@ level_1000() {
     step four_state 3 make --no-print-directory four-state
     step model_tests 3 make --no-print-directory model-tests
     step model_cases 3 make --no-print-directory model-cases
+    step bridge_resets 3 make --no-print-directory bridge-resets
+    step bridge_resets_broken 3 make --no-print-directory bridge-resets-broken
     step place 20 make --no-print-directory place
     step floorplan_check 3 make --no-print-directory floorplan-check
     step slvt_share 3 make --no-print-directory slvt-check
@@ -82,7 +84,7 @@ echo "both levels took $((SECONDS - started)) s"
 cat "$log_dir"/results_level_1000.txt "$log_dir"/results_level_1200.txt > "$log_dir/results.txt" 2>/dev/null
 passed=$(grep -c "^PASS" "$log_dir/results.txt")
 failed=$(grep -c "^FAIL" "$log_dir/results.txt")
-expected=24
+expected=26
 if ((passed + failed != expected)); then
     echo "$((passed + failed)) steps gave a result, not $expected"
     failed=$((failed + expected - passed - failed))
