@@ -229,9 +229,10 @@ Steering output
 
 The three value outputs change together with ``steer_valid`` and hold until the
 next occasion with at least one pair. An occasion with COUNT = 0 gives no
-``steer_valid`` and leaves them unchanged. ``steer_valid`` is first seen high at
-most 400 cycles after the edge that samples the occasion's last RE. The budget
-at L = 6 is 83 to 93 cycles.
+``steer_valid`` and leaves them unchanged. The steering latency, from the
+edge that samples the occasion's last RE to the edge after which
+``steer_valid`` is 1, is at most 400 cycles. The budget at L = 6 is 83 to 93
+cycles.
 
 From revision 0x02 on, CTRL.STEER_HOLD withholds steering without stopping the
 results. If STEER_HOLD is 1 at the edge at which an occasion's results are

@@ -741,7 +741,7 @@ met in practice, the 7-RE tail of a 139-RE PRACH symbol, gives the engines 77
 cycles.
 
 The steering latency runs from the edge that samples the occasion's last RE to
-the edge at which ``steer_valid`` is first seen high. It must be at most 400
+the edge after which ``steer_valid`` is 1. It must be at most 400
 cycles. The bound applies to occasions that steer, so a held occasion, which
 never raises ``steer_valid``, has no latency, and the testbench measures the
 figure only on occasions with STEER_HOLD at 0. The budget follows from the frames. The last RE waits up to S − 1
