@@ -561,8 +561,11 @@ strobe's edge and c\ :sub:`o` the scheduled open.
      - Accepted, and the occasion closes normally without a timeout.
    * - An RE with both ``re_sos`` and ``re_last``
      - A block of one RE, which closes the occasion.
-   * - An RE during the delay, at a refused open or after the close
+   * - An RE while no occasion is open (during the delay, at a refused open or
+       after the close)
      - Dropped, and DROPPED_RE is incremented.
+   * - An RE during a delay or at a refused open while an occasion is open
+     - Accepted by the occasion that is open.
    * - A write of 1 to an INT_STATUS bit at the edge at which hardware sets it
      - The set wins, and the bit stays 1.
    * - A write to a counter at the edge of an increment
