@@ -742,9 +742,10 @@ cycles.
 
 The steering latency runs from the edge that samples the occasion's last RE to
 the edge after which ``steer_valid`` is 1. It must be at most 400
-cycles. The bound applies to occasions that steer, so a held occasion, which
-never raises ``steer_valid``, has no latency, and the testbench measures the
-figure only on occasions with STEER_HOLD at 0. The budget follows from the frames. The last RE waits up to S − 1
+cycles. The bound applies to occasions that steer, and the testbench measures
+the figure only on occasions with STEER_HOLD at 0. An occasion that does not
+steer (COUNT = 0 or STEER_HOLD = 1) writes its results after the same latency.
+The budget follows from the frames. The last RE waits up to S − 1
 cycles for its frame, and its block is emitted in the closing frame one frame
 later.
 
