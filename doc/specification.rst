@@ -586,8 +586,9 @@ timed out with no open block and one whose blocks were all dropped. The results
 are up to four (beam, window, energy) pairs whose energy is strictly above the
 occasion's THRESHOLD. They are ordered by energy, highest first, then by lower
 beam, then by lower window. The energy of a pair is defined in
-`Bank accumulation`_. The result registers are replaced at once in one cycle,
-with COUNT = 0 if no pair qualifies, and the RESULT cause is set.
+`Bank accumulation`_. The result registers are replaced together at one edge,
+with COUNT = 0 if no pair qualifies. The RESULT cause is set at the same edge,
+and ``steer_valid`` is 1 after it if the occasion steers.
 
 When COUNT is 1 or more and CTRL.STEER_HOLD is 0, ``steer_valid`` is high for
 one cycle, and ``steer_access_beam`` and ``steer_window`` give the strongest
