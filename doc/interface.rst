@@ -255,13 +255,17 @@ APB
 
 The APB slave follows the *AMBA 3 APB Protocol Specification*, with a 12-bit
 byte address. Every register is 32 bits wide and word aligned, and ``paddr[1:0]``
-is ignored. A transfer takes about six ``pclk`` cycles, the setup phase
-included. In the access phase PREADY stays low until the acknowledge from the
-``clk`` domain returns, and then it is high for one cycle together with PRDATA
-and PSLVERR. When a transfer follows at once, its access phase can take two or
-three more cycles while the previous acknowledge falls. PRDATA is valid only on
-reads. PSLVERR is 1 for an unmapped address and while the ``clk`` domain is in
-reset, and 0 otherwise.
+is ignored. A transfer that no reset meets takes exactly six ``pclk`` cycles
+at the rated clocks, the setup phase included, and so does one that follows
+another at once. PREADY is low in the first four cycles of the access phase and
+high in the fifth, together with PRDATA and PSLVERR. The bridge raises its
+request at the first edge that samples PENABLE. Within four ``clk`` cycles
+(4 ns, or 3.3 ns at 1.2 GHz) the request crosses into ``clk``, the access is
+performed and the acknowledge is raised, so the acknowledge reaches its
+synchroniser at the next ``pclk`` edge whatever the phase of the two clocks.
+The acknowledge falls within four ``clk`` cycles after PREADY rises, before the
+next transfer's access phase. PRDATA is valid only on reads. PSLVERR is 1 for
+an unmapped address and while the ``clk`` domain is in reset, and 0 otherwise.
 
 The access itself is performed at one ``clk`` edge, at which the register file
 reads or writes the register. Everything said below about a write "at an edge"

@@ -502,7 +502,7 @@ passes a two-flop synchroniser into ``clk``, where the access is performed in
 one cycle and the read data and error are held. An acknowledge passes a two-flop
 synchroniser back into ``pclk``, the bridge raises PREADY for one cycle and
 drops the request. The bridge starts the next transfer only after it sees the
-acknowledge fall. An access takes about six ``pclk`` cycles.
+acknowledge fall.
 
 The interrupt causes are sticky bits in the register file. Their masked OR
 passes a two-flop synchroniser into ``pclk`` and one more ``pclk`` flop, which
