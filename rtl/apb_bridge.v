@@ -143,7 +143,9 @@ module apb_bridge (
         end
     end
 
-    assign irq = irq_flop;
+    // Hold irq low from the first edge of a bus reset
+    // The flop takes the reset one edge after its view, and would be unknown after the first edge at power-on.
+    assign irq = irq_flop & ~bus_reset_seen;
 
     // Compute clock side
     synchroniser #(
