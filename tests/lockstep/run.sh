@@ -15,6 +15,7 @@ seeds=${LOCKSTEP_SEEDS:-1 2 3 4}
 cycles=${LOCKSTEP_CYCLES:-5000000}
 jobs=${LOCKSTEP_JOBS:-4}
 patch=${LOCKSTEP_PATCH:-}
+reference_patch=${LOCKSTEP_REFERENCE_PATCH-tests/lockstep/order_and_resets.patch}
 expect=${LOCKSTEP_EXPECT:-pass}
 cd "$root" || exit 1
 rm -rf "$work"
@@ -25,8 +26,12 @@ patch_option=()
 if [ -n "$patch" ]; then
     patch_option=(--patch "$patch")
 fi
+reference_option=()
+if [ -n "$reference_patch" ]; then
+    reference_option=(--patch "$reference_patch")
+fi
 python3 scripts/lockstep_reference.py --commit "$reference" --prefix ref13_ --out "$work/reference" \
-    > "$work/reference.log" 2>&1 || { cat "$work/reference.log"; exit 1; }
+    "${reference_option[@]}" > "$work/reference.log" 2>&1 || { cat "$work/reference.log"; exit 1; }
 python3 scripts/lockstep_reference.py --prefix new_ --out "$work/checkout" "${patch_option[@]}" \
     > "$work/checkout.log" 2>&1 || { cat "$work/checkout.log"; exit 1; }
 tail -n 1 "$work/reference.log" "$work/checkout.log" | grep "^lockstep"

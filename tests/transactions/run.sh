@@ -17,6 +17,7 @@ cycles=${TRANSACTIONS_CYCLES:-2000000}
 directed_seeds=${TRANSACTIONS_DIRECTED_SEEDS:-1 2}
 jobs=${TRANSACTIONS_JOBS:-4}
 patch=${TRANSACTIONS_PATCH:-}
+reference_patch=${TRANSACTIONS_REFERENCE_PATCH-tests/lockstep/order_and_resets.patch}
 expect=${TRANSACTIONS_EXPECT:-pass}
 cd "$root" || exit 1
 rm -rf "$work"
@@ -37,8 +38,12 @@ patch_option=()
 if [ -n "$patch" ]; then
     patch_option=(--patch "$patch")
 fi
+reference_option=()
+if [ -n "$reference_patch" ]; then
+    reference_option=(--patch "$reference_patch")
+fi
 python3 scripts/lockstep_reference.py --commit "$reference" --prefix ref14_ --out "$work/reference" \
-    > "$work/reference.log" 2>&1 || { cat "$work/reference.log"; echo "TRANSACTIONS FAIL"; exit 1; }
+    "${reference_option[@]}" > "$work/reference.log" 2>&1 || { cat "$work/reference.log"; echo "TRANSACTIONS FAIL"; exit 1; }
 python3 scripts/lockstep_reference.py --design "$design_file" --prefix new_ --out "$work/checkout" \
     "${patch_option[@]}" > "$work/checkout.log" 2>&1 || { cat "$work/checkout.log"; echo "TRANSACTIONS FAIL"; exit 1; }
 grep -h "^lockstep: \(defines\|.*modules renamed\)" "$work/reference.log" "$work/checkout.log" \
