@@ -398,7 +398,9 @@ alone or together with the other.
      - the APB bridge and the ``irq`` flop
 
 Each reset pin feeds two-flop synchronisers, so its edges need no timing
-relation to either clock. While the ``clk`` domain is in reset, APB accesses
+relation to either clock. The APB bridge takes both resets at ``pclk`` edges,
+so PREADY, PSLVERR and PRDATA change only after a rising edge of ``pclk``, also
+when a reset pin falls. While the ``clk`` domain is in reset, APB accesses
 complete at once with PSLVERR. What each reset leaves behind is given in
 *Sculptor-BSE specification*, section Resets.
 

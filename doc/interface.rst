@@ -255,16 +255,15 @@ APB
 
 The APB slave follows the *AMBA 3 APB Protocol Specification*, with a 12-bit
 byte address. Every register is 32 bits wide and word aligned, and ``paddr[1:0]``
-is ignored. A transfer that no reset meets takes exactly six ``pclk`` cycles
-at the rated clocks, the setup phase included, and so does one that follows
-another at once. PREADY is low in the first four cycles of the access phase and
-high in the fifth, together with PRDATA and PSLVERR. The bridge raises its
-request at the first edge that samples PENABLE. Within four ``clk`` cycles
-(4 ns, or 3.3 ns at 1.2 GHz) the request crosses into ``clk``, the access is
-performed and the acknowledge is raised, so the acknowledge reaches its
-synchroniser at the next ``pclk`` edge whatever the phase of the two clocks.
-The acknowledge falls within four ``clk`` cycles after PREADY rises, before the
-next transfer's access phase. PRDATA is valid only on reads. PSLVERR is 1 for
+is ignored. A transfer takes six ``pclk`` cycles at the rated clocks, the
+setup phase included, also when it follows another at once. PREADY is low in
+the first four cycles of the access phase and high in the fifth, together with
+PRDATA and PSLVERR. The request, the access and the acknowledge take at most
+four ``clk`` cycles, so the acknowledge always meets the next ``pclk`` edge
+after the request. Only a transfer that begins as the bridge leaves its reset
+takes longer, at most eight cycles (see `Resets and transfers`_). PREADY,
+PSLVERR and PRDATA change only after a rising edge of ``pclk``, also when a
+reset pin falls. PRDATA is valid only on reads. PSLVERR is 1 for
 an unmapped address and while the ``clk`` domain is in reset, and 0 otherwise.
 
 The access itself is performed at one ``clk`` edge, at which the register file
@@ -650,25 +649,33 @@ Resets and transfers
      - Outcome
    * - An access while the ``clk`` domain is in reset
      - Completes in its first access cycle with PSLVERR = 1 and PRDATA = 0, and
-       has no effect.
-   * - ``rst_n`` falls during a transfer
-     - The transfer completes within two ``pclk`` cycles with PSLVERR = 1 and
-       PRDATA = 0. The bridge drops its request, so the access is never
-       performed after the reset.
+       has no effect. The bridge sees the reset from the first ``pclk`` edge
+       after ``rst_n`` falls.
+   * - ``rst_n`` or ``presetn`` falls in the cycle in which PREADY is already 1
+     - PREADY, PSLVERR and PRDATA hold until the next ``pclk`` edge, and the
+       transfer ends there as it would without the fall.
+   * - ``rst_n`` falls during a transfer whose PREADY is still low
+     - The transfer completes at the second ``pclk`` edge after the fall with
+       PSLVERR = 1 and PRDATA = 0. Its access may have been performed before
+       the fall, and it is never performed after the reset, because the bridge
+       drops its request.
    * - An access in the first cycle after ``rst_n`` rises
-     - The bridge sees the compute reset for two or three more ``pclk`` edges.
-       An access phase that begins in that time completes at once with
+     - The bridge sees the compute reset for three or four more ``pclk``
+       edges. An access phase that begins in that time completes at once with
        PSLVERR = 1 and no effect. Later accesses are performed normally.
-   * - ``presetn`` falls during a transfer
-     - The transfer is abandoned. Its access is performed if its request had
-       already reached the ``clk`` domain, and not otherwise. Repeat it after
-       the reset.
+   * - ``presetn`` falls during a transfer whose PREADY is still low
+     - The transfer is abandoned. Its access is performed if the bridge raised
+       its request at or before the first ``pclk`` edge after the fall, and
+       not otherwise. The hold registers then still hold that transfer's own
+       address and data. Repeat the access after the reset.
    * - An access while ``presetn`` is low
-     - PREADY stays low, and nothing is captured.
+     - From the first ``pclk`` edge after the fall nothing is captured, and
+       from the second PREADY stays low.
    * - An access in the first cycle after ``presetn`` rises
-     - The bridge stays in reset for two or three ``pclk`` edges with PREADY
+     - The bridge stays in reset for three or four ``pclk`` edges with PREADY
        low. The access then starts as a new transfer, waits until the previous
-       acknowledge has fallen, and is performed normally.
+       acknowledge has fallen, and is performed normally. Such a transfer takes
+       eight ``pclk`` cycles, the longest that any transfer takes.
    * - Both resets together
      - Both domains reset. After the release, accesses complete with PSLVERR
        until the bridge sees the compute reset end.

@@ -198,6 +198,13 @@ reset or none, because no ASAP7 scan flop has a reset pin. Both clocks must
 therefore run while a reset is asserted. Every clock gate is enabled during its
 domain's reset, so the reset reaches every flop behind it.
 
+The APB bridge takes the outputs of both ``pclk`` synchronisers through one
+more ``pclk`` flop each, and every part of the bridge uses these views. A reset
+pin's edge therefore reaches PREADY, PSLVERR, PRDATA, the hold registers and
+the request only at a ``pclk`` edge, and all of them at the same edge. The
+bridge sees a reset from the first ``pclk`` edge after the pin falls to the
+third or fourth edge after it rises. ``irq`` is held low from the first edge.
+
 .. list-table::
    :header-rows: 1
 
@@ -230,8 +237,9 @@ have passed its synchroniser.
 A reset of the ``pclk`` domain alone (``presetn`` low, ``rst_n`` high) resets
 only the APB bridge and the ``irq`` flop. Registers, occasions in progress and
 results are not affected. A transfer in progress is abandoned. Its access is
-performed if its request had already reached the ``clk`` domain, and is not
-performed otherwise, so you repeat any access that was in progress. The
+performed if the bridge raised its request at or before the first ``pclk`` edge
+after the fall, and is not performed otherwise, so you repeat any access that
+was in progress. The
 handshake recovers by itself, because the ``clk`` side drops its acknowledge
 once the request is low and the bridge starts no transfer until it sees the
 acknowledge low.
@@ -434,8 +442,10 @@ energy selects the set. Engine j sees 16 candidates, the buffer slots of beams
 alternate steps. Lanes 0, 2 and 4 feed engines 0 and 2, and lanes 1, 3 and 5
 feed engines 1 and 3.
 
-An engine takes the lowest-index valid candidate and issues one update every
-two cycles. In the first cycle it reads the word, and in the second it adds with
+An engine takes the valid candidate of the lowest index among those of the
+oldest unfinished occasion, which the selector merges next, and only when that
+occasion has none the lowest-index candidate of the newer one. It issues one
+update every two cycles. In the first cycle it reads the word, and in the second it adds with
 saturation at 2^32 − 1 and writes. An SRAM's read data is valid only in the
 cycle after the read. Each SRAM has its own adder, saturation and write-data
 select, fed from its own read data and from an operand register that loads at
