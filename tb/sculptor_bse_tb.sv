@@ -1,6 +1,8 @@
 // Sculptor-BSE testbench
 
-module sculptor_bse_tb;
+module sculptor_bse_tb #(
+  parameter int LANES = 6
+);
 
   // Register addresses
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -121,6 +123,7 @@ module sculptor_bse_tb;
 
   // Run state
   string test_name;
+  string follow_name;
   string case_folder;
   int random_seed;
   int errors;
@@ -2062,6 +2065,8 @@ module sculptor_bse_tb;
     else
       lanes = data[7:0];
     lanes_known = 1;
+    if (lanes != LANES)
+      report($sformatf("ID gives %0d lanes, the testbench is built for %0d", lanes, LANES));
     steps = (64 + lanes - 1) / lanes;
     $display("[%t] ID %h: %0d lanes, an RE every %0d cycles", $realtime, data, lanes, steps);
   endtask
@@ -3233,6 +3238,356 @@ module sculptor_bse_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Occasion order
+  // ------------------------------------------------------------------
+
+  // An occasion's results must not wait for the energies of the occasion after it. The budget of the
+  // specification is 72 + S cycles and a wait of up to S - 1 for the frame, at every lane count.
+
+  localparam int ORDER_STREAM_BLOCKS = 300;
+  localparam int ORDER_BURST_BLOCKS = 20;
+  localparam int ORDER_TAIL_LENGTH = 12;
+  localparam int ORDER_LEAD_EDGES = 40;
+  localparam int ORDER_RANDOM_MASKS = 4;
+  localparam logic [63:0] ORDER_MASK = 64'h17BC_DB90_3012_612A;
+
+  // Beams 0 to 36 and 48 and 60 of bank 0
+  // At six lanes lane 0 carries 0, 12, 24, 36, 48 and 60, and lanes 2 and 4 the low beams 4 to 32, which
+  // empty their buffers early. The next occasion's blocks then refill lanes 2 and 4 with beams below lane
+  // 0's last ones.
+  localparam logic [63:0] ORDER_BANK_MASK = 64'h1001_0011_1111_1111;
+
+  int order_budget;
+  longint order_origin;
+  logic [95:0] order_tail [0:ORDER_TAIL_LENGTH-1];
+
+  // Plan one block of REs in one window
+  function automatic void plan_block(input int length, input int window);
+    plan_count = length;
+    plan_blocks = 1;
+    plan_last = 1;
+    for (int n = 0; n < length; n++) begin
+      plan_offset[n] = n * steps;
+      plan_first[n] = n == 0;
+      plan_window[n] = window;
+      plan_data[n] = {$urandom, $urandom, $urandom};
+    end
+  endfunction
+
+  // Plan one RE with a pair above a zero threshold
+  function automatic void plan_single(input int window);
+    plan_block(1, window);
+    plan_results();
+    for (int attempt = 0; attempt < 8 && result_count == 0; attempt++) begin
+      plan_block(1, window);
+      plan_results();
+    end
+  endfunction
+
+  // Give the next edge at a step of the lane frames
+  function automatic longint order_edge(input int alignment);
+    longint at_edge;
+    at_edge = edge_count + ORDER_LEAD_EDGES;
+    while (((at_edge - order_origin) % steps) != alignment)
+      at_edge++;
+    return at_edge;
+  endfunction
+
+  // Take the next steering pulse as an occasion's
+  // With exact set the pulse must name the strongest planned pair. A budget of 0 holds the latency to the
+  // limit of 400 cycles alone. Gives the latency, or -1 without a pulse by the deadline.
+  task automatic take_order_pulse(input int index, input longint deadline, input string label, input int budget,
+                                  input bit exact, output longint latency);
+    logic [63:0] pulse;
+    latency = -1;
+    while (u_steering.count() == 0 && edge_count <= deadline)
+      @(negedge clk);
+    if (u_steering.count() == 0) begin
+      report($sformatf("%s: no steering by edge %0d, %0d cycles after its last RE at edge %0d", label, deadline,
+                       deadline - occasion_close_edge[index], occasion_close_edge[index]));
+      return;
+    end
+    pulse = u_steering.pop();
+    latency = u_steering.count_latency(pulse, occasion_close_edge[index]);
+    if (latency < 1 || latency > LATENCY_LIMIT)
+      report($sformatf("%s: steering at edge %0d, %0d cycles after its last RE at edge %0d, over the limit of %0d",
+                       label, pulse[63:24], latency, occasion_close_edge[index], LATENCY_LIMIT));
+    else if (budget > 0 && latency > budget)
+      report($sformatf("%s: steering at edge %0d, %0d cycles after its last RE at edge %0d, over the budget of %0d",
+                       label, pulse[63:24], latency, occasion_close_edge[index], budget));
+    if (exact && (pulse[21:16] != result_beam[0] || pulse[3:0] != result_window[0]
+                  || pulse[13:8] != setting_donor[result_beam[0]]))
+      report($sformatf("%s: steering beam %0d window %0d donor %0d, expected %0d %0d %0d", label, pulse[21:16],
+                       pulse[3:0], pulse[13:8], result_beam[0], result_window[0], setting_donor[result_beam[0]]));
+    $display("[%t] %s: steering beam %0d window %0d, latency %0d", $realtime, label, pulse[21:16], pulse[3:0],
+             latency);
+  endtask
+
+  // Check that the tracker opened an occasion at an edge
+  function automatic void expect_open(input int index, input longint at_edge, input string label);
+    if (track_count <= index || occasion_open_edge[index] != at_edge)
+      report($sformatf("%s: the testbench tracked no open at edge %0d", label, at_edge));
+  endfunction
+
+  // Stage settings for the order checks
+  task automatic stage_order_settings(input int window, input logic [63:0] enables);
+    draw_settings(1);
+    setting_delay = 0;
+    setting_window = window;
+    setting_threshold = 0;
+    setting_enable = enables;
+    write_settings();
+    register_write(ADDRESS_CTRL, CTRL_ENABLE);
+  endtask
+
+  // Let one occasion wait behind a stream of short blocks
+  // A takes one RE and closes at edge a. B opens at a + 2 and takes blocks of one RE S edges apart, which
+  // overrun, up to its last RE at the edge of C's strobe. C reuses A's set at the edge after B closes, so it
+  // is refused while A's results are still unwritten, and its REs are then dropped.
+  task automatic check_order_stream(input logic [63:0] enables);
+    logic [31:0] status;
+    logic [31:0] causes;
+    logic [31:0] info;
+    logic [31:0] pair;
+    logic [31:0] energy;
+    logic [31:0] expected_status;
+    logic [31:0] expected_info;
+    logic [31:0] expected_pair;
+    logic [95:0] first_data;
+    longint first_edge;
+    longint stream_end;
+    longint latency;
+    realtime pulse_time;
+    int first;
+    bit stream_tag;
+    string label;
+    label = $sformatf("occasion order, BEAM_ENABLE %h, stream", enables);
+
+    // Stage the longest windows
+    stage_order_settings(LONGEST_WINDOW, enables);
+    register_write(ADDRESS_INT_STATUS, 32'hF);
+    register_write(ADDRESS_OVERLAP_COUNT, 0);
+    register_write(ADDRESS_DROPPED_RE, 0);
+
+    // Plan A and C
+    plan_block(ORDER_TAIL_LENGTH, 0);
+    for (int n = 0; n < ORDER_TAIL_LENGTH; n++)
+      order_tail[n] = plan_data[n];
+    plan_single(0);
+    first_data = plan_data[0];
+
+    first_edge = edge_count + ORDER_LEAD_EDGES;
+    stream_end = first_edge + ORDER_STREAM_BLOCKS * steps;
+    first = track_count;
+    u_steering.clear();
+    $display("[%t] %s: A takes one RE at edge %0d, B %0d blocks of one RE %0d edges apart up to edge %0d, C opens at edge %0d",
+             $realtime, label, first_edge, ORDER_STREAM_BLOCKS, steps, stream_end, stream_end + 1);
+    fork
+
+      // Drive A, B and C
+      begin
+        drive_at(first_edge - 1, 1, 0, 0, 0, 96'h0);
+        drive_at(first_edge, 0, 1, 1, 1, first_data);
+        drive_at(first_edge + 1, 1, 0, 0, 0, 96'h0);
+        for (int k = 1; k <= ORDER_STREAM_BLOCKS; k++)
+          drive_at(first_edge + k * steps, k == ORDER_STREAM_BLOCKS, 1, k == ORDER_STREAM_BLOCKS, 1,
+                   {$urandom, $urandom, $urandom});
+        for (int n = 0; n < ORDER_TAIL_LENGTH; n++)
+          drive_at(stream_end + (n + 1) * steps, 0, 1, n == ORDER_TAIL_LENGTH - 1, n == 0, order_tail[n]);
+      end
+
+      // Wait for A's steering
+      begin
+        while (edge_count <= first_edge)
+          @(negedge clk);
+        expect_open(first, first_edge, {label, ", A"});
+        take_order_pulse(first, stream_end + LATENCY_LIMIT, {label, ", A"}, order_budget, 1, latency);
+      end
+
+      // Read the state while B is open
+      begin
+        while (edge_count <= first_edge + LATENCY_LIMIT)
+          @(negedge clk);
+        register_read(ADDRESS_STATUS, status);
+        register_read(ADDRESS_INT_STATUS, causes);
+        register_read(ADDRESS_RESULT_INFO, info);
+        register_read(ADDRESS_RESULT_PAIR, pair);
+        register_read(ADDRESS_RESULT_ENERGY, energy);
+      end
+    join
+
+    // Compare with A's results
+    // The state read while B is open is judged here, once A's steering is known.
+    expect_open(first + 1, first_edge + 2, {label, ", B"});
+    expect_open(first + 2, stream_end + 1, {label, ", C"});
+    stream_tag = !occasion_tag[first];
+    expected_status = 32'h1 | (32'(stream_tag) << 2) | (32'h8 << stream_tag);
+    expected_info = {23'h0, occasion_tag[first], 5'h0, 3'(result_count)};
+    expected_pair = {20'h0, 4'(result_window[0]), 2'b00, 6'(result_beam[0])};
+    if (status !== expected_status)
+      report($sformatf("%s: STATUS %h %0d cycles after A's RE, expected %h with A's set free and B open", label,
+                       status, LATENCY_LIMIT, expected_status));
+    if (!causes[0])
+      report($sformatf("%s: INT_STATUS %h %0d cycles after A's RE, without RESULT", label, causes, LATENCY_LIMIT));
+    if (info !== expected_info || pair !== expected_pair || energy !== 32'(result_energy[0]))
+      report($sformatf("%s: RESULT_INFO %h, pair 0 %h, energy %0d while B is open, A gives %h, %h, %0d", label,
+                       info, pair, energy, expected_info, expected_pair, result_energy[0]));
+
+    // Check that C opened
+    while (!(track_count > first + 2 && occasion_closed[first + 2]))
+      @(negedge clk);
+    register_check(ADDRESS_OVERLAP_COUNT, 0, 32'hFFFF, {label, ": OVERLAP_COUNT after C's open"});
+    register_check(ADDRESS_DROPPED_RE, 0, 32'hFFFF, {label, ": DROPPED_RE after C's REs"});
+
+    // Check B's and C's steering
+    take_order_pulse(first + 1, occasion_close_edge[first + 1] + LATENCY_LIMIT, {label, ", B"}, 0, 0, latency);
+    plan_block(ORDER_TAIL_LENGTH, 0);
+    for (int n = 0; n < ORDER_TAIL_LENGTH; n++)
+      plan_data[n] = order_tail[n];
+    plan_results();
+    check_own_result(first + 2, pulse_time, {label, ", C"});
+    if (own_pulse_edge > 0 && own_pulse_edge - occasion_close_edge[first + 2] > order_budget)
+      report($sformatf("%s, C: steering %0d cycles after its last RE, over the budget of %0d", label,
+                       own_pulse_edge - occasion_close_edge[first + 2], order_budget));
+    $display("[%t] %s: A, B and C after %0d short blocks: done", $realtime, label, ORDER_STREAM_BLOCKS);
+  endtask
+
+  // Let one RE wait behind a burst of short blocks at each step of the lane frames
+  // A takes one RE at edge a and B, from a + 2, a block of one RE at each of a + S to a + 20 S.
+  task automatic check_order_bursts(input logic [63:0] enables);
+    longint first_edge;
+    longint latency;
+    longint worst;
+    int first;
+    string label;
+    stage_order_settings(LONGEST_WINDOW, enables);
+    order_origin = edge_count;
+    worst = 0;
+    for (int alignment = 0; alignment < steps; alignment++) begin
+      label = $sformatf("occasion order, BEAM_ENABLE %h, burst, RE at frame step %0d", enables, alignment);
+      plan_single(0);
+      first_edge = order_edge(alignment);
+      first = track_count;
+      u_steering.clear();
+      drive_at(first_edge - 1, 1, 0, 0, 0, 96'h0);
+      drive_at(first_edge, 0, 1, 1, 1, plan_data[0]);
+      drive_at(first_edge + 1, 1, 0, 0, 0, 96'h0);
+      expect_open(first, first_edge, label);
+      for (int k = 1; k <= ORDER_BURST_BLOCKS; k++)
+        drive_at(first_edge + k * steps, 0, 1, k == ORDER_BURST_BLOCKS, 1, {$urandom, $urandom, $urandom});
+      expect_open(first + 1, first_edge + 2, label);
+      take_order_pulse(first, first_edge + LATENCY_LIMIT, label, order_budget, 1, latency);
+      if (latency > worst)
+        worst = latency;
+      wait_results();
+      if (u_steering.count() > 0)
+        take_order_pulse(first + 1, occasion_close_edge[first + 1] + LATENCY_LIMIT, {label, ", B"}, 0, 0, latency);
+      u_steering.clear();
+    end
+    $display("[%t] occasion order: BEAM_ENABLE %h, one RE before %0d short blocks at each of %0d frame steps, worst latency %0d of %0d",
+             $realtime, enables, ORDER_BURST_BLOCKS, steps, worst, order_budget);
+  endtask
+
+  // Meet one RE with the short block of the next occasion
+  // A opens at n - 12 and takes one RE at edge n. B opens at n + 8, takes one RE at n + 12 and times out after
+  // n + 23. Edge n lies at the given step of the lane frames, counted from order_origin.
+  task automatic order_frame_trial(input logic [63:0] enables, input int alignment, output longint latency);
+    longint at_edge;
+    longint spare;
+    int first;
+    string label;
+    label = $sformatf("occasion order, BEAM_ENABLE %h, A on tag %0d, RE at frame step %0d", enables, !track_tag,
+                      alignment);
+    setting_enable = enables;
+    plan_single(12);
+    at_edge = order_edge(alignment);
+    first = track_count;
+    u_steering.clear();
+    drive_at(at_edge - 13, 1, 0, 0, 0, 96'h0);
+    drive_at(at_edge, 0, 1, 1, 1, plan_data[0]);
+    drive_at(at_edge + 7, 1, 0, 0, 0, 96'h0);
+    drive_at(at_edge + 12, 0, 1, 0, 1, {$urandom, $urandom, $urandom});
+    expect_open(first, at_edge - 12, label);
+    expect_open(first + 1, at_edge + 8, label);
+
+    // Check A, then let B finish
+    take_order_pulse(first, at_edge + LATENCY_LIMIT, label, order_budget, 1, latency);
+    while (!(track_count > first + 1 && occasion_closed[first + 1]))
+      @(negedge clk);
+    wait_results();
+    if (u_steering.count() > 0)
+      take_order_pulse(first + 1, occasion_close_edge[first + 1] + LATENCY_LIMIT, {label, ", B"}, 0, 0, spare);
+    if (u_steering.count() > 0)
+      report($sformatf("%s: %0d more steering pulses", label, u_steering.count()));
+    u_steering.clear();
+  endtask
+
+  // Move the tags on by one occasion of one RE
+  task automatic order_flip_tags();
+    longint at_edge;
+    at_edge = edge_count + ORDER_LEAD_EDGES;
+    drive_at(at_edge - 1, 1, 0, 0, 0, 96'h0);
+    drive_at(at_edge, 0, 1, 1, 1, {$urandom, $urandom, $urandom});
+    wait_results();
+    u_steering.clear();
+  endtask
+
+  // Sweep A's RE over the lane frames
+  // Each mask runs with A on either tag.
+  task automatic check_order_frames();
+    logic [63:0] masks [0:ORDER_RANDOM_MASKS+1];
+    longint latency;
+    longint worst;
+
+    // Choose the masks
+    masks[0] = ORDER_MASK;
+    masks[1] = 64'hFFFF_FFFF_FFFF_FFFF;
+    for (int i = 2; i < ORDER_RANDOM_MASKS + 2; i++) begin
+      masks[i] = {$urandom, $urandom};
+      if (masks[i] == 0)
+        masks[i][$urandom_range(0, 63)] = 1;
+    end
+
+    // Stage one-edge windows
+    stage_order_settings(1, masks[0]);
+    order_origin = edge_count;
+    for (int i = 0; i < ORDER_RANDOM_MASKS + 2; i++) begin
+      if (i > 0)
+        commit_enables(masks[i]);
+      for (int tag = 0; tag < 2; tag++) begin
+        if (track_tag == tag)
+          order_flip_tags();
+        worst = 0;
+        for (int alignment = 0; alignment < steps; alignment++) begin
+          order_frame_trial(masks[i], alignment, latency);
+          if (latency > worst)
+            worst = latency;
+        end
+        $display("[%t] occasion order: BEAM_ENABLE %h, A on tag %0d against the next occasion's block at each of %0d frame steps, worst latency %0d of %0d",
+                 $realtime, masks[i], tag, steps, worst, order_budget);
+      end
+    end
+  endtask
+
+  // Occasion order run
+  // +order_part=stream, bursts or frames runs one of the three checks alone.
+  task automatic run_occasion_order();
+    string part;
+    if (!$value$plusargs("order_part=%s", part))
+      part = "";
+    pulse_resets(1, 0, 0, "rst_n before the occasion order checks");
+    order_budget = 72 + 2 * steps - 1;
+    $display("[%t] occasion order: %0d lanes, budget %0d cycles, limit %0d", $realtime, lanes, order_budget,
+             LATENCY_LIMIT);
+    if (part == "" || part == "stream")
+      check_order_stream(64'hFFFF_FFFF_FFFF_FFFF);
+    if (part == "" || part == "bursts")
+      check_order_bursts(ORDER_BANK_MASK);
+    if (part == "" || part == "frames")
+      check_order_frames();
+  endtask
+
+  // ------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------
 
@@ -3306,6 +3661,8 @@ module sculptor_bse_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", random_seed))
       random_seed = 1;
+    if (!$value$plusargs("then=%s", follow_name))
+      follow_name = "";
     if (!$value$plusargs("cases=%s", case_folder))
       case_folder = "tests/cases";
     void'($urandom(random_seed));
@@ -3330,6 +3687,8 @@ module sculptor_bse_tb;
     join_none
     $display("[%t] test %s, clk period %0.3f ns, pclk phase %0.3f ns, seed %0d", $realtime, test_name,
              clock_period_ns, pclk_phase_ns, random_seed);
+    if (follow_name != "")
+      $display("[%t] test %s follows in the same run", $realtime, follow_name);
     arm_watchdog(test_name == "resets" || test_name == "counters" ? 4.0e6 : 2.0e6);
 
     // Run the test
@@ -3340,7 +3699,15 @@ module sculptor_bse_tb;
       "apb": run_apb();
       "counters": run_counters();
       "steer_hold": run_steer_hold();
+      "occasion_order": run_occasion_order();
       default: run_case(test_name, TRIGGER_NONE);
+    endcase
+
+    // Run the test that follows in the same run
+    case (follow_name)
+      "": ;
+      "occasion_order": run_occasion_order();
+      default: report($sformatf("no test %s to follow %s", follow_name, test_name));
     endcase
     finish_run();
   end
