@@ -3588,6 +3588,194 @@ module sculptor_bse_tb #(
   endtask
 
   // ------------------------------------------------------------------
+  // Reset pins against the APB outputs
+  // ------------------------------------------------------------------
+
+  // The master samples PREADY, PSLVERR and PRDATA at the rising edge of pclk, so a reset pin that falls inside a
+  // cycle may change them only after that edge. A trial lets one pin fall a chosen time before the rising edge
+  // that ends one cycle of a transfer and polls the outputs until that edge. The window closes at the first
+  // poll that finds the master's own outputs changed, which happens at a falling edge and when the master
+  // abandons a transfer at its sample point 1 ns before the rising edge. No offset meets either of them, and
+  // each poll lies 1 ps past a multiple of 100 ps from the fall, so no poll meets them either.
+
+  localparam int EDGE_IDLE_CYCLES = 4;
+  localparam int EDGE_OFFSET_COUNT = 6;
+  localparam real EDGE_POLL_NS = 0.1;
+  localparam real EDGE_POLL_START_NS = 0.001;
+
+  int edge_cycles [0:1][0:1];
+  int edge_changes;
+
+  // Name a pin, a transfer and a cycle
+  // Each name is returned from a branch of its own, because Verilator pads a conditional of two string
+  // literals to the longer one.
+  function automatic string edge_pin(input int kind);
+    if (kind == 0)
+      return "rst_n";
+    if (kind == 1)
+      return "presetn";
+    return "presetn with rst_n low";
+  endfunction
+
+  function automatic string edge_transfer(input bit write, input bit refused);
+    string name;
+    name = "read";
+    if (write)
+      name = "write";
+    if (refused)
+      return {name, " with rst_n low"};
+    return name;
+  endfunction
+
+  function automatic string edge_cycle(input int cycle, input int cycles);
+    if (cycle == 0)
+      return "setup cycle";
+    if (cycle == cycles && cycle == 1)
+      return "first access cycle, in which PREADY is 1";
+    if (cycle == cycles)
+      return $sformatf("access cycle %0d, in which PREADY is 1", cycle);
+    if (cycle == 1)
+      return "first access cycle";
+    return $sformatf("access cycle %0d, a waiting cycle", cycle);
+  endfunction
+
+  // Lead into a transfer
+  // The caller holds the bus. With refused set rst_n falls first, so that the bridge refuses the access.
+  task automatic edge_lead_in(input bit refused);
+    @(negedge pclk);
+    if (refused)
+      rst_n = 0;
+    repeat (EDGE_IDLE_CYCLES) @(negedge pclk);
+  endtask
+
+  // Restore both resets
+  // The pins stay low for the minimum length of both resets from fall_time, and rise at a falling pclk edge.
+  task automatic edge_restore(input realtime fall_time, input string label);
+    @(negedge pclk);
+    while ($realtime < fall_time + reset_length_ns(1))
+      @(negedge pclk);
+    rst_n = 1;
+    presetn = 1;
+    u_apb.unlock();
+    wait_bus_ready(label);
+  endtask
+
+  // Count the access cycles of a transfer
+  task automatic measure_edge_cycles(input bit refused, input bit write);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    u_apb.lock();
+    edge_lead_in(refused);
+    @(negedge pclk);
+    bus_transfer(write, write ? ADDRESS_THRESHOLD : ADDRESS_ID, $urandom, 1, data, error, aborted,
+                 edge_cycles[refused][write]);
+    if (aborted || error != refused)
+      report($sformatf("apb reset edges: a %s gave PSLVERR %0d, abandoned %0d", edge_transfer(write, refused),
+                       error, aborted));
+    $display("[%t] apb reset edges: the access phase of a %s lasts %0d cycles", $realtime,
+             edge_transfer(write, refused), edge_cycles[refused][write]);
+    if (refused)
+      edge_restore($realtime, "apb reset edges");
+    else
+      u_apb.unlock();
+  endtask
+
+  // Let a pin fall inside one cycle of a transfer
+  // Kind 0 is rst_n alone, 1 presetn alone and 2 presetn while rst_n is low. Cycle 0 is the setup cycle, and
+  // the last access cycle is the one in which PREADY is 1.
+  task automatic edge_trial(input int kind, input bit write, input int cycle, input real offset);
+    logic [33:0] start_values;
+    logic [33:0] values;
+    logic [46:0] start_bus;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int cycles;
+    realtime edge_expected;
+    realtime fall_time;
+    realtime poll_time;
+    string label;
+    label = $sformatf("%s fell %0.1f ns before the pclk edge that ends a %s's %s", edge_pin(kind), offset,
+                      edge_transfer(write, 0), edge_cycle(cycle, edge_cycles[kind == 2][write]));
+
+    // Start the transfer one cycle after the lead-in
+    u_apb.lock();
+    edge_lead_in(kind == 2);
+    edge_expected = $realtime + PCLK_PERIOD_NS + PCLK_HALF_NS + cycle * PCLK_PERIOD_NS;
+    fall_time = 0;
+    fork
+      begin
+        @(negedge pclk);
+        bus_transfer(write, write ? ADDRESS_THRESHOLD : ADDRESS_ID, $urandom, 1, data, error, aborted, cycles);
+      end
+      begin
+
+        // Drop the pin
+        #(edge_expected - offset - $realtime);
+        fall_time = $realtime;
+        start_values = {pready, pslverr, prdata};
+        start_bus = {psel, penable, pwrite, paddr, pwdata};
+        if (kind == 0)
+          rst_n = 0;
+        else
+          presetn = 0;
+
+        // Poll the outputs up to the edge
+        poll_time = fall_time + EDGE_POLL_START_NS;
+        while (poll_time < edge_expected) begin
+          #(poll_time - $realtime);
+          if ({psel, penable, pwrite, paddr, pwdata} !== start_bus)
+            break;
+          values = {pready, pslverr, prdata};
+          if (values !== start_values) begin
+            edge_changes++;
+            if (values[33] !== start_values[33])
+              report($sformatf("apb reset edges: %s: PREADY changed from %b to %b %0.3f ns after the fall", label,
+                               start_values[33], values[33], $realtime - fall_time));
+            if (values[32] !== start_values[32])
+              report($sformatf("apb reset edges: %s: PSLVERR changed from %b to %b %0.3f ns after the fall", label,
+                               start_values[32], values[32], $realtime - fall_time));
+            if (values[31:0] !== start_values[31:0])
+              report($sformatf("apb reset edges: %s: PRDATA changed from %h to %h %0.3f ns after the fall", label,
+                               start_values[31:0], values[31:0], $realtime - fall_time));
+            break;
+          end
+          poll_time += EDGE_POLL_NS;
+        end
+        @(posedge pclk);
+        if ($realtime > edge_expected + 0.001 || $realtime < edge_expected - 0.001)
+          report($sformatf("apb reset edges: %s: the pclk edge came at %0.3f ns, expected %0.3f ns", label,
+                           $realtime, edge_expected));
+      end
+    join
+    edge_restore(fall_time, label);
+  endtask
+
+  // Reset edges run
+  task automatic run_apb_reset_edges();
+    real offsets [0:EDGE_OFFSET_COUNT-1] = '{3.0, 0.5, 2.0, 4.5, 6.5, 8.5};
+    int trials;
+    int changes;
+    edge_changes = 0;
+    for (int refused = 0; refused < 2; refused++)
+      for (int write = 0; write < 2; write++)
+        measure_edge_cycles(refused, write);
+    for (int i = 0; i < EDGE_OFFSET_COUNT; i++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          trials = edge_cycles[kind == 2][write] + 1;
+          changes = edge_changes;
+          for (int cycle = 0; cycle < trials; cycle++)
+            edge_trial(kind, write, cycle, offsets[i]);
+          $display("[%t] apb reset edges: %s %0.1f ns before each of the %0d edges of a %s, %0d with a change",
+                   $realtime, edge_pin(kind), offsets[i], trials, edge_transfer(write, 0), edge_changes - changes);
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Main sequence
   // ------------------------------------------------------------------
 
@@ -3700,6 +3888,7 @@ module sculptor_bse_tb #(
       "counters": run_counters();
       "steer_hold": run_steer_hold();
       "occasion_order": run_occasion_order();
+      "apb_reset_edges": run_apb_reset_edges();
       default: run_case(test_name, TRIGGER_NONE);
     endcase
 
@@ -3707,6 +3896,7 @@ module sculptor_bse_tb #(
     case (follow_name)
       "": ;
       "occasion_order": run_occasion_order();
+      "apb_reset_edges": run_apb_reset_edges();
       default: report($sformatf("no test %s to follow %s", follow_name, test_name));
     endcase
     finish_run();
