@@ -44,11 +44,11 @@
       "+test=idle",
       "+test=prach16",
       "+test=prach16_strided",
-      "+test=occasions",
+      "+test=occasions +then=occasion_order",
       "+test=settings",
       "+test=ends",
       "+test=windows",
-      "+test=resets",
+      "+test=resets +then=apb_reset_edges",
       "+test=apb",
       "+test=counters",
       "+test=steer_hold"
