@@ -75,6 +75,7 @@ endef
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/four_state.mk
+include tools/bench_lanes.mk
 include tools/lockstep.mk
 include tools/transactions.mk
 include tools/scan_shift.mk

@@ -29,10 +29,11 @@ step() {
     fi
 }
 
-# The 1.0 GHz level: testbench, design and mutants, lockstep, model, flow through global placement,
-# equivalence, early sign-off and scan chains
+# The 1.0 GHz level: testbench, design and mutants, the occasion order test at 12 lanes, lockstep, model,
+# flow through global placement, equivalence, early sign-off and scan chains
 level_1000() {
     step function 35 make --no-print-directory function
+    step bench_lanes 5 make --no-print-directory bench-lanes
     step lockstep 10 make --no-print-directory lockstep
     step lockstep_broken 10 make --no-print-directory lockstep-broken
     step four_state 3 make --no-print-directory four-state
@@ -84,7 +85,7 @@ echo "both levels took $((SECONDS - started)) s"
 cat "$log_dir"/results_level_1000.txt "$log_dir"/results_level_1200.txt > "$log_dir/results.txt" 2>/dev/null
 passed=$(grep -c "^PASS" "$log_dir/results.txt")
 failed=$(grep -c "^FAIL" "$log_dir/results.txt")
-expected=26
+expected=27
 if ((passed + failed != expected)); then
     echo "$((passed + failed)) steps gave a result, not $expected"
     failed=$((failed + expected - passed - failed))

@@ -111,13 +111,14 @@ layout, simulation and equivalence tools, their versions and the step that each 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the lockstep simulation, model checks, four-state check, flow through placement, floorplan, SLVT and utilisation checks, equivalence, the early sign-off run and the scan shift of the placed netlist, and for the 1.2 GHz level the function checks, placement, equivalence, early sign-off and the transaction comparison; the two levels' steps run side by side, each sign-off run on 7 cores |
+| `make ci` | the test command: bench, coverage and mutants, the occasion order test at 12 lanes, the lockstep simulation, model checks, four-state check, flow through placement, floorplan, SLVT and utilisation checks, equivalence, the early sign-off run and the scan shift of the placed netlist, and for the 1.2 GHz level the function checks, placement, equivalence, early sign-off and the transaction comparison; the two levels' steps run side by side, each sign-off run on 7 cores |
 | `make signoff` | for each level in turn, rebuilds the layout to GDS in clean build folders, runs the sign-off command and the project's own checks, power on data sets 1 to 6 among them; `SIGNOFF_LEVELS` can name one level |
 | `make ... LEVEL=sculptor_bse_1200` | any target below at the 1.2 GHz level, in `build/1200` |
 | `make transactions`, `make transactions-broken` | with `LEVEL=sculptor_bse_1200`, compares the level's setting with release 1.4's RTL as transactions, and shows that a wrong list compare fails |
 | `make path-classes` | setup endpoints below the margin at SS by unit and path class |
 | `make hold-cells` | hold cells of the final layout by stage and by the pin they delay, and the data-path cells by the clock branches of their launch and capture registers |
 | `make bench` | lock, design and the twelve bench runs of sign-off |
+| `make bench-lanes` | builds the bench at `BENCH_LANES` lanes (default 12) with the simulator and runs the tests of `BENCH_LANES_TESTS` (default `occasion_order`), which need no case file |
 | `make synth`, `make place`, `make final` | synthesis, the layout through detailed placement, and the layout through routing, ECO and GDS, in `build/` |
 | `make scan-shift`, `make scan-shift-broken` | shifts every scan chain of the final netlist, and shows that a broken chain fails |
 | `make power-figures` | power of the load, idle and prach16 workloads on the final netlist, and their ratios, and with `POWER_SEEDS="1 2 3"` those of each start-value seed |
