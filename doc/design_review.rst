@@ -1010,7 +1010,7 @@ trials and figures are in ``runs/release_1.6.rst``.
      - Trial E.
    * - V4
      - medium
-     - Against the RTL with registers free, eqcheck left the 1.2 GHz level's
+     - Against the RTL with registers free, the equivalence checker left the 1.2 GHz level's
        final netlist without an answer (run 32), since its gate clones have
        no partner in the reference.
      - ``make equivalence-final`` proves the placed netlist equal to the RTL
@@ -1029,3 +1029,81 @@ trials and figures are in ``runs/release_1.6.rst``.
        idle stays 0.15 mW over 1.5's; the level keeps run 32's settings until
        a new recorded pass.
      - Run 32; ``signoff/pending``, ``power_ratios_grid_1200``.
+
+Repairs of the order and the resets
+-----------------------------------
+
+Three faults of the RTL were found on release 1.6's design (``49bb7f1``),
+at both levels. The RTL freeze moves to ``ab1377d``, and both levels were laid
+out and signed off again (``runs/repairs.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - W1
+     - high
+     - Each bank engine took the lowest-index valid candidate whatever its
+       occasion, so a newer occasion's energies went ahead of the older one's,
+       which the selector merges first. At L = 12 a stream of one-RE blocks
+       held an occasion's results back until the stream ended (1,868 cycles
+       after its RE), and the next open was refused. At L = 6 a short block of
+       the next occasion took an older one to 98 cycles, over the budget of 93.
+     - The selector gives the engines the tag it expects next, and each engine
+       takes the lowest index among that occasion's candidates first.
+     - Bench run ``occasions`` with ``occasion_order`` at L = 6, and ``make
+       bench-lanes`` at L = 12; both fail on ``49bb7f1``.
+   * - W2
+     - high
+     - A fall of ``rst_n`` or ``presetn`` between ``pclk`` edges changed
+       PREADY, PSLVERR or PRDATA at once, because the bridge used the reset
+       synchronisers' outputs, which assert with the pin, in gates that drive
+       them.
+     - The bridge takes both resets through one ``pclk`` flop each, and every
+       part of it uses these views.
+     - Bench run ``resets`` with ``apb_reset_edges``, which fails on
+       ``49bb7f1``; ``make bridge-resets``.
+   * - W3
+     - medium
+     - ``presetn`` just before a ``pclk`` edge could reach the hold registers'
+       gate and not the request flop, so that the request rose with the
+       previous access still held, and the ``clk`` side performed that access
+       again.
+     - The hold gate is enabled by the start of a transfer alone, and the
+       start, the request and the gate take the same reset views. In the
+       ``clk`` domain an access starts only from the synchronised request,
+       and ``rst`` clears every register that its own assertion could reach.
+     - ``make bridge-resets`` (each reset input of the bridge reaches only the
+       D pin of a ``pclk`` flop) and ``make bridge-resets-broken`` (11 faults
+       on release 1.6's bridge).
+   * - W4
+     - low
+     - With the reset views, the ``irq`` flop took the bus reset one edge
+       later, so ``irq`` was unknown between the first two ``pclk`` edges at
+       power-on.
+     - ``irq`` is the flop gated by the bus reset view.
+     - The bench's ``irq`` check in the four-state runs of ``make lockstep``;
+       ``make four-state``.
+   * - W5
+     - low
+     - The repairs change outputs by design, so the lockstep simulation
+       against release 1.3 differed in every run and the transaction
+       comparison could not judge them.
+     - Both references carry ``tests/lockstep/order_and_resets.patch``, the
+       RTL change itself, so that every other output is still compared.
+     - ``make lockstep`` (16 runs), ``make transactions``; without the patch
+       every lockstep run differs from 0.5 ns on.
+   * - W6
+     - low
+     - The bench's ``apb`` run fails with seed 3, which sign-off does not run:
+       its equal-occasion plan can put a window's last RE 7 cycles before the
+       next window's first, under the 11 cycles that the front end must keep,
+       and an assertion of the derotation fires.
+     - Open. The plan's draw is not mended, and the run stays as it is.
+     - A simulator run of ``+test=apb +seed=3`` (9 errors, also on
+       ``49bb7f1``).

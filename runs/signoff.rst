@@ -848,7 +848,7 @@ both (17 figures each):
 The project's own checks: 21 passed, 2 open, 1 failed. Open: data set 5's
 strided prach16 at both levels (40.3% at 1.0 GHz, 41.6% at 1.2 GHz) and data
 set 6's prach16 at 1.2 GHz (39.0%, over the aim). Failed: the own equivalence
-of the 1.2 GHz level's final netlist against the RTL, which eqcheck left
+of the 1.2 GHz level's final netlist against the RTL, which the equivalence checker left
 without an answer after 884 s (exit 2), since its 56 gate clones have no
 partner in the reference. Three changes of the check on the same netlist were
 tried: ``cloned_gates: allow`` and ``clock_gates: as_enables`` gave no
