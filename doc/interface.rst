@@ -261,7 +261,7 @@ the first four cycles of the access phase and high in the fifth, together with
 PRDATA and PSLVERR. The request, the access and the acknowledge take at most
 four ``clk`` cycles, so the acknowledge always meets the next ``pclk`` edge
 after the request. Only a transfer that begins as the bridge leaves its reset
-takes longer, at most eight cycles (see `Resets and transfers`_). PREADY,
+takes longer, eight or nine cycles (see `Resets and transfers`_). PREADY,
 PSLVERR and PRDATA change only after a rising edge of ``pclk``, also when a
 reset pin falls. PRDATA is valid only on reads. PSLVERR is 1 for
 an unmapped address and while the ``clk`` domain is in reset, and 0 otherwise.
@@ -675,7 +675,8 @@ Resets and transfers
      - The bridge stays in reset for three or four ``pclk`` edges with PREADY
        low. The access then starts as a new transfer, waits until the previous
        acknowledge has fallen, and is performed normally. Such a transfer takes
-       eight ``pclk`` cycles, the longest that any transfer takes.
+       eight ``pclk`` cycles, or nine when ``presetn`` rises close to a
+       ``pclk`` edge, the longest that any transfer takes.
    * - Both resets together
      - Both domains reset. After the release, accesses complete with PSLVERR
        until the bridge sees the compute reset end.

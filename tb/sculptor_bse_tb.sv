@@ -3752,6 +3752,46 @@ module sculptor_bse_tb #(
     edge_restore(fall_time, label);
   endtask
 
+  // Start a transfer some cycles after a release
+  // The pins rise at a falling pclk edge, and the setup phase begins delay cycles later. The bridge sees each
+  // reset until the third or fourth rising edge after the rise, so an access phase that begins by the second
+  // is refused at once after rst_n, and one after presetn waits, in all seven or eight access cycles.
+  task automatic release_trial(input bit bus, input int delay);
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int cycles;
+    realtime fall_time;
+    string label;
+    label = $sformatf("apb reset edges: access %0d cycles after %s rose", delay, bus ? "presetn" : "rst_n");
+    u_apb.lock();
+    @(negedge pclk);
+    fall_time = $realtime;
+    if (bus)
+      presetn = 0;
+    else
+      rst_n = 0;
+    @(negedge pclk);
+    while ($realtime < fall_time + reset_length_ns(!bus))
+      @(negedge pclk);
+    rst_n = 1;
+    presetn = 1;
+    repeat (delay) @(negedge pclk);
+    bus_transfer(0, ADDRESS_ID, 32'h0, 1, data, error, aborted, cycles);
+    if (aborted)
+      report($sformatf("%s: abandoned", label));
+    else if (bus && (error || !identity_valid(data) || (delay == 0 && (cycles < 7 || cycles > 8))))
+      report($sformatf("%s: PSLVERR %0d, PRDATA %h after %0d access cycles, expected ID after 7 or 8", label,
+                       error, data, cycles));
+    else if (!bus && delay < 2 && (!error || cycles != 1))
+      report($sformatf("%s: PSLVERR %0d after %0d access cycles, expected 1 at once", label, error, cycles));
+    else if (!bus && delay > 2 && (error || !identity_valid(data)))
+      report($sformatf("%s: PSLVERR %0d, PRDATA %h, expected ID", label, error, data));
+    $display("[%t] %s: PSLVERR %0d after %0d access cycles", $realtime, label, error, cycles);
+    u_apb.unlock();
+    wait_bus_ready(label);
+  endtask
+
   // Reset edges run
   task automatic run_apb_reset_edges();
     real offsets [0:EDGE_OFFSET_COUNT-1] = '{3.0, 0.5, 2.0, 4.5, 6.5, 8.5};
@@ -3761,6 +3801,9 @@ module sculptor_bse_tb #(
     for (int refused = 0; refused < 2; refused++)
       for (int write = 0; write < 2; write++)
         measure_edge_cycles(refused, write);
+    for (int delay = 0; delay < 4; delay++)
+      release_trial(0, delay);
+    release_trial(1, 0);
     for (int i = 0; i < EDGE_OFFSET_COUNT; i++) begin
       for (int write = 0; write < 2; write++) begin
         for (int kind = 0; kind < 3; kind++) begin
