@@ -77,8 +77,6 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[15]}]
 # Resets
 # Bound rst_n to half the shift period, like the other ports here. In shift it bypasses its synchronisers and reaches every flop of its domain.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 5000
-# Give rst_n half the shift period inside the block on its way to the APB outputs as well, on top of their budget of the other half
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $apb_outputs 10000
 # Drop hold on rst_n, which has no clock to hold against
 set_false_path -hold -from [get_ports rst_n]
 # Bound presetn to half the shift period, like the other ports here. In shift it bypasses its synchroniser and reaches every flop of its domain.
