@@ -104,7 +104,7 @@ are those of the recorded pass of both levels, run 32, on the layouts of
      - 0.55% / 0.57%
      - 0.74% / 0.65%
 
-The steering latency stays 61 to 93 cycles, 51 to 78 ns at 1.2 GHz. The port
+The steering latency stays 55 to 93 cycles, 46 to 78 ns at 1.2 GHz. The port
 budgets keep the requirements' shares of the period, so a chip that moves to
 the 1.2 GHz level must meet 45% of 833 ps at the RE and strobe inputs, not
 450 ps. In the drop analysis each SRAM is taken as 2.4 mW, the requirements'

@@ -70,8 +70,8 @@ to 90.9 M REs/s a stream and ``sculptor_bse_1200`` for up to 109.1 M REs/s.
      - 4.5 ns of ``pclk``
      - 4.5 ns of ``pclk``
    * - Steering latency
-     - 61 to 93 cycles, 61 to 93 ns
-     - 61 to 93 cycles, 51 to 78 ns
+     - 55 to 93 cycles, 55 to 93 ns
+     - 55 to 93 cycles, 46 to 78 ns
    * - SRAM power in the drop analysis
      - 2 mW each
      - 2.4 mW each
@@ -791,7 +791,7 @@ bank receives one or two while its engine takes one every two cycles. The
 engines and not the lanes therefore set the drain time. At any L the total is
 72 + S cycles plus a wait of up to S − 1. A timeout gives the same figure,
 counted from the occasion's last edge. With fewer beams enabled the drain is
-shorter, and the testbench measures 61 to 93 cycles at L = 6, well under 400.
+shorter, and the testbench measures 55 to 93 cycles at L = 6 (run 33), well under 400.
 The selector is busy for about 18 cycles per occasion, so back-to-back
 occasions of any length keep the same latency. The testbench prints the worst
 figure it measures as ``steering_latency_cycles``, and the workload run prints

@@ -134,3 +134,19 @@ mutants 4 and 95 are new.
 A gate for each lane, tried for release 1.4 and not built, changed the draw
 again and left 25 of 30 caught (``runs/release_1.4.rst``). The testbench is
 locked, so no case was added for mutants 4 and 95.
+
+Repairs of the order and the resets
+-----------------------------------
+
+On the repaired RTL (freeze ``ab1377d``) the draw changed its numbers again.
+It first caught 25 of 30: besides the survivors of release 1.4, mutant 14, the
+compute reset synchroniser's first stage stuck at 1, survived. That
+synchroniser then releases one ``pclk`` edge early, and since the bridge now
+sees the reset through a flop, the bench's first access after ``rst_n``, which
+begins at the release, was still refused. The testbench is no longer locked,
+so ``apb_reset_edges`` now starts reads 0 to 3 cycles after ``rst_n`` rises
+and requires the reads that begin by the second rising edge of ``pclk`` to be
+refused. With that stage held at 1 in a copy of the RTL, the read one cycle
+after the rise is performed and the run fails. The draw then caught 26 of 30
+and 19 of 20 (CI on ``8e3822b``, run 33). Its survivors 3, 7, 20, 26 and 95
+are the mutations numbered 4, 8, 20, 26 and 95 above, read as before.
