@@ -1,18 +1,18 @@
 name,x_um,y_um,gates_fed,ungated_registers_fed
-clock_tap_g_bank_0,182.8,33.3,8,0
-clock_tap_g_bank_1,157.5,54.7,18,8
-clock_tap_g_bank_2,160.9,40.9,16,0
-clock_tap_g_bank_3,175.3,19.6,15,0
-clock_tap_g_lane_0,50.1,103.3,17,0
-clock_tap_g_lane_1,115.3,112.7,21,1
-clock_tap_g_lane_2,43.6,48.2,32,0
-clock_tap_g_lane_3,105.0,96.3,18,0
-clock_tap_g_lane_4,27.6,47.1,19,0
-clock_tap_g_lane_5,96.9,73.3,25,0
-clock_tap_spare_root_ICGx1_0,120.8,75.5,8,5
-clock_tap_u_apb_bridge,178.4,123.3,2,3
-clock_tap_u_control,174.4,82.2,3,36
-clock_tap_u_derotation,18.0,103.3,7,0
-clock_tap_u_derotation_u_zc_phase,167.7,70.9,9,9
-clock_tap_u_register_file,173.4,102.2,10,9
-clock_tap_u_selector,199.6,91.4,5,5
+clock_tap_g_bank_0,79.3,57.6,18,0
+clock_tap_g_bank_1,100.9,68.7,15,0
+clock_tap_g_bank_2,109.2,58.2,18,0
+clock_tap_g_bank_3,144.3,56.6,19,4
+clock_tap_g_lane_0,30.1,48.7,18,0
+clock_tap_g_lane_1,109.3,91.9,19,1
+clock_tap_g_lane_2,54.9,94.6,15,1
+clock_tap_g_lane_3,164.9,55.5,15,20
+clock_tap_g_lane_4,40.0,89.2,17,1
+clock_tap_g_lane_5,122.1,113.5,26,0
+clock_tap_spare_root_ICGx1_0,119.4,79.5,5,0
+clock_tap_u_apb_bridge,178.9,118.1,3,3
+clock_tap_u_control,184.8,71.7,4,30
+clock_tap_u_derotation,17.3,68.7,9,0
+clock_tap_u_derotation_u_zc_phase,178.7,33.6,9,3
+clock_tap_u_register_file,181.5,95.7,10,8
+clock_tap_u_selector,202.2,80.3,5,5
