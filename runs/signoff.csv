@@ -1,38 +1,38 @@
 name,figure,value
-sculptor_bse,bench_activity_end_ns,12141
-sculptor_bse,bench_activity_start_ns,6784
+sculptor_bse,bench_activity_end_ns,12152
+sculptor_bse,bench_activity_start_ns,6794
 sculptor_bse,bench_re_interval_cycles,11
-sculptor_bse,bench_steering_latency_cycles,87
-sculptor_bse,cell_area_um2,13396.8
+sculptor_bse,bench_steering_latency_cycles,88
+sculptor_bse,cell_area_um2,13373.8
 sculptor_bse,core_area_um2,27876.8
 sculptor_bse,die_area_um2,29378
-sculptor_bse,excepted_endpoints,11708
-sculptor_bse,exceptions,22
-sculptor_bse,hold_slack_ns,0.007903
+sculptor_bse,excepted_endpoints,11526
+sculptor_bse,exceptions,21
+sculptor_bse,hold_slack_ns,0.007826
 sculptor_bse,max_delays_ns,16
 sculptor_bse,period_ns,1
-sculptor_bse,power_mw,39.7329
-sculptor_bse,setup_slack_ns,0.030584
-sculptor_bse,synth_cells,68737
-sculptor_bse,timed_endpoints,78250
-sculptor_bse,wire_length_um,522273
-sculptor_bse_1200,bench_activity_end_ns,12141
-sculptor_bse_1200,bench_activity_start_ns,6784
+sculptor_bse,power_mw,39.7821
+sculptor_bse,setup_slack_ns,0.034102
+sculptor_bse,synth_cells,67928
+sculptor_bse,timed_endpoints,78253
+sculptor_bse,wire_length_um,529544
+sculptor_bse_1200,bench_activity_end_ns,12152
+sculptor_bse_1200,bench_activity_start_ns,6794
 sculptor_bse_1200,bench_re_interval_cycles,11
-sculptor_bse_1200,bench_steering_latency_cycles,87
-sculptor_bse_1200,cell_area_um2,13875
+sculptor_bse_1200,bench_steering_latency_cycles,88
+sculptor_bse_1200,cell_area_um2,13841.2
 sculptor_bse_1200,core_area_um2,27876.8
 sculptor_bse_1200,die_area_um2,29378
-sculptor_bse_1200,excepted_endpoints,11820
-sculptor_bse_1200,exceptions,22
-sculptor_bse_1200,hold_slack_ns,0.007966
+sculptor_bse_1200,excepted_endpoints,11612
+sculptor_bse_1200,exceptions,21
+sculptor_bse_1200,hold_slack_ns,0.006711
 sculptor_bse_1200,max_delays_ns,16.8333
 sculptor_bse_1200,period_ns,0.8333
-sculptor_bse_1200,power_mw,49.0525
-sculptor_bse_1200,setup_slack_ns,0.037666
-sculptor_bse_1200,synth_cells,70463
-sculptor_bse_1200,timed_endpoints,78360
-sculptor_bse_1200,wire_length_um,530715
+sculptor_bse_1200,power_mw,48.5722
+sculptor_bse_1200,setup_slack_ns,0.036407
+sculptor_bse_1200,synth_cells,69669
+sculptor_bse_1200,timed_endpoints,78343
+sculptor_bse_1200,wire_length_um,545881
 sculptor_bse_eco,bench_activity_end_ns,12141
 sculptor_bse_eco,bench_activity_start_ns,6784
 sculptor_bse_eco,bench_re_interval_cycles,11
