@@ -1035,7 +1035,8 @@ Repairs of the order and the resets
 
 Three faults of the RTL were found on release 1.6's design (``49bb7f1``),
 at both levels. The RTL freeze moves to ``ab1377d``, and both levels were laid
-out and signed off again (``runs/repairs.rst``).
+out and signed off again (``runs/repairs.rst``). W4 to W8 came up while the
+repairs were built and signed off.
 
 .. list-table::
    :header-rows: 1
@@ -1107,3 +1108,20 @@ out and signed off again (``runs/repairs.rst``).
      - Open. The plan's draw is not mended, and the run stays as it is.
      - A simulator run of ``+test=apb +seed=3`` (9 errors, also on
        ``49bb7f1``).
+   * - W7
+     - medium
+     - On the repaired netlist the 1.2 GHz level's tree came out later (mean
+       374.9 against 362.1 ps at SS) with a skew of 43.9 ps against 37.5 ps,
+       and its data-path hold cells rose from 2,856 to 3,687, over release
+       1.5's 3,176 that release 1.6 aimed under. Most of the rise is at ports
+       (997 to 1,722), where a later clock asks more delay of each input path.
+     - Open. The level keeps its settings, since the repairs took no layout
+       change, and every timing figure still passes (hold +6.7 ps at FF).
+     - Run 33; ``make hold-cells`` and the clock report at 1.2 GHz.
+   * - W8
+     - low
+     - The 1.0 GHz level's largest static drop rose from 0.55% to 1.74% of
+       VDD, within the limit of 2%, at a slew-repair buffer in the lowest rows
+       beside bank 0's set B SRAM.
+     - Open, not analysed further.
+     - Run 33, sign-off's ``ir`` check.

@@ -17,13 +17,21 @@ after the scan swap and 2,809.0 µm² of SRAMs at 54% and 1.6:1 give a core of
 Release 1.6
 -----------
 
-Release 1.6 is not released yet: its recorded pass, run 32 on ``29116ed``,
-gave SIGNOFF PASS at both levels in one ``make signoff`` with ``--record``,
-and its release run has not been made. It recovers area and power at both
-levels from the layout alone; the RTL stays at its freeze (``7ae0eeb``) and
-the constraints, pins, outline, SRAM row, spares and function are 1.5's. Its
-record is *runs/release_1.6.rst*.
+Release 1.6 is not released yet. It recovers area and power at both levels
+from the layout, and it repairs three faults of the RTL, which moved the RTL
+freeze from ``7ae0eeb`` to ``ab1377d``. The pins, outline, SRAM row and
+spares are 1.5's, and so are the constraints but for a shift bound from
+``rst_n`` to the APB outputs, which no path meets after the repairs. Its recorded pass, run 33 on ``e7b264d``, gave
+SIGNOFF PASS at both levels in one ``make signoff`` with ``--record``, and its
+release run has not been made. Its records are *runs/release_1.6.rst* for the
+layout and *runs/repairs.rst* for the repairs.
 
+- Each bank engine takes the oldest unfinished occasion's energies first, so an
+  occasion's results no longer wait for a newer occasion's short blocks (at 12
+  lanes they waited 1,868 cycles, and the next open was refused).
+- The APB bridge takes both resets through ``pclk`` flops, so a reset pin's
+  fall changes PREADY, PSLVERR and PRDATA only after a ``pclk`` edge, and an
+  abandoned transfer never performs the previous access again.
 - The 1.0 GHz level orders each scan chain by clock branch and its hold
   repairs keep 25 ps of setup slack, as the 1.2 GHz level did: links between
   branches 10,150 -> 1,418 of 19,093, hold cells 10,411 -> 3,777 (scan links
@@ -40,6 +48,9 @@ record is *runs/release_1.6.rst*.
 - CI runs the two levels' steps side by side: 806 s against 1,403 s.
 - The balancing step of the clock tree takes out a buffer that it leaves
   driving nothing, and feeds a gate higher only through a buffer.
+
+The table gives the layout's figures of run 32, before the repairs. Run 33's
+figures of both levels, beside these, are in *runs/repairs.rst*.
 
 .. list-table::
    :header-rows: 1
