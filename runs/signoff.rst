@@ -970,4 +970,7 @@ After the repairs CI has 27 steps (the bench at 12 lanes and the bridge's
 reset check in and out of the history). On ``8e3822b`` both groups took
 1,171 s, 19.5 minutes: the bench's runs grew from 66 to 85 s in all with the
 two new tests, and each function step, whose mutants run every bench run of
-every mutant, took 765 s against 477 to 506 s.
+every mutant, took 765 s against 477 to 506 s. On ``02df565``, the records of
+run 33, CI passed all 27 steps in 1,455 s, 24.3 minutes, over the aim of 20
+minutes; three power simulations of the 1.2 GHz level ran beside it on the
+same cores. The time over the aim is open.

@@ -65,7 +65,7 @@ enables 16 beams of the load's own grid codebook, and data sets 5 and 6 enable t
 | Equivalence | final netlist equal to the RTL | sign-off and the project's checker | sign-off and the project's checker |
 | Comparison with an earlier release | no output differs except by the repairs | lockstep with 1.3 and the repairs, every output in every cycle | transactions with 1.4 and the repairs, 20 runs, and fails on a wrong list compare |
 | Hand-off views | equal to the committed ones, within 3 ps of flat timing | within 0.75 ps | within 0.6 ps |
-| CI | within 180 minutes, aim 20 | 1,171 s for both levels side by side on `8e3822b` | |
+| CI | within 180 minutes, aim 20 | 1,455 s for both levels side by side on `02df565` (27 passed), with power runs beside it; 1,171 s on `8e3822b` | |
 
 Data sets 2 to 4 of both levels and run 32's figures beside run 33's are in [runs/repairs.rst](runs/repairs.rst), and
 release 1.5's figures beside release 1.6's layout in [runs/release_1.6.rst](runs/release_1.6.rst).
