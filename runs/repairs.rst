@@ -251,6 +251,65 @@ is +6.7 ps. Data set 5's stride (41.3%) and data set 6's prach16 (38.7%, over
 the aim) stay open, and the data-path hold cells are over release 1.5's
 3,176, under which release 1.6 aimed (review row W7).
 
+Views against sign-off's extraction
+-----------------------------------
+
+The views of each level were timed against flat timing of run 33's routed
+netlist on the parasitics that sign-off extracted in run 33
+(``signoff/<level>/parasitics`` of the pass's build folder), in place of the
+layout's own that ``make views-check`` reads. ``scripts/view_timing.py`` ran on
+a folder that holds the netlist and Liberty views of the pass's
+``build/views`` (or ``build/1200/views``) and sign-off's ``SS.spef`` and
+``FF.spef`` under the names ``sculptor_bse_SS.spef`` and
+``sculptor_bse_FF.spef``:
+
+.. code-block:: text
+
+   python3 scripts/view_timing.py --tool "<the router of tools/views.mk>" \
+       --script scripts/view_timing.tcl --views <that folder> --top sculptor_bse \
+       --sdc constraints/func.sdc (func_1200.sdc) --corners SS FF \
+       --tolerance 3.0 --out <folder> --jobs 4
+
+The script reported 13 figures at 1.0 GHz and 15 at 1.2 GHz (of 32 at each)
+over the 3 ps that ``make views-check`` allows, and so failed at both levels:
+that tolerance holds the views to the parasitics they were written from, and
+sign-off's extraction differs from those. By port, the largest amounts by which
+flat timing reads worse than the view (the view optimistic) are, at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, SS
+     - 1.0 GHz, FF
+     - 1.2 GHz, SS
+     - 1.2 GHz, FF
+   * - Input setup
+     - 2.6 ps (``re_data[3]``)
+     - 1.9 ps (``re_valid``)
+     - 3.3 ps (``pwdata[0]``)
+     - 2.3 ps (``re_valid``)
+   * - Input hold
+     - 4.7 ps (``pwdata[1]``)
+     - 2.5 ps (``pwdata[1]``)
+     - 7.4 ps (``re_sos``)
+     - 5.2 ps (``re_sos``)
+   * - Clock to output, max, later flat
+     - none (at least 0.4 ps earlier)
+     - 0.4 ps (``fwd_out[243]``)
+     - 3.3 ps (``steer_donor_beam[4]``)
+     - 2.4 ps (``steer_donor_beam[4]``)
+   * - Clock to output, min, earlier flat
+     - 7.2 ps (``prdata[4]``)
+     - 3.5 ps (``prdata[4]``)
+     - 7.9 ps (``steer_donor_beam[5]``)
+     - 3.5 ps (``steer_donor_beam[5]``)
+
+On the pessimistic side the views read up to 11.4 ps later than flat timing
+(1.0 GHz, ``prdata[16]``, clock to output, max, at SS) and 9.6 ps (1.2 GHz,
+``steer_donor_beam[5]``). The integration notes give the optimistic amounts at
+SS as the margin that a chip timed with the views keeps.
+
 What failed or went unchecked
 -----------------------------
 
