@@ -10,9 +10,11 @@ feed its supplies and clocks, and time it from its views. The function of every
 port is given in *Sculptor-BSE interface*, and the design in *Sculptor-BSE
 specification*.
 
-The figures below come from run 32, the recorded sign-off pass of the layouts of
-release 1.6 on ``29116ed`` (*runs/release_1.6.rst*, *runs/signoff.rst*), unless
-a row names another run. Its views are the ones committed in ``views/``.
+The figures below are those of the layouts handed off, whose views are
+committed in ``views/`` and ``views/1200``: run 33, the recorded sign-off pass
+of both levels on ``e7b264d`` (*runs/signoff.rst*, *runs/repairs.rst*), taken
+from its records or from the project's report targets on its layouts. A row
+that gives a figure measured otherwise says so.
 
 Revisions
 ---------
@@ -29,12 +31,18 @@ registers behind clock gates without changing any value that is read, and a
 lockstep simulation against 1.3 finds no difference at any output in any
 cycle. Its layout, clock tree and views are new.
 
-Releases 1.5 and 1.6 keep release 1.4's RTL, function, ID, outline, pins and
-port budgets. Release 1.6 changes the layouts of both levels: the 1.0 GHz
-level's scan chains now take their flops in another order (ordered by clock
-branch, with the same count and lengths), its clock tree is new, and the
-1.2 GHz level clones some clock gates. Take the views and a test program of
-the release whose layout the chip uses.
+Release 1.5 keeps release 1.4's RTL, function, ID, outline, pins and port
+budgets. Release 1.6 keeps the ID, register map, outline, pins and port
+budgets, and its RTL differs from release 1.5's in what the pins show: each
+bank engine takes the oldest unfinished occasion's energies first, so that a
+result can come earlier when a newer occasion's short blocks follow
+(*Sculptor-BSE specification*, section Accumulator banks); the APB bridge takes
+both resets at ``pclk`` edges and holds ``irq`` low while it sees
+``presetn`` asserted (section Resets); and scan chain 15 holds two more flops.
+Its layouts of both levels are new, with new clock trees and a new order of the
+flops on every scan chain (by clock branch at both levels), and the 1.2 GHz
+level clones some clock gates. Take the views and a test program of the
+release whose layout the chip uses.
 
 Release 1.2's ECO and release 1.3 have the same function, the same outline,
 pins, supplies, clocks and port budgets, and the same ID, but they are
@@ -45,9 +53,10 @@ the layout whose masks the chip uses: those of release 1.2's ECO are in
 release 1.3 commit. The scan chains differ in length and order between the
 two, so a test program is written for one of them.
 
-Release 1.3 holds 783 spare cells in 43 clusters for later fixes
-(*runs/spares.rst*). Their flops shift on the scan chains like every other
-flop, so the chain lengths in the Scan section include them. The cluster gates
+Each level's layout holds 783 spare cells in 43 clusters for later fixes
+(*runs/spares.rst*; ``make spare-map`` places them on a layout). Their flops
+shift on the scan chains like every other flop, so the chain lengths in the Scan
+section include them. The cluster gates
 take their clock from a root spare gate that is shut in functional mode. A
 later metal ECO that clocks a new register from a spare flop:
 
@@ -57,12 +66,13 @@ later metal ECO that clocks a new register from a spare flop:
 3. keeps the flop on its chain.
 
 The spare branch then draws its clock only in the cycles in which the new
-register loads: 0.123 mW in each such cycle (``make spare-clock-power``), so
-under 0.001 mW for a register written once an occasion, and the power figures
-and ratios below stay as they are after such an ECO. A register whose write
-enable were 1 in every cycle would add 0.123 mW to every workload: idle would
-rise by 0.7 points of the load and a PRACH ratio near 40% by 0.4 points. Wiring
-the root gate's enable to a constant 1 would do the same.
+register loads: 0.122 mW at 1.0 GHz and 0.155 mW at 1.2 GHz in each such cycle
+(``make spare-clock-power``), so under 0.001 mW for a register written once an
+occasion, and the power figures and ratios below stay as they are after such an
+ECO. A register whose write enable were 1 in every cycle would add that power
+to every workload: at either level idle would rise by 0.7 points of the load
+and a PRACH ratio near 40% by 0.4 points. Wiring the root gate's enable to a
+constant 1 would do the same.
 
 The 1.2 GHz level
 -----------------
@@ -73,8 +83,8 @@ cycles. Take it where the front end sends more than 90.9 M REs/s a stream, up
 to 109.1 M REs/s. Its views are in ``views/1200`` and ``build/1200/views``
 (``make views LEVEL=sculptor_bse_1200``), and its constraints are
 ``constraints/func_1200.sdc`` with ``constraints/shift.sdc``. The figures below
-are those of the recorded pass of both levels, run 32, on the layouts of
-``29116ed``.
+are those of run 33 on ``e7b264d`` at each level; the clock arrivals of both
+levels are in `Clocks and resets`_.
 
 .. list-table::
    :header-rows: 1
@@ -85,26 +95,32 @@ are those of the recorded pass of both levels, run 32, on the layouts of
    * - RE and ``slot_strobe`` input delay, forward bus in and out, steering out
      - 450, 400, 500, 550 ps
      - 375, 333.4, 416.7, 458.4 ps
-   * - Mean ``clk`` arrival at the registers, SS / TT / FF
-     - 354.6 / 261.2 / 208.7 ps
-     - 362.1 / 265.1 / 210.6 ps
-   * - Skew of the ``clk`` registers, SS / TT / FF
-     - 34.2 / 25.0 / 22.1 ps
-     - 37.5 / 25.0 / 22.7 ps
-   * - Port registers from the mean arrival, worst corner
-     - 15.4 ps
-     - 20.3 ps
-   * - Views against flat timing, worst port group
-     - 0.5 ps
-     - 0.7 ps
+   * - Port registers from the mean ``clk`` arrival, worst corner
+     - 20.4 ps
+     - 15.1 ps in ``func``; 19.1 ps in ``shift``, at a spare flop
+   * - Views against flat timing on the views' own parasitics, worst port
+     - 0.75 ps
+     - 0.60 ps
    * - Power of the sign-off workload at TT, SRAMs included
-     - 39.73 mW
-     - 49.05 mW
+     - 39.78 mW
+     - 48.57 mW
    * - Static drop, VDD / VSS
-     - 0.55% / 0.57%
-     - 0.74% / 0.65%
+     - 1.74% / 1.01%
+     - 0.70% / 0.73%
+   * - Load of data set 1; strided prach16 of data set 5
+     - 17.701 mW; 7.097 mW (**40.1%**)
+     - 22.441 mW; 9.271 mW (**41.3%**)
 
-The steering latency stays 55 to 93 cycles, 46 to 78 ns at 1.2 GHz. The port
+The figures of data sets 1 to 6 at 1.2 GHz (load, idle and both prach16
+workloads) are in ``runs/power_data_sets_1200.csv`` and
+``runs/power_data_sets_grid_1200.csv``. They were measured by the pass's own
+make targets on a build whose netlist and parasitics equal run 33's byte for
+byte, beside the pass, which was stopped before its own power steps at this
+level (*runs/repairs.rst*). The level is not signed off for the strided
+prach16 of data set 5, as the 1.0 GHz level is not (`Power`_), and data set
+6's prach16 reads 38.7%, over the aim of 38.5% and under the bar.
+
+The steering latency is 55 to 93 cycles, 46 to 78 ns at 1.2 GHz. The port
 budgets keep the requirements' shares of the period, so a chip that moves to
 the 1.2 GHz level must meet 45% of 833 ps at the RE and strobe inputs, not
 450 ps. In the drop analysis each SRAM is taken as 2.4 mW, the requirements'
@@ -166,9 +182,32 @@ from constraints without the port drivers, so that neither the delays of another
 corner nor the driver of the clock pin can enter the model. The parasitics come
 from the layout's own extraction of its final stage. The platform has one set of
 extraction rules, so the three SPEF files are the same. Sign-off extracts the
-same layout again with its own tool, and on those parasitics the port figures
-differed from the views by up to 6.4 ps (RE hold at SS) on a trial layout of the
-closure.
+same layout again with its own tool. Timed flat on those parasitics of run 33
+(``scripts/view_timing.py``, as *runs/repairs.rst* gives it), the ports read
+worse than the views by up to the amounts below at SS, and by at most 3.5 ps
+(1.0 GHz) and 5.2 ps (1.2 GHz) at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing worse than the view, SS
+     - ``sculptor_bse``
+     - ``sculptor_bse_1200``
+   * - Input setup
+     - 2.6 ps (``re_data[3]``)
+     - 3.3 ps (``pwdata[0]``)
+   * - Input hold
+     - 4.7 ps (``pwdata[1]``)
+     - 7.4 ps (``re_sos``)
+   * - Clock to output, max, later
+     - none: every port reads earlier flat
+     - 3.3 ps (``steer_donor_beam[4]``)
+   * - Clock to output, min, earlier
+     - 7.2 ps (``prdata[4]``)
+     - 7.9 ps (``steer_donor_beam[5]``)
+
+Keep that much margin on the chip's side of each port when you time it with the
+views, or time it flat with sign-off's extraction.
 
 The setup and hold arcs of the Liberty views already contain the block's 5% cell
 and wire derates. The clock-to-output arcs are nominal and take the derates of
@@ -227,8 +266,8 @@ Supplies
 --------
 
 ``VDD`` and ``VSS`` are pins on M9 only. They are vertical straps 1.6 µm wide
-from y = 2.151 µm to 134.199 µm, one of each net every 10.8 µm. Your grid must
-join every strap.
+from y = 2.151 µm to 134.199 µm (``VDD``) and to 134.560 µm (``VSS``), one of
+each net every 10.8 µm. Your grid must join every strap.
 
 .. list-table::
    :header-rows: 1
@@ -255,16 +294,31 @@ within what the block leaves.
    :header-rows: 1
 
    * - Figure
-     - Value
+     - ``sculptor_bse``
+     - ``sculptor_bse_1200``
    * - Limit per rail
      - 2% (14.0 mV)
-   * - Block's own worst drop, run 32
-     - 0.55% (3.8 mV) on ``VDD``, 0.57% (4.0 mV) on ``VSS``
-   * - Left for the chip's grid up to the M9 straps
-     - 1.43% (10.0 mV)
+     - 2% (14.0 mV)
+   * - Block's own worst drop, ``VDD``
+     - 1.74% (12.2 mV)
+     - 0.70% (4.9 mV)
+   * - Block's own worst drop, ``VSS``
+     - 1.01% (7.0 mV)
+     - 0.73% (5.1 mV)
+   * - Left for the chip's grid up to the M9 straps, ``VDD``
+     - **0.26% (1.8 mV)**
+     - 1.30% (9.1 mV)
+   * - Left for the chip's grid up to the M9 straps, ``VSS``
+     - 0.99% (7.0 mV)
+     - 1.27% (8.9 mV)
 
-The block's drop takes each SRAM as 2 mW, because the SRAM model has no power
-data, so the figure is an estimate.
+At 1.0 GHz the worst drop lies at a slew-repair buffer in the lowest rows beside
+bank 0's set B SRAM (x = 55.7 µm, y = 3.0 µm), where the rails reach the grid
+from one side only, so a chip grid at that level must drop no more than
+1.8 mV on ``VDD`` up to the straps. The spot has not been analysed further
+(*Sculptor-BSE design review*, row W8). The block's drop takes each SRAM as
+2 mW at 1.0 GHz and 2.4 mW at 1.2 GHz, because the SRAM model has no power
+data, so the figures are estimates.
 
 Power
 -----
@@ -283,38 +337,40 @@ the traffic of the forward bus rather than the block's function.
      - prach16, 16 contiguous beams
      - prach16, every fourth beam
    * - 1
-     - 17.735
-     - 1.313 mW (7.4%)
-     - 5.992 mW (33.8%)
-     - 5.594 mW (31.5%)
+     - 17.701
+     - 1.249 mW (7.1%)
+     - 5.929 mW (33.5%)
+     - 5.554 mW (31.4%)
    * - 2
-     - 18.323
-     - 7.2%
-     - 6.058 mW (33.1%)
-     - 5.816 mW (31.7%)
+     - 18.289
+     - 6.8%
+     - 5.999 mW (32.8%)
+     - 5.754 mW (31.5%)
    * - 3
-     - 18.631
-     - 7.0%
-     - 6.085 mW (32.7%)
-     - 5.905 mW (31.7%)
+     - 18.596
+     - 6.7%
+     - 6.035 mW (32.5%)
+     - 5.894 mW (31.7%)
    * - 4
-     - 18.727
-     - 7.0%
-     - 6.879 mW (36.7%)
-     - 6.852 mW (36.6%)
+     - 18.703
+     - 6.7%
+     - 6.848 mW (36.6%)
+     - 6.806 mW (36.4%)
    * - 5
-     - 17.735
-     - 7.4%
-     - 6.495 mW (36.6%)
-     - 7.144 mW (**40.3%**)
+     - 17.701
+     - 7.1%
+     - 6.429 mW (36.3%)
+     - 7.097 mW (**40.1%**)
    * - 6
-     - 18.758
-     - 7.0%
-     - 7.119 mW (38.0%)
-     - 6.704 mW (35.7%)
+     - 18.721
+     - 6.7%
+     - 7.079 mW (37.8%)
+     - 6.706 mW (35.8%)
 
-The forward pipe takes about 3.65 mW apart, in every workload. Each share is of
-the load of the same data set. Data set 1 is the bench's own cases, and data
+The table is of the 1.0 GHz level; `The 1.2 GHz level`_ names the files that
+hold the same figures at 1.2 GHz. The forward pipe takes about 3.74 mW apart at
+1.0 GHz (4.34 mW at 1.2 GHz), in every workload. Each share is of the load of
+the same data set. Data set 1 is the bench's own cases, and data
 sets 2 to 6 come from data seeds 2 to 6 of ``model/make_cases.py``, which draw
 other RE values, codebook order, beam enables and timing for the same
 workloads. The PRACH runs of data sets 1 to 3 enable coarse beams at multiples
@@ -323,12 +379,11 @@ load's own grid codebook, and data sets 5 and 6 the worst ones: in data set 5,
 on data set 1's ordered grid, beams 0 to 15 (12 with two odd phases) and beams
 1, 5, ..., 61 (all 16 with two); in data set 6 a drawn order with 16 contiguous
 beams and a stride-4 set all with two. The block is not signed off for a PRACH
-occasion that enables an all-odd stride of the ordered grid, which reads 40.3%
-of the load (40.2% of release 1.3's load) against the bar of 40%; plan for
-about 7.14 mW in such an occasion. The clock tree moved by up to 0.78 mW
-between builds of release 1.3 and by 0.16 mW between builds of 1.4's rules, so
-the figures are those of this layout. The SAIF behind the load,
-idle and prach16 figures of data set 1, its figures and the summary of the
+occasion that enables an all-odd stride of the ordered grid, which reads 40.1%
+of the load against the bar of 40%; plan for about 7.10 mW in such an occasion
+(9.27 mW at 1.2 GHz). The clock tree's power changes from one build of the
+layout to the next, so the figures are those of this layout. The SAIF behind the
+load, idle and prach16 figures of data set 1, its figures and the summary of the
 data sets are in ``build/views/activity`` after ``make signoff``.
 
 Clocks and resets
@@ -338,43 +393,75 @@ Balance your clock to the mean arrival at the block's registers, because the
 port budgets count from that mean. The block carries ``clk`` from its pin on
 a trunk of its own to a tap at the centre of each unit, and delays each gated
 branch below its gate to a common time (*Sculptor-BSE specification*, section
-Clock distribution; tap points in ``runs/clock_taps.csv``), so the insertion
-is longer than release 1.3's by about 69 ps at SS and the skew inside the
-block stays within 35 ps. The figures below come from ``make clock-report`` on
-the layout of run 32, with each clock pin driven by
+Clock distribution; tap points in ``runs/clock_taps.csv`` and
+``runs/clock_taps_1200.csv``). The figures below come from ``make
+clock-report`` on the layouts of run 33, with each clock pin driven by
 ``BUFx4_ASAP7_75t_L`` as the constraints model your driver, and each arrival
-taken midway between its early and late derated values. The Liberty views give
-the latency from the clock pin alone, as a function of its slew, in the
+taken midway between its early and late derated values. The skew is the
+latest arrival less the earliest. The Liberty views give the latency from the
+clock pin alone, as a function of its slew, in the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Level
+     - Corner
      - ``clk`` registers, earliest (ps)
      - ``clk`` registers, mean (ps)
      - ``clk`` registers, latest (ps)
+     - ``clk`` skew (ps)
      - ``pclk`` registers, mean (ps)
-   * - SS
-     - 336.0
-     - 354.6
-     - 370.2
-     - 91.5
-   * - TT
-     - 247.5
-     - 261.2
-     - 272.5
-     - 66.5
-   * - FF
-     - 197.6
-     - 208.7
-     - 219.7
-     - 52.5
+   * - ``sculptor_bse``
+     - SS
+     - 320.4
+     - 339.3
+     - 359.6
+     - 39.2
+     - 116.8
+   * - ``sculptor_bse``
+     - TT
+     - 234.5
+     - 249.9
+     - 262.7
+     - 28.2
+     - 85.9
+   * - ``sculptor_bse``
+     - FF
+     - 186.1
+     - 199.5
+     - 210.4
+     - 24.3
+     - 68.3
+   * - ``sculptor_bse_1200``
+     - SS
+     - 350.4
+     - 374.9
+     - 394.3
+     - 43.9
+     - 115.1
+   * - ``sculptor_bse_1200``
+     - TT
+     - 258.5
+     - 274.6
+     - 285.4
+     - 27.0
+     - 84.8
+   * - ``sculptor_bse_1200``
+     - FF
+     - 206.1
+     - 218.2
+     - 226.6
+     - 20.6
+     - 67.8
 
 Sign-off leaves at least 5 ps of hold slack inside the block at SS, TT and FF,
-in both modes (*Sculptor-BSE specification*, section Timing margins). In run 32
-the least hold slack is +15.9 ps at SS, +12.6 ps at TT and +7.9 ps at FF,
-the last between two stage registers of lane 1. That margin
+in both modes (*Sculptor-BSE specification*, section Timing margins). The
+least hold slack is +19.7 / +13.9 / +7.8 ps at SS / TT / FF in ``func`` and
++18.5 / +12.3 / +7.8 ps in ``shift`` at 1.0 GHz, and +18.3 / +13.7 / +6.7 ps
+and +8.6 / +10.8 / +6.7 ps at 1.2 GHz. The least at FF lies at the write data
+input of an SRAM (bank 1's set B at 1.0 GHz, set A at 1.2 GHz), whose timing
+view is an estimate (`SRAM model`_). That margin
 is meant for your flat timing, which reads hold inside a block of this size 4 to
 6 ps worse than the block's own timing. Views hide the paths inside the block,
 so time the chip flat at FF with ``sculptor_bse.v`` and its SPEF before you
@@ -427,8 +514,9 @@ clock pin, and an output's are its clock-to-output delays. Each figure is that
 of the worst port in its group, and the difference is the largest between the
 view and flat figures of any one port. ``make views-check`` writes this table
 to ``build/view_check/view_timing.txt`` and fails if a port differs by more than
-3 ps. The figures are of the layout of release 1.6 (``29116ed``), which run 32
-built.
+3 ps. The figures are of the 1.0 GHz layout of run 33, whose views are
+committed; ``make views-check LEVEL=sculptor_bse_1200`` writes the same table
+for the 1.2 GHz level.
 
 .. list-table::
    :header-rows: 1
@@ -446,146 +534,146 @@ built.
    * - RE input
      - ``clk``
      - setup
-     - -31.2
-     - -31.2
+     - -18.1
+     - -18.1
      - +0.0
-     - -27.2
-     - -27.2
-     - -0.0
+     - -9.9
+     - -9.9
+     - +0.0
    * - RE input
      - ``clk``
      - hold
-     - 259.5
-     - 259.5
+     - 256.6
+     - 256.6
      - +0.0
-     - 164.8
-     - 164.8
+     - 152.6
+     - 152.6
      - +0.0
    * - forward bus in
      - ``clk``
      - setup
-     - -155.0
-     - -155.0
+     - -131.2
+     - -131.2
      - +0.0
-     - -102.2
-     - -102.2
+     - -94.1
+     - -94.1
      - +0.0
    * - forward bus in
      - ``clk``
      - hold
-     - 275.8
-     - 275.8
+     - 249.4
+     - 249.4
      - +0.0
-     - 163.3
-     - 163.3
+     - 155.1
+     - 155.1
      - +0.0
    * - forward bus out
      - ``clk``
      - clock to output, max
-     - 518.6
-     - 518.3
+     - 521.2
+     - 520.9
      - +0.4
-     - 287.4
-     - 287.2
+     - 290.7
+     - 290.4
      - +0.3
    * - forward bus out
      - ``clk``
      - clock to output, min
-     - 427.4
-     - 427.7
-     - -0.3
-     - 241.3
-     - 241.3
+     - 405.7
+     - 405.9
+     - -0.4
+     - 231.8
+     - 231.8
      - -0.1
    * - slot strobe
      - ``clk``
      - setup
-     - 104.2
-     - 104.2
+     - 106.7
+     - 106.7
      - +0.0
-     - 44.8
-     - 44.8
+     - 46.9
+     - 46.9
      - +0.0
    * - slot strobe
      - ``clk``
      - hold
-     - 260.5
-     - 260.5
+     - 234.8
+     - 234.8
      - +0.0
-     - 154.7
-     - 154.7
+     - 144.4
+     - 144.4
      - +0.0
    * - steering
      - ``clk``
      - clock to output, max
-     - 568.8
-     - 568.6
-     - +0.5
-     - 314.2
-     - 313.9
-     - +0.3
+     - 553.4
+     - 553.2
+     - +0.4
+     - 305.0
+     - 305.0
+     - +0.2
    * - steering
      - ``clk``
      - clock to output, min
-     - 435.1
-     - 435.1
+     - 432.4
+     - 432.6
      - -0.4
+     - 244.7
      - 244.8
-     - 244.8
-     - -0.2
+     - -0.3
    * - APB inputs
      - ``pclk``
      - setup
-     - 140.4
-     - 140.4
-     - +0.0
-     - 75.8
-     - 75.7
+     - 134.8
+     - 134.7
+     - +0.1
+     - 75.0
+     - 75.0
      - +0.1
    * - APB inputs
      - ``pclk``
      - hold
-     - 22.4
-     - 22.4
+     - 52.3
+     - 52.3
      - +0.0
-     - 21.6
-     - 21.6
+     - 37.7
+     - 37.7
      - +0.0
    * - APB outputs
      - ``pclk``
      - clock to output, max
-     - 378.7
-     - 378.3
-     - +0.5
-     - 209.0
-     - 208.7
+     - 513.2
+     - 512.4
+     - +0.8
+     - 281.0
+     - 280.7
      - +0.3
    * - APB outputs
      - ``pclk``
      - clock to output, min
-     - 76.1
-     - 76.2
-     - -0.0
-     - 45.4
-     - 45.5
-     - -0.0
+     - 76.6
+     - 76.6
+     - -0.2
+     - 44.8
+     - 44.8
+     - -0.1
    * - interrupt
      - ``pclk``
      - clock to output, max
-     - 215.8
-     - 215.7
-     - +0.1
-     - 117.3
-     - 117.3
-     - +0.0
+     - 366.2
+     - 365.6
+     - +0.6
+     - 189.7
+     - 189.5
+     - +0.2
    * - interrupt
      - ``pclk``
      - clock to output, min
-     - 185.0
-     - 185.1
-     - -0.0
-     - 102.1
-     - 102.2
+     - 202.4
+     - 202.5
+     - -0.1
+     - 106.6
+     - 106.6
      - -0.0
 
 The RE input takes ``re_valid``, ``re_sos``, ``re_last`` and ``re_data``, and
@@ -607,13 +695,13 @@ The six flops of the reset synchronisers are not scanned.
 
    * - Chains
      - Clock
-     - Flops in each, releases 1.3 to 1.6 (release 1.2 base)
+     - Flops in each, at both levels
    * - 0 to 14
      - ``clk``
-     - 1,268 or 1,269 (1,261 or 1,262)
+     - 1,268 or 1,269
    * - 15
      - ``pclk``
-     - 83 (83)
+     - 85
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1, run both clocks at 10 ns, hold
 ``rst_n`` and ``presetn`` high and keep the APB idle with ``psel`` low. In
@@ -640,6 +728,7 @@ your own layout of the macro must be merged in its place.
 
 Two kinds of figure are therefore estimates: the block's setup and hold slack on
 paths into and out of the SRAMs, and the static drop, which takes each SRAM as
-2 mW. The block's power figures leave SRAM power out. No port path passes
+2 mW at 1.0 GHz and 2.4 mW at 1.2 GHz. The block's power figures leave SRAM
+power out. No port path passes
 through an SRAM, so the port figures of the views do not depend on the SRAM
 model.
