@@ -56,9 +56,9 @@ two, so a test program is written for one of them.
 Each level's layout holds 783 spare cells in 43 clusters for later fixes
 (*runs/spares.rst*; ``make spare-map`` places them on a layout). Their flops
 shift on the scan chains like every other flop, so the chain lengths in the Scan
-section include them. The cluster gates
-take their clock from a root spare gate that is shut in functional mode. A
-later metal ECO that clocks a new register from a spare flop:
+section include them. The cluster gates take their clock from a root spare gate
+that is shut in functional mode. A later metal ECO that clocks a new register
+from a spare flop:
 
 1. drives that cluster's gate enable with the register's write enable;
 2. drives the root gate's enable from the root cluster's spare OR2, whose
