@@ -103,6 +103,12 @@ release 1.5's figures beside release 1.6's layout in [runs/release_1.6.rst](runs
 - No pipeline stage was built, so the transaction comparison has no stage to judge at 1.2 GHz, and its broken run
   breaks a list compare, since there is no forwarding path.
 - The SRAM's timing view is typical-only, derated by 10%, so every figure on an SRAM path is an estimate.
+- The hand-off views are written from the layout's own extraction. Timed flat on sign-off's extraction of run 33, ports
+  read up to 7.2 ps (1.0 GHz) and 7.9 ps (1.2 GHz) worse at SS than the views give, at clock-to-output minimum and input
+  hold, where the views' own check allows 3 ps; the integration notes give these margins to the chip
+  ([runs/repairs.rst](runs/repairs.rst)).
+- At 1.0 GHz the block's own drop of 1.74% on VDD leaves the chip's grid 1.8 mV of the 14 mV limit up to the M9 straps
+  (*Sculptor-BSE integration notes*, Supplies; review row W8).
 - The deck checks 62 of the die's 308 windows of 10 µm. Antennas are not judged, because the kit has no antenna rules.
   There are no ATPG patterns, and the scan check shifts every chain only.
 
